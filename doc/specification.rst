@@ -1,0 +1,378 @@
+.. ============================================================================
+.. specification.rst  XPM polarization tracker specification
+.. ============================================================================
+
+=====================================
+XPM Polarization Tracker Specification
+=====================================
+
+1 Design
+========
+
+The XPM polarization tracker follows the fast polarization rotation that
+cross-phase modulation from neighbouring channels imposes on one digital
+subcarrier of the 800G coherent receiver DSP. One tracker serves one 17 GBd
+subcarrier and stands between the slow MIMO equalizer and carrier-phase
+recovery. The DSP holds eight trackers.
+
+The block takes 16 dual-polarization symbols in every ``dsp_clk`` cycle at
+1.0625 GHz and returns them rotated by a unitary 2x2 Jones matrix, at 16
+symbols per cycle without stalls. The matrix is estimated from the same
+symbols in blocks of 4, 8 or 16 cycles and is applied to the symbols of the
+block that produced it. The symbols wait in an SRAM while their estimate is
+made.
+
+Eight identical hardened partitions (``xpm_partition``, instances
+``u_partition_0`` to ``u_partition_7`` from north to south) each own two
+symbol lanes. A band of shared logic across the middle of the block reduces
+the eight partial gradients, updates three Stokes angles, evaluates sine and
+cosine, builds the matrix and broadcasts it back. The band also holds the
+AHB-Lite register slave on ``hclk``. The top level is ``xpm_tracker``.
+
+The block is implemented in the ASAP7 kit. The bit-exact reference model of
+the block is ``model/xpm_model.py``. Where this document and the model differ,
+the model is corrected.
+
+2 Symbol format and lanes
+=========================
+
+Symbol s of a cycle (s = 0 first in time) occupies ``sym_in_data[32*s +: 32]``.
+Every component is an 8-bit two's complement integer. The byte order within a
+symbol is given in the following table.
+
+=========  ===========================
+Bits       Component
+=========  ===========================
+[7:0]      X polarization, in-phase
+[15:8]     X polarization, quadrature
+[23:16]    Y polarization, in-phase
+[31:24]    Y polarization, quadrature
+=========  ===========================
+
+Partition p owns lanes 2p and 2p+1, so it receives ``sym_in_data[64*p +: 64]``
+and drives the same 64 bits of ``sym_out_data``. Its estimation lane is lane
+2p. When ``EST_LANES`` is 2, lane 2p+1 is also an estimation lane. The
+parameter is set once in ``xpm_pkg`` and is not overridden at instantiation.
+
+3 Function
+==========
+
+3.1 Jones matrix
+----------------
+
+The matrix is J = R1(θ1) R2(θ2) R3(θ3) with Rk(θ) = cos(θ/2) I − j sin(θ/2) σk,
+where σ1 = diag(1, −1), σ2 = [[0, 1], [1, 0]] and σ3 = [[0, −j], [j, 0]].
+J has the form [[a, b], [−b*, a*]], so only a and b are carried. Each output
+symbol is y = J x for the symbol's vector x = (X, Y):
+
+* yX = a X + b Y
+* yY = −b* X + a* Y
+
+3.2 Number formats
+------------------
+
+The formats below are exact. Rounding is always half up, written
+rnd_n(v) = floor((v + 2^(n−1)) / 2^n). sat_w(v) clamps v to the range of a
+w-bit two's complement integer.
+
+==================  ========  ==================================================
+Quantity            Width     Meaning
+==================  ========  ==================================================
+x components        8 s       input codes
+a, b components     12 s      value = code / 1024 (Q1.10)
+estimate y          10 s      four times the input scale (two fraction bits)
+slicer scale S      8 u       grid spacing in units of the estimate y
+decision d          12 s      k S, with k an odd level
+error e             13 s      y − d, exact
+per-symbol g        25 s      exact sum of four products of e and y
+block sum           30 s      exact sum of g over the block's estimation symbols
+partial gradient    16 s      sat16(floor(block sum / 256))
+total gradient G    19 s      exact sum of the eight partial gradients
+step μ              8 u       register ``STEP``
+angle θ             16 s      θ/2 = π θcode / 32768, wraps modulo 2^16
+sine, cosine        12 s      Q1.10, from the half angle θ/2
+==================  ========  ==================================================
+
+3.3 Output rotation
+-------------------
+
+Each output component is the rounded and saturated sum of four products of
+an 8-bit input and a 12-bit coefficient:
+
+* yX.re = sat8(rnd10(ar xr − ai xi + br yr − bi yi))
+* yX.im = sat8(rnd10(ar xi + ai xr + br yi + bi yr))
+* yY.re = sat8(rnd10(−br xr − bi xi + ar yr + ai yi))
+* yY.im = sat8(rnd10(bi xr − br xi + ar yi − ai yr))
+
+Here x = xr + j xi and y = yr + j yi are the input X and Y components of the
+symbol. With J = I (ar = 1024, the rest 0) every symbol leaves unchanged.
+
+3.4 Estimation rotation
+-----------------------
+
+The estimation lane rotates its symbol by the same formula, with rnd8 in
+place of rnd10 and sat10 in place of sat8. The estimate y therefore carries
+two fraction bits.
+
+3.5 Slicer and error
+--------------------
+
+The slicer decides each of the four components of the estimate separately on
+a square grid with odd levels k and spacing 2S. ``CONSTELLATION`` selects M
+levels per dimension as listed in the next table.
+
+======  ============  ==========================================
+Code    Constellation  Thresholds T
+======  ============  ==========================================
+0       QPSK           0
+1       16-QAM         −2S, 0, 2S
+2, 3    64-QAM         −6S, −4S, −2S, 0, 2S, 4S, 6S
+======  ============  ==========================================
+
+For a component v, c is the number of thresholds t with v ≥ t, the level is
+k = 2c − (M − 1), the decision is d = k S and the error is e = v − d. A value
+exactly on a threshold takes the upper level.
+
+3.6 Gradient
+------------
+
+For the estimate y = (yX, yY) and the error e = (eX, eY) the gradient for
+angle k is Im(e^H σk y), which gives the three exact sums:
+
+* g1 = (eXr yXi − eXi yXr) − (eYr yYi − eYi yYr)
+* g2 = (eXr yYi − eXi yYr) + (eYr yXi − eYi yXr)
+* g3 = (eYr yXr + eYi yXi) − (eXr yYr + eXi yYi)
+
+This is the derivative of |e|^2 with respect to θk at small angles, so the
+update θk ← θk − μk G descends.
+
+3.7 Blocks
+----------
+
+``BLOCK_LENGTH`` sets B to 4, 8 or 16 cycles. A block is B consecutive valid
+cycles that begins with a cycle in which ``sym_in_valid`` and
+``sym_in_start`` are both high. Blocks then follow one another every B valid
+cycles until the next start. Framing rules are as follows.
+
+* ``sym_in_start`` is ignored in a cycle where ``sym_in_valid`` is low.
+* A cycle with ``sym_in_valid`` low between two blocks ends nothing. The next
+  valid cycle begins the next block.
+* A cycle with ``sym_in_valid`` low inside a block drops the block. Framing then
+  waits for the next start.
+* A start inside a block drops the block, and a new block begins with that
+  start. A start in the first cycle after a complete block simply begins the
+  next block.
+* After reset and after a change of ``BLOCK_LENGTH``, framing waits for the
+  next start.
+
+No update is made from a dropped block, the matrix is kept and the dropped
+count in ``STATUS`` increments. Each partition sums g over the estimation
+symbols of a complete block and sends its 16-bit partial gradient.
+
+3.8 Angle update
+----------------
+
+The band adds the eight partial gradients to G and computes for each angle
+Δk = sat15(rnd9(μk G)), a value in [−16384, 16383]. The angle then becomes
+θk − Δk modulo 2^16. The update is made when ``ENABLE`` is 1 and ``sb_hold``
+is low in the cycle of the update (edge 12 of section 4). Otherwise the angles
+are kept and the update count is not incremented.
+
+A clear sets the three angles to zero. It comes from a write of 1 to
+``CLEAR`` or from ``sb_clear`` high in one cycle. A clear in the same cycle as
+an update wins, and that update is lost. Every applied update and every clear
+is followed by a broadcast of the new matrix.
+
+The sideband inputs are exact in time. For a block whose last symbol stands
+at the port in cycle t, the angle registers load at edge t + 12, and the
+update is held when ``sb_hold`` is high in port cycle t + 11. ``sb_clear``
+high in port cycle c clears the angles at edge c + 1. A new angle value at
+edge u reaches both coefficient copies of every partition at edge u + 9. A
+``CLEAR`` written over AHB-Lite takes effect at an edge that depends on the
+phase of the two clocks.
+
+3.9 Sine and cosine
+-------------------
+
+The half angle θk/2 is given by the 16-bit code p. Its two top bits are the
+quadrant q and its low 14 bits r. The table T[i] = round(16384 sin(π i / 128))
+for i = 0 to 64 holds a quarter wave. With i = r[13:8] and f = r[7:0]:
+
+* s = T[i] + floor((T[i+1] − T[i]) f / 256)
+* c = T[64−i] − floor((T[64−i] − T[63−i]) f / 256)
+* s10 = rnd4(s) and c10 = rnd4(c)
+
+The quadrant then gives (cos, sin) as (c10, s10), (−s10, c10), (−c10, −s10)
+and (s10, −c10) for q = 0, 1, 2 and 3.
+
+3.10 Matrix build
+-----------------
+
+With ck and sk the cosine and sine of θk/2, the matrix is built in two
+rounded steps. All products are exact before rounding.
+
+* αr = rnd10(c2 c3), αi = rnd10(−s2 s3), βr = rnd10(−c2 s3), βi = rnd10(−s2 c3)
+* ar = rnd10(c1 αr + s1 αi), ai = rnd10(c1 αi − s1 αr)
+* br = rnd10(c1 βr + s1 βi), bi = rnd10(c1 βi − s1 βr)
+
+``matrix_data`` carries {bi, br, ai, ar} with ar in bits [11:0].
+
+4 Pipeline and latency
+======================
+
+The update loop is counted in ``dsp_clk`` edges from the partition's input
+register capturing a block's last symbol (edge 0) to the coefficient
+registers of both rotations holding the matrix estimated from that block. The
+stages are listed in the next table. The loop is 21 cycles against the
+specification's limit of 24.
+
+=======  ======================  =============================================
+Edges    Unit                    Registered result
+=======  ======================  =============================================
+0        partition input         symbols, valid, start
+1, 2     estimation rotation     products, then rounded estimate y
+3        slicer                  decision d and error e
+4, 5     gradient                products, then the symbol's three sums
+6        block accumulator       block sum
+7        partition output        ``gradient_data``, ``gradient_valid``
+8        band receive            one register per partition
+9, 10    reduction               partial sums, then G
+11, 12   angle update            Δk, then θk
+13–15    sine and cosine         fold and table, interpolation, unfold
+16–18    matrix build            α and β, products, rounded a and b
+19       band broadcast          ``matrix_data``, ``matrix_valid``
+20       partition receive       matrix
+21       coefficient registers   one copy at each rotation
+=======  ======================  =============================================
+
+A symbol is written into the SRAM one edge after its input register and read
+D = B + 18 edges later. The first symbol of every block is therefore read at
+edge 20, is held in the read-data register at edge 21, and meets the new
+coefficients in the output products at edge 22. The output sums are
+registered at edge 23 and the saturated output register at edge 24.
+
+The input to output latency L is counted from the cycle a symbol stands at
+``sym_in_data`` to the cycle it stands at ``sym_out_data``. It is B + 24
+cycles, which is 28, 32 and 40 cycles for blocks of 4, 8 and 16, against the
+specification's limit of 48. It does not depend on the symbols, the angles
+or the enables.
+
+The coefficient copies give the exact rule. A symbol that stands at the port
+in cycle m is captured at edge m. Its estimation products use the estimation
+copy as it stands after edge m, and its output products use the output copy
+as it stands after edge m + B + 20. Without clears, every output symbol is
+therefore rotated by the matrix that results from all complete blocks up to
+and including its own block.
+
+The model takes the loop latency as a parameter (21 here), so a bench can
+measure it at the ports.
+
+5 Output valid and start
+========================
+
+``sym_out_valid`` and ``sym_out_start`` are ``sym_in_valid`` and
+``sym_in_valid`` AND ``sym_in_start`` delayed by L cycles. They come from a
+two-bit delay line in the band. Partitions carry no output valid.
+``sym_out_data`` is not defined in a cycle where ``sym_out_valid`` is low.
+
+A change of ``BLOCK_LENGTH`` that reaches the ``dsp_clk`` side clears the delay
+line and restarts framing. ``sym_out_valid`` then stays low for at least one
+new latency, and the stream resumes at the new latency. A configuration load
+with an unchanged ``BLOCK_LENGTH`` (for example a write of ``ENABLE`` or
+``CLEAR``) disturbs no symbol. A ``sym_in_start`` within 64 cycles after a
+change of ``BLOCK_LENGTH`` may or may not begin a block.
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks
+----------
+
+The clocks are given in the next table.
+
+===========  ============  ==============================================
+Clock        Frequency     Logic
+===========  ============  ==============================================
+``dsp_clk``  1.0625 GHz    partitions and the band's data path
+``hclk``     400 MHz       AHB-Lite slave and register file
+scan         100 MHz       both clock ports in mode ``shift``
+===========  ============  ==============================================
+
+``hclk`` is asynchronous to ``dsp_clk``. Each partition and the band's
+``dsp_clk`` data path have one clock gate at their root. Clock gates,
+synchronizers and the SRAM are instantiated only through the wrappers
+``xpm_clock_gate``, ``xpm_sync`` and ``xpm_sram_64x64``.
+
+6.2 Crossings
+-------------
+
+Configuration crosses from ``hclk`` to ``dsp_clk`` as one bundle, and the
+angles and counts cross back as one snapshot. Both use a four-phase request
+and acknowledge handshake through two-stage synchronizers. The sending side
+loads a shadow register that changes only once the previous transfer has
+completed, so the receiving side captures stable data.
+
+The configuration bundle holds ``ENABLE``, ``BLOCK_LENGTH``,
+``CONSTELLATION``, ``STEP``, ``SLICER`` and a clear toggle. A write of 1 to
+``CLEAR`` inverts the toggle, and the ``dsp_clk`` side clears the angles when
+it loads a bundle whose toggle differs from its own copy. A write to
+``CTRL``, ``STEP`` or ``SLICER`` starts a transfer. While a transfer is in
+flight, a write to one of them is held with ``hreadyout`` low until the
+transfer has completed.
+
+The snapshot holds θ1, θ2, θ3, the update count and the dropped count. The
+``dsp_clk`` side loads a new snapshot whenever the previous one has been
+acknowledged, so a snapshot is at most about 30 ns old.
+
+6.3 Resets
+----------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+in its own domain and also into the other domain, where it clears that
+domain's end of both crossings. Every flip-flop has a synchronous reset or
+none. The minimum reset lengths are given in the next table.
+
+=============  ===================  =========================================
+Reset          Minimum length       What it clears
+=============  ===================  =========================================
+``dsp_rst_n``  64 ``dsp_clk``       data path, framing, angles (J = I), counts,
+                                    delay line, both crossings' ``dsp_clk`` ends
+``hresetn``    16 ``hclk``          registers to reset values, both crossings'
+                                    ``hclk`` ends, the ``dsp_clk`` configuration
+=============  ===================  =========================================
+
+After either reset the register file sends the whole configuration bundle
+again. After ``dsp_rst_n`` the ``dsp_clk`` data path stays in reset until it
+has loaded that bundle, so the first block after release always runs on the
+programmed configuration, including a write that met the reset. The data
+path leaves reset within 64 ``dsp_clk`` cycles after both resets are
+released. Symbols presented before then are discarded and leave with
+``sym_out_valid`` low.
+
+``dsp_rst_n`` alone keeps the registers. ``hresetn`` alone returns the
+registers to their reset values with tracking off, clears the ``dsp_clk``
+copy of the configuration to the same values and keeps the angles and the
+data path running. If the reset value of ``BLOCK_LENGTH`` differs from the
+one in use, the delay line restarts as in section 5.
+
+The slave's front end is released on the first ``hclk`` edge after
+``hresetn`` rises, so it captures a transfer in the first cycle. It holds
+that data phase with ``hreadyout`` low until the logic behind the port is out
+of reset. No transfer completes while the logic behind the port is in reset.
+
+7 Idle power
+============
+
+Each partition has one clock gate at its root. The pin registers (symbols,
+valid, start, matrix, configuration and reset) and an activity counter stand
+on the ungated branch. The gate is open while the synchronized reset is
+asserted, while any valid input or matrix broadcast is in flight, during a
+configuration change, and for a drain time of 64 cycles after each of these.
+The first valid cycle after idle is captured by the ungated pin registers and
+opens the gate for the next edge.
+
+The band's ``dsp_clk`` data path has its own root gate with the same rules.
+Its capture of ``sym_in_valid``, ``sym_in_start``, ``sb_hold`` and
+``sb_clear`` is ungated, and a captured clear opens the gate until the new
+matrix has been broadcast. With ``sym_in_valid`` low, standard-cell power is
+at most 15% of full load.

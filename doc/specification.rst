@@ -376,3 +376,130 @@ Its capture of ``sym_in_valid``, ``sym_in_start``, ``sb_hold`` and
 ``sb_clear`` is ungated, and a captured clear opens the gate until the new
 matrix has been broadcast. With ``sym_in_valid`` low, standard-cell power is
 at most 15% of full load.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline follows from the cell area and the starting utilization of 52%
+in the partitions. The first estimate used 0.12 um2 for a cell, so a
+partition of 27,000 instances and one SRAM (234 um2) needs
+(27,000 x 0.12 + 234) / 0.52 = 6,680 um2. The first outline is listed in the
+next table. It is corrected from the first synthesis and fixed at RTL
+freeze.
+
+===============================================  =================
+Item                                             Size (um)
+===============================================  =================
+Die                                              208 x 332
+Partition, eight in one column                   198 x 33.8
+Band, between ``u_partition_3`` and ``u_partition_4``  198 x 20
+West and east channels                           5
+Channels between rows, north and south channels  4.3 to 5
+===============================================  =================
+
+The die is 1.6 times as tall as it is wide. Every channel is at most 10 um
+wide.
+
+8.2 Partition placement
+-----------------------
+
+The partitions north of the band are placed R0 and those south of it MX, so
+every partition's band side faces the band and west stays west. Inside a
+partition the data flow from west to east. The input registers and the
+estimation lane fill the western third. The SRAM stands at about 40% of the
+width, flush with the edge away from the band, and is mirrored (MY) so that
+its pins face east, toward the read-data register and the output rotation,
+which fill the eastern half. The gradient pins sit on the band side over the
+estimation lane, and the matrix, clock and configuration pins near the middle
+of that side.
+
+8.3 Top level
+-------------
+
+The top places its port buffers in the west and east channels and its own
+logic in the band. Symbols enter on the west edge in lane order and leave on
+the east edge. AHB-Lite, sideband, clocks, resets and scan are on the north
+edge. ``sym_in_valid`` and ``sym_in_start`` enter the band at its west end
+and fan out along the west channel. The nets of the mirrored partitions
+cross over in the west and east channels (about 34 um for each partition).
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+Every fourth M7 track over the block is reserved for the DSP's subcarrier
+buses and carries no wire of this block.
+
+9 Timing budgets
+================
+
+The top's port budgets are the specification's. The partition budgets are
+derived from them and from the band's paths, as listed in the next table.
+Every partition port is registered at the pin, so the partition's own share
+is one pin-to-register path.
+
+=========================================  ===========  ======================================
+Partition ports                            Outside      Derivation
+=========================================  ===========  ======================================
+``sym_in_data`` in, ``sym_out_data`` out   450 ps       376 ps plus the top's buffer and wire
+``sym_in_valid``, ``sym_in_start`` in      500 ps       fan-out along 146 um of the west channel
+``gradient_*`` out, ``matrix_*`` in        550 ps       band register and up to 150 um of wire
+``config_*``, ``dsp_reset`` in             550 ps       as the matrix
+``scan_*`` in mode ``shift``               2,000 ps     20% of the shift period
+=========================================  ===========  ======================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps. Every path carries a
+5% derate, early and late, and the SRAM, which has a typical view only,
+carries 10%. Timing is closed at SS 0.63 V 100 C for setup and hold, and at
+FF for hold. Paths between the two clocks, and from the asynchronous reset,
+are bounded to one ``dsp_clk`` period (941 ps).
+
+10 Power and threshold voltages
+===============================
+
+At SS 100 C an SLVT inverter leaks about six times an LVT one and forty
+times an RVT one, so leakage sets most of the idle power. The flow maps with
+LVT first, which also gives the flip-flops and clock buffers, and uses SLVT
+only where timing needs it (at most 32% of cells). After routing, cells with
+slack move to RVT.
+
+The idle ratio is the standard-cell power with ``sym_in_valid`` low, AHB-Lite
+idle and both clocks running, over the power of the sustained workload, both
+at SS. It must not exceed 15%. The root clock gates of section 7 stop every
+gated flip-flop and the SRAMs in idle.
+
+The static IR-drop limit of 3% per rail is shared out as 1% in the partition
+and 2% at the top, with 3 mW assumed for each SRAM. Partitions carry M1 and
+M2 rails, M5 and M6 straps, dense M5 straps over each SRAM's supply stripes,
+and supply pins on M6. The band and the channels carry the same lower grid.
+The top's grid is on M8 and M9, with M8 straps over the M6 straps of the
+partitions and the band, joined by stacked vias whose M7 pads avoid the
+reserved tracks. The top is fed at bump sites on M9 at a 50 um pitch.
+
+11 Manufacturability rules
+==========================
+
+Three rules from the yield review are built in by the flow and reported by a
+project script on the routed databases of both levels.
+
+====================================  ============================================
+Rule                                  Built in by
+====================================  ============================================
+Clock trunks on M5 and M6 in          layer limits on the trunk nets, from each
+partitions, M6 and M7 at the top      root to the last buffer level
+One site of padding on each side of   placement padding on the masters found by a
+every cell with six or more signal    query of their LEF signal pins
+pins
+Every fourth M7 track reserved        routing blockages on those tracks before
+                                      any M7 use
+====================================  ============================================
+
+12 Test
+=======
+
+Scan is full. Every flip-flop is replaced by the scan flip-flop of the same
+drive, which has only an inverted output like the flip-flop it replaces.
+Each partition has four chains, and the band has three on ``dsp_clk`` and one
+on ``hclk``. No chain crosses a clock domain or a partition boundary, so no
+lockup latch is needed. During shift ``scan_enable`` opens every clock gate
+through its test enable.

@@ -2,9 +2,9 @@
 .. specification.rst  XPM polarization tracker specification
 .. ============================================================================
 
-=====================================
+======================================
 XPM Polarization Tracker Specification
-=====================================
+======================================
 
 1 Design
 ========
@@ -390,15 +390,15 @@ partition of 27,000 instances and one SRAM (234 um2) needs
 next table. It is corrected from the first synthesis and fixed at RTL
 freeze.
 
-===============================================  =================
-Item                                             Size (um)
-===============================================  =================
-Die                                              208 x 332
-Partition, eight in one column                   198 x 33.8
-Band, between ``u_partition_3`` and ``u_partition_4``  198 x 20
-West and east channels                           5
-Channels between rows, north and south channels  4.3 to 5
-===============================================  =================
+=======================================================  =================
+Item                                                     Size (um)
+=======================================================  =================
+Die                                                      208 x 332
+Partition, eight in one column                           198 x 33.8
+Band, between ``u_partition_3`` and ``u_partition_4``    198 x 20
+West and east channels                                   5
+Channels between rows, north and south channels          4.3 to 5
+=======================================================  =================
 
 The die is 1.6 times as tall as it is wide. Every channel is at most 10 um
 wide.

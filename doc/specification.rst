@@ -121,13 +121,13 @@ The slicer decides each of the four components of the estimate separately on
 a square grid with odd levels k and spacing 2S. ``CONSTELLATION`` selects M
 levels per dimension as listed in the next table.
 
-======  ============  ==========================================
+======  =============  ==========================================
 Code    Constellation  Thresholds T
-======  ============  ==========================================
+======  =============  ==========================================
 0       QPSK           0
 1       16-QAM         −2S, 0, 2S
 2, 3    64-QAM         −6S, −4S, −2S, 0, 2S, 4S, 6S
-======  ============  ==========================================
+======  =============  ==========================================
 
 For a component v, c is the number of thresholds t with v ≥ t, the level is
 k = 2c − (M − 1), the decision is d = k S and the error is e = v − d. A value

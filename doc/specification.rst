@@ -143,7 +143,7 @@ angle k is Im(e^H σk y), which gives the three exact sums:
 * g2 = (eXr yYi − eXi yYr) + (eYr yXi − eYi yXr)
 * g3 = (eYr yXr + eYi yXi) − (eXr yYr + eXi yYi)
 
-This is the derivative of |e|^2 with respect to θk at small angles, so the
+This is the derivative of the squared error with respect to θk at small angles, so the
 update θk ← θk − μk G descends.
 
 3.7 Blocks

@@ -175,7 +175,7 @@ def block8():
 
 
 def framing():
-    case = Case("framing", ctrl=0x00000111, step=0x000D0B0C, slicer=120)
+    case = Case("framing", ctrl=0x00000111, step=0x000D0B0C, slicer=112)
     case.source = model.SymbolSource(105, model.QAM16, 28, 22, model.sinusoid_angles((
         (0.5, 2200, 0.3), (0.4, 1900, 1.1), (0.4, 2600, 2.5))))
     pattern = random.Random(205)
@@ -228,7 +228,7 @@ def framing():
 
 
 def sideband():
-    case = Case("sideband", ctrl=0x00000101, step=0x000E0C0D, slicer=120)
+    case = Case("sideband", ctrl=0x00000101, step=0x000E0C0D, slicer=112)
     case.source = model.SymbolSource(106, model.QAM16, 28, 22, model.sinusoid_angles((
         (0.5, 2000, 0.9), (0.4, 1700, 2.0), (0.45, 2300, 0.2))))
     pattern = random.Random(206)
@@ -278,7 +278,7 @@ def idle_gaps():
 
 def resets():
     static = (0.35, -0.25, 0.3)
-    first = Case("resets_a", ctrl=0x00000111, step=0x000D0B0C, slicer=120)
+    first = Case("resets_a", ctrl=0x00000111, step=0x000D0B0C, slicer=112)
     first.source = model.SymbolSource(108, model.QAM16, 28, 22, lambda cycle: static)
     first.traffic(400)
     first.idle(FLUSH)

@@ -163,7 +163,12 @@ cycles until the next start. Framing rules are as follows.
   start. A start in the first cycle after a complete block simply begins the
   next block.
 * After reset and after a change of ``BLOCK_LENGTH``, framing waits for the
-  next start.
+  next start. A change means a change of B in cycles, so codes 2 and 3 are
+  the same length. The open block is then discarded without being counted.
+* Valid cycles while framing waits for a start belong to no block and are
+  not counted as dropped.
+* Traffic that ends inside a block drops it at the first cycle with
+  ``sym_in_valid`` low.
 
 No update is made from a dropped block, the matrix is kept and the dropped
 count in ``STATUS`` increments. Each partition sums g over the estimation
@@ -179,9 +184,13 @@ is low in the cycle of the update (edge 12 of section 4). Otherwise the angles
 are kept and the update count is not incremented.
 
 A clear sets the three angles to zero. It comes from a write of 1 to
-``CLEAR`` or from ``sb_clear`` high in one cycle. A clear in the same cycle as
-an update wins, and that update is lost. Every applied update and every clear
-is followed by a broadcast of the new matrix.
+``CLEAR`` or from ``sb_clear`` high in one cycle. A clear acts whatever the
+state of ``ENABLE`` and ``sb_hold``. A clear in the same cycle as an update
+wins, that update is lost and the update count does not increment. Updates
+already in flight when a clear acts are not discarded, so a later one is
+subtracted from zero. Every applied update and every clear is followed by a
+broadcast of the new matrix. Framing and the dropped count run whatever the
+state of ``ENABLE``.
 
 The sideband inputs are exact in time. For a block whose last symbol stands
 at the port in cycle t, the angle registers load at edge t + 12, and the

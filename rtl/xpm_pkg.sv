@@ -44,4 +44,9 @@ package xpm_pkg;
   localparam int SRAM_DELAY_BASE = 18;
   localparam int IO_LATENCY_BASE = 24;
 
+  // Crossing bundles
+  localparam int COUNT_WIDTH         = 16;
+  localparam int CONFIG_BUNDLE_WIDTH = 38;
+  localparam int SNAPSHOT_WIDTH      = 3 * ANGLE_WIDTH + 2 * COUNT_WIDTH;
+
 endpackage

@@ -15,7 +15,8 @@ module xpm_estimation_lane
 
   logic [4*ESTIMATE_WIDTH-1:0] estimate;
   logic [4*ESTIMATE_WIDTH-1:0] estimate_delayed;
-  logic [4*ERROR_WIDTH-1:0]    error;
+  logic [4*LEVEL_WIDTH-1:0]    level;
+  logic [7:0]                  scale;
 
   // Edges 1 and 2
   xpm_rotation #(
@@ -36,14 +37,16 @@ module xpm_estimation_lane
     .slicer_scale     (slicer_scale),
     .estimate         (estimate),
     .estimate_delayed (estimate_delayed),
-    .error            (error)
+    .level            (level),
+    .scale_delayed    (scale)
   );
 
   // Edges 4 and 5
   xpm_gradient u_gradient (
     .clk      (clk),
     .estimate (estimate_delayed),
-    .error    (error),
+    .level    (level),
+    .scale    (scale),
     .gradient (gradient)
   );
 

@@ -15,6 +15,7 @@ package xpm_pkg;
   localparam int ESTIMATE_WIDTH  = 10;
   localparam int DECISION_WIDTH  = 12;
   localparam int ERROR_WIDTH     = 13;
+  localparam int LEVEL_WIDTH     = 4;
 
   // Gradient and angle widths
   localparam int SYMBOL_GRADIENT_WIDTH = 25;

@@ -1,5 +1,5 @@
 // ============================================================================
-// xpm_slicer.sv  Square-grid slicer and decision error
+// xpm_slicer.sv  Square-grid slicer decision levels
 // ============================================================================
 
 module xpm_slicer
@@ -10,24 +10,23 @@ module xpm_slicer
   input  logic [7:0]                  slicer_scale,
   input  logic [4*ESTIMATE_WIDTH-1:0] estimate,
   output logic [4*ESTIMATE_WIDTH-1:0] estimate_delayed,
-  output logic [4*ERROR_WIDTH-1:0]    error
+  output logic [4*LEVEL_WIDTH-1:0]    level,
+  output logic [7:0]                  scale_delayed
 );
 
-  // Odd multiples of the scale
-  logic [1:0]  level_limit;
-  logic [9:0]  scale_3;
-  logic [10:0] scale_5;
-  logic [10:0] scale_7;
+  // Scale and level limit
+  logic [7:0] scale;
+  logic [9:0] scale_3;
+  logic [1:0] level_limit;
 
   always_ff @(posedge clk) begin
+    scale   <= slicer_scale;
+    scale_3 <= 10'(slicer_scale) + {1'b0, slicer_scale, 1'b0};
     case (constellation)
       QPSK:    level_limit <= 2'd0;
       QAM16:   level_limit <= 2'd1;
       default: level_limit <= 2'd3;
     endcase
-    scale_3 <= 10'(slicer_scale) + {1'b0, slicer_scale, 1'b0};
-    scale_5 <= 11'(slicer_scale) + {1'b0, slicer_scale, 2'b00};
-    scale_7 <= {slicer_scale, 3'b000} - 11'(slicer_scale);
   end
 
   // Per-component decision
@@ -36,12 +35,10 @@ module xpm_slicer
   // threshold t becomes ~v < t and both halves of the grid share the same
   // three comparisons against 2S, 4S and 6S.
   for (genvar component = 0; component < 4; component++) begin : g_component
-    logic signed [ESTIMATE_WIDTH-1:0] value;
-    logic                             negative;
-    logic        [ESTIMATE_WIDTH-2:0] magnitude;
-    logic        [1:0]                level;
-    logic        [10:0]               decision_magnitude;
-    logic signed [ERROR_WIDTH-1:0]    difference;
+    logic [ESTIMATE_WIDTH-1:0] value;
+    logic                      negative;
+    logic [ESTIMATE_WIDTH-2:0] magnitude;
+    logic [1:0]                step;
 
     assign value     = estimate[component*ESTIMATE_WIDTH +: ESTIMATE_WIDTH];
     assign negative  = value[ESTIMATE_WIDTH-1];
@@ -49,35 +46,25 @@ module xpm_slicer
 
     always_comb begin
       if (11'(magnitude) >= {scale_3, 1'b0} && level_limit == 2'd3) begin
-        level = 2'd3;
-      end else if (10'(magnitude) >= {slicer_scale, 2'b00} && level_limit == 2'd3) begin
-        level = 2'd2;
-      end else if (9'(magnitude) >= {slicer_scale, 1'b0} && level_limit != 2'd0) begin
-        level = 2'd1;
+        step = 2'd3;
+      end else if (10'(magnitude) >= {scale, 2'b00} && level_limit == 2'd3) begin
+        step = 2'd2;
+      end else if (9'(magnitude) >= {scale, 1'b0} && level_limit != 2'd0) begin
+        step = 2'd1;
       end else begin
-        level = 2'd0;
+        step = 2'd0;
       end
     end
 
-    always_comb begin
-      case (level)
-        2'd0:    decision_magnitude = 11'(slicer_scale);
-        2'd1:    decision_magnitude = 11'(scale_3);
-        2'd2:    decision_magnitude = scale_5;
-        default: decision_magnitude = scale_7;
-      endcase
-    end
-
-    assign difference = negative ? ERROR_WIDTH'(value) + ERROR_WIDTH'(decision_magnitude)
-                                 : ERROR_WIDTH'(value) - ERROR_WIDTH'(decision_magnitude);
-
+    // Odd level k = +-(2 step + 1) in two's complement
     always_ff @(posedge clk) begin
-      error[component*ERROR_WIDTH +: ERROR_WIDTH] <= difference;
+      level[component*LEVEL_WIDTH +: LEVEL_WIDTH] <= {negative, step ^ {2{negative}}, 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
     estimate_delayed <= estimate;
+    scale_delayed    <= scale;
   end
 
 endmodule

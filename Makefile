@@ -68,8 +68,8 @@ MACRO_LIBS_xpm_partition := $(SRAM_LIB)
 MACRO_LEFS_xpm_tracker   := $(SRAM_LEF) $(PARTITION)/views/xpm_partition.lef
 MACRO_LIBS_xpm_tracker   := $(SRAM_LIB) $(PARTITION)/views/xpm_partition_slow.lib
 
-FLOORPLAN_xpm_partition  := flow/floorplan_partition.tcl flow/outline.tcl flow/scan_replace.tcl
-FLOORPLAN_xpm_tracker    := flow/floorplan_tracker.tcl flow/scan_replace.tcl $(PARTITION_VIEWS)
+FLOORPLAN_xpm_partition  := flow/floorplan_partition.tcl flow/outline.tcl flow/cell_area.tcl flow/scan_replace.tcl
+FLOORPLAN_xpm_tracker    := flow/floorplan_tracker.tcl flow/cell_area.tcl flow/scan_replace.tcl $(PARTITION_VIEWS)
 PDN_xpm_partition        := flow/pdn_partition.tcl
 PDN_xpm_tracker          := flow/pdn_tracker.tcl
 PLACE_DENSITY_xpm_partition := 0.62

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # ============================================================================
 # Outline
 # ============================================================================
+source flow/cell_area.tcl
 source flow/outline.tcl
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $partition_width $partition_height] \

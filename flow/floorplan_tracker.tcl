@@ -31,7 +31,14 @@ set margin_y         0.27
 set aspect           1.6
 set partition_width  [expr {[$master getWidth] / double($dbu)}]
 set partition_height [expr {[$master getHeight] / double($dbu)}]
-set band_height      [expr {ceil(20.0 / $row_height) * $row_height}]
+set utilization      0.52
+
+# The band holds the top's own cells at the partitions' starting
+# utilization, and is never lower than 20 um.
+source flow/cell_area.tcl
+set band_cells [scan_cell_area $block]
+set band_height [expr {max(20.0, $band_cells / $utilization / $partition_width)}]
+set band_height [expr {ceil($band_height / $row_height) * $row_height}]
 
 set channel [expr {($aspect * $partition_width - 8 * $partition_height - $band_height) / (10 - 2 * $aspect)}]
 set channel [expr {min(max($channel, 4.3), 5.0)}]
@@ -40,8 +47,9 @@ set channel_x [expr {round($channel / $site_width) * $site_width}]
 set die_width  [expr {$partition_width + 2 * $channel_x}]
 set die_height [expr {8 * $partition_height + $band_height + 10 * $channel_y}]
 
-puts [format "outline: partition %.3f x %.3f um, channels %.3f (x) %.3f (y) um, band %.2f um" \
-  $partition_width $partition_height $channel_x $channel_y $band_height]
+puts [format "outline: partition %.3f x %.3f um, channels %.3f (x) %.3f (y) um" \
+  $partition_width $partition_height $channel_x $channel_y]
+puts [format "outline: band %.2f um for %.1f um2 of cells with scan" $band_height $band_cells]
 puts [format "outline: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -11,4 +11,5 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+global_connect
 write_db $::env(LEVEL_DIR)/4_1_global_place.odb

@@ -14,22 +14,17 @@ set channels      10
 
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
-set scan_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    continue
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} [$master getName] -> suffix]} {
-    set twin [[ord::get_db] findMaster SDFH$suffix]
-    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-  }
-  set scan_area [expr {$scan_area + $area}]
 }
+set scan_area [scan_cell_area $block]
 
 set core_area [expr {($scan_area + $macro_area) / $utilization}]
 set linear [expr {$band_height + ($channels - 2 * $top_aspect) * $channel}]

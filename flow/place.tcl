@@ -28,4 +28,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
+global_connect
 write_db $::env(LEVEL_DIR)/4_place.odb

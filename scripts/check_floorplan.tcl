@@ -45,11 +45,6 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-if {[info exists ::env(CHECK_CASE)]} {
-  puts "check_floorplan: altered by $::env(CHECK_CASE)"
-  source $::env(CHECK_CASE)
-}
-
 # ============================================================================
 # Common
 # ============================================================================
@@ -135,6 +130,23 @@ proc check_layers {level block signal_top supply_layer} {
   if {!$wrong} { pass "$level: pins up to $signal_top, supply pins on $supply_layer" }
 }
 
+# A net counts as scan_enable through any number of buffers, since repair
+# builds a tree from the port.
+proc on_scan_enable {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      if {[$port getName] eq "scan_enable"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc check_scan {level block expected_chains} {
   set plain 0
   set loose 0
@@ -144,8 +156,7 @@ proc check_scan {level block expected_chains} {
     set name [[$inst getMaster] getName]
     if {[string match DFF* $name]} { incr plain }
     if {[string match SDFH* $name] || [string match ICG* $name]} {
-      set net [[$inst findITerm SE] getNet]
-      if {$net eq "NULL" || [$net getName] ne "scan_enable"} { incr loose }
+      if {![on_scan_enable [[$inst findITerm SE] getNet]]} { incr loose }
     }
     if {[string match SDFH* $name]} {
       set input [[$inst findITerm SI] getNet]
@@ -177,6 +188,11 @@ proc utilization {block} {
   }
   set core [$block getCoreArea]
   return [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+}
+
+if {[info exists ::env(CHECK_CASE)]} {
+  puts "check_floorplan: altered by $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
 }
 
 # ============================================================================

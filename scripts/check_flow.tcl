@@ -1,7 +1,9 @@
 # ============================================================================
 # check_flow.tcl  Constraints, macros and supplies of a placed level
 # ============================================================================
-# Usage: STAGE_DB=<odb> plus the level's environment from the Makefile.
+# Reads STAGE_DB with the level's environment from the Makefile. CHECK_CASE
+# names a script that alters the database or the SDC list first, which is
+# how the check is shown failing on a bad input.
 set failures {}
 proc fail {message} {
   global failures
@@ -12,12 +14,19 @@ proc fail {message} {
 set design_input $::env(STAGE_DB)
 source flow/load.tcl
 set block [ord::get_db_block]
+set sdc_files [list $::env(SDC_FUNC) $::env(SDC_SHIFT)]
+set sdc_timed $::env(SDC_FUNC)
+if {[info exists ::env(CHECK_CASE)]} {
+  puts "check_flow: altered by $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
 
 # ============================================================================
 # Constraints that match nothing
 # ============================================================================
-# Every object query in the SDC must find something. The queries are wrapped
-# for the session, so that an empty result stops the read with an error.
+# Every object query in an SDC must find something. The queries are wrapped
+# for the session, so that an empty result stops the read with an error. The
+# timed SDC is read first, alone, for the endpoint check below.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::check_flow_$command
   proc ::$command {args} [string map [list COMMAND $command] {
@@ -28,26 +37,26 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-foreach sdc [list $::env(SDC_FUNC) $::env(SDC_SHIFT)] {
-  if {[catch {read_sdc $sdc} message]} {
-    fail "$sdc: $message"
-  }
-}
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename ::$command {}
-  rename ::check_flow_$command ::$command
+if {[catch {read_sdc $sdc_timed} message]} {
+  fail "$sdc_timed: $message"
 }
 
 # ============================================================================
 # Unconstrained endpoints
 # ============================================================================
-read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
 if {[string trim $report] ne ""} {
-  fail "check_setup reports:\n$report"
+  fail "check_setup on $sdc_timed reports:\n$report"
+}
+
+foreach sdc $sdc_files {
+  if {$sdc eq $sdc_timed} continue
+  if {[catch {read_sdc $sdc} message]} {
+    fail "$sdc: $message"
+  }
 }
 
 # ============================================================================

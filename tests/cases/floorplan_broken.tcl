@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 
 set block $blocks(xpm_partition,4_place)
 set sram [lindex [instances_of $block fakeregfile_64x64] 0 1]
+$sram setPlacementStatus PLACED
 $sram setOrient R0
 set box [$sram getBBox]
 set neighbour [first_scan_flop $block]
@@ -41,7 +42,9 @@ move_pin $block {gradient_data[0]} [expr {[[$block getDieArea] xMax] - 20000}] 0
 
 # Top: orientation, lane order, reserved tracks, M7 supply, chains
 set block $blocks(xpm_tracker,4_place)
-[lindex [instances_of $block xpm_partition] 5 1] setOrient R0
+set partition [lindex [instances_of $block xpm_partition] 5 1]
+$partition setPlacementStatus PLACED
+$partition setOrient R0
 set upper [[$block findBTerm {sym_in_data[3]}] getBBox]
 move_pin $block {sym_in_data[4]} [$upper xMin] [expr {[$upper yMin] + 200}]
 odb::dbObstruction_destroy [lindex [$block getObstructions] 0]
@@ -51,3 +54,16 @@ odb::dbSBox_create $swire [$tech findLayer M7] 10000 10000 10032 20000 STRIPE
 set flop [first_scan_flop $block]
 [$flop findITerm SI] disconnect
 [$flop findITerm SI] connect [[$block findBTerm {scan_in[35]}] getNet]
+
+# Partition: SRAM lowered off the north edge, a pin above the top layer
+$sram setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+set block $blocks(xpm_partition,4_place)
+set pin [odb::dbBPin_create [$block findBTerm scan_enable]]
+odb::dbBox_create $pin [[[$block getDb] getTech] findLayer M7] 0 0 100 100
+
+# Top: a die squarer than 1.6
+set block $blocks(xpm_tracker,4_place)
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect 0 0 [$die xMax] [expr {[$die yMax] * 3 / 4}]]
+set first_track [lindex [[$block findTrackGrid [$tech findLayer M7]] getGridX] 4]
+odb::dbSBox_create $swire [$tech findVia VIA67] $first_track 15000 STRIPE

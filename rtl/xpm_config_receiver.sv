@@ -88,11 +88,19 @@ module xpm_config_receiver
   assign block_length_next = length_code_next[1] ? BLOCK_16 : length_code_next;
 
   // Events for the band, one edge after the copy changes
+  logic length_changed;
+  logic length_changed_late;
+
   always_ff @(posedge clk) begin
     updated             <= load || config_reset;
     clear               <= load && shadow[CONFIG_BUNDLE_WIDTH-1] != clear_toggle;
-    block_length_change <= block_length_next != block_length;
+    length_changed      <= block_length_next != block_length;
+    length_changed_late <= length_changed;
   end
+
+  // The restart discards two input cycles, so that sym_out_valid stays low
+  // for one full new latency after the delay line is cleared.
+  assign block_length_change = length_changed || length_changed_late;
 
   // ==========================================================================
   // Partition configuration outputs

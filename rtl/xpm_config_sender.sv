@@ -32,17 +32,16 @@ module xpm_config_sender
   // Four-phase handshake
   // ==========================================================================
 
-  assign start = pending && !request && !acknowledge_sync && !crossing_reset;
-  assign busy  = request || acknowledge_sync || (pending && !crossing_reset);
+  // A write that completes as a transfer starts is carried by the next one
+  assign busy  = request || acknowledge_sync;
+  assign start = pending && !busy && !crossing_reset;
 
   // Every reset marks a resend of the whole bundle
   always_ff @(posedge clk) begin
-    if (crossing_reset) begin
+    if (crossing_reset || config_write) begin
       pending <= 1'b1;
     end else if (start) begin
       pending <= 1'b0;
-    end else if (config_write) begin
-      pending <= 1'b1;
     end
   end
 

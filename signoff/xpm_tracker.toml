@@ -1,0 +1,38 @@
+# ============================================================================
+# xpm_tracker.toml  Sign-off of the tracker top level
+# ============================================================================
+include = "signoff/xpm_tracker.limits.toml"
+design  = "design.json"
+
+[vars]
+level     = "build/xpm_tracker"
+partition = "build/xpm_partition"
+
+[files]
+synth = "$level/1_synth.v"
+odb   = "$level/6_final.odb"
+gds   = "$level/6_final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "xpm_partition"
+lef  = "$partition/views/xpm_partition.lef"
+lib  = { slow = "$partition/views/xpm_partition_slow.lib" }
+gds  = "$partition/6_final.gds"
+
+# ============================================================================
+# Logic added after synthesis
+# ============================================================================
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, and scan_enable stays low in mode func"

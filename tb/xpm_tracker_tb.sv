@@ -1,0 +1,1625 @@
+// ============================================================================
+// xpm_tracker_tb.sv  Self-checking bench of the XPM tracker
+// ============================================================================
+
+module xpm_tracker_tb;
+  import xpm_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Sizes and register map
+  // ==========================================================================
+  localparam int          CASE_LINES   = 4096;
+  localparam int          CANDIDATES   = 8;
+  localparam int          COMMANDS     = 4096;
+  localparam int          HISTORY      = 128;
+  localparam int          MATRICES     = 4;
+  localparam int          ERROR_LIMIT  = 12;
+  localparam realtime     WATCHDOG_NS  = 400_000.0;
+
+  localparam logic [11:0] CTRL         = 12'h000;
+  localparam logic [11:0] STEP         = 12'h004;
+  localparam logic [11:0] SLICER       = 12'h008;
+  localparam logic [11:0] STATUS       = 12'h00C;
+  localparam logic [11:0] ANGLE1       = 12'h010;
+  localparam logic [11:0] ANGLE2       = 12'h014;
+  localparam logic [11:0] ANGLE3       = 12'h018;
+
+  localparam logic [31:0] CTRL_RESET   = 32'h0000_0020;
+  localparam logic [31:0] STEP_RESET   = 32'h0010_1010;
+  localparam logic [31:0] SLICER_RESET = 32'h0000_0040;
+  localparam logic [31:0] CTRL_MASK    = 32'h0000_0331;
+  localparam logic [31:0] STEP_MASK    = 32'h00FF_FFFF;
+  localparam logic [31:0] SLICER_MASK  = 32'h0000_00FF;
+  localparam logic [31:0] CLEAR        = 32'h0001_0000;
+  localparam logic [31:0] ENABLE       = 32'h0000_0001;
+
+  localparam logic [1:0]  IDLE         = 2'b00;
+  localparam logic [1:0]  BUSY         = 2'b01;
+  localparam logic [1:0]  NONSEQ       = 2'b10;
+  localparam logic [1:0]  SEQ          = 2'b11;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic         dsp_clk;
+  logic         dsp_rst_n;
+  logic [511:0] sym_in_data;
+  logic         sym_in_valid;
+  logic         sym_in_start;
+  logic [511:0] sym_out_data;
+  logic         sym_out_valid;
+  logic         sym_out_start;
+  logic         sb_hold;
+  logic         sb_clear;
+  logic         hclk;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         scan_enable;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+
+  xpm_tracker dut (
+    .dsp_clk       (dsp_clk),
+    .dsp_rst_n     (dsp_rst_n),
+    .sym_in_data   (sym_in_data),
+    .sym_in_valid  (sym_in_valid),
+    .sym_in_start  (sym_in_start),
+    .sym_out_data  (sym_out_data),
+    .sym_out_valid (sym_out_valid),
+    .sym_out_start (sym_out_start),
+    .sb_hold       (sb_hold),
+    .sb_clear      (sb_clear),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hburst        (hburst),
+    .hprot         (hprot),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .scan_enable   (scan_enable),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+  int    error_count = 0;
+  string test_name   = "";
+
+  function automatic void bench_fail(string reason);
+    $display("BENCH FAIL %s: %s", test_name, reason);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (condition) return;
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT) bench_fail($sformatf("%0d errors", error_count));
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // Times are kept in picoseconds so that the phase of hclk against dsp_clk
+  // can be set exactly.
+  longint dsp_period_ps  = 941;
+  longint dsp_high_ps    = 470;
+  longint hclk_period_ps = 2500;
+  longint hclk_stretch_ps = 0;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) dsp_period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    if ($value$plusargs("hclk_period_ns=%f", period_ns)) hclk_period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    dsp_high_ps = dsp_period_ps / 2;
+  end
+
+  initial begin
+    dsp_clk = 1'b0;
+    #0.001;
+    forever begin
+      #((dsp_period_ps - dsp_high_ps) * 1ps) dsp_clk = 1'b1;
+      #(dsp_high_ps * 1ps) dsp_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    longint stretch;
+    hclk = 1'b0;
+    #0.001;
+    forever begin
+      stretch = hclk_stretch_ps;
+      hclk_stretch_ps = 0;
+      #((hclk_period_ps / 2 + stretch) * 1ps) hclk = 1'b1;
+      #((hclk_period_ps - hclk_period_ps / 2) * 1ps) hclk = 1'b0;
+    end
+  end
+
+  function automatic longint now_ps();
+    return longint'($rtoi($realtime * 1000.0 + 0.5));
+  endfunction
+
+  // Delay the next rising edge of hclk so that it falls offset_ps after a
+  // rising edge of dsp_clk. Called just after a rising edge of hclk.
+  task automatic set_hclk_phase(longint offset_ps);
+    longint next_rise;
+    longint phase;
+    @(posedge hclk);
+    next_rise = now_ps() + hclk_period_ps;
+    phase = (next_rise - 1 - (dsp_period_ps - dsp_high_ps)) % dsp_period_ps;
+    hclk_stretch_ps = ((offset_ps - phase) % dsp_period_ps + dsp_period_ps) % dsp_period_ps;
+    @(posedge hclk);
+  endtask
+
+  task automatic dsp_cycles(int count);
+    repeat (count) @(posedge dsp_clk);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  typedef enum int {COMMAND_TRANSFER, COMMAND_FOREIGN, COMMAND_IDLE, COMMAND_HRESET,
+                    COMMAND_DSP_RELEASE} command_kind_t;
+  typedef enum int {OWNER_NONE, OWNER_SLAVE, OWNER_FOREIGN} owner_t;
+  typedef enum int {SHAPE_OKAY, SHAPE_ERROR, SHAPE_BAD} shape_t;
+
+  typedef struct {
+    command_kind_t kind;
+    logic          select;
+    logic [1:0]    trans;
+    logic          write;
+    logic [2:0]    size;
+    logic [11:0]   address;
+    logic [31:0]   wdata;
+    int            count;
+  } command_t;
+
+  typedef struct {
+    bit            done;
+    int            cycles;
+    int            waits;
+    logic [31:0]   ready_trace;
+    logic [31:0]   resp_trace;
+    logic [31:0]   rdata;
+    shape_t        shape;
+  } result_t;
+
+  command_t    commands [COMMANDS];
+  result_t     results  [COMMANDS];
+  int          command_tail  = 0;
+  int          command_head  = 0;
+  int          address_id    = -1;
+  int          data_id       = -1;
+  owner_t      data_owner    = OWNER_NONE;
+  int          idle_left     = 0;
+  int          reset_left    = 0;
+  int          reset_id      = -1;
+  int          foreign_left  = 0;
+  bit          bus_noise     = 1'b0;
+  bit          sample_ready  = 1'b1;
+  bit          sample_resp   = 1'b0;
+  logic [31:0] sample_rdata  = '0;
+
+  assign hready = (data_owner == OWNER_FOREIGN) ? (foreign_left == 0) :
+                  (data_owner == OWNER_SLAVE)   ? hreadyout : 1'b1;
+
+  function automatic bit is_read_transfer(int id);
+    command_t command;
+    if (id < 0) return 1'b0;
+    command = commands[id % COMMANDS];
+    return command.select && command.trans[1] && !command.write;
+  endfunction
+
+  function automatic void record_data_cycle();
+    int slot = data_id % COMMANDS;
+    if (results[slot].cycles < 32) begin
+      results[slot].ready_trace[results[slot].cycles] = sample_ready;
+      results[slot].resp_trace[results[slot].cycles]  = sample_resp;
+    end
+    results[slot].cycles++;
+    if (!sample_ready) results[slot].waits++;
+    if (results[slot].cycles == 200) check(1'b0, $sformatf("AHB data phase of command %0d held for 200 cycles", data_id));
+    if (sample_ready) begin
+      results[slot].rdata = sample_rdata;
+      if (results[slot].resp_trace == '0)
+        results[slot].shape = SHAPE_OKAY;
+      else if (results[slot].cycles == 2 && results[slot].ready_trace[1:0] == 2'b10 &&
+               results[slot].resp_trace[1:0] == 2'b11)
+        results[slot].shape = SHAPE_ERROR;
+      else
+        results[slot].shape = SHAPE_BAD;
+      results[slot].done = 1'b1;
+    end
+  endfunction
+
+  // Transfers change at the falling edge of hclk, and the slave's outputs
+  // are sampled 1 ps later, which is the value the next rising edge sees.
+  always @(negedge hclk) begin : ahb_engine
+    command_t command;
+
+    // Rising edge just passed
+    if (reset_left > 0) begin
+      reset_left--;
+      if (reset_left == 0) begin
+        hresetn = 1'b1;
+        results[reset_id % COMMANDS].done = 1'b1;
+      end
+    end else begin
+      if (data_owner == OWNER_SLAVE && data_id >= 0) record_data_cycle();
+      if (data_owner == OWNER_FOREIGN && foreign_left > 0) foreign_left--;
+      else if (data_owner != OWNER_NONE && sample_ready) begin
+        data_owner = OWNER_NONE;
+        data_id    = -1;
+      end
+      if (address_id >= 0 && sample_ready) begin
+        command = commands[address_id % COMMANDS];
+        data_id = address_id;
+        address_id = -1;
+        if (command.select) data_owner = OWNER_SLAVE;
+        else begin
+          data_owner = OWNER_FOREIGN;
+          foreign_left = command.count;
+          results[data_id % COMMANDS].done = 1'b1;
+        end
+      end
+    end
+
+    // Next address phase. A release of dsp_rst_n falls through to the
+    // command behind it, which then meets the first rising edge of hclk.
+    if (reset_left == 0 && address_id < 0) begin
+      if (idle_left > 0) idle_left--;
+      else if (command_head < command_tail) begin
+        command = commands[command_head % COMMANDS];
+        if (command.kind == COMMAND_DSP_RELEASE) begin
+          dsp_rst_n = 1'b1;
+          results[command_head % COMMANDS].done = 1'b1;
+          command_head++;
+          if (command_head < command_tail) command = commands[command_head % COMMANDS];
+          else command.kind = COMMAND_IDLE;
+        end
+        if (command_head < command_tail) case (command.kind)
+          COMMAND_IDLE: begin
+            idle_left = command.count - 1;
+            results[command_head % COMMANDS].done = 1'b1;
+            command_head++;
+          end
+          COMMAND_HRESET: begin
+            if (data_owner == OWNER_NONE) begin
+              hresetn = 1'b0;
+              reset_left = command.count;
+              reset_id = command_head;
+              command_head++;
+            end
+          end
+          default: begin
+            address_id = command_head;
+            command_head++;
+          end
+        endcase
+      end
+    end
+
+    // Drive
+    if (address_id >= 0) begin
+      command = commands[address_id % COMMANDS];
+      hsel   = command.select;
+      haddr  = command.address;
+      htrans = command.trans;
+      hwrite = command.write;
+      hsize  = command.size;
+    end else begin
+      hsel   = 1'b0;
+      htrans = IDLE;
+      if (bus_noise) begin
+        haddr  = 12'($urandom);
+        hwrite = 1'($urandom);
+        hsize  = 3'($urandom);
+      end
+    end
+    if (data_owner == OWNER_SLAVE && commands[data_id % COMMANDS].write)
+      hwdata = commands[data_id % COMMANDS].wdata;
+    else if (bus_noise)
+      hwdata = $urandom;
+
+    // Sample
+    #0.001;
+    sample_ready = hready;
+    sample_resp  = hresp;
+    sample_rdata = hrdata;
+    if (hresetn && hrdata !== 32'h0 && !(data_owner == OWNER_SLAVE && is_read_transfer(data_id) && hreadyout))
+      check(1'b0, $sformatf("hrdata %h outside the last cycle of a read data phase", hrdata));
+  end
+
+  // --------------------------------------------------------------------------
+  // Commands
+  // --------------------------------------------------------------------------
+  function automatic int push(command_t command);
+    int id = command_tail;
+    if (command_tail - command_head >= COMMANDS - 8) bench_fail("AHB command queue full");
+    commands[id % COMMANDS] = command;
+    results[id % COMMANDS]  = '{done: 1'b0, cycles: 0, waits: 0, ready_trace: '0, resp_trace: '0,
+                                rdata: '0, shape: SHAPE_BAD};
+    command_tail++;
+    return id;
+  endfunction
+
+  function automatic command_t transfer(logic write, logic [11:0] address, logic [31:0] wdata = '0,
+                                        logic [2:0] size = 3'd2, logic [1:0] trans = NONSEQ,
+                                        logic select = 1'b1);
+    return '{kind: COMMAND_TRANSFER, select: select, trans: trans, write: write, size: size,
+             address: address, wdata: wdata, count: 0};
+  endfunction
+
+  function automatic int push_write(logic [11:0] address, logic [31:0] data);
+    return push(transfer(1'b1, address, data));
+  endfunction
+
+  function automatic int push_read(logic [11:0] address);
+    return push(transfer(1'b0, address));
+  endfunction
+
+  function automatic int push_idle(int count);
+    return push('{kind: COMMAND_IDLE, select: 1'b0, trans: IDLE, write: 1'b0, size: 3'd2,
+                  address: '0, wdata: '0, count: count});
+  endfunction
+
+  function automatic int push_foreign(int waits);
+    return push('{kind: COMMAND_FOREIGN, select: 1'b0, trans: NONSEQ, write: 1'b1, size: 3'd2,
+                  address: 12'h400, wdata: 32'hFFFF_FFFF, count: waits});
+  endfunction
+
+  function automatic int push_dsp_release();
+    return push('{kind: COMMAND_DSP_RELEASE, select: 1'b0, trans: IDLE, write: 1'b0, size: 3'd2,
+                  address: '0, wdata: '0, count: 0});
+  endfunction
+
+  function automatic int push_hreset(int count);
+    return push('{kind: COMMAND_HRESET, select: 1'b0, trans: IDLE, write: 1'b0, size: 3'd2,
+                  address: '0, wdata: '0, count: count});
+  endfunction
+
+  task automatic wait_done(int id);
+    while (!results[id % COMMANDS].done) @(posedge hclk);
+  endtask
+
+  task automatic ahb_drain();
+    while (command_head < command_tail || address_id >= 0 || data_owner != OWNER_NONE ||
+           idle_left > 0 || reset_left > 0)
+      @(posedge hclk);
+  endtask
+
+  function automatic result_t result(int id);
+    return results[id % COMMANDS];
+  endfunction
+
+  function automatic string describe(int id);
+    command_t command = commands[id % COMMANDS];
+    return $sformatf("%s of %h (size %0d, htrans %0d, hsel %0d)", command.write ? "write" : "read",
+                     command.address, command.size, command.trans, command.select);
+  endfunction
+
+  function automatic void expect_okay(int id, int max_waits = 0);
+    result_t outcome = result(id);
+    check(outcome.shape == SHAPE_OKAY, $sformatf("%s: OKAY expected", describe(id)));
+    check(outcome.waits <= max_waits,
+          $sformatf("%s: %0d wait states, at most %0d expected", describe(id), outcome.waits, max_waits));
+  endfunction
+
+  function automatic void expect_error(int id);
+    check(result(id).shape == SHAPE_ERROR,
+          $sformatf("%s: two-cycle ERROR expected (ready %b, resp %b over %0d cycles)", describe(id),
+                    result(id).ready_trace[3:0], result(id).resp_trace[3:0], result(id).cycles));
+  endfunction
+
+  // A configuration write may meet a transfer in flight, which takes about
+  // ten hclk cycles.
+  localparam int CONFIG_WAITS = 16;
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    int id = push_write(address, data);
+    wait_done(id);
+    expect_okay(id, address <= SLICER ? CONFIG_WAITS : 0);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    int id = push_read(address);
+    wait_done(id);
+    expect_okay(id);
+    data = result(id).rdata;
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string context_text);
+    logic [31:0] value;
+    read_register(address, value);
+    check(value === expected, $sformatf("%s: register %h reads %h, expected %h", context_text,
+                                        address, value, expected));
+  endtask
+
+  task automatic write_configuration(logic [31:0] ctrl, logic [31:0] step, logic [31:0] slicer);
+    write_register(CTRL, ctrl);
+    write_register(STEP, step);
+    write_register(SLICER, slicer);
+  endtask
+
+  task automatic expect_configuration(logic [31:0] ctrl, logic [31:0] step, logic [31:0] slicer,
+                                      string context_text);
+    expect_register(CTRL, ctrl & CTRL_MASK, context_text);
+    expect_register(STEP, step & STEP_MASK, context_text);
+    expect_register(SLICER, slicer & SLICER_MASK, context_text);
+  endtask
+
+  // Three reads back to back, one snapshot
+  task automatic read_angles(output logic [15:0] theta1, output logic [15:0] theta2,
+                             output logic [15:0] theta3);
+    int first  = push_read(ANGLE1);
+    int second = push_read(ANGLE2);
+    int third  = push_read(ANGLE3);
+    logic [31:0] values [3];
+    wait_done(third);
+    foreach (values[k]) begin
+      expect_okay(first + k);
+      values[k] = result(first + k).rdata;
+      check(values[k][31:16] === {16{values[k][15]}},
+            $sformatf("ANGLE%0d reads %h, not sign-extended", k + 1, values[k]));
+    end
+    theta1 = values[0][15:0];
+    theta2 = values[1][15:0];
+    theta3 = values[2][15:0];
+  endtask
+
+  task automatic expect_angles(logic [15:0] theta1, logic [15:0] theta2, logic [15:0] theta3,
+                               string context_text);
+    logic [15:0] got1, got2, got3;
+    read_angles(got1, got2, got3);
+    check({got1, got2, got3} === {theta1, theta2, theta3},
+          $sformatf("%s: angles %h %h %h, expected %h %h %h", context_text, got1, got2, got3,
+                    theta1, theta2, theta3));
+  endtask
+
+  task automatic current_matrix(output logic [47:0] matrix);
+    logic [15:0] theta1, theta2, theta3;
+    read_angles(theta1, theta2, theta3);
+    matrix = jones_matrix(theta1, theta2, theta3);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  localparam int DSP_RESET_CYCLES  = 64;
+  localparam int HCLK_RESET_CYCLES = 16;
+  localparam int SETTLE_CYCLES     = 150;
+  localparam int RELEASE_CYCLES    = 66;
+
+  // Asserted a quarter cycle after the call, so never on a clock edge
+  task automatic dsp_reset_pulse(int cycles);
+    #((dsp_period_ps / 4) * 1ps);
+    dsp_rst_n = 1'b0;
+    repeat (cycles) @(posedge dsp_clk);
+    @(negedge dsp_clk);
+    dsp_rst_n = 1'b1;
+  endtask
+
+  task automatic hreset_pulse(int cycles);
+    int id = push_hreset(cycles);
+    wait_done(id);
+  endtask
+
+  task automatic reset_both(int dsp_length = DSP_RESET_CYCLES + 6,
+                            int hclk_length = HCLK_RESET_CYCLES + 4);
+    stop_stream(1'b0);
+    fork
+      hreset_pulse(hclk_length);
+      begin
+        @(negedge dsp_clk);
+        dsp_reset_pulse(dsp_length);
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Symbol stream: drive and check at the falling edge of dsp_clk
+  // ==========================================================================
+  // Line n of a case is driven before rising edge n and the outputs sampled
+  // at the same falling edge are those of cycle n.
+  typedef enum int {DSP_STREAM, DSP_CASE} dsp_mode_t;
+
+  dsp_mode_t    dsp_mode        = DSP_STREAM;
+  longint       dsp_cycle       = 0;
+
+  // Generated traffic
+  bit           stream_on       = 1'b0;
+  bit           stop_request    = 1'b0;
+  int           valid_percent   = 100;
+  int           start_percent   = 0;
+  int           stream_block    = 16;
+  int           stream_position = 0;
+  bit           hold_level      = 1'b0;
+  bit           clear_request   = 1'b0;
+  int           hold_percent    = 0;
+  int           clear_percent   = 0;
+
+  // Checking against the input history
+  bit           check_on        = 1'b0;
+  int           check_latency   = 40;
+  longint       check_from      = 0;
+  logic [47:0]  check_matrices [MATRICES];
+  int           matrix_count    = 1;
+  int           matrix_index    = 0;
+  longint       checked_outputs = 0;
+  bit           history_valid [HISTORY];
+  bit           history_start [HISTORY];
+  logic [511:0] history_data  [HISTORY];
+
+  // Checking against the bench's own cycle model
+  tracker_model model;
+  bit           model_on        = 1'b0;
+  int           model_errors    = 0;
+
+  // Latency change
+  int           restart_phase   = 0;
+  int           restart_latency = 40;
+  longint       restart_armed   = 0;
+  longint       restart_gap     = 0;
+
+  function automatic logic [511:0] random_symbols();
+    logic [511:0] data;
+    for (int word = 0; word < 16; word++) data[32*word +: 32] = $urandom;
+    return data;
+  endfunction
+
+  function automatic int first_lane_difference(logic [511:0] got, logic [511:0] expected);
+    for (int lane = 0; lane < LANES; lane++)
+      if (got[32*lane +: 32] !== expected[32*lane +: 32]) return lane;
+    return 0;
+  endfunction
+
+  function automatic void stream_check();
+    longint source = dsp_cycle - check_latency;
+    int     slot;
+    bit     expect_valid;
+    bit     expect_start;
+    bit     matched;
+
+    // Latency change in progress
+    if (restart_phase == 1) begin
+      if (dsp_cycle - restart_armed > 400) begin
+        check(1'b0, "BLOCK_LENGTH change did not restart the output stream");
+        restart_phase = 0;
+      end
+      source = dsp_cycle - check_latency;
+      slot = int'(source % HISTORY);
+      if (source >= check_from && history_valid[slot] && !sym_out_valid) begin
+        restart_phase = 2;
+        restart_gap = dsp_cycle;
+      end
+    end
+    if (restart_phase == 2) begin
+      if (!sym_out_valid) begin
+        check(!sym_out_start, "sym_out_start high while sym_out_valid is low");
+        if (dsp_cycle - restart_gap > restart_latency + 64) begin
+          check(1'b0, "output stream did not resume after a BLOCK_LENGTH change");
+          restart_phase = 0;
+        end
+        return;
+      end
+      check(dsp_cycle - restart_gap >= restart_latency,
+            $sformatf("sym_out_valid low for %0d cycles after a BLOCK_LENGTH change, at least %0d expected",
+                      dsp_cycle - restart_gap, restart_latency));
+      check_latency = restart_latency;
+      check_from = dsp_cycle - restart_latency;
+      restart_phase = 3;
+    end
+
+    source = dsp_cycle - check_latency;
+    slot = int'(source % HISTORY);
+    expect_valid = source >= check_from && history_valid[slot];
+    expect_start = expect_valid && history_start[slot];
+    if (sym_out_valid !== expect_valid || sym_out_start !== expect_start) begin
+      check(1'b0, $sformatf("cycle %0d: sym_out_valid %b start %b, expected %b %b (latency %0d)",
+                            dsp_cycle, sym_out_valid, sym_out_start, expect_valid, expect_start,
+                            check_latency));
+      return;
+    end
+    if (!expect_valid) return;
+
+    matched = 1'b0;
+    for (int index = matrix_index; index < matrix_count && !matched; index++) begin
+      if (sym_out_data === rotate_cycle(history_data[slot], check_matrices[index])) begin
+        matched = 1'b1;
+        matrix_index = index;
+      end
+    end
+    if (!matched) begin
+      logic [511:0] expected = rotate_cycle(history_data[slot], check_matrices[matrix_index]);
+      int lane = first_lane_difference(sym_out_data, expected);
+      check(1'b0, $sformatf("cycle %0d: lane %0d out %h, expected %h from input cycle %0d (matrix %0d of %0d)",
+                            dsp_cycle, lane, sym_out_data[32*lane +: 32], expected[32*lane +: 32],
+                            source, matrix_index, matrix_count));
+    end
+    checked_outputs++;
+  endfunction
+
+  function automatic void stream_drive();
+    logic         valid = 1'b0;
+    logic         start = 1'b0;
+    logic [511:0] data  = '0;
+    int           slot  = int'(dsp_cycle % HISTORY);
+    if (stop_request && stream_position == 0) begin
+      stream_on    = 1'b0;
+      stop_request = 1'b0;
+    end
+    if (stream_on) begin
+      data  = random_symbols();
+      valid = $urandom_range(99) < valid_percent;
+      if (valid) begin
+        start = stream_position == 0 || $urandom_range(99) < start_percent;
+        if (start) stream_position = 0;
+        stream_position = (stream_position + 1) % stream_block;
+      end
+    end
+    sym_in_valid = valid;
+    sym_in_start = start;
+    sym_in_data  = data;
+    sb_hold      = hold_level || (stream_on && $urandom_range(99) < hold_percent);
+    sb_clear     = clear_request || (stream_on && $urandom_range(99) < clear_percent);
+    clear_request = 1'b0;
+    history_valid[slot] = valid;
+    history_start[slot] = valid && start;
+    history_data[slot]  = data;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Case vectors
+  // --------------------------------------------------------------------------
+  logic [519:0] stimulus_lines [CASE_LINES];
+  logic [519:0] expected_lines [CANDIDATES][CASE_LINES];
+  logic [35:0]  case_values    [16];
+  string        case_name       = "";
+  int           case_cycles     = 0;
+  int           case_index      = 0;
+  int           candidate_count = 1;
+  int           mismatches      [CANDIDATES];
+  int           first_valid_in  = -1;
+  int           first_valid_out = -1;
+  int           last_valid_in   = -1;
+  int           last_valid_out  = -1;
+  int           valid_outputs   = 0;
+  realtime      case_start_ns   = 0.0;
+  realtime      case_end_ns     = 0.0;
+  realtime      traffic_start_ns = 0.0;
+  realtime      traffic_end_ns  = 0.0;
+
+  function automatic bit line_matches(logic [519:0] expected);
+    if (sym_out_valid !== expected[512] || sym_out_start !== expected[513]) return 1'b0;
+    return !expected[512] || sym_out_data === expected[511:0];
+  endfunction
+
+  function automatic void case_cycle();
+    logic [519:0] line = stimulus_lines[case_index];
+    port_word_t   modelled;
+    if (case_index == 0) case_start_ns = $realtime;
+
+    // The bench's model must agree with the vectors
+    modelled = model.step(line[512], line[513], line[511:0], line[514], line[515]);
+    if (modelled != {expected_lines[0][case_index][512], expected_lines[0][case_index][513],
+                     expected_lines[0][case_index][511:0]})
+      bench_fail($sformatf("the bench's model differs from %s/expected.hex in cycle %0d", case_name, case_index));
+
+    // Outputs of this cycle
+    for (int candidate = 0; candidate < candidate_count; candidate++) begin
+      if (!line_matches(expected_lines[candidate][case_index])) begin
+        mismatches[candidate]++;
+        if (candidate == 0 && mismatches[0] <= 6) begin
+          logic [519:0] expected = expected_lines[0][case_index];
+          int lane = first_lane_difference(sym_out_data, expected[511:0]);
+          check(1'b0, $sformatf("case %s cycle %0d: expected valid %b start %b lane %0d %h, got %b %b %h",
+                                case_name, case_index, expected[512], expected[513], lane,
+                                expected[32*lane +: 32], sym_out_valid, sym_out_start,
+                                sym_out_data[32*lane +: 32]));
+        end
+      end
+    end
+    if (sym_out_valid === 1'b1) begin
+      if (first_valid_out < 0) first_valid_out = case_index;
+      last_valid_out = case_index;
+      valid_outputs++;
+    end
+
+    // Inputs of this cycle
+    if (line[0]) begin
+      if (first_valid_in < 0) begin
+        first_valid_in = case_index;
+        traffic_start_ns = $realtime;
+      end
+      last_valid_in = case_index;
+      traffic_end_ns = $realtime;
+    end
+    sb_clear     = line[515];
+    sb_hold      = line[514];
+    sym_in_start = line[513];
+    sym_in_valid = line[512];
+    sym_in_data  = line[511:0];
+    case_index++;
+    if (case_index == case_cycles) begin
+      case_end_ns = $realtime;
+      dsp_mode = DSP_STREAM;
+    end
+  endfunction
+
+  function automatic void model_check();
+    port_word_t expected = model.step(sym_in_valid, sym_in_start, sym_in_data, sb_hold, sb_clear);
+    if (sym_out_valid === expected.valid && sym_out_start === expected.start &&
+        (!expected.valid || sym_out_data === expected.data))
+      return;
+    model_errors++;
+    if (model_errors <= 6) begin
+      int lane = first_lane_difference(sym_out_data, expected.data);
+      check(1'b0, $sformatf("cycle %0d: valid %b start %b lane %0d %h, the model gives %b %b %h",
+                            model.cycle - 1, sym_out_valid, sym_out_start, lane, sym_out_data[32*lane +: 32],
+                            expected.valid, expected.start, expected.data[32*lane +: 32]));
+    end
+  endfunction
+
+  always @(negedge dsp_clk) begin : dsp_engine
+    if (dsp_mode == DSP_CASE) case_cycle();
+    else begin
+      if (check_on && !model_on) stream_check();
+      stream_drive();
+      if (model_on) model_check();
+    end
+    dsp_cycle++;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stream control, called just after a rising edge of dsp_clk
+  // --------------------------------------------------------------------------
+  function automatic int block_cycles(logic [31:0] ctrl);
+    case (ctrl[5:4])
+      2'd0:    return 4;
+      2'd1:    return 8;
+      default: return 16;
+    endcase
+  endfunction
+
+  function automatic int io_latency(logic [31:0] ctrl);
+    return block_cycles(ctrl) + 24;
+  endfunction
+
+  task automatic start_stream(int latency, logic [47:0] matrix, int block = 16, bit checked = 1'b1);
+    @(posedge dsp_clk);
+    stream_block      = block;
+    stream_position   = 0;
+    stream_on         = 1'b1;
+    stop_request      = 1'b0;
+    check_latency     = latency;
+    check_from        = dsp_cycle;
+    check_matrices[0] = matrix;
+    matrix_count      = 1;
+    matrix_index      = 0;
+    restart_phase     = 0;
+    check_on          = checked;
+  endtask
+
+  // The stream may switch once to the next matrix, at a cycle boundary
+  task automatic allow_matrix(logic [47:0] matrix);
+    @(posedge dsp_clk);
+    if (matrix_count == MATRICES) bench_fail("matrix list full");
+    check_matrices[matrix_count] = matrix;
+    matrix_count++;
+  endtask
+
+  task automatic expect_restart(int latency);
+    @(posedge dsp_clk);
+    restart_phase   = 1;
+    restart_latency = latency;
+    restart_armed   = dsp_cycle;
+  endtask
+
+  // Traffic normally ends after a whole block, so that no block is dropped
+  task automatic stop_stream(bit whole_blocks = 1'b1);
+    @(posedge dsp_clk);
+    if (whole_blocks) begin
+      stop_request = stream_on;
+      while (stream_on) @(posedge dsp_clk);
+    end else begin
+      stream_on    = 1'b0;
+      stop_request = 1'b0;
+    end
+  endtask
+
+  // Let the pipeline drain under check, then stop checking
+  task automatic end_stream();
+    stop_stream();
+    dsp_cycles(check_latency + 8);
+    check_on = 1'b0;
+    check(restart_phase == 0 || restart_phase == 3, "BLOCK_LENGTH restart not seen");
+    restart_phase = 0;
+  endtask
+
+  task automatic pulse_sb_clear();
+    @(posedge dsp_clk);
+    clear_request = 1'b1;
+  endtask
+
+  // Traffic checked against the bench's model, which starts from the
+  // registers, angles and counts of the settled design
+  task automatic start_model_stream(int block);
+    logic [31:0] ctrl, step, slicer, status;
+    logic [15:0] theta1, theta2, theta3;
+    read_register(CTRL, ctrl);
+    read_register(STEP, step);
+    read_register(SLICER, slicer);
+    read_register(STATUS, status);
+    read_angles(theta1, theta2, theta3);
+    @(posedge dsp_clk);
+    model = new(21, xpm_pkg::EST_LANES, {theta1, theta2, theta3}, status);
+    model.write_registers(ctrl, step, slicer);
+    model_errors    = 0;
+    stream_block    = block;
+    stream_position = 0;
+    stream_on       = 1'b1;
+    stop_request    = 1'b0;
+    check_on        = 1'b0;
+    model_on        = 1'b1;
+  endtask
+
+  task automatic end_model_stream(string context_text);
+    angles_t final_angles;
+    stop_stream();
+    hold_percent  = 0;
+    clear_percent = 0;
+    dsp_cycles(model.io_latency() + 16);
+    model_on = 1'b0;
+    final_angles = model.current_angles();
+    dsp_cycles(SETTLE_CYCLES / 2);
+    expect_angles(final_angles.theta1, final_angles.theta2, final_angles.theta3, context_text);
+    expect_register(STATUS, model.status(), context_text);
+  endtask
+
+  // Unchecked traffic that moves the angles
+  task automatic traffic(int cycles, int block);
+    start_stream(40, IDENTITY, block, 1'b0);
+    dsp_cycles(cycles);
+    stop_stream();
+    dsp_cycles(SETTLE_CYCLES / 2);
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  function automatic void require_file(string path);
+    int descriptor = $fopen(path, "r");
+    if (descriptor == 0) bench_fail($sformatf("cannot open %s", path));
+    $fclose(descriptor);
+  endfunction
+
+  // Lines are 516 bits wide, so the top four bits of a word stay 0 where
+  // a line was read and 1 past the end of the file.
+  logic [519:0] file_lines [CASE_LINES];
+
+  function automatic void read_lines(string path, int count);
+    require_file(path);
+    foreach (file_lines[k]) file_lines[k] = '1;
+    $readmemh(path, file_lines);
+    if (file_lines[count - 1][519:516] !== 4'h0 || file_lines[count][519:516] !== 4'hF)
+      bench_fail($sformatf("%s does not hold %0d lines", path, count));
+  endfunction
+
+  function automatic void load_case(string name, bit sweep);
+    string directory = {"tests/cases/", name, "/"};
+    string path;
+    case_name = name;
+    candidate_count = sweep ? CANDIDATES : 1;
+
+    path = {directory, "case.hex"};
+    require_file(path);
+    foreach (case_values[k]) case_values[k] = '1;
+    $readmemh(path, case_values);
+    if (case_values[10][35:32] !== 4'h0 || case_values[11][35:32] !== 4'hF)
+      bench_fail($sformatf("%s does not hold 11 values", path));
+    case_cycles = int'(case_values[3][31:0]);
+    if (case_cycles < 1 || case_cycles >= CASE_LINES)
+      bench_fail($sformatf("%s: %0d cycles, the bench holds at most %0d", path, case_cycles, CASE_LINES - 1));
+
+    read_lines({directory, "stimulus.hex"}, case_cycles);
+    stimulus_lines = file_lines;
+
+    for (int candidate = 0; candidate < candidate_count; candidate++) begin
+      read_lines(candidate == 0 ? {directory, "expected.hex"}
+                                : $sformatf("%sexpected_ll%0d.hex", directory, 17 + candidate), case_cycles);
+      expected_lines[candidate] = file_lines;
+    end
+  endfunction
+
+  function automatic logic [31:0] case_ctrl();   return case_values[0][31:0]; endfunction
+  function automatic logic [31:0] case_step();   return case_values[1][31:0]; endfunction
+  function automatic logic [31:0] case_slicer(); return case_values[2][31:0]; endfunction
+
+  task automatic play_case(logic [31:0] ctrl);
+    model = new(21, xpm_pkg::EST_LANES, {case_values[4][15:0], case_values[5][15:0], case_values[6][15:0]},
+                32'h0);
+    model.write_registers(ctrl, case_step(), case_slicer());
+    @(posedge dsp_clk);
+    foreach (mismatches[k]) mismatches[k] = 0;
+    first_valid_in  = -1;
+    first_valid_out = -1;
+    last_valid_in   = -1;
+    last_valid_out  = -1;
+    valid_outputs   = 0;
+    case_index      = 0;
+    check_on        = 1'b0;
+    dsp_mode        = DSP_CASE;
+    while (dsp_mode == DSP_CASE) @(posedge dsp_clk);
+    check(mismatches[0] == 0, $sformatf("case %s: %0d cycles differ from expected.hex", case_name,
+                                        mismatches[0]));
+  endtask
+
+  task automatic expect_case_start(string context_text);
+    expect_angles(case_values[4][15:0], case_values[5][15:0], case_values[6][15:0],
+                  {context_text, " before the case"});
+  endtask
+
+  task automatic expect_case_end(string context_text);
+    dsp_cycles(SETTLE_CYCLES / 2);
+    expect_angles(case_values[7][15:0], case_values[8][15:0], case_values[9][15:0],
+                  {context_text, " at the end of the case"});
+    expect_register(STATUS, case_values[10][31:0], {context_text, " at the end of the case"});
+  endtask
+
+  // Reset, program, play and check one case
+  task automatic run_case(string name, bit sweep = 1'b0, logic [31:0] ctrl_codes = '0);
+    logic [31:0] ctrl;
+    load_case(name, sweep);
+    ctrl = case_ctrl() | ctrl_codes;
+    $display("case %s: %0d cycles, CTRL %h STEP %h SLICER %h", name, case_cycles, ctrl, case_step(),
+             case_slicer());
+    reset_both();
+    write_configuration(ctrl, case_step(), case_slicer());
+    dsp_cycles(SETTLE_CYCLES);
+    expect_case_start(name);
+    play_case(ctrl);
+    expect_case_end(name);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic test_workload();
+    int matching = 0;
+    int loop_latency = 0;
+    run_case("workload", 1'b1);
+
+    for (int candidate = 1; candidate < CANDIDATES; candidate++) begin
+      if (mismatches[candidate] == 0) begin
+        matching++;
+        loop_latency = 17 + candidate;
+      end
+    end
+    check(matching == 1, $sformatf("%0d of the loop latencies 18 to 24 match the outputs", matching));
+    check(first_valid_in >= 0 && first_valid_out > first_valid_in, "no valid output in the workload");
+    $display("FIGURE symbols_per_cycle %0.3f",
+             16.0 * valid_outputs / real'(last_valid_out - first_valid_out + 1));
+    $display("FIGURE io_latency_cycles %0d", first_valid_out - first_valid_in);
+    if (matching == 1) $display("FIGURE loop_latency_cycles %0d", loop_latency);
+    $display("FIGURE traffic_start_ns %0.3f", traffic_start_ns);
+    $display("FIGURE traffic_end_ns %0.3f", traffic_end_ns);
+  endtask
+
+  task automatic test_idle();
+    run_case("idle");
+    check(valid_outputs == 0, "sym_out_valid high in the idle case");
+    $display("FIGURE idle_start_ns %0.3f", case_start_ns);
+    $display("FIGURE idle_end_ns %0.3f", case_end_ns);
+  endtask
+
+  // A second pass with the spare code must give the same vectors
+  task automatic test_block(string name);
+    logic [31:0] ctrl;
+    run_case(name);
+    ctrl = case_ctrl();
+    if (ctrl[9:8] == 2'd2) run_case(name, 1'b0, 32'h0000_0300);
+    if (ctrl[5:4] == 2'd2) run_case(name, 1'b0, 32'h0000_0030);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] patterns [6];
+    logic [15:0] theta1, theta2, theta3;
+    logic [15:0] moved1, moved2, moved3;
+    logic [11:0] address;
+    logic [11:0] unmapped [10] = '{12'h01C, 12'h020, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400,
+                                   12'h800, 12'hFFC, 12'h024};
+    int          id, other;
+
+    reset_both();
+    bus_noise = 1'b1;
+
+    // Reset values
+    expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "reset");
+    expect_register(STATUS, 32'h0, "reset");
+    expect_angles(16'h0, 16'h0, 16'h0, "reset");
+
+    // Read and write of every field
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, $urandom, $urandom};
+    foreach (patterns[k]) begin
+      write_register(CTRL, patterns[k] & ~CLEAR);
+      expect_register(CTRL, patterns[k] & CTRL_MASK & ~CLEAR, "CTRL pattern");
+      write_register(STEP, patterns[k]);
+      expect_register(STEP, patterns[k] & STEP_MASK, "STEP pattern");
+      write_register(SLICER, patterns[k]);
+      expect_register(SLICER, patterns[k] & SLICER_MASK, "SLICER pattern");
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      write_register(CTRL, 32'h1 << bit_index);
+      expect_register(CTRL, (32'h1 << bit_index) & CTRL_MASK & ~CLEAR, "CTRL bit");
+    end
+    write_register(CTRL, 32'hFFFF_FFFF);
+    expect_register(CTRL, CTRL_MASK, "CTRL with CLEAR");
+    write_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET);
+
+    // Read-only registers
+    for (address = STATUS; address <= ANGLE3; address += 4) begin
+      id = push_write(address, 32'hFFFF_FFFF);
+      wait_done(id);
+      expect_okay(id);
+    end
+    expect_register(STATUS, 32'h0, "after writes to read-only registers");
+    expect_angles(16'h0, 16'h0, 16'h0, "after writes to read-only registers");
+    expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "after writes to read-only registers");
+
+    // Sizes, alignment and unmapped offsets
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      id = push(transfer(1'b1, CTRL, 32'h0000_0111, 3'(size)));
+      other = push(transfer(1'b0, STEP, '0, 3'(size)));
+      wait_done(other);
+      expect_error(id);
+      expect_error(other);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      id = push(transfer(1'b1, CTRL + 12'(offset), 32'h0000_0111));
+      other = push(transfer(1'b1, SLICER + 12'(offset), 32'h0000_0011));
+      wait_done(other);
+      expect_error(id);
+      expect_error(other);
+      id = push(transfer(1'b0, STEP + 12'(offset)));
+      wait_done(id);
+      expect_error(id);
+    end
+    foreach (unmapped[k]) begin
+      address = unmapped[k];
+      id = push_write(address, 32'hFFFF_FFFF);
+      other = push_read(address);
+      wait_done(other);
+      expect_error(id);
+      expect_error(other);
+    end
+    expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "after ERROR transfers");
+
+    // IDLE, BUSY, unselected and stretched transfers
+    id = push(transfer(1'b1, CTRL, 32'h0000_0331, 3'd2, IDLE));
+    other = push(transfer(1'b1, STEP, 32'h0000_0000, 3'd2, BUSY));
+    wait_done(other);
+    expect_okay(id);
+    expect_okay(other);
+    id = push(transfer(1'b1, SLICER, 32'h0000_0001, 3'd2, NONSEQ, 1'b0));
+    wait_done(id);
+    expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "after IDLE, BUSY and unselected transfers");
+    id = push_foreign(3);
+    other = push_write(SLICER, 32'h0000_0077);
+    wait_done(other);
+    expect_okay(other);
+    id = push_foreign(2);
+    other = push_read(SLICER);
+    wait_done(other);
+    expect_okay(other);
+    check(result(other).rdata === 32'h77, "SLICER read behind a stretched transfer");
+    id = push(transfer(1'b1, STEP, 32'h0012_3456, 3'd2, SEQ));
+    wait_done(id);
+    expect_okay(id, CONFIG_WAITS);
+    expect_register(STEP, 32'h0012_3456, "SEQ write");
+
+    // Back to back: a read right after a write sees the new value
+    hclk_cycles(20);
+    id = push_write(SLICER, 32'h0000_0033);
+    other = push_read(SLICER);
+    wait_done(other);
+    expect_okay(id);
+    expect_okay(other);
+    check(result(other).rdata === 32'h33, "read right after a write of SLICER");
+
+    // Waited transfers: a configuration write meeting a transfer is held
+    hclk_cycles(20);
+    id = push_write(CTRL, 32'h0000_0010);
+    other = push_read(STEP);
+    void'(push_write(STATUS, 32'h1234_5678));
+    void'(push_write(STEP, 32'h0001_0203));
+    void'(push_read(STEP));
+    void'(push_write(SLICER, 32'h0000_0044));
+    void'(push_read(CTRL));
+    wait_done(id + 6);
+    expect_okay(id);
+    expect_okay(other);
+    check(result(other).rdata === 32'h0012_3456, "STEP read during a transfer");
+    expect_okay(id + 2);
+    expect_okay(id + 3, CONFIG_WAITS);
+    check(result(id + 3).waits > 0, "configuration write during a transfer not held");
+    check(result(id + 4).rdata === 32'h0001_0203, "STEP read after a held write");
+    expect_okay(id + 5, CONFIG_WAITS);
+    check(result(id + 5).waits > 0, "second held configuration write not held");
+    check(result(id + 6).rdata === 32'h0000_0010, "CTRL read after held writes");
+    expect_register(SLICER, 32'h44, "held SLICER write");
+
+    // Both bundles of two writes in a row reach the data path
+    for (int order = 0; order < 2; order++) begin
+      write_configuration(CLEAR, 32'h0000_0000, SLICER_RESET);
+      hclk_cycles(20);
+      if (order == 0) begin
+        id = push_write(CTRL, ENABLE);
+        other = push_write(STEP, 32'h0014_1014);
+      end else begin
+        id = push_write(STEP, 32'h0014_1014);
+        other = push_write(CTRL, ENABLE);
+      end
+      wait_done(other);
+      expect_okay(other, CONFIG_WAITS);
+      traffic(96, 4);
+      read_angles(theta1, theta2, theta3);
+      check({theta1, theta2, theta3} != '0, $sformatf("two writes in a row (order %0d): no update", order));
+    end
+
+    // Angle snapshot: copies, 0 after hresetn, no stale ANGLE1
+    hreset_pulse(HCLK_RESET_CYCLES);
+    dsp_cycles(SETTLE_CYCLES);
+    expect_register(ANGLE2, 32'h0, "ANGLE2 after hresetn");
+    expect_register(ANGLE3, 32'h0, "ANGLE3 after hresetn");
+    read_angles(theta1, theta2, theta3);
+    check(theta1 != 16'h0 || theta2 != 16'h0 || theta3 != 16'h0, "angles lost at hresetn");
+    write_configuration(ENABLE, 32'h000C_1014, SLICER_RESET);
+    traffic(80, 4);
+    expect_register(ANGLE2, {{16{theta2[15]}}, theta2}, "ANGLE2 without ANGLE1");
+    expect_register(ANGLE3, {{16{theta3[15]}}, theta3}, "ANGLE3 without ANGLE1");
+    read_register(ANGLE1, value);
+    check(value[15:0] != theta1, "ANGLE1 did not refresh");
+    moved1 = value[15:0];
+    traffic(80, 4);
+    read_register(ANGLE1, value);
+    check(value[15:0] != moved1, "ANGLE1 stale after an abandoned sequence");
+    read_angles(moved1, moved2, moved3);
+    check(moved1 == value[15:0], "ANGLE1 changed with tracking stopped");
+    read_register(STATUS, value);
+    check(value[15:0] > 16'd0 && value[31:16] == 16'd0,
+          $sformatf("STATUS %h after continuous traffic", value));
+
+    // Block length codes, seen as latency with J from the angles
+    write_register(CTRL, 32'h0000_0000);
+    for (int code = 0; code < 4; code++) begin
+      logic [47:0] matrix;
+      write_register(CTRL, 32'(code) << 4);
+      dsp_cycles(SETTLE_CYCLES / 2);
+      current_matrix(matrix);
+      start_stream(io_latency(32'(code) << 4), matrix);
+      dsp_cycles(120);
+      end_stream();
+    end
+    bus_noise = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [15:0] theta1, theta2, theta3;
+    logic [47:0] matrix;
+    int          id;
+    longint      asserted;
+    longint      offsets [4] = '{0, 235, 470, 705};
+
+    // Both resets together at their minimum lengths, in mid-traffic
+    reset_both();
+    write_configuration(32'h0000_0201, 32'h0010_1010, 32'h0000_0040);
+    start_stream(28, IDENTITY, 4, 1'b0);
+    dsp_cycles(100);
+    fork
+      hreset_pulse(HCLK_RESET_CYCLES);
+      dsp_reset_pulse(DSP_RESET_CYCLES);
+    join
+    stop_stream(1'b0);
+    dsp_cycles(RELEASE_CYCLES);
+    expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "both resets");
+    expect_register(STATUS, 32'h0, "both resets");
+    expect_angles(16'h0, 16'h0, 16'h0, "both resets");
+    start_stream(40, IDENTITY);
+    dsp_cycles(100);
+    end_stream();
+
+    // dsp_rst_n alone, with a configuration write that meets it
+    write_configuration(32'h0000_0011, 32'h0018_1818, 32'h0000_0050);
+    start_stream(32, IDENTITY, 8, 1'b0);
+    dsp_cycles(120);
+    read_angles(theta1, theta2, theta3);
+    check({theta1, theta2, theta3} != '0, "no update before dsp_rst_n");
+    #((dsp_period_ps / 4) * 1ps);
+    dsp_rst_n = 1'b0;
+    asserted = dsp_cycle;
+    dsp_cycles(4);
+    stop_stream(1'b0);
+    hclk_cycles(2);
+    write_register(CTRL, 32'h0000_0000);
+    read_register(CTRL, value);
+    check(value === 32'h0, "CTRL read during dsp_rst_n");
+    check(!dsp_rst_n, "write meant to meet dsp_rst_n completed after its release");
+    while (dsp_cycle - asserted < DSP_RESET_CYCLES + 1) @(posedge dsp_clk);
+    void'(push_dsp_release());
+    id = push_read(STEP);
+    wait_done(id);
+    expect_okay(id);
+    check(result(id).rdata === 32'h0018_1818, "read in the first cycle after dsp_rst_n");
+    dsp_cycles(RELEASE_CYCLES);
+    expect_configuration(32'h0000_0000, 32'h0018_1818, 32'h0000_0050, "dsp_rst_n alone");
+    expect_register(STATUS, 32'h0, "dsp_rst_n alone");
+    expect_angles(16'h0, 16'h0, 16'h0, "dsp_rst_n alone");
+    start_stream(28, IDENTITY, 4);
+    dsp_cycles(100);
+    end_stream();
+
+    // dsp_rst_n alone at several clock phases, then the model from the first
+    // block. In odd passes CTRL is written while dsp_rst_n is asserted.
+    load_case("block4", 1'b0);
+    foreach (offsets[k]) begin
+      write_configuration(k % 2 == 0 ? case_ctrl() : 32'h0000_0010, case_step(), case_slicer());
+      start_stream(28, IDENTITY, 4, 1'b0);
+      dsp_cycles(60);
+      set_hclk_phase(offsets[k]);
+      fork
+        dsp_reset_pulse(DSP_RESET_CYCLES);
+        begin
+          stop_stream(1'b0);
+          if (k % 2 == 1) begin
+            write_register(CTRL, case_ctrl());
+            check(!dsp_rst_n, "write meant to meet dsp_rst_n completed after its release");
+          end
+        end
+      join
+
+      // Line 3 of block4, its first valid cycle, is captured at the 66th
+      // rising edge after release.
+      dsp_cycles(61);
+      play_case(case_ctrl());
+      expect_case_end($sformatf("block4 after dsp_rst_n at offset %0d ps", offsets[k]));
+    end
+
+    // hresetn alone keeps the angles, counts and data path
+    reset_both();
+    load_case("resets_a", 1'b0);
+    write_configuration(case_ctrl(), case_step(), case_slicer());
+    dsp_cycles(SETTLE_CYCLES);
+    play_case(case_ctrl());
+    expect_case_end("resets_a");
+    hreset_pulse(HCLK_RESET_CYCLES);
+    dsp_cycles(SETTLE_CYCLES);
+    load_case("resets_b", 1'b0);
+    expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "hresetn alone");
+    check(case_ctrl() == CTRL_RESET && case_step() == STEP_RESET && case_slicer() == SLICER_RESET,
+          "resets_b does not start from the reset configuration");
+    expect_case_start("resets_b");
+    play_case(case_ctrl());
+    expect_case_end("resets_b");
+
+    // hresetn alone in mid-traffic disturbs no symbol
+    current_matrix(matrix);
+    start_stream(40, matrix);
+    dsp_cycles(60);
+    hreset_pulse(HCLK_RESET_CYCLES);
+    dsp_cycles(100);
+    end_stream();
+
+    // A transfer in the first cycle after hresetn waits up to three cycles
+    // for the register file, and a configuration write then also waits for
+    // the bundle that the register file resends after reset.
+    id = push_hreset(HCLK_RESET_CYCLES);
+    id = push_write(CTRL, 32'h0000_0010);
+    wait_done(id);
+    expect_okay(id, 3 + CONFIG_WAITS);
+    expect_register(CTRL, 32'h0000_0010, "write in the first cycle after hresetn");
+    dsp_cycles(SETTLE_CYCLES);
+    current_matrix(matrix);
+    start_stream(32, matrix, 8);
+    dsp_cycles(80);
+    end_stream();
+    id = push_hreset(HCLK_RESET_CYCLES);
+    id = push_read(CTRL);
+    wait_done(id);
+    expect_okay(id, 3);
+    check(result(id).rdata === CTRL_RESET, "read in the first cycle after hresetn");
+    id = push_hreset(HCLK_RESET_CYCLES);
+    id = push_write(STEP, 32'h0001_0101);
+    void'(push_read(STEP));
+    wait_done(id + 1);
+    expect_okay(id, 3 + CONFIG_WAITS);
+    expect_okay(id + 1);
+    check(result(id + 1).rdata === 32'h0001_0101, "read behind a write in the first cycle after hresetn");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Crossings
+  // --------------------------------------------------------------------------
+  task automatic test_crossing();
+    logic [15:0] theta1, theta2, theta3;
+    logic [31:0] value;
+    logic [47:0] matrix;
+    int          id, other, changes, position;
+
+    reset_both();
+    write_configuration(ENABLE, 32'h0010_1010, SLICER_RESET);
+
+    // CLEAR next to another write, at eight phases
+    for (int phase = 0; phase < 8; phase++) begin
+      traffic(48, 4);
+      read_angles(theta1, theta2, theta3);
+      check({theta1, theta2, theta3} != '0, $sformatf("phase %0d: no update before CLEAR", phase));
+      set_hclk_phase(phase * dsp_period_ps / 8);
+      if (phase % 2 == 0) begin
+        id = push_write(CTRL, ENABLE | CLEAR);
+        other = push_write(STEP, phase % 4 == 0 ? 32'h0010_1010 : 32'h0012_1212);
+      end else begin
+        id = push_write(SLICER, 32'h0000_0040 + 32'(phase));
+        other = push_write(CTRL, ENABLE | CLEAR);
+      end
+      wait_done(other);
+      expect_okay(id, CONFIG_WAITS);
+      expect_okay(other, CONFIG_WAITS);
+      dsp_cycles(SETTLE_CYCLES / 2);
+      expect_angles(16'h0, 16'h0, 16'h0, $sformatf("phase %0d: CLEAR", phase));
+      traffic(48, 4);
+      read_angles(theta1, theta2, theta3);
+      check({theta1, theta2, theta3} != '0, $sformatf("phase %0d: no update after CLEAR", phase));
+      set_hclk_phase((phase * dsp_period_ps) / 8 + dsp_period_ps / 16);
+      id = push_write(CTRL, ENABLE);
+      other = push_write(STEP, 32'h0010_1010);
+      void'(push_write(CTRL, ENABLE));
+      wait_done(other + 1);
+      dsp_cycles(SETTLE_CYCLES / 2);
+      expect_angles(theta1, theta2, theta3, $sformatf("phase %0d: writes after CLEAR", phase));
+    end
+
+    // CLEAR meeting sb_clear
+    fork
+      write_register(CTRL, ENABLE | CLEAR);
+      pulse_sb_clear();
+    join
+    dsp_cycles(SETTLE_CYCLES / 2);
+    expect_angles(16'h0, 16'h0, 16'h0, "CLEAR with sb_clear");
+
+    // Snapshots during updates at B = 4, each a state that the model passed
+    // through, in order
+    write_configuration(ENABLE, 32'h0018_1C20, SLICER_RESET);
+    dsp_cycles(SETTLE_CYCLES / 2);
+    start_model_stream(4);
+    changes = 0;
+    position = 0;
+    for (int read = 0; read < 48; read++) begin
+      int found = -1;
+      set_hclk_phase(longint'($urandom_range(int'(dsp_period_ps) - 1)));
+      read_angles(theta1, theta2, theta3);
+      for (int index = position; index < model.trajectory.size() && found < 0; index++)
+        if (model.trajectory[index] == {theta1, theta2, theta3}) found = index;
+      check(found >= 0, $sformatf("snapshot read %0d: angles %h %h %h are no state of the model since the last read",
+                                  read, theta1, theta2, theta3));
+      if (found > position) changes++;
+      if (found >= 0) position = found;
+      hclk_cycles($urandom_range(12));
+      read_register(ANGLE3, value);
+      check(value[15:0] == theta3, "ANGLE3 without ANGLE1 during updates");
+      read_register(ANGLE2, value);
+      check(value[15:0] == theta2, "ANGLE2 without ANGLE1 during updates");
+    end
+    end_model_stream("snapshot reads");
+    check(changes >= 24, $sformatf("angles changed in only %0d of 48 snapshot reads", changes));
+
+    // Writes with an unchanged BLOCK_LENGTH disturb no symbol
+    dsp_cycles(SETTLE_CYCLES / 2);
+    current_matrix(matrix);
+    hold_level = 1'b1;
+    start_stream(28, matrix, 4);
+    allow_matrix(IDENTITY);
+    for (int write = 0; write < 10; write++) begin
+      set_hclk_phase(longint'(write) * dsp_period_ps / 10);
+      case (write)
+        0: write_register(CTRL, ENABLE);
+        1: write_register(CTRL, 32'h0000_0000);
+        2: write_register(CTRL, 32'h0000_0200);
+        3: write_register(STEP, 32'h0020_2020);
+        4: write_register(SLICER, 32'h0000_0030);
+        5: write_register(CTRL, ENABLE | 32'h0000_0100);
+        6: write_register(CTRL, CLEAR | 32'h0000_0100);
+        7: write_register(CTRL, 32'h0000_0100);
+        8: write_register(CTRL, ENABLE);
+        default: write_register(CTRL, 32'h0000_0000);
+      endcase
+      dsp_cycles(30);
+    end
+    end_stream();
+    hold_level = 1'b0;
+    check(matrix_index == 1 || matrix == IDENTITY, "CLEAR during traffic not seen at the outputs");
+
+    // A BLOCK_LENGTH change restarts the stream at the new latency
+    write_register(CTRL, 32'h0000_0000);
+    dsp_cycles(SETTLE_CYCLES / 2);
+    start_stream(28, IDENTITY, 4);
+    dsp_cycles(60);
+    for (int change = 0; change < 4; change++) begin
+      logic [31:0] ctrl = change == 0 ? 32'h10 : change == 1 ? 32'h20 : change == 2 ? 32'h00 : 32'h30;
+      expect_restart(io_latency(ctrl));
+      write_register(CTRL, ctrl);
+      dsp_cycles(120);
+      check(restart_phase == 3, $sformatf("no restart after CTRL %h", ctrl));
+      @(posedge dsp_clk);
+      restart_phase = 0;
+    end
+    end_stream();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets at random points
+  // --------------------------------------------------------------------------
+  task automatic test_reset_random();
+    logic [31:0] ctrl, step, slicer, value;
+    logic [15:0] theta1, theta2, theta3;
+    int          id, kind;
+
+    reset_both();
+    ctrl   = CTRL_RESET;
+    step   = STEP_RESET;
+    slicer = SLICER_RESET;
+    for (int iteration = 0; iteration < 36; iteration++) begin
+      int offset = iteration % 12;
+      kind = iteration / 12;
+
+      // Random start state
+      step   = {8'h0, 8'($urandom_range(255, 8)), 8'($urandom_range(255, 8)), 8'($urandom_range(255, 8))};
+      slicer = 32'($urandom_range(255, 16));
+      write_register(STEP, step);
+      write_register(SLICER, slicer);
+      write_register(CTRL, $urandom & CTRL_MASK);
+      valid_percent = $urandom_range(100, 80);
+      start_stream(40, IDENTITY, 4 << $urandom_range(2), 1'b0);
+      for (int activity = 0; activity < 4; activity++) begin
+        dsp_cycles($urandom_range(40, 5));
+        if ($urandom_range(1)) pulse_sb_clear();
+        read_register(12'(4 * $urandom_range(6)), value);
+      end
+
+      // Configuration write, then a reset offset cycles into its transfer
+      ctrl = $urandom & CTRL_MASK;
+      id = push_write(CTRL, ctrl);
+      if (kind == 0) begin
+        wait_done(id);
+        hclk_cycles(offset);
+        #($urandom_range(2499) * 1ps);
+        dsp_reset_pulse(DSP_RESET_CYCLES);
+      end else begin
+        void'(push_idle(offset + 1));
+        fork
+          hreset_pulse(HCLK_RESET_CYCLES);
+          if (kind == 2) begin
+            wait (hresetn == 1'b0);
+            #($urandom_range(940) * 1ps);
+            dsp_reset_pulse(DSP_RESET_CYCLES);
+          end
+        join
+        ctrl   = CTRL_RESET;
+        step   = STEP_RESET;
+        slicer = SLICER_RESET;
+      end
+      stop_stream(1'b0);
+      valid_percent = 100;
+      dsp_cycles(RELEASE_CYCLES + 48);
+
+      // Recovery
+      expect_configuration(ctrl, step, slicer, $sformatf("reset %0d at offset %0d", kind, offset));
+      read_angles(theta1, theta2, theta3);
+      if (kind != 1) begin
+        check({theta1, theta2, theta3} == '0, $sformatf("reset %0d at offset %0d: angles %h %h %h",
+                                                        kind, offset, theta1, theta2, theta3));
+        expect_register(STATUS, 32'h0, $sformatf("reset %0d at offset %0d", kind, offset));
+      end
+      hold_percent  = 10;
+      clear_percent = 1;
+      start_model_stream(block_cycles(ctrl));
+      dsp_cycles(6 * block_cycles(ctrl));
+      end_model_stream($sformatf("traffic after reset %0d at offset %0d", kind, offset));
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    int seed;
+    dsp_rst_n    = 1'b0;
+    hresetn      = 1'b0;
+    sym_in_data  = '0;
+    sym_in_valid = 1'b0;
+    sym_in_start = 1'b0;
+    sb_hold      = 1'b0;
+    sb_clear     = 1'b0;
+    hsel         = 1'b0;
+    haddr        = '0;
+    htrans       = IDLE;
+    hwrite       = 1'b0;
+    hsize        = 3'd2;
+    hburst       = 3'd0;
+    hprot        = 4'b0011;
+    hwdata       = '0;
+    scan_enable  = 1'b0;
+    scan_in      = '0;
+    foreach (history_valid[k]) begin
+      history_valid[k] = 1'b0;
+      history_start[k] = 1'b0;
+      history_data[k]  = '0;
+    end
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) bench_fail("no +test given");
+    $display("test %s, dsp_clk %0d ps, hclk %0d ps", test_name, dsp_period_ps, hclk_period_ps);
+
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "block4":       test_block("block4");
+      "block8":       test_block("block8");
+      "framing":      test_block("framing");
+      "sideband":     test_block("sideband");
+      "idle_gaps":    test_block("idle_gaps");
+      "registers":    test_registers();
+      "resets":       test_resets();
+      "crossing":     test_crossing();
+      "reset_random": test_reset_random();
+      default:        bench_fail("unknown test");
+    endcase
+
+    ahb_drain();
+    if (error_count != 0) bench_fail($sformatf("%0d errors", error_count));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    bench_fail($sformatf("watchdog at %0.0f ns", WATCHDOG_NS));
+  end
+
+endmodule

@@ -28,7 +28,7 @@ module xpm_config_receiver
   output logic [7:0]                     config_slicer_scale
 );
 
-  localparam logic [CONFIG_BUNDLE_WIDTH-1:0] RESET_BUNDLE = {1'b0, 8'h40, 24'h101010, QPSK, BLOCK_16, 1'b0};
+  localparam logic [CONFIG_BUNDLE_WIDTH-1:0] RESET_BUNDLE = {1'b0, RESET_SLICER_SCALE, RESET_STEP, QPSK, RESET_BLOCK_LENGTH, 1'b0};
 
   // ==========================================================================
   // Four-phase handshake
@@ -65,6 +65,8 @@ module xpm_config_receiver
   logic [1:0]                     constellation;
   logic [7:0]                     slicer_scale;
   logic                           clear_toggle;
+  logic                           length_changed;
+  logic                           length_changed_late;
 
   always_comb begin
     if (config_reset) begin
@@ -88,9 +90,6 @@ module xpm_config_receiver
   assign block_length_next = length_code_next[1] ? BLOCK_16 : length_code_next;
 
   // Events for the band, one edge after the copy changes
-  logic length_changed;
-  logic length_changed_late;
-
   always_ff @(posedge clk) begin
     updated             <= load || config_reset;
     clear               <= load && shadow[CONFIG_BUNDLE_WIDTH-1] != clear_toggle;

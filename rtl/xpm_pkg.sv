@@ -45,6 +45,11 @@ package xpm_pkg;
   localparam int SRAM_DELAY_BASE = 18;
   localparam int IO_LATENCY_BASE = 24;
 
+  // Register reset values
+  localparam logic [1:0]              RESET_BLOCK_LENGTH = BLOCK_16;
+  localparam logic [3*STEP_WIDTH-1:0] RESET_STEP         = 24'h101010;
+  localparam logic [7:0]              RESET_SLICER_SCALE = 8'h40;
+
   // Crossing bundles
   localparam int COUNT_WIDTH         = 16;
   localparam int CONFIG_BUNDLE_WIDTH = 38;

@@ -35,10 +35,6 @@ module xpm_register_slave
   localparam logic [2:0] INDEX_ANGLE2 = 3'd5;
   localparam logic [2:0] INDEX_ANGLE3 = 3'd6;
 
-  localparam logic [1:0]              RESET_BLOCK_LENGTH = BLOCK_16;
-  localparam logic [3*STEP_WIDTH-1:0] RESET_STEP         = 24'h101010;
-  localparam logic [7:0]              RESET_SLICER_SCALE = 8'h40;
-
   // ==========================================================================
   // Address phase, reset by the raw hresetn
   // ==========================================================================

@@ -49,10 +49,7 @@ module xpm_partition
   logic                    symbol_start;
   logic [MATRIX_WIDTH-1:0] matrix;
   logic                    matrix_load;
-  logic                    enable;
-  logic [1:0]              block_length;
-  logic [1:0]              constellation;
-  logic [7:0]              slicer_scale;
+  config_t                 configuration;
 
   always_ff @(posedge dsp_clk) begin
     reset         <= dsp_reset;
@@ -61,18 +58,14 @@ module xpm_partition
     symbol_start  <= sym_in_start;
     matrix        <= matrix_data;
     matrix_load   <= matrix_valid;
-    enable        <= config_enable;
-    block_length  <= config_block_length;
-    constellation <= config_constellation;
-    slicer_scale  <= config_slicer_scale;
+    configuration <= {config_enable, config_block_length, config_constellation, config_slicer_scale};
   end
 
   // ==========================================================================
   // Activity counter and root clock gate, ungated
   // ==========================================================================
 
-  config_t    config_current;
-  config_t    config_previous;
+  config_t    configuration_previous;
   logic       config_changed;
   logic       block_length_changed;
   logic       activity;
@@ -80,15 +73,17 @@ module xpm_partition
   logic       gate_enable;
   logic       gated_clk;
 
-  assign config_current       = {enable, block_length, constellation, slicer_scale};
-  assign config_changed       = config_current != config_previous;
-  assign block_length_changed = block_length != config_previous.block_length;
-
   always_ff @(posedge dsp_clk) begin
-    config_previous <= config_current;
+    configuration_previous <= configuration;
   end
 
-  // Gate stays open for the drain time after the last activity
+  assign config_changed       = configuration != configuration_previous;
+  assign block_length_changed = configuration.block_length != configuration_previous.block_length;
+
+  // The enable comes straight from the ungated pin registers, so that the
+  // first valid cycle after idle opens the gate for the next edge. The drain
+  // count keeps it open for 64 edges after the last activity, longer than the
+  // deepest pipeline (40 cycles at blocks of 16).
   assign activity = reset || symbol_valid || matrix_load || config_changed;
 
   always_ff @(posedge dsp_clk) begin
@@ -147,7 +142,7 @@ module xpm_partition
     .restart      (block_length_changed),
     .symbol_valid (symbol_valid),
     .symbol_start (symbol_start),
-    .block_length (block_length),
+    .block_length (configuration.block_length),
     .block_first  (block_first),
     .block_last   (block_last)
   );
@@ -157,8 +152,8 @@ module xpm_partition
       .clk           (gated_clk),
       .symbol        (symbol_data[32*lane +: 32]),
       .matrix        (estimation_matrix),
-      .constellation (constellation),
-      .slicer_scale  (slicer_scale),
+      .constellation (configuration.constellation),
+      .slicer_scale  (configuration.slicer_scale),
       .gradient      (symbol_gradient[3*SYMBOL_GRADIENT_WIDTH*lane +: 3*SYMBOL_GRADIENT_WIDTH])
     );
   end
@@ -166,7 +161,7 @@ module xpm_partition
   xpm_block_accumulator u_accumulator (
     .clk             (gated_clk),
     .reset           (reset),
-    .enable          (enable),
+    .enable          (configuration.enable),
     .block_first     (block_first),
     .block_last      (block_last),
     .symbol_gradient (symbol_gradient),
@@ -183,7 +178,7 @@ module xpm_partition
   xpm_delay_line u_delay_line (
     .clk          (gated_clk),
     .reset        (reset),
-    .block_length (block_length),
+    .block_length (configuration.block_length),
     .write_data   (symbol_data),
     .read_data    (delayed_data)
   );

@@ -730,8 +730,11 @@ module xpm_tracker_tb;
     // The bench's model must agree with the vectors
     modelled = model.step(line[512], line[513], line[511:0], line[514], line[515]);
     if (modelled != {expected_lines[0][case_index][512], expected_lines[0][case_index][513],
-                     expected_lines[0][case_index][511:0]})
-      bench_fail($sformatf("the bench's model differs from %s/expected.hex in cycle %0d", case_name, case_index));
+                     expected_lines[0][case_index][511:0]}) begin
+      model_errors++;
+      if (model_errors == 1)
+        check(1'b0, $sformatf("the bench's model differs from %s/expected.hex in cycle %0d", case_name, case_index));
+    end
 
     // Outputs of this cycle
     for (int candidate = 0; candidate < candidate_count; candidate++) begin
@@ -967,6 +970,7 @@ module xpm_tracker_tb;
     model = new(21, xpm_pkg::EST_LANES, {case_values[4][15:0], case_values[5][15:0], case_values[6][15:0]},
                 32'h0);
     model.write_registers(ctrl, case_step(), case_slicer());
+    model_errors = 0;
     @(posedge dsp_clk);
     foreach (mismatches[k]) mismatches[k] = 0;
     first_valid_in  = -1;
@@ -1353,6 +1357,7 @@ module xpm_tracker_tb;
     id = push_write(CTRL, 32'h0000_0010);
     wait_done(id);
     expect_okay(id, 3 + CONFIG_WAITS);
+    $display("write in the first cycle after hresetn: %0d wait states", result(id).waits);
     expect_register(CTRL, 32'h0000_0010, "write in the first cycle after hresetn");
     dsp_cycles(SETTLE_CYCLES);
     current_matrix(matrix);
@@ -1363,6 +1368,7 @@ module xpm_tracker_tb;
     id = push_read(CTRL);
     wait_done(id);
     expect_okay(id, 3);
+    $display("read in the first cycle after hresetn: %0d wait states", result(id).waits);
     check(result(id).rdata === CTRL_RESET, "read in the first cycle after hresetn");
     id = push_hreset(HCLK_RESET_CYCLES);
     id = push_write(STEP, 32'h0001_0101);
@@ -1376,6 +1382,9 @@ module xpm_tracker_tb;
   // --------------------------------------------------------------------------
   // Crossings
   // --------------------------------------------------------------------------
+  localparam int CLEAR_PHASES   = 16;
+  localparam int SNAPSHOT_READS = 96;
+
   task automatic test_crossing();
     logic [15:0] theta1, theta2, theta3;
     logic [31:0] value;
@@ -1385,12 +1394,12 @@ module xpm_tracker_tb;
     reset_both();
     write_configuration(ENABLE, 32'h0010_1010, SLICER_RESET);
 
-    // CLEAR next to another write, at eight phases
-    for (int phase = 0; phase < 8; phase++) begin
+    // CLEAR next to another write, at a spread of clock phases
+    for (int phase = 0; phase < CLEAR_PHASES; phase++) begin
       traffic(48, 4);
       read_angles(theta1, theta2, theta3);
       check({theta1, theta2, theta3} != '0, $sformatf("phase %0d: no update before CLEAR", phase));
-      set_hclk_phase(phase * dsp_period_ps / 8);
+      set_hclk_phase(phase * dsp_period_ps / CLEAR_PHASES);
       if (phase % 2 == 0) begin
         id = push_write(CTRL, ENABLE | CLEAR);
         other = push_write(STEP, phase % 4 == 0 ? 32'h0010_1010 : 32'h0012_1212);
@@ -1406,7 +1415,7 @@ module xpm_tracker_tb;
       traffic(48, 4);
       read_angles(theta1, theta2, theta3);
       check({theta1, theta2, theta3} != '0, $sformatf("phase %0d: no update after CLEAR", phase));
-      set_hclk_phase((phase * dsp_period_ps) / 8 + dsp_period_ps / 16);
+      set_hclk_phase((2 * phase + 1) * dsp_period_ps / (2 * CLEAR_PHASES));
       id = push_write(CTRL, ENABLE);
       other = push_write(STEP, 32'h0010_1010);
       void'(push_write(CTRL, ENABLE));
@@ -1430,7 +1439,7 @@ module xpm_tracker_tb;
     start_model_stream(4);
     changes = 0;
     position = 0;
-    for (int read = 0; read < 48; read++) begin
+    for (int read = 0; read < SNAPSHOT_READS; read++) begin
       int found = -1;
       set_hclk_phase(longint'($urandom_range(int'(dsp_period_ps) - 1)));
       read_angles(theta1, theta2, theta3);
@@ -1447,7 +1456,8 @@ module xpm_tracker_tb;
       check(value[15:0] == theta2, "ANGLE2 without ANGLE1 during updates");
     end
     end_model_stream("snapshot reads");
-    check(changes >= 24, $sformatf("angles changed in only %0d of 48 snapshot reads", changes));
+    check(changes >= SNAPSHOT_READS / 2,
+          $sformatf("angles changed in only %0d of %0d snapshot reads", changes, SNAPSHOT_READS));
 
     // Writes with an unchanged BLOCK_LENGTH disturb no symbol
     dsp_cycles(SETTLE_CYCLES / 2);
@@ -1495,6 +1505,15 @@ module xpm_tracker_tb;
   // --------------------------------------------------------------------------
   // Resets at random points
   // --------------------------------------------------------------------------
+  // Each kind of reset is asserted at every hclk cycle of a configuration
+  // transfer: dsp_rst_n after the write, dsp_rst_n with the write meeting it,
+  // hresetn, and both.
+  localparam int RESET_AFTER_WRITE = 0;
+  localparam int RESET_UNDER_WRITE = 1;
+  localparam int RESET_HCLK        = 2;
+  localparam int RESET_BOTH        = 3;
+  localparam int RESET_OFFSETS     = 12;
+
   task automatic test_reset_random();
     logic [31:0] ctrl, step, slicer, value;
     logic [15:0] theta1, theta2, theta3;
@@ -1504,9 +1523,9 @@ module xpm_tracker_tb;
     ctrl   = CTRL_RESET;
     step   = STEP_RESET;
     slicer = SLICER_RESET;
-    for (int iteration = 0; iteration < 36; iteration++) begin
-      int offset = iteration % 12;
-      kind = iteration / 12;
+    for (int iteration = 0; iteration < 4 * RESET_OFFSETS; iteration++) begin
+      int offset = iteration % RESET_OFFSETS;
+      kind = iteration / RESET_OFFSETS;
 
       // Random start state
       step   = {8'h0, 8'($urandom_range(255, 8)), 8'($urandom_range(255, 8)), 8'($urandom_range(255, 8))};
@@ -1522,19 +1541,29 @@ module xpm_tracker_tb;
         read_register(12'(4 * $urandom_range(6)), value);
       end
 
-      // Configuration write, then a reset offset cycles into its transfer
+      // Configuration write and reset, offset cycles apart
       ctrl = $urandom & CTRL_MASK;
-      id = push_write(CTRL, ctrl);
-      if (kind == 0) begin
+      if (kind == RESET_AFTER_WRITE) begin
+        id = push_write(CTRL, ctrl);
         wait_done(id);
         hclk_cycles(offset);
         #($urandom_range(2499) * 1ps);
         dsp_reset_pulse(DSP_RESET_CYCLES);
+      end else if (kind == RESET_UNDER_WRITE) begin
+        fork
+          dsp_reset_pulse(DSP_RESET_CYCLES);
+          begin
+            hclk_cycles(offset + 1);
+            write_register(CTRL, ctrl);
+            check(!dsp_rst_n, "write meant to meet dsp_rst_n completed after its release");
+          end
+        join
       end else begin
+        id = push_write(CTRL, ctrl);
         void'(push_idle(offset + 1));
         fork
           hreset_pulse(HCLK_RESET_CYCLES);
-          if (kind == 2) begin
+          if (kind == RESET_BOTH) begin
             wait (hresetn == 1'b0);
             #($urandom_range(940) * 1ps);
             dsp_reset_pulse(DSP_RESET_CYCLES);
@@ -1551,7 +1580,7 @@ module xpm_tracker_tb;
       // Recovery
       expect_configuration(ctrl, step, slicer, $sformatf("reset %0d at offset %0d", kind, offset));
       read_angles(theta1, theta2, theta3);
-      if (kind != 1) begin
+      if (kind != RESET_HCLK) begin
         check({theta1, theta2, theta3} == '0, $sformatf("reset %0d at offset %0d: angles %h %h %h",
                                                         kind, offset, theta1, theta2, theta3));
         expect_register(STATUS, 32'h0, $sformatf("reset %0d at offset %0d", kind, offset));

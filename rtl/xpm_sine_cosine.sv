@@ -160,25 +160,40 @@ module xpm_sine_cosine
   endfunction
 
   // ==========================================================================
-  // Quadrant fold and table, edge 13
+  // Quadrant fold, table and interpolation products, edge 13
   // ==========================================================================
 
-  logic [1:0]  quadrant [3];
+  logic [5:0]  table_index [3];
   logic [7:0]  fraction [3];
-  logic [14:0] sine_base [3];
   logic [8:0]  sine_step [3];
-  logic [14:0] cosine_base [3];
   logic [8:0]  cosine_step [3];
+  logic [16:0] sine_product [3];
+  logic [16:0] cosine_product [3];
+  logic [1:0]  quadrant [3];
+  logic [14:0] sine_base [3];
+  logic [14:0] cosine_base [3];
+  logic [8:0]  sine_offset [3];
+  logic [8:0]  cosine_offset [3];
   logic        table_valid;
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      table_index[index]    = angle[ANGLE_WIDTH*index + 8 +: 6];
+      fraction[index]       = angle[ANGLE_WIDTH*index +: 8];
+      sine_step[index]      = quarter_step(table_index[index]);
+      cosine_step[index]    = quarter_step(6'd63 - table_index[index]);
+      sine_product[index]   = 17'(sine_step[index]) * 17'(fraction[index]);
+      cosine_product[index] = 17'(cosine_step[index]) * 17'(fraction[index]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
-      quadrant[index]    <= angle[ANGLE_WIDTH*index + 14 +: 2];
-      fraction[index]    <= angle[ANGLE_WIDTH*index +: 8];
-      sine_base[index]   <= quarter_wave({1'b0, angle[ANGLE_WIDTH*index + 8 +: 6]});
-      sine_step[index]   <= quarter_step(angle[ANGLE_WIDTH*index + 8 +: 6]);
-      cosine_base[index] <= quarter_wave(7'd64 - 7'(angle[ANGLE_WIDTH*index + 8 +: 6]));
-      cosine_step[index] <= quarter_step(6'd63 - angle[ANGLE_WIDTH*index + 8 +: 6]);
+      quadrant[index]      <= angle[ANGLE_WIDTH*index + 14 +: 2];
+      sine_base[index]     <= quarter_wave({1'b0, table_index[index]});
+      cosine_base[index]   <= quarter_wave(7'd64 - 7'(table_index[index]));
+      sine_offset[index]   <= sine_product[index][16:8];
+      cosine_offset[index] <= cosine_product[index][16:8];
     end
   end
 
@@ -191,52 +206,42 @@ module xpm_sine_cosine
   end
 
   // ==========================================================================
-  // Interpolation, edge 14
+  // Interpolation and rounding to Q1.10, edge 14
   // ==========================================================================
 
-  logic [16:0] sine_product [3];
-  logic [16:0] cosine_product [3];
-  logic [1:0]  quadrant_late [3];
   logic [14:0] sine_value [3];
   logic [14:0] cosine_value [3];
-  logic        value_valid;
+  logic [1:0]  quadrant_late [3];
+  logic [10:0] sine_rounded [3];
+  logic [10:0] cosine_rounded [3];
+  logic        rounded_valid;
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      sine_product[index]   = 17'(sine_step[index]) * 17'(fraction[index]);
-      cosine_product[index] = 17'(cosine_step[index]) * 17'(fraction[index]);
+      sine_value[index]   = sine_base[index] + 15'(sine_offset[index]);
+      cosine_value[index] = cosine_base[index] - 15'(cosine_offset[index]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
-      quadrant_late[index] <= quadrant[index];
-      sine_value[index]    <= sine_base[index] + 15'(sine_product[index][16:8]);
-      cosine_value[index]  <= cosine_base[index] - 15'(cosine_product[index][16:8]);
+      quadrant_late[index]  <= quadrant[index];
+      sine_rounded[index]   <= 11'((sine_value[index] + 15'd8) >> 4);
+      cosine_rounded[index] <= 11'((cosine_value[index] + 15'd8) >> 4);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      value_valid <= 1'b0;
+      rounded_valid <= 1'b0;
     end else begin
-      value_valid <= table_valid;
+      rounded_valid <= table_valid;
     end
   end
 
   // ==========================================================================
-  // Rounding to Q1.10 and quadrant unfold, edge 15
+  // Quadrant unfold, edge 15
   // ==========================================================================
-
-  logic [10:0] sine_rounded [3];
-  logic [10:0] cosine_rounded [3];
-
-  always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      sine_rounded[index]   = 11'((sine_value[index] + 15'd8) >> 4);
-      cosine_rounded[index] = 11'((cosine_value[index] + 15'd8) >> 4);
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
@@ -265,7 +270,7 @@ module xpm_sine_cosine
     if (reset) begin
       valid <= 1'b0;
     end else begin
-      valid <= value_valid;
+      valid <= rounded_valid;
     end
   end
 

@@ -100,6 +100,11 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
   fail "$unconnected supply pins are unconnected"
 }
+# Cells from global placement are not on their rows yet, so the grid is
+# checked with them unplaced, and their own supply pins are counted above.
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} { $inst setPlacementStatus NONE }
+}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     fail "check_power_grid $net: $message"

@@ -17,7 +17,7 @@ module xpm_tracker_tb;
   localparam int          HISTORY      = 128;
   localparam int          MATRICES     = 4;
   localparam int          ERROR_LIMIT  = 12;
-  localparam realtime     WATCHDOG_NS  = 400_000.0;
+  localparam realtime     WATCHDOG_NS  = 100_000.0;
 
   localparam logic [11:0] CTRL         = 12'h000;
   localparam logic [11:0] STEP         = 12'h004;
@@ -224,6 +224,7 @@ module xpm_tracker_tb;
   int          reset_id      = -1;
   int          foreign_left  = 0;
   bit          bus_noise     = 1'b0;
+  int          cycles_since_hreset = 0;
   bit          sample_ready  = 1'b1;
   bit          sample_resp   = 1'b0;
   logic [31:0] sample_rdata  = '0;
@@ -246,7 +247,7 @@ module xpm_tracker_tb;
     end
     results[slot].cycles++;
     if (!sample_ready) results[slot].waits++;
-    if (results[slot].cycles == 200) check(1'b0, $sformatf("AHB data phase of command %0d held for 200 cycles", data_id));
+    if (results[slot].cycles == 200) bench_fail($sformatf("%s held for 200 cycles", describe(data_id)));
     if (sample_ready) begin
       results[slot].rdata = sample_rdata;
       if (results[slot].resp_trace == '0)
@@ -335,6 +336,10 @@ module xpm_tracker_tb;
       htrans = command.trans;
       hwrite = command.write;
       hsize  = command.size;
+      if (bus_noise) begin
+        hburst = 3'($urandom);
+        hprot  = 4'($urandom);
+      end
     end else begin
       hsel   = 1'b0;
       htrans = IDLE;
@@ -356,6 +361,13 @@ module xpm_tracker_tb;
     sample_rdata = hrdata;
     if (hresetn && hrdata !== 32'h0 && !(data_owner == OWNER_SLAVE && is_read_transfer(data_id) && hreadyout))
       check(1'b0, $sformatf("hrdata %h outside the last cycle of a read data phase", hrdata));
+
+    // Outside its data phases the slave shows ready and OKAY, once its
+    // register file is out of reset
+    if (!hresetn) cycles_since_hreset = 0;
+    else if (cycles_since_hreset < 8) cycles_since_hreset++;
+    if (cycles_since_hreset > 4 && data_owner != OWNER_SLAVE && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      check(1'b0, $sformatf("hreadyout %b hresp %b outside a data phase", hreadyout, hresp));
   end
 
   // --------------------------------------------------------------------------
@@ -907,12 +919,21 @@ module xpm_tracker_tb;
     expect_register(STATUS, model.status(), context_text);
   endtask
 
-  // Unchecked traffic that moves the angles
-  task automatic traffic(int cycles, int block);
-    start_stream(40, IDENTITY, block, 1'b0);
-    dsp_cycles(cycles);
-    stop_stream();
+  // Traffic that moves the angles, normally checked against the model. The
+  // model reads ANGLE1, so a run that tests the ANGLE2 and ANGLE3 copies
+  // uses unchecked traffic.
+  task automatic traffic(int cycles, int block, bit checked = 1'b1);
     dsp_cycles(SETTLE_CYCLES / 2);
+    if (checked) begin
+      start_model_stream(block);
+      dsp_cycles(cycles);
+      end_model_stream("traffic");
+    end else begin
+      start_stream(40, IDENTITY, block, 1'b0);
+      dsp_cycles(cycles);
+      stop_stream();
+      dsp_cycles(SETTLE_CYCLES / 2);
+    end
   endtask
 
   // ==========================================================================
@@ -1211,13 +1232,17 @@ module xpm_tracker_tb;
     read_angles(theta1, theta2, theta3);
     check(theta1 != 16'h0 || theta2 != 16'h0 || theta3 != 16'h0, "angles lost at hresetn");
     write_configuration(ENABLE, 32'h000C_1014, SLICER_RESET);
-    traffic(80, 4);
+    traffic(80, 4, 1'b0);
     expect_register(ANGLE2, {{16{theta2[15]}}, theta2}, "ANGLE2 without ANGLE1");
     expect_register(ANGLE3, {{16{theta3[15]}}, theta3}, "ANGLE3 without ANGLE1");
+    write_register(ANGLE2, $urandom);
+    write_register(ANGLE3, $urandom);
+    expect_register(ANGLE2, {{16{theta2[15]}}, theta2}, "ANGLE2 after a write to it");
+    expect_register(ANGLE3, {{16{theta3[15]}}, theta3}, "ANGLE3 after a write to it");
     read_register(ANGLE1, value);
     check(value[15:0] != theta1, "ANGLE1 did not refresh");
     moved1 = value[15:0];
-    traffic(80, 4);
+    traffic(80, 4, 1'b0);
     read_register(ANGLE1, value);
     check(value[15:0] != moved1, "ANGLE1 stale after an abandoned sequence");
     read_angles(moved1, moved2, moved3);
@@ -1298,6 +1323,28 @@ module xpm_tracker_tb;
     start_stream(28, IDENTITY, 4);
     dsp_cycles(100);
     end_stream();
+
+    // Resets from idle, with every root gate closed and J away from I. The
+    // gated flip-flops must still see the reset.
+    for (int both = 0; both < 2; both++) begin
+      write_configuration(ENABLE, 32'h0018_1C20, SLICER_RESET);
+      traffic(64, 4);
+      read_angles(theta1, theta2, theta3);
+      check({theta1, theta2, theta3} != '0, "no update before the reset from idle");
+      dsp_cycles(4 * DSP_RESET_CYCLES);
+      if (both) begin
+        fork
+          hreset_pulse(HCLK_RESET_CYCLES);
+          dsp_reset_pulse(DSP_RESET_CYCLES);
+        join
+      end else begin
+        dsp_reset_pulse(DSP_RESET_CYCLES);
+      end
+      dsp_cycles(RELEASE_CYCLES);
+      expect_angles(16'h0, 16'h0, 16'h0, both ? "both resets from idle" : "dsp_rst_n from idle");
+      if (both) write_register(CTRL, ENABLE);
+      traffic(64, 4);
+    end
 
     // dsp_rst_n alone at several clock phases, then the model from the first
     // block. In odd passes CTRL is written while dsp_rst_n is asserted.
@@ -1389,6 +1436,7 @@ module xpm_tracker_tb;
     logic [15:0] theta1, theta2, theta3;
     logic [31:0] value;
     logic [47:0] matrix;
+    logic [31:0] lengths [5] = '{32'h10, 32'h20, 32'h00, 32'h30, 32'h20};
     int          id, other, changes, position;
 
     reset_both();
@@ -1485,17 +1533,18 @@ module xpm_tracker_tb;
     hold_level = 1'b0;
     check(matrix_index == 1 || matrix == IDENTITY, "CLEAR during traffic not seen at the outputs");
 
-    // A BLOCK_LENGTH change restarts the stream at the new latency
+    // A BLOCK_LENGTH change restarts the stream at the new latency. Codes 3
+    // and 2 are the same length, so the last write restarts nothing.
     write_register(CTRL, 32'h0000_0000);
     dsp_cycles(SETTLE_CYCLES / 2);
-    start_stream(28, IDENTITY, 4);
+    current_matrix(matrix);
+    start_stream(28, matrix, 4);
     dsp_cycles(60);
-    for (int change = 0; change < 4; change++) begin
-      logic [31:0] ctrl = change == 0 ? 32'h10 : change == 1 ? 32'h20 : change == 2 ? 32'h00 : 32'h30;
-      expect_restart(io_latency(ctrl));
-      write_register(CTRL, ctrl);
+    foreach (lengths[k]) begin
+      if (k < 4) expect_restart(io_latency(lengths[k]));
+      write_register(CTRL, lengths[k]);
       dsp_cycles(120);
-      check(restart_phase == 3, $sformatf("no restart after CTRL %h", ctrl));
+      if (k < 4) check(restart_phase == 3, $sformatf("no restart after CTRL %h", lengths[k]));
       @(posedge dsp_clk);
       restart_phase = 0;
     end

@@ -194,3 +194,4 @@ clean-partition:
 
 clean-top:
 	rm -rf $(TRACKER)
+include flow/checks.mk

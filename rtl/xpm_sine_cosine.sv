@@ -160,40 +160,45 @@ module xpm_sine_cosine
   endfunction
 
   // ==========================================================================
-  // Quadrant fold, table and interpolation products, edge 13
+  // Quadrant fold, table and partial products, edge 13
   // ==========================================================================
 
+  // The product of step and fraction is split at fraction bit 4 and summed
+  // at edge 14, so that the table's fan-out and a full product never share
+  // one edge.
   logic [5:0]  table_index [3];
-  logic [7:0]  fraction [3];
+  logic [3:0]  fraction_low [3];
+  logic [3:0]  fraction_high [3];
   logic [8:0]  sine_step [3];
   logic [8:0]  cosine_step [3];
-  logic [16:0] sine_product [3];
-  logic [16:0] cosine_product [3];
   logic [1:0]  quadrant [3];
   logic [14:0] sine_base [3];
   logic [14:0] cosine_base [3];
-  logic [8:0]  sine_offset [3];
-  logic [8:0]  cosine_offset [3];
+  logic [12:0] sine_low [3];
+  logic [12:0] sine_high [3];
+  logic [12:0] cosine_low [3];
+  logic [12:0] cosine_high [3];
   logic        table_valid;
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      table_index[index]    = angle[ANGLE_WIDTH*index + 8 +: 6];
-      fraction[index]       = angle[ANGLE_WIDTH*index +: 8];
-      sine_step[index]      = quarter_step(table_index[index]);
-      cosine_step[index]    = quarter_step(6'd63 - table_index[index]);
-      sine_product[index]   = 17'(sine_step[index]) * 17'(fraction[index]);
-      cosine_product[index] = 17'(cosine_step[index]) * 17'(fraction[index]);
+      table_index[index]   = angle[ANGLE_WIDTH*index + 8 +: 6];
+      fraction_low[index]  = angle[ANGLE_WIDTH*index +: 4];
+      fraction_high[index] = angle[ANGLE_WIDTH*index + 4 +: 4];
+      sine_step[index]     = quarter_step(table_index[index]);
+      cosine_step[index]   = quarter_step(6'd63 - table_index[index]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
-      quadrant[index]      <= angle[ANGLE_WIDTH*index + 14 +: 2];
-      sine_base[index]     <= quarter_wave({1'b0, table_index[index]});
-      cosine_base[index]   <= quarter_wave(7'd64 - 7'(table_index[index]));
-      sine_offset[index]   <= sine_product[index][16:8];
-      cosine_offset[index] <= cosine_product[index][16:8];
+      quadrant[index]    <= angle[ANGLE_WIDTH*index + 14 +: 2];
+      sine_base[index]   <= quarter_wave({1'b0, table_index[index]});
+      cosine_base[index] <= quarter_wave(7'd64 - 7'(table_index[index]));
+      sine_low[index]    <= 13'(sine_step[index]) * 13'(fraction_low[index]);
+      sine_high[index]   <= 13'(sine_step[index]) * 13'(fraction_high[index]);
+      cosine_low[index]  <= 13'(cosine_step[index]) * 13'(fraction_low[index]);
+      cosine_high[index] <= 13'(cosine_step[index]) * 13'(fraction_high[index]);
     end
   end
 
@@ -209,6 +214,8 @@ module xpm_sine_cosine
   // Interpolation and rounding to Q1.10, edge 14
   // ==========================================================================
 
+  logic [16:0] sine_product [3];
+  logic [16:0] cosine_product [3];
   logic [14:0] sine_value [3];
   logic [14:0] cosine_value [3];
   logic [1:0]  quadrant_late [3];
@@ -218,8 +225,10 @@ module xpm_sine_cosine
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      sine_value[index]   = sine_base[index] + 15'(sine_offset[index]);
-      cosine_value[index] = cosine_base[index] - 15'(cosine_offset[index]);
+      sine_product[index]   = 17'(sine_low[index]) + {sine_high[index], 4'd0};
+      cosine_product[index] = 17'(cosine_low[index]) + {cosine_high[index], 4'd0};
+      sine_value[index]     = sine_base[index] + 15'(sine_product[index] >> 8);
+      cosine_value[index]   = cosine_base[index] - 15'(cosine_product[index] >> 8);
     end
   end
 

@@ -174,7 +174,9 @@ The slave's front end leaves reset on the first ``hclk`` edge after
 ``hresetn`` rises, so a transfer in the first cycle is captured. Its data
 phase is held with ``hreadyout`` low until the register file is out of reset,
 which takes at most 3 ``hclk`` cycles. The transfer then completes as in
-section 2.2. While only ``dsp_rst_n`` is asserted, register accesses complete
+section 2.2. The resend that follows the reset is a transfer in flight, so a
+configuration write in the next 10 or so cycles waits for it as section 2.3
+states. While only ``dsp_rst_n`` is asserted, register accesses complete
 as usual, and configuration writes are held only as section 2.3 states.
 
 4 Ports of xpm_partition

@@ -87,7 +87,7 @@ error e             13 s      y − d, exact
 per-symbol g        25 s      exact sum of four products of e and y
 block sum           30 s      exact sum of g over the block's estimation symbols
 partial gradient    16 s      sat16(floor(block sum / 256))
-total gradient G    19 s      exact sum of the eight partial gradients
+total gradient Gk   19 s      exact sum of the eight partial gradients
 step μ              8 u       register ``STEP``
 angle θ             16 s      θ/2 = π θcode / 32768, wraps modulo 2^16
 sine, cosine        12 s      Q1.10, from the half angle θ/2
@@ -144,7 +144,7 @@ angle k is Im(e^H σk y), which gives the three exact sums:
 * g3 = (eYr yXr + eYi yXi) − (eXr yYr + eXi yYi)
 
 This is the derivative of the squared error with respect to θk at small angles, so the
-update θk ← θk − μk G descends.
+update θk ← θk − μk Gk descends.
 
 3.7 Blocks
 ----------
@@ -177,8 +177,8 @@ symbols of a complete block and sends its 16-bit partial gradient.
 3.8 Angle update
 ----------------
 
-The band adds the eight partial gradients to G and computes for each angle
-Δk = sat15(rnd9(μk G)), a value in [−16384, 16383]. The angle then becomes
+For each angle k the band adds the eight partial gradients to Gk and
+computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. The angle then becomes
 θk − Δk modulo 2^16. The update is made when ``ENABLE`` is 1 and ``sb_hold``
 is low in the cycle of the update (edge 12 of section 4). Otherwise the angles
 are kept and the update count is not incremented.

@@ -44,7 +44,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=idle",

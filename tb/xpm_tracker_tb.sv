@@ -596,7 +596,11 @@ module xpm_tracker_tb;
   int           model_errors    = 0;
 
   // Latency change
-  int           restart_phase   = 0;
+  localparam int RESTART_NONE   = 0;
+  localparam int RESTART_ARMED  = 1;
+  localparam int RESTART_GAP    = 2;
+  localparam int RESTART_DONE   = 3;
+  int           restart_phase   = RESTART_NONE;
   int           restart_latency = 40;
   longint       restart_armed   = 0;
   longint       restart_gap     = 0;
@@ -621,24 +625,23 @@ module xpm_tracker_tb;
     bit     matched;
 
     // Latency change in progress
-    if (restart_phase == 1) begin
+    if (restart_phase == RESTART_ARMED) begin
       if (dsp_cycle - restart_armed > 400) begin
         check(1'b0, "BLOCK_LENGTH change did not restart the output stream");
-        restart_phase = 0;
+        restart_phase = RESTART_NONE;
       end
-      source = dsp_cycle - check_latency;
       slot = int'(source % HISTORY);
       if (source >= check_from && history_valid[slot] && !sym_out_valid) begin
-        restart_phase = 2;
+        restart_phase = RESTART_GAP;
         restart_gap = dsp_cycle;
       end
     end
-    if (restart_phase == 2) begin
+    if (restart_phase == RESTART_GAP) begin
       if (!sym_out_valid) begin
         check(!sym_out_start, "sym_out_start high while sym_out_valid is low");
         if (dsp_cycle - restart_gap > restart_latency + 64) begin
           check(1'b0, "output stream did not resume after a BLOCK_LENGTH change");
-          restart_phase = 0;
+          restart_phase = RESTART_NONE;
         end
         return;
       end
@@ -647,7 +650,7 @@ module xpm_tracker_tb;
                       dsp_cycle - restart_gap, restart_latency));
       check_latency = restart_latency;
       check_from = dsp_cycle - restart_latency;
-      restart_phase = 3;
+      restart_phase = RESTART_DONE;
     end
 
     source = dsp_cycle - check_latency;
@@ -791,6 +794,7 @@ module xpm_tracker_tb;
 
   function automatic void model_check();
     port_word_t expected = model.step(sym_in_valid, sym_in_start, sym_in_data, sb_hold, sb_clear);
+    if (expected.valid) checked_outputs++;
     if (sym_out_valid === expected.valid && sym_out_start === expected.start &&
         (!expected.valid || sym_out_data === expected.data))
       return;
@@ -839,7 +843,8 @@ module xpm_tracker_tb;
     check_matrices[0] = matrix;
     matrix_count      = 1;
     matrix_index      = 0;
-    restart_phase     = 0;
+    restart_phase     = RESTART_NONE;
+    checked_outputs   = 0;
     check_on          = checked;
   endtask
 
@@ -853,7 +858,7 @@ module xpm_tracker_tb;
 
   task automatic expect_restart(int latency);
     @(posedge dsp_clk);
-    restart_phase   = 1;
+    restart_phase   = RESTART_ARMED;
     restart_latency = latency;
     restart_armed   = dsp_cycle;
   endtask
@@ -875,8 +880,9 @@ module xpm_tracker_tb;
     stop_stream();
     dsp_cycles(check_latency + 8);
     check_on = 1'b0;
-    check(restart_phase == 0 || restart_phase == 3, "BLOCK_LENGTH restart not seen");
-    restart_phase = 0;
+    check(checked_outputs > 0, "no output of the stream was checked");
+    check(restart_phase == RESTART_NONE || restart_phase == RESTART_DONE, "BLOCK_LENGTH restart not seen");
+    restart_phase = RESTART_NONE;
   endtask
 
   task automatic pulse_sb_clear();
@@ -898,6 +904,7 @@ module xpm_tracker_tb;
     model = new(21, xpm_pkg::EST_LANES, {theta1, theta2, theta3}, status);
     model.write_registers(ctrl, step, slicer);
     model_errors    = 0;
+    checked_outputs = 0;
     stream_block    = block;
     stream_position = 0;
     stream_on       = 1'b1;
@@ -913,6 +920,7 @@ module xpm_tracker_tb;
     clear_percent = 0;
     dsp_cycles(model.io_latency() + 16);
     model_on = 1'b0;
+    check(checked_outputs > 0, $sformatf("%s: no output was checked", context_text));
     final_angles = model.current_angles();
     dsp_cycles(SETTLE_CYCLES / 2);
     expect_angles(final_angles.theta1, final_angles.theta2, final_angles.theta3, context_text);
@@ -1065,10 +1073,25 @@ module xpm_tracker_tb;
     $display("FIGURE idle_end_ns %0.3f", case_end_ns);
   endtask
 
+  // sb_clear long after the last activity, when every root gate is closed.
+  // The cleared matrix must reach the idle partitions.
+  task automatic clear_while_idle();
+    logic [15:0] theta1, theta2, theta3;
+    read_angles(theta1, theta2, theta3);
+    check({theta1, theta2, theta3} != '0, "angles zero before sb_clear while idle");
+    dsp_cycles(4 * DSP_RESET_CYCLES);
+    pulse_sb_clear();
+    dsp_cycles(SETTLE_CYCLES);
+    expect_angles(16'h0, 16'h0, 16'h0, "sb_clear while idle");
+    dsp_cycles(4 * DSP_RESET_CYCLES);
+    traffic(4 * block_cycles(case_ctrl()), block_cycles(case_ctrl()));
+  endtask
+
   // A second pass with the spare code must give the same vectors
   task automatic test_block(string name);
     logic [31:0] ctrl;
     run_case(name);
+    if (name == "idle_gaps") clear_while_idle();
     ctrl = case_ctrl();
     if (ctrl[9:8] == 2'd2) run_case(name, 1'b0, 32'h0000_0300);
     if (ctrl[5:4] == 2'd2) run_case(name, 1'b0, 32'h0000_0030);
@@ -1544,9 +1567,9 @@ module xpm_tracker_tb;
       if (k < 4) expect_restart(io_latency(lengths[k]));
       write_register(CTRL, lengths[k]);
       dsp_cycles(120);
-      if (k < 4) check(restart_phase == 3, $sformatf("no restart after CTRL %h", lengths[k]));
+      if (k < 4) check(restart_phase == RESTART_DONE, $sformatf("no restart after CTRL %h", lengths[k]));
       @(posedge dsp_clk);
-      restart_phase = 0;
+      restart_phase = RESTART_NONE;
     end
     end_stream();
   endtask
@@ -1583,6 +1606,7 @@ module xpm_tracker_tb;
       write_register(SLICER, slicer);
       write_register(CTRL, $urandom & CTRL_MASK);
       valid_percent = $urandom_range(100, 80);
+      start_percent = $urandom_range(5);
       start_stream(40, IDENTITY, 4 << $urandom_range(2), 1'b0);
       for (int activity = 0; activity < 4; activity++) begin
         dsp_cycles($urandom_range(40, 5));
@@ -1624,6 +1648,7 @@ module xpm_tracker_tb;
       end
       stop_stream(1'b0);
       valid_percent = 100;
+      start_percent = 0;
       dsp_cycles(RELEASE_CYCLES + 48);
 
       // Recovery

@@ -1,5 +1,5 @@
 // ============================================================================
-// xpm_tb_pkg.sv  Reference arithmetic of the tracker bench
+// xpm_tb_pkg.sv  Reference arithmetic and cycle model of the bench
 // ============================================================================
 
 package xpm_tb_pkg;

@@ -163,8 +163,8 @@ module xpm_tracker_tb;
     return longint'($rtoi($realtime * 1000.0 + 0.5));
   endfunction
 
-  // Delay the next rising edge of hclk so that it falls offset_ps after a
-  // rising edge of dsp_clk. Called just after a rising edge of hclk.
+  // Stretch one low phase of hclk so that its next rising edge comes
+  // offset_ps after a rising edge of dsp_clk
   task automatic set_hclk_phase(longint offset_ps);
     longint next_rise;
     longint phase;
@@ -530,7 +530,8 @@ module xpm_tracker_tb;
   localparam int SETTLE_CYCLES     = 150;
   localparam int RELEASE_CYCLES    = 66;
 
-  // Asserted a quarter cycle after the call, so never on a clock edge
+  // Asserted a quarter cycle after the call, away from the clock edge that
+  // the caller has just waited for
   task automatic dsp_reset_pulse(int cycles);
     #((dsp_period_ps / 4) * 1ps);
     dsp_rst_n = 1'b0;
@@ -818,7 +819,8 @@ module xpm_tracker_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Stream control, called just after a rising edge of dsp_clk
+  // Stream control acts just after a rising edge of dsp_clk, so the engine
+  // takes each change at the next falling edge
   // --------------------------------------------------------------------------
   function automatic int block_cycles(logic [31:0] ctrl);
     case (ctrl[5:4])

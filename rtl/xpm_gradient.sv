@@ -38,7 +38,7 @@ module xpm_gradient
   assign ky_re = level[2*LEVEL_WIDTH +: LEVEL_WIDTH];
   assign ky_im = level[3*LEVEL_WIDTH +: LEVEL_WIDTH];
 
-  // Level products, edge 4
+  // Level sums, edge 4
   //
   // With e = y - k S the products of y with itself cancel in each of g1, g2
   // and g3, so g = S (sum of level products). The result is the exact g of

@@ -180,8 +180,11 @@ symbols of a complete block and sends its 16-bit partial gradient.
 For each angle k the band adds the eight partial gradients to Gk and
 computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. The angle then becomes
 θk − Δk modulo 2^16. The update is made when ``ENABLE`` is 1 and ``sb_hold``
-is low in the cycle of the update (edge 12 of section 4). Otherwise the angles
-are kept and the update count is not incremented.
+is low. ``ENABLE`` is read by the partitions when the block completes (edge 7
+of section 4) and by the band at edge 12, and both must see it set. A written
+``ENABLE`` reaches them at an edge that depends on the phase of the two
+clocks, so the first and last updates around such a write are not fixed.
+Otherwise the angles are kept and the update count is not incremented.
 
 A clear sets the three angles to zero. It comes from a write of 1 to
 ``CLEAR`` or from ``sb_clear`` high in one cycle. A clear acts whatever the

@@ -579,6 +579,11 @@ module xpm_tracker_tb;
   int           hold_percent    = 0;
   int           clear_percent   = 0;
 
+  // One symbol on every lane for a whole block gives the largest gradients,
+  // which saturate the step
+  bit           repeat_symbols  = 1'b0;
+  logic [31:0]  block_symbol    = '0;
+
   // Checking against the input history
   bit           check_on        = 1'b0;
   int           check_latency   = 40;
@@ -693,13 +698,16 @@ module xpm_tracker_tb;
       stop_request = 1'b0;
     end
     if (stream_on) begin
-      data  = random_symbols();
       valid = $urandom_range(99) < valid_percent;
       if (valid) begin
         start = stream_position == 0 || $urandom_range(99) < start_percent;
-        if (start) stream_position = 0;
+        if (start) begin
+          stream_position = 0;
+          block_symbol = $urandom;
+        end
         stream_position = (stream_position + 1) % stream_block;
       end
+      data = repeat_symbols ? {LANES{block_symbol}} : random_symbols();
     end
     sym_in_valid = valid;
     sym_in_start = start;
@@ -1110,6 +1118,12 @@ module xpm_tracker_tb;
     logic [11:0] address;
     logic [11:0] unmapped [10] = '{12'h01C, 12'h020, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400,
                                    12'h800, 12'hFFC, 12'h024};
+    logic [95:0] limits [6] = '{{32'h0000_0021, 32'h00FF_FFFF, 32'h0000_00FF},
+                                {32'h0001_0001, 32'h00FF_FFFF, 32'h0000_0001},
+                                {32'h0000_0111, 32'h0001_0101, 32'h0000_0080},
+                                {32'h0000_0211, 32'h00FF_01FF, 32'h0000_0020},
+                                {32'h0000_0331, 32'h0080_FF01, 32'h0000_0010},
+                                {32'h0001_0021, 32'h0000_0000, 32'h0000_00FF}};
     int          id, other;
 
     reset_both();
@@ -1275,6 +1289,15 @@ module xpm_tracker_tb;
     read_register(STATUS, value);
     check(value[15:0] > 16'd0 && value[31:16] == 16'd0,
           $sformatf("STATUS %h after continuous traffic", value));
+
+    // Fields at their limits reach the data path: every constellation code,
+    // the largest and smallest steps and slicer scales
+    repeat_symbols = 1'b1;
+    foreach (limits[k]) begin
+      write_configuration(limits[k][95:64], limits[k][63:32], limits[k][31:0]);
+      traffic(128, block_cycles(limits[k][95:64]));
+    end
+    repeat_symbols = 1'b0;
 
     // Block length codes, seen as latency with J from the angles
     write_register(CTRL, 32'h0000_0000);
@@ -1617,6 +1640,7 @@ module xpm_tracker_tb;
       end
 
       // Configuration write and reset, offset cycles apart
+      set_hclk_phase(longint'($urandom_range(int'(dsp_period_ps) - 1)));
       ctrl = $urandom & CTRL_MASK;
       if (kind == RESET_AFTER_WRITE) begin
         id = push_write(CTRL, ctrl);
@@ -1661,11 +1685,13 @@ module xpm_tracker_tb;
                                                         kind, offset, theta1, theta2, theta3));
         expect_register(STATUS, 32'h0, $sformatf("reset %0d at offset %0d", kind, offset));
       end
-      hold_percent  = 10;
-      clear_percent = 1;
+      hold_percent   = 10;
+      clear_percent  = 1;
+      repeat_symbols = 1'($urandom);
       start_model_stream(block_cycles(ctrl));
       dsp_cycles(6 * block_cycles(ctrl));
       end_model_stream($sformatf("traffic after reset %0d at offset %0d", kind, offset));
+      repeat_symbols = 1'b0;
     end
   endtask
 

@@ -91,7 +91,7 @@ foreach name {VDD VSS} {
 # ============================================================================
 # Vertical M9 straps, VDD and VSS alternating every 5.4 um, cross every M8
 # strap and are the block's supply pins. Each crossing of the same net gets
-# two rows of V8 cuts at the kit's 0.114 um cut pitch.
+# two rows of V8 cuts at the kit's 0.114 um cut pitch over their overlap.
 set dbu        [$block getDbUnitsPerMicron]
 set m9_width   [expr {round(1.6 * $dbu)}]
 set m9_pitch   [expr {round(10.8 * $dbu)}]
@@ -117,9 +117,11 @@ foreach name {VDD VSS} shift {0 0.5} {
 
     foreach strap [dict get $m8_straps $name] {
       lassign $strap x1 y1 x2 y2
-      if {$x2 < $x + $m9_width || $x1 > $x} continue
+      set low [expr {max($x, $x1) + $cut_pitch}]
+      set high [expr {min($x + $m9_width, $x2) - $cut_pitch}]
+      if {$high < $low} continue
       set y [expr {($y1 + $y2) / 2}]
-      for {set cut_x [expr {$x + 2 * $cut_pitch}]} {$cut_x <= $x + $m9_width - 2 * $cut_pitch} {incr cut_x $cut_pitch} {
+      for {set cut_x $low} {$cut_x <= $high} {incr cut_x $cut_pitch} {
         foreach cut_y [list [expr {$y - $cut_pitch / 2}] [expr {$y + $cut_pitch / 2}]] {
           odb::dbSBox_create $swire $via89 $cut_x $cut_y STRIPE
           incr cuts

@@ -20,6 +20,10 @@ report_tns
 # Setup repair
 # ============================================================================
 repair_timing -setup -verbose
+
+# Timing repair moves and resizes drivers, so slew and load are repaired
+# once more before the final legalization.
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

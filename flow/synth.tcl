@@ -73,6 +73,19 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty {*}$dont_use 
 
 splitnets
 opt_clean -purge
+
+# Hardened blocks are instantiated without parameters, but the front end
+# lists their elaborated parameters on every instance, which the timer's
+# netlist reader rejects.
+foreach module $::env(BLACKBOXES) {
+  set names {}
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} [tee -q -s result.string dump t:$module]] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 

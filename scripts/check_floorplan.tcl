@@ -130,48 +130,45 @@ proc check_layers {level block signal_top supply_layer} {
   if {!$wrong} { pass "$level: pins up to $signal_top, supply pins on $supply_layer" }
 }
 
-# A net counts as scan_enable through any number of buffers, since repair
-# builds a tree from the port.
-proc on_scan_enable {net} {
+# The port that drives a net, through any number of buffers, since repair
+# builds trees from the ports.
+proc port_behind {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach port [$net getBTerms] {
-      if {[$port getName] eq "scan_enable"} { return 1 }
+      return [$port getName]
     }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
-  return 0
+  return ""
 }
 
 proc check_scan {level block expected_chains} {
   set plain 0
   set loose 0
-  set stitched 0
-  set chains 0
+  set starts {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match DFF* $name]} { incr plain }
     if {[string match SDFH* $name] || [string match ICG* $name]} {
-      if {![on_scan_enable [[$inst findITerm SE] getNet]]} { incr loose }
+      if {[port_behind [[$inst findITerm SE] getNet]] ne "scan_enable"} { incr loose }
     }
     if {[string match SDFH* $name]} {
-      set input [[$inst findITerm SI] getNet]
-      if {$input ne [[$inst findITerm D] getNet]} { incr stitched }
-      foreach port [$input getBTerms] {
-        if {[string match scan_in* [$port getName]]} { incr chains }
-      }
+      set port [port_behind [[$inst findITerm SI] getNet]]
+      if {[string match scan_in* $port]} { lappend starts $port }
     }
   }
   if {$plain} { fail "$level: $plain flops without scan" }
   if {$loose} { fail "$level: $loose scan flops or clock gates off scan_enable" }
   if {!$plain && !$loose} { pass "$level: every flop is a scan flop, every SE on scan_enable" }
-  if {!$stitched} {
+  set chains [llength [lsort -unique $starts]]
+  if {!$chains} {
     global notes
-    lappend notes "$level: chains not stitched yet, their count is not judged"
+    lappend notes "$level: no chain starts at scan_in yet, so the count is not judged until stitching"
   } elseif {$chains != $expected_chains} {
     fail "$level: $chains chains start at scan_in, not $expected_chains"
   } else {

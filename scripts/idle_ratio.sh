@@ -20,7 +20,7 @@ verdict() {
   exit $?
 }
 
-for tool in yosys verilator sta; do
+for tool in python3 yosys verilator sta; do
   command -v $tool >/dev/null || { echo "FAIL missing tool $tool"; verdict FAIL; }
 done
 [ -n "${LIBERTY:-}" ] || { echo "FAIL LIBERTY names no Liberty files"; verdict FAIL; }
@@ -37,6 +37,7 @@ if [ "$level" = xpm_tracker ]; then
   netlists+=("$TRACKER_NETLIST")
   design=(rtl/xpm_pkg.sv "${netlists[@]}")
   scopes="idle_ratio_top/tb/dut"
+  for index in 0 1 2 3 4 5 6 7; do scopes="$scopes idle_ratio_top/tb/dut/u_partition_$index"; done
 else
   design=($(echo $rtl_files | tr ' ' '\n' | grep -v "/xpm_partition.sv$") "$PARTITION_NETLIST")
   for index in 0 1 2 3 4 5 6 7; do scopes="$scopes idle_ratio_top/tb/dut/u_partition_$index"; done
@@ -63,34 +64,70 @@ if ! timeout "$time_limit" verilator --binary --timing --trace-saif --trace-unde
   verdict FAIL
 fi
 
-# Simulate, one run for each window
+# Simulate, two runs for each window
 for test in workload idle; do
-  rm -f "$out/$test.saif"
-  timeout "$time_limit" "$out/obj/bench" +test=$test +activity="$out/$test.saif" > "$out/$test.log" 2>&1
-  status=$?
-  grep -E "^FIGURE" "$out/$test.log"
-  if [ $status -ne 0 ] || ! grep -qx "IDLE RATIO WINDOW DONE" "$out/$test.log"; then
-    echo "FAIL the $test run ended without its window (exit $status):"
-    grep -E "ERROR|FAIL|Error" "$out/$test.log" | head -5
-    verdict FAIL
-  fi
-  if ! grep -q "^FIGURE ${test}_bench_errors 0$" "$out/$test.log"; then
-    echo "FAIL the bench reported errors in the $test run"
-    verdict FAIL
-  fi
-  [ -s "$out/$test.saif" ] || { echo "FAIL no activity written for $test"; verdict FAIL; }
+  for stop in start end; do
+    rm -f "$out/$test.$stop.saif"
+    timeout "$time_limit" "$out/obj/bench" +test=$test +stop=$stop +activity="$out/$test.$stop.saif" \
+      > "$out/$test.$stop.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || ! grep -qx "IDLE RATIO WINDOW DONE" "$out/$test.$stop.log"; then
+      echo "FAIL the $test run ended before its window (exit $status):"
+      grep -E "ERROR|FAIL|Error" "$out/$test.$stop.log" | head -5
+      verdict FAIL
+    fi
+    if ! grep -q "^FIGURE ${test}_bench_errors 0$" "$out/$test.$stop.log"; then
+      echo "FAIL the bench reported errors in the $test run"
+      verdict FAIL
+    fi
+  done
+  grep -E "^FIGURE ${test}_window" "$out/$test.end.log"
 done
-valid=$(sed -n 's/^FIGURE workload_window_valid_cycles //p' "$out/workload.log")
-idle_valid=$(sed -n 's/^FIGURE idle_window_valid_cycles //p' "$out/idle.log")
+valid=$(sed -n 's/^FIGURE workload_window_valid_cycles //p' "$out/workload.end.log")
+idle_valid=$(sed -n 's/^FIGURE idle_window_valid_cycles //p' "$out/idle.end.log")
 if [ "${valid:-0}" -ne 1024 ] || [ "${idle_valid:-1}" -ne 0 ]; then
   echo "FAIL the workload window has ${valid:-no} valid cycles of 1024, the idle window ${idle_valid:-no} of 0"
   verdict FAIL
 fi
 
+# Pin activity, one set of files for each power report
+declare -A sets
+for test in workload idle; do
+  sets[$test]=""
+  for scope in $scopes; do
+    module=xpm_partition
+    path=-
+    [ "$level" = xpm_tracker ] && path=${scope##*/}
+    [ "$scope" = idle_ratio_top/tb/dut ] && module=xpm_tracker && path=-
+    file="$out/$test.$(basename "$scope").saif"
+    python3 scripts/idle_ratio.py window "$out/$test.start.saif" "$out/$test.end.saif" \
+      "$scope" $module $path "$file" "${netlists[@]}" || verdict FAIL
+    if [ "$level" = xpm_tracker ]; then
+      sets[$test]="${sets[$test]} $file"
+    else
+      sets[$test]="${sets[$test]} {$file}"
+    fi
+  done
+  [ "$level" = xpm_tracker ] && sets[$test]="{${sets[$test]}}"
+done
+
 # Power
-LEVEL=$level LIBERTY="$LIBERTY" SDC=constraints/$level.func.sdc NETLISTS="${netlists[*]}" \
-  SCOPES="$scopes" WORKLOAD_ACTIVITY=$out/workload.saif IDLE_ACTIVITY=$out/idle.saif \
-  PARTITION_SPEF=${PARTITION_SPEF:-} TRACKER_SPEF=${TRACKER_SPEF:-} timeout "$time_limit" sta -no_init -no_splash -exit scripts/idle_ratio.tcl > "$out/power.log" 2>&1
+renamed=()
+for netlist in "${netlists[@]}"; do
+  renamed+=("$out/$(basename "$netlist" .v).renamed.v")
+  python3 scripts/idle_ratio.py netlist "$netlist" "${renamed[-1]}" || verdict FAIL
+done
+for name in PARTITION_SPEF TRACKER_SPEF; do
+  declare "RENAMED_$name="
+  if [ -f "${!name:-}" ]; then
+    declare "RENAMED_$name=$out/$(basename "${!name}" .spef).renamed.spef"
+    python3 scripts/idle_ratio.py spef "${!name}" "$out/$(basename "${!name}" .spef).renamed.spef" || verdict FAIL
+  fi
+done
+LEVEL=$level LIBERTY="$LIBERTY" SDC=constraints/$level.func.sdc NETLISTS="${renamed[*]}" \
+  WORKLOAD_SETS="${sets[workload]}" IDLE_SETS="${sets[idle]}" \
+  PARTITION_SPEF=$RENAMED_PARTITION_SPEF TRACKER_SPEF=$RENAMED_TRACKER_SPEF \
+  timeout "$time_limit" sta -no_init -no_splash -exit scripts/idle_ratio.tcl > "$out/power.log" 2>&1
 status=$?
 grep -E "^(power|FIGURE|FAIL|note)" "$out/power.log"
 [ $status -eq 0 ] && grep -qx "IDLE RATIO PASS" "$out/power.log" && verdict PASS

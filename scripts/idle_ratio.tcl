@@ -1,9 +1,10 @@
 # ============================================================================
 # idle_ratio.tcl  Standard-cell power of the workload and idle windows
 # ============================================================================
-# Run by sta with LEVEL, LIBERTY, SDC, NETLISTS, SCOPES, WORKLOAD_ACTIVITY,
-# IDLE_ACTIVITY, PARTITION_SPEF and, for the top, TRACKER_SPEF. Each scope is an instance of LEVEL in
-# the simulation, and the power of all scopes is added up.
+# Run by sta with LEVEL, LIBERTY, SDC, NETLISTS, WORKLOAD_SETS, IDLE_SETS,
+# PARTITION_SPEF and, for the top, TRACKER_SPEF. A set is a list of pin
+# activity files from idle_ratio.py that are read together for one power
+# report, and the power of all sets of a run is added up.
 set failures {}
 set notes {}
 proc fail {message} {
@@ -22,13 +23,13 @@ proc verdict {} {
   exit 0
 }
 
-foreach name {LEVEL LIBERTY SDC NETLISTS SCOPES WORKLOAD_ACTIVITY IDLE_ACTIVITY} {
+foreach name {LEVEL LIBERTY SDC NETLISTS WORKLOAD_SETS IDLE_SETS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 if {[llength $failures]} { verdict }
-foreach path [concat $::env(LIBERTY) $::env(SDC) $::env(NETLISTS) $::env(WORKLOAD_ACTIVITY) $::env(IDLE_ACTIVITY)] {
+foreach path [concat $::env(LIBERTY) $::env(SDC) $::env(NETLISTS) {*}$::env(WORKLOAD_SETS) {*}$::env(IDLE_SETS)] {
   if {![file exists $path]} { fail "missing file $path" }
 }
 if {[llength $failures]} { verdict }
@@ -81,8 +82,10 @@ proc group_power {report group} {
   return 0.0
 }
 
-proc cell_power {activity scope} {
-  read_saif -scope $scope $activity
+proc cell_power {files} {
+  foreach file $files {
+    read_saif -scope window $file
+  }
   with_output_to_variable report { report_power -digits 6 }
   set total [group_power $report Total]
   set macro [group_power $report Macro]
@@ -91,11 +94,11 @@ proc cell_power {activity scope} {
 }
 
 set power {}
-foreach run {workload idle} variable {WORKLOAD_ACTIVITY IDLE_ACTIVITY} {
+foreach run {workload idle} variable {WORKLOAD_SETS IDLE_SETS} {
   set sum 0.0
-  foreach scope $::env(SCOPES) {
-    set watts [cell_power $::env($variable) $scope]
-    puts [format "power: %-8s %-40s %.4f mW" $run $scope [expr {1e3 * $watts}]]
+  foreach files $::env($variable) {
+    set watts [cell_power $files]
+    puts [format "power: %-8s %-48s %.4f mW" $run [file tail [lindex $files 0]] [expr {1e3 * $watts}]]
     set sum [expr {$sum + $watts}]
   }
   dict set power $run $sum

@@ -1,0 +1,29 @@
+# ============================================================================
+# abstract.tcl  Partition abstract LEF or one corner's Liberty view
+# ============================================================================
+# VIEW names the view: lef, slow, typical or fast. Each Liberty view is
+# written in a session of its own with one corner loaded, since with several
+# loaded every view takes the slow corner's clock-to-output.
+set view $::env(VIEW)
+set design_input $::env(LEVEL_DIR)/6_final.odb
+set views $::env(LEVEL_DIR)/views/final
+file mkdir $views
+
+if {$view eq "lef"} {
+  set corners {slow}
+  source flow/corners.tcl
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+} else {
+  set corners [list $view]
+  source flow/corners.tcl
+
+  # The view is written from the SDC without its port driver, whose delay
+  # write_timing_model would otherwise add to every arc.
+  read_spef $::env(LEVEL_DIR)/6_final.spef
+  set ::timing_model_view 1
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+
+  write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) \
+    $views/$::env(DESIGN)_$view.lib
+}

@@ -1,0 +1,55 @@
+# ============================================================================
+# global_route.tcl  Global route on M2 to M6, repair on its parasitics
+# ============================================================================
+set design_input $::env(LEVEL_DIR)/5_1_cts.odb
+set corners {slow typical fast}
+source flow/corners.tcl
+source flow/padding.tcl
+source flow/report_stage.tcl
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
+set reports $::env(LEVEL_DIR)/reports
+
+# The router finds the clock nets from the SDC's clocks.
+estimate_parasitics -placement
+read_built_tree_sdc
+
+# ============================================================================
+# Layers
+# ============================================================================
+# M1 carries the cells' pins and rails, which the router reaches by vias.
+# The clock range binds only the trunk nets, those that drive no register
+# clock pin, which keeps every trunk on M5 and M6. Leaf nets route as
+# signals.
+set_routing_layers -signal M2-M6 -clock M5-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# ============================================================================
+# Route
+# ============================================================================
+global_route -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_2_grt_initial
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_timing.rpt
+check_placement -verbose
+
+# ============================================================================
+# Results
+# ============================================================================
+estimate_parasitics -global_routing
+report_stage 5_2_grt
+report_wire_length -summary -global_route > $reports/5_2_grt_wire_length.rpt
+global_connect
+write_db $::env(LEVEL_DIR)/5_2_grt.odb

@@ -195,3 +195,4 @@ clean-partition:
 clean-top:
 	rm -rf $(TRACKER)
 include flow/checks.mk
+include flow/ci.mk

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Continuous-integration steps with a pass and fail count
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# The function checks start in the background, because the flow needs no
+# result of theirs and they use other cores.
+signoff_function() {
+  local level=$1
+  local checks=$2
+  signoff run "signoff/$level.toml" --only "$checks" --out "$out/function-$level"
+}
+( signoff_function xpm_tracker lock,design,bench,coverage,mutants > "$out/function-xpm_tracker.log" 2>&1
+  echo $? > "$out/function-xpm_tracker.rc" ) &
+tracker_job=$!
+( signoff_function xpm_partition lock,design,bench,mutants > "$out/function-xpm_partition.log" 2>&1
+  echo $? > "$out/function-xpm_partition.rc" ) &
+partition_job=$!
+
+# Model and committed vectors
+step model-selftest python3 model/xpm_model.py --selftest
+vectors_current() {
+  python3 model/generate_cases.py --output "$out/cases" || return 1
+  local case
+  for case in "$out"/cases/*/; do
+    diff -r "$case" "tests/cases/$(basename "$case")" || return 1
+  done
+}
+step vectors-current vectors_current
+
+# Flow of the partition through global placement, with its checks
+step flow-partition make ci-flow THREADS=8
+step early-partition signoff run signoff/xpm_partition.toml --early build/xpm_partition/4_1_global_place.odb \
+  --out "$out/early-xpm_partition"
+
+# Both levels placed, floorplan and scan targets, the top's constraints
+step place make place THREADS=8
+step floorplan make check-floorplan
+step early-tracker signoff run signoff/xpm_tracker.toml --early build/xpm_tracker/4_place.odb \
+  --out "$out/early-xpm_tracker"
+
+# Function checks
+wait "$tracker_job" "$partition_job"
+for level in xpm_tracker xpm_partition; do
+  if [ "$(cat "$out/function-$level.rc" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "pass function-$level"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("function-$level")
+    echo "FAIL function-$level, last lines of $out/function-$level.log:"
+    tail -n 25 "$out/function-$level.log" | sed 's/^/  /'
+  fi
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -92,7 +92,8 @@ offset above 0x18                         ERROR, no effect
 ``htrans`` IDLE or BUSY                   OKAY, no effect
 ========================================  ============================================
 
-An ERROR takes two cycles. The first has ``hreadyout`` low and ``hresp``
+Outside a data phase ``hreadyout`` is high and ``hresp`` is OKAY. An ERROR
+takes two cycles. The first has ``hreadyout`` low and ``hresp``
 high, the second ``hreadyout`` and ``hresp`` high. ``hrdata`` is valid in
 the last cycle of a read data phase and is 0 in every other cycle.
 

@@ -288,8 +288,9 @@ two-bit delay line in the band. Partitions carry no output valid.
 ``sym_out_data`` is not defined in a cycle where ``sym_out_valid`` is low.
 
 A change of ``BLOCK_LENGTH`` that reaches the ``dsp_clk`` side clears the delay
-line and restarts framing. ``sym_out_valid`` then stays low for at least one
-new latency, and the stream resumes at the new latency. A configuration load
+line and restarts framing. The symbols of the two input cycles at the change
+are discarded. ``sym_out_valid`` then stays low for at least one new
+latency, and the stream resumes at the new latency. A configuration load
 with an unchanged ``BLOCK_LENGTH`` (for example a write of ``ENABLE`` or
 ``CLEAR``) disturbs no symbol. A ``sym_in_start`` within 64 cycles after a
 change of ``BLOCK_LENGTH`` may or may not begin a block.

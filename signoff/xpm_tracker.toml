@@ -9,7 +9,7 @@ level     = "build/xpm_tracker"
 partition = "build/xpm_partition"
 
 [files]
-synth = "$level/1_synth.v"
+synth = "$level/synth.v"
 odb   = "$level/6_final.odb"
 gds   = "$level/6_final.gds"
 

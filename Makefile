@@ -24,15 +24,20 @@ LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
 VT_LIST             := LVT RVT SLVT
 
 vt_tag    = $(patsubst %VT,%,$(1))
-slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
 
 export TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS    := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
-export SLOW_LIBS    := $(foreach vt,$(VT_LIST),$(call slow_libs,$(vt)))
+export SLOW_LIBS    := $(foreach vt,$(VT_LIST),$(call corner_libs,$(vt),SS))
+TYPICAL_LIBS        := $(foreach vt,$(VT_LIST),$(call corner_libs,$(vt),TT))
+FAST_LIBS           := $(foreach vt,$(VT_LIST),$(call corner_libs,$(vt),FF))
+
+# The flow times the slow corner alone.
+export LIB_FILES    := $(SLOW_LIBS)
 export FLOP_LIB     := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_SS_nldm_220123.lib
 export SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB            := $(LIB_DIR)/fakeregfile_64x64.lib
@@ -58,7 +63,8 @@ RTL_xpm_tracker    := $(if $(TRACKER_JSON),$(call json_files,$(TRACKER_JSON)),$(
 # ============================================================================
 # Levels
 # ============================================================================
-PARTITION_VIEWS := $(PARTITION)/views/xpm_partition.lef $(PARTITION)/views/xpm_partition_slow.lib
+PARTITION_VIEWS := $(PARTITION)/views/xpm_partition.lef $(PARTITION)/views/xpm_partition_slow.lib \
+                   $(PARTITION)/views/xpm_partition_typical.lib $(PARTITION)/views/xpm_partition_fast.lib
 
 BLACKBOXES_xpm_partition := fakeregfile_64x64
 BLACKBOXES_xpm_tracker   := fakeregfile_64x64 xpm_partition
@@ -96,12 +102,12 @@ $(BUILD)/%/stamps/synth: FORCE
 	@flow/stamp.sh $@ $(RTL_$*) flow/synth.tcl $(SRAM_LIB) \
 	  -- $(VT_LIST) $(DONT_USE) $(BLACKBOXES_$*) $(CLOCK_PERIOD_PS) $(KEEP_SIZE)
 
-$(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
 	@echo "synthesis of $*"
 	$(call level_env,$*) MACRO_LIBS=$(SRAM_LIB) $(YOSYS) -c flow/synth.tcl > $(BUILD)/$*/logs/1_synth.log 2>&1
 	@cat $(BUILD)/$*/reports/cell_count.txt
 
-$(BUILD)/%/stamps/floorplan: $(BUILD)/%/synth.v FORCE
+$(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v FORCE
 	@flow/stamp.sh $@ $< $(FLOORPLAN_$*) $(COMMON_TCL) \
 	  $(MACRO_LEFS_$*) $(MACRO_LIBS_$*)
 
@@ -152,8 +158,13 @@ $(PARTITION)/stamps/views: $(PARTITION)/4_place.odb FORCE
 	@flow/stamp.sh $@ $< flow/views.tcl $(COMMON_TCL) constraints/xpm_partition.func.sdc
 
 $(PARTITION_VIEWS) &: $(PARTITION)/stamps/views
-	@echo "abstract and timing view of xpm_partition"
-	$(call level_env,xpm_partition) $(OPENROAD) flow/views.tcl > $(PARTITION)/logs/5_views.log 2>&1
+	@echo "abstract and timing views of xpm_partition"
+	$(call level_env,xpm_partition) VIEW_CORNER=slow LIB_FILES="$(SLOW_LIBS)" \
+	  $(OPENROAD) flow/views.tcl > $(PARTITION)/logs/5_views_slow.log 2>&1
+	$(call level_env,xpm_partition) VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIBS)" \
+	  $(OPENROAD) flow/views.tcl > $(PARTITION)/logs/5_views_typical.log 2>&1
+	$(call level_env,xpm_partition) VIEW_CORNER=fast LIB_FILES="$(FAST_LIBS)" \
+	  $(OPENROAD) flow/views.tcl > $(PARTITION)/logs/5_views_fast.log 2>&1
 
 # ============================================================================
 # Targets
@@ -163,7 +174,7 @@ $(PARTITION_VIEWS) &: $(PARTITION)/stamps/views
         synth-top floorplan-top pdn-top global-place-top place-top timing-top \
         synth place ci-flow check-floorplan clean-partition clean-top
 
-synth-partition:        $(PARTITION)/synth.v
+synth-partition:        $(PARTITION)/1_synth.v
 floorplan-partition:    $(PARTITION)/2_floorplan.odb
 pdn-partition:          $(PARTITION)/3_pdn.odb
 global-place-partition: $(PARTITION)/4_1_global_place.odb
@@ -171,7 +182,7 @@ place-partition:        $(PARTITION)/4_place.odb $(PARTITION)/reports/4_place_ti
 timing-partition:       $(PARTITION)/reports/4_place_timing.rpt
 views-partition:        $(PARTITION_VIEWS)
 
-synth-top:              $(TRACKER)/synth.v
+synth-top:              $(TRACKER)/1_synth.v
 floorplan-top:          $(TRACKER)/2_floorplan.odb
 pdn-top:                $(TRACKER)/3_pdn.odb
 global-place-top:       $(TRACKER)/4_1_global_place.odb
@@ -196,3 +207,4 @@ clean-top:
 	rm -rf $(TRACKER)
 include flow/checks.mk
 include flow/ci.mk
+include flow/back_end_tracker.mk

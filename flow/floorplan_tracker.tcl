@@ -1,7 +1,7 @@
 # ============================================================================
 # floorplan_tracker.tcl  Top outline, partitions, band, pins and taps
 # ============================================================================
-set design_input $::env(LEVEL_DIR)/synth.v
+set design_input $::env(LEVEL_DIR)/1_synth.v
 source flow/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -15,4 +15,4 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area [list 0 0 $width $height] -resolution [expr {max($width, $height) / 1400}] $::env(LEVEL_DIR)/images/4_place.png
+save_image -area [list 0 0 $width $height] -resolution [expr {max($width, $height) / 800}] $::env(LEVEL_DIR)/images/4_place.png

@@ -95,7 +95,7 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 tee -o $out_dir/reports/synth_check.txt check
 tee -o $out_dir/reports/synth_stat.txt stat -top $top {*}$liberty
 check -assert -mapped
-write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Cell counts of the flat level

@@ -1,17 +1,20 @@
 # ============================================================================
-# views.tcl  Partition abstract and slow timing view for the top
+# views.tcl  Partition abstract and one corner's timing view
 # ============================================================================
 set design_input $::env(LEVEL_DIR)/4_place.odb
 source flow/load.tcl
 
 # The view is written from the SDC without its port driver, whose delay
-# write_timing_model would otherwise add to every arc. Only the slow corner
-# is loaded, so the view's clock-to-output is the slow one.
+# write_timing_model would otherwise add to every arc. Each session loads
+# one corner, so that every view keeps its own clock-to-output.
 set ::timing_model_view 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 set views $::env(LEVEL_DIR)/views
-write_abstract_lef -bloat_occupied_layers $views/xpm_partition.lef
-write_timing_model -library_name xpm_partition_slow -cell_name xpm_partition \
-  $views/xpm_partition_slow.lib
+set corner $::env(VIEW_CORNER)
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/xpm_partition.lef
+}
+write_timing_model -library_name xpm_partition_$corner -cell_name xpm_partition \
+  $views/xpm_partition_$corner.lib

@@ -1,0 +1,19 @@
+.. ============================================================================
+.. runs.rst  Flow runs of both levels
+.. ============================================================================
+
+Runs
+====
+
+Each run below that decided something has a record of its own in this
+folder. Slack is at SS, 0.63 V, 100 C, with the 5% derates and 28 ps of
+setup uncertainty. Until the clock tree is built, clocks are ideal and the
+hold column is only indicative.
+
+=====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
+Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    Overflow  DRC    Cell area  Instances
+=====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
+001    2026-12-24  88061cc  xpm_partition  placement  +1.3    0.0      -9.9    not run   not    6,683.2    56,666
+002    2026-12-24  6ed0ea3  xpm_partition  placement  +0.3    0.0      -11.9   not run   not    5,819.7    49,548
+004    2026-12-24  36bc3cb  xpm_tracker    placement  -12.7   -181.0   +54.6   not run   not    3,789.3    35,578
+=====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========

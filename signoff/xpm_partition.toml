@@ -8,7 +8,7 @@ design  = "designs/xpm_partition.json"
 level = "build/xpm_partition"
 
 [files]
-synth = "$level/synth.v"
+synth = "$level/1_synth.v"
 odb   = "$level/6_final.odb"
 gds   = "$level/6_final.gds"
 

@@ -9,7 +9,7 @@ level     = "build/xpm_tracker"
 partition = "build/xpm_partition"
 
 [files]
-synth = "$level/synth.v"
+synth = "$level/1_synth.v"
 odb   = "$level/6_final.odb"
 gds   = "$level/6_final.gds"
 

@@ -47,8 +47,8 @@ $(CHECKS)/netlist/%.v: FORCE
 	  echo "FAIL missing database $$level/$$stage.odb"; exit 1; \
 	elif [ ! $@ -nt $$level/$$stage.odb ]; then \
 	  echo "netlist of $$level/$$stage.odb"; \
-	  rm -f $@; \
-	  $(OPENROAD) <(printf 'read_db %s\nwrite_verilog %s\n' $$level/$$stage.odb $@) > $@.log 2>&1; \
+	  $(OPENROAD) <(printf 'read_db %s\nwrite_verilog %s\n' $$level/$$stage.odb $@.part) > $@.log 2>&1; \
+	  mv $@.part $@; \
 	fi
 
 # ============================================================================
@@ -74,9 +74,12 @@ check-four-state:
 	OUT=$(CHECKS)/four_state RTL_FILES="$(RTL_xpm_tracker)" TIME_LIMIT=$(CHECK_TIMEOUT) \
 	  scripts/four_state/run.sh 2>&1 | tee $(CHECKS)/four_state.log
 
-check-scan-shift: $(PARTITION_NETLIST) $(TRACKER_NETLIST)
-	OUT=$(CHECKS)/scan_shift PARTITION_NETLIST=$(PARTITION_NETLIST) TRACKER_NETLIST=$(TRACKER_NETLIST) \
-	  LIBERTY="$(LIBS_ss)" THREADS=$(CHECK_THREADS) TIME_LIMIT=$(CHECK_TIMEOUT) \
+# SCAN_LEVEL=xpm_partition shifts through the partition's own four chains.
+SCAN_LEVEL ?= xpm_tracker
+
+check-scan-shift: $(PARTITION_NETLIST) $(if $(filter xpm_tracker,$(SCAN_LEVEL)),$(TRACKER_NETLIST))
+	OUT=$(CHECKS)/scan_shift LEVEL=$(SCAN_LEVEL) PARTITION_NETLIST=$(PARTITION_NETLIST) \
+	  TRACKER_NETLIST=$(TRACKER_NETLIST) LIBERTY="$(LIBS_ss)" THREADS=$(CHECK_THREADS) TIME_LIMIT=$(CHECK_TIMEOUT) \
 	  scripts/scan_shift/run.sh 2>&1 | tee $(CHECKS)/scan_shift.log
 
 # IDLE_LEVEL=xpm_partition keeps the band in RTL and adds up the power of

@@ -29,12 +29,18 @@ for input in "${PARTITION_NETLIST:-}" tb/xpm_tracker_tb.sv tb/xpm_tb_pkg.sv; do
 done
 
 # Sources
+# The netlists are copied first, since the flow may write a new one while
+# this check still reads the old.
 rtl_files=${RTL_FILES:-$(ls rtl/xpm_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv)}
+echo "idle_ratio: $level from $PARTITION_NETLIST ${TRACKER_NETLIST:-}"
+cp "$PARTITION_NETLIST" "$out/xpm_partition.v"
+PARTITION_NETLIST=$out/xpm_partition.v
 netlists=("$PARTITION_NETLIST")
 scopes=""
 if [ "$level" = xpm_tracker ]; then
   [ -f "${TRACKER_NETLIST:-}" ] || { echo "FAIL missing file '${TRACKER_NETLIST:-}'"; verdict FAIL; }
-  netlists+=("$TRACKER_NETLIST")
+  cp "$TRACKER_NETLIST" "$out/xpm_tracker.v"
+  netlists+=("$out/xpm_tracker.v")
   design=(rtl/xpm_pkg.sv "${netlists[@]}")
   scopes="idle_ratio_top/tb/dut"
   for index in 0 1 2 3 4 5 6 7; do scopes="$scopes idle_ratio_top/tb/dut/u_partition_$index"; done
@@ -42,7 +48,6 @@ else
   design=($(echo $rtl_files | tr ' ' '\n' | grep -v "/xpm_partition.sv$") "$PARTITION_NETLIST")
   for index in 0 1 2 3 4 5 6 7; do scopes="$scopes idle_ratio_top/tb/dut/u_partition_$index"; done
 fi
-echo "idle_ratio: $level from ${netlists[*]}"
 
 if ! scripts/scan_shift/cell_models.sh "$out/cells.v" $LIBERTY -- "${netlists[@]}"; then
   echo "FAIL no cell models from Liberty:"

@@ -104,6 +104,8 @@ module four_state_tb;
   int   hclk_cycle = 0;
   bit   watching = 1'b0;
   int   unknown_samples = 0;
+  int   dsp_samples = 0;
+  int   hclk_samples = 0;
   int   first_known [4] = '{-1, -1, -1, -1};
   bit   seen_valid = 1'b0;
   string names [4] = '{"sym_out_valid", "sym_out_start", "hreadyout", "hresp"};
@@ -119,6 +121,7 @@ module four_state_tb;
 
   always @(negedge dsp_clk) begin
     if (dsp_rst_n) dsp_cycle++;
+    if (watching) dsp_samples++;
     sample(0, sym_out_valid, dsp_cycle);
     sample(1, sym_out_start, dsp_cycle);
     if (sym_out_valid === 1'b1) seen_valid = 1'b1;
@@ -126,6 +129,7 @@ module four_state_tb;
 
   always @(negedge hclk) begin
     if (hresetn) hclk_cycle++;
+    if (watching) hclk_samples++;
     sample(2, hreadyout, hclk_cycle);
     sample(3, hresp, hclk_cycle);
   end
@@ -174,6 +178,8 @@ module four_state_tb;
     for (int index = 0; index < 4; index++) begin
       $display("FIGURE %s_known_after_release_cycles %0d", names[index], first_known[index]);
     end
+    $display("FIGURE watched_dsp_clk_cycles %0d", dsp_samples);
+    $display("FIGURE watched_hclk_cycles %0d", hclk_samples);
     $display("FIGURE unknown_control_samples %0d", unknown_samples);
     $display("FIGURE sym_out_valid_seen %0d", seen_valid);
     if (unknown_samples == 0 && first_known[0] >= 0 && first_known[1] >= 0 &&

@@ -162,6 +162,7 @@ class Graph:
     def __init__(self, module, modules, chains_of):
         self.module = module
         self.modules = modules
+        self.breaks = []
         self.parent = {}
         for left, right in module.aliases:
             self.union(left, right)
@@ -249,7 +250,8 @@ class Graph:
                 _, instance, cell, bit = step
                 inner = chains_of[cell]["chains"].get(bit)
                 if inner is None:
-                    raise NetlistError(f"{instance}: scan_in[{bit}] starts no chain inside {cell}")
+                    self.breaks.append(f"{instance}: scan_in[{bit}] starts no chain inside {cell}")
+                    return None, length, inversions
                 out_bit, inner_length, inner_inversions = inner
                 length += inner_length
                 inversions += inner_inversions
@@ -285,7 +287,7 @@ def trace_module(name, modules, chains_of):
         out_bit = int(re.search(r"\[(\d+)\]$", output).group(1)) if "[" in output else 0
         chains[bit] = (out_bit, length, inversions % 2)
     chains_of[name] = {"chains": chains, "flops": graph.flops, "plain": graph.plain,
-                       "inputs": len(inputs)}
+                       "inputs": len(inputs), "breaks": graph.breaks}
 
 
 if __name__ == "__main__":
@@ -323,6 +325,8 @@ if __name__ == "__main__":
               f"{'inverted' if inverted else 'not inverted'}")
 
     problems = []
+    for reason in result["breaks"][:4]:
+        print(f"chain broken: {reason}")
     if not chains:
         problems.append("no chain is stitched: no scan_in port reaches a scan_out port through SI and QN")
     elif len(chains) != result["inputs"]:

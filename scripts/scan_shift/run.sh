@@ -29,10 +29,16 @@ if [ "$level" = xpm_tracker ]; then
   netlists+=("${TRACKER_NETLIST:-}")
   define=""
 fi
+# The netlists are copied first, since the flow may write a new one while
+# this check still reads the old.
+copies=()
 for netlist in "${netlists[@]}"; do
   [ -f "$netlist" ] || { echo "FAIL missing netlist '$netlist'"; verdict FAIL; }
+  copies+=("$out/$(basename "$netlist")")
+  cp "$netlist" "${copies[-1]}"
 done
 echo "scan_shift: $level from ${netlists[*]}"
+netlists=("${copies[@]}")
 
 # Chains
 if ! python3 scripts/scan_shift/chains.py "$level" "$out/chains.svh" "${netlists[@]}"; then

@@ -22,6 +22,47 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" 
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ============================================================================
+# Modes and port budgets
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/xpm_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xpm_partition.shift.sdc"]
+
+# Budgets outside the partition, from the top's budgets and the band's paths
+[[timing.port]]
+name      = ["sym_in_data*", "sym_out_data*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["sym_in_valid", "sym_in_start"]
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["gradient_*", "matrix_*", "config_*", "dsp_reset"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ============================================================================
 # Logic added after synthesis
 # ============================================================================
 [[inserted]]

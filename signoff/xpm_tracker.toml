@@ -25,8 +25,26 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "xpm_partition"
 lef  = "$partition/views/xpm_partition.lef"
-lib  = { slow = "$partition/views/xpm_partition_slow.lib" }
+lib  = { slow = "$partition/views/xpm_partition_slow.lib", typical = "$partition/views/xpm_partition_typical.lib", fast = "$partition/views/xpm_partition_fast.lib" }
 gds  = "$partition/6_final.gds"
+
+# ============================================================================
+# Modes and port budgets
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/xpm_tracker.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xpm_tracker.shift.sdc"]
+
+# Scan ports carry no data in mode func, so they take the sideband's budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
 
 # ============================================================================
 # Logic added after synthesis

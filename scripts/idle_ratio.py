@@ -109,14 +109,15 @@ def window(start_path, end_path, scope, module_name, path, output_path, *netlist
         levels = [] if path == "-" else path.split("/")
         for level in levels:
             output.write(f"  (INSTANCE {saif_name(level)}\n")
-        output.write("  (NET\n")
+        ports = []
         if not levels:
             for port in module.ports:
                 for net in bits_of(port, module.widths):
                     values = activity(net)
                     if values is not None:
-                        output.write(entry("   ", net, values))
-        output.write("  )\n")
+                        ports.append(entry("   ", net, values))
+        if ports:
+            output.write(f"  (NET\n{''.join(ports)}  )\n")
         for cell, name, connections in module.instances:
             lines = []
             for pin, expression in connections.items():

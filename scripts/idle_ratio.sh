@@ -55,18 +55,26 @@ if ! scripts/scan_shift/cell_models.sh "$out/cells.v" $LIBERTY -- "${netlists[@]
   verdict FAIL
 fi
 
-# Build
-echo "idle_ratio: Verilator build on $threads threads"
-if ! timeout "$time_limit" verilator --binary --timing --trace-saif --trace-underscore \
-       -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINNOTFOUND \
-       --timescale 1ns/1ps --top-module idle_ratio_top -o bench --Mdir "$out/obj" \
-       -j "$threads" -O1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-       "$out/cells.v" rtl/models/fakeregfile_64x64.sv "${design[@]}" \
-       tb/xpm_tb_pkg.sv tb/xpm_tracker_tb.sv scripts/idle_ratio.sv \
-       > "$out/build.log" 2>&1; then
-  echo "FAIL Verilator build:"
-  grep -m 20 "%Error" "$out/build.log"
-  verdict FAIL
+# Build, skipped when the sources and models are those of the last build
+build=(verilator --binary --timing --trace-saif --trace-underscore
+       -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINNOTFOUND
+       --timescale 1ns/1ps --top-module idle_ratio_top -o bench --Mdir "$out/obj"
+       -j "$threads" -O1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+       "$out/cells.v" rtl/models/fakeregfile_64x64.sv "${design[@]}"
+       tb/xpm_tb_pkg.sv tb/xpm_tracker_tb.sv scripts/idle_ratio.sv)
+stamp=$( (echo "${build[*]}"; cat "$out/cells.v" rtl/models/fakeregfile_64x64.sv "${design[@]}" \
+          tb/xpm_tb_pkg.sv tb/xpm_tracker_tb.sv scripts/idle_ratio.sv) | md5sum | cut -d" " -f1)
+if [ -x "$out/obj/bench" ] && [ "$(cat "$out/obj/stamp" 2>/dev/null)" = "$stamp" ]; then
+  echo "idle_ratio: simulation unchanged since the last build"
+else
+  echo "idle_ratio: Verilator build on $threads threads"
+  rm -f "$out/obj/stamp"
+  if ! timeout "$time_limit" "${build[@]}" > "$out/build.log" 2>&1; then
+    echo "FAIL Verilator build:"
+    grep -m 20 "%Error" "$out/build.log"
+    verdict FAIL
+  fi
+  echo "$stamp" > "$out/obj/stamp"
 fi
 
 # Simulate, two runs for each window

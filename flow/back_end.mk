@@ -28,7 +28,7 @@ endef
 # Clock tree
 # ============================================================================
 $(PARTITION)/stamps/cts: $(PARTITION)/4_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/cts.tcl flow/padding.tcl $(BACK_END_TCL) $(COMMON_TCL) \
+	@flow/stamp.sh $@ $< flow/cts.tcl flow/padding.tcl $(BACK_END_TCL) \
 	  -- $(DONT_USE)
 
 $(PARTITION)/5_1_cts.odb: $(PARTITION)/stamps/cts
@@ -80,7 +80,7 @@ $(PARTITION)/6_final.gds: $(PARTITION)/stamps/gds
 # Views for the top
 # ============================================================================
 $(PARTITION)/stamps/abstract: $(PARTITION)/6_final.odb $(PARTITION)/6_final.spef FORCE
-	@flow/stamp.sh $@ $^ flow/abstract.tcl flow/corners.tcl constraints/xpm_partition.func.sdc
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) flow/abstract.tcl flow/corners.tcl constraints/xpm_partition.func.sdc
 
 $(FINAL_VIEWS)/xpm_partition.lef: $(PARTITION)/stamps/abstract
 	$(call run_stage,VIEW=lef $(OPENROAD) flow/abstract.tcl,7_abstract_lef)

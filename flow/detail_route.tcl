@@ -10,9 +10,8 @@ if {![grt::have_routes]} {
   error "detail_route: $design_input holds no global route"
 }
 
+set_routing_layers -signal M2-M6 -clock M5-M6
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M6 \
   -output_drc           $reports/5_3_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1
@@ -24,7 +23,7 @@ set violations [drt::detailed_route_num_drvs]
 set summary [open $reports/5_3_route_summary.txt w]
 puts $summary [format "%-28s %10d" router_violations $violations]
 close $summary
-report_wire_length -summary -detailed_route > $reports/5_3_route_wire_length.rpt
+report_wire_length -summary -detailed_route
 
 # A route with violations is kept for inspection under another name, so that
 # no later stage starts from it.

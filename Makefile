@@ -208,3 +208,4 @@ clean-top:
 include flow/checks.mk
 include flow/ci.mk
 include flow/back_end_tracker.mk
+include flow/back_end.mk

@@ -781,7 +781,7 @@ module xpm_tracker_tb;
     end
 
     // Inputs of this cycle
-    if (line[0]) begin
+    if (line[512]) begin
       if (first_valid_in < 0) begin
         first_valid_in = case_index;
         traffic_start_ns = $realtime;

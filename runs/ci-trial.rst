@@ -1,0 +1,34 @@
+.. ============================================================================
+.. ci-trial.rst  First run of the CI entry on a fresh clone
+.. ============================================================================
+
+CI entry on a fresh clone
+=========================
+
+``.ci/run`` was run with ``CI=true`` on a fresh clone of commit 9bc9825, in a
+folder beside the checkout so that the locked limits were found as in CI,
+with an empty ``build/``. The flow ran with eight threads while other runs
+shared the machine. Every step passed:
+
+.. code-block:: text
+
+   pass model-selftest (3 s)
+   pass vectors-current (4 s)
+   pass flow-partition (584 s)
+   pass early-partition (46 s)
+   pass place (621 s)
+   pass floorplan (203 s)
+   pass early-tracker (43 s)
+   pass function-xpm_tracker
+   pass function-xpm_partition
+   9 passed, 0 failed
+
+The whole run took 31 minutes against the aim of 20. The function checks
+ran beside the flow and ended first (bench 105 s, coverage 149 s and
+mutants 303 s at the top, mutants 154 s at the partition). The flow of the
+partition through global placement and the placement of both levels, which
+the floorplan check needs, make up most of the time.
+
+The vector check compares every case that the generator writes with the
+committed one. It was seen to fail once, when one character of a freshly
+generated ``block8/expected.hex`` was changed by hand.

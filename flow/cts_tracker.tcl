@@ -1,0 +1,324 @@
+# ============================================================================
+# cts_tracker.tcl  Top clock trees, balance to the partitions, repair
+# ============================================================================
+set design_input $::env(LEVEL_DIR)/4_place.odb
+set corners {slow fast}
+source flow/corners_tracker.tcl
+source flow/flow_sdc.tcl
+source flow/padding.tcl
+source flow/report_stage_tracker.tcl
+set block [ord::get_db_block]
+
+# Scan flops stay free to resize, which the synthesis list forbids.
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
+
+# Every net of the trees but the leaves runs on M6 and M7, whose resistance
+# is close to M6's.
+set_wire_rc -clock -layer M6
+
+# The trunks, branches and padding are built here of BUFx16f, and the band's
+# own trees of BUFx12. The tree builder skips a net whose driver is one of
+# its own buffers, which the roots of the band's trees would otherwise be.
+set clock_cell BUFx16f_ASAP7_75t_L
+set tree_cell  BUFx12_ASAP7_75t_L
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} { lappend loads $pin }
+  }
+  return $loads
+}
+
+proc output_net {cell} {
+  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# Inserts a clock buffer ahead of the loads and gives it and its output net
+# the name, which insert_buffer would number. The new net is marked as a
+# clock net, which the parasitic estimate and the router's clock layers
+# read.
+proc clock_buffer {net loads x y name} {
+  set inst [insert_buffer -buffer_cell $::clock_cell -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set db_net [[$db_inst getFirstOutput] getNet]
+  $db_net rename $name
+  $db_net setSigType CLOCK
+  [[$db_inst findITerm A] getNet] setSigType CLOCK
+  $db_inst rename $name
+  return $inst
+}
+
+# Legalizes the new cells and fixes the hand-built clock buffers where they
+# landed, so that later legalization moves no stage of the trunk.
+proc settle_clock_buffers {} {
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(dsp|hclk)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
+  }
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# Floorplan landmarks
+# ============================================================================
+set band [lindex [[$block findRegion band] getBoundaries] 0]
+set band_bottom [um [$band yMin]]
+set band_top [um [$band yMax]]
+set centre_y [expr {($band_bottom + $band_top) / 2}]
+
+set partitions {}
+set spans [list [list $band_bottom $band_top]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xpm_partition"} continue
+  lappend partitions $inst
+  lappend spans [list [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]]
+}
+if {[llength $partitions] != 8} {
+  error "cts: expected eight partitions, found [llength $partitions]"
+}
+
+# The channels between the partitions and the band, south to north
+set channels {}
+set spans [lsort -real -index 0 $spans]
+for {set index 1} {$index < [llength $spans]} {incr index} {
+  lappend channels [list [lindex $spans $index-1 1] [lindex $spans $index 0]]
+}
+
+# Middle of the channel that a partition or band edge borders
+proc channel_beside {edge} {
+  foreach channel $::channels {
+    lassign $channel low high
+    if {abs($low - $edge) < 0.01 || abs($high - $edge) < 0.01} { return [expr {($low + $high) / 2}] }
+  }
+  error "cts: no channel borders y $edge"
+}
+
+# Middle of the channel nearest the middle of the run from the north edge to
+# the band
+proc trunk_channel {port_y} {
+  set middle [expr {($port_y + $::centre_y) / 2}]
+  set best ""
+  foreach channel $::channels {
+    set y [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+    if {$y < $::band_top} continue
+    if {$best eq "" || abs($y - $middle) < abs($best - $middle)} { set best $y }
+  }
+  return $best
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+# The port buffers that the floorplan put on both clock inputs become the
+# roots of the trunks, sized as clock buffers.
+foreach clock {dsp_clk hclk} {
+  set loads [net_loads [get_nets [[[$block findBTerm $clock] getNet] getName]]]
+  if {[llength $loads] != 1} {
+    error "cts: $clock drives [llength $loads] pins, expected its port buffer alone"
+  }
+  set port_buffer($clock) [get_cells -of_objects [lindex $loads 0]]
+  replace_cell $port_buffer($clock) $clock_cell
+  [[$block findBTerm $clock] getNet] setSigType CLOCK
+  set box [[$block findBTerm $clock] getBBox]
+  set port_x($clock) [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set port_y($clock) [um [$box yMin]]
+  puts "cts: $clock root [get_full_name $port_buffer($clock)] at [format %.3f $port_x($clock)]"
+}
+
+# ============================================================================
+# dsp_clk trunk
+# ============================================================================
+# The trunk runs straight south from the pin on M7 to the band centre, with
+# one repeater in the channel nearest its middle, and branches there.
+set centre_x $port_x(dsp_clk)
+set tree_net [output_net $port_buffer(dsp_clk)]
+set tree_net [output_net [clock_buffer $tree_net [net_loads $tree_net] $centre_x [trunk_channel $port_y(dsp_clk)] clk_dsp_trunk]]
+set centre_net [output_net [clock_buffer $tree_net [net_loads $tree_net] $centre_x $centre_y clk_dsp_centre]]
+
+# ============================================================================
+# Partition branches
+# ============================================================================
+# A branch buffer at each end of the band's centre line drives a spine on
+# M7 along the partitions' clock pins, north and south alike, and each pin
+# gets a leaf buffer in the channel it faces.
+set north_pins {}
+set south_pins {}
+foreach inst $partitions {
+  set pin [get_pins [$inst getName]/dsp_clk]
+  if {[um [[$inst getBBox] yMin]] >= $band_top} { lappend north_pins $pin } else { lappend south_pins $pin }
+}
+clock_buffer $centre_net $north_pins $centre_x [expr {$band_top - 1.0}] clk_dsp_north
+clock_buffer $centre_net $south_pins $centre_x [expr {$band_bottom + 1.0}] clk_dsp_south
+
+foreach inst $partitions {
+  set pin [get_pins [$inst getName]/dsp_clk]
+  lassign [[$inst findITerm dsp_clk] getAvgXY] found x y
+  set box [$inst getBBox]
+  if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+    set leaf_y [channel_beside [um [$box yMin]]]
+  } else {
+    set leaf_y [channel_beside [um [$box yMax]]]
+  }
+  regexp {(\d+)$} [$inst getName] -> index
+  clock_buffer [get_nets -of_objects $pin] [list $pin] [um $x] $leaf_y clk_dsp_partition_$index
+}
+
+# ============================================================================
+# Band branch
+# ============================================================================
+# The root gate has a driver of its own, so that no net feeds both the gate
+# and registers, and the free registers hang on a second buffer.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates] != 1} {
+  error "cts: expected the band's root gate alone, found [llength $gates] clock gates"
+}
+set gate [lindex $gates 0]
+set gate_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+set free_pins {}
+foreach pin [net_loads $centre_net] {
+  if {[get_full_name $pin] eq [get_full_name $gate_pin] || [string match clk_dsp_* [get_full_name $pin]]} continue
+  lappend free_pins $pin
+}
+set gate_box [[sta::sta_to_db_inst $gate] getBBox]
+
+set band_net [output_net [clock_buffer $centre_net [concat [list $gate_pin] $free_pins] $centre_x $centre_y clk_dsp_band]]
+clock_buffer $band_net [list $gate_pin] [um [$gate_box xMin]] [um [$gate_box yMin]] clk_dsp_gate
+set free_net [get_full_name [output_net [clock_buffer $band_net $free_pins $centre_x $centre_y clk_dsp_free]]]
+set gated_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+puts "cts: band root gate [get_full_name $gate], [llength $free_pins] free registers"
+
+# ============================================================================
+# hclk trunk
+# ============================================================================
+# hclk serves the band alone. Its trunk runs south from the pin like
+# dsp_clk's, to a buffer over the middle of the slave's registers.
+set tree_net [output_net $port_buffer(hclk)]
+set hclk_pins [net_loads $tree_net]
+set x_sum 0.0
+foreach pin $hclk_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set x_sum [expr {$x_sum + $x}]
+}
+set tree_net [output_net [clock_buffer $tree_net $hclk_pins $port_x(hclk) [trunk_channel $port_y(hclk)] clk_hclk_trunk]]
+set hclk_net [get_full_name [output_net [clock_buffer $tree_net $hclk_pins [um [expr {$x_sum / [llength $hclk_pins]}]] $centre_y clk_hclk_band]]]
+
+settle_clock_buffers
+
+# ============================================================================
+# Band trees
+# ============================================================================
+# Only the band's three leaf nets get trees. The trunk and branches above
+# them stay as built.
+set sink_cluster 20
+clock_tree_synthesis \
+  -clk_nets                     [list $free_net $gated_net $hclk_net] \
+  -buf_list                     $tree_cell \
+  -root_buf                     $tree_cell \
+  -sink_clustering_enable \
+  -sink_clustering_size         $sink_cluster \
+  -sink_clustering_max_diameter 20 \
+  -repair_clock_nets
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_1_cts_built
+
+# ============================================================================
+# Balance
+# ============================================================================
+set sinks [dsp_clock_sinks $block]
+
+proc gated_minus_free {} {
+  global sinks
+  set free [dict get [mean_arrival dsp_clk [dict get $sinks free]] slow]
+  set gated [dict get [mean_arrival dsp_clk [dict get $sinks gated]] slow]
+  return [expr {$gated - $free}]
+}
+
+proc partition_minus_band {} {
+  global sinks
+  set pins [dict get [mean_arrival dsp_clk [dict get $sinks partition]] slow]
+  set band [dict get [mean_arrival dsp_clk [concat [dict get $sinks free] [dict get $sinks gated]]] slow]
+  return [expr {$pins + [partition_insertion slow] - $band}]
+}
+
+# Pads the branch into each load pin until the gap that the measure gives in
+# ps at the slow corner is within half a stage. The first round adds one
+# buffer, which gives the stage delay, and each later round as many as the
+# gap left needs.
+proc close_gap {name loads measure} {
+  set gap [uplevel #0 $measure]
+  set stage 15.0
+  set count 0
+  set round 1
+  while {$gap > $stage / 2} {
+    for {set added 0} {$added < $round} {incr added} {
+      foreach load $loads {
+        set pin [get_pins $load]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        clock_buffer [get_nets -of_objects $pin] [list $pin] [um $x] [um $y] \
+          clk_dsp_pad_${name}_[incr ::pad_count($name)]
+      }
+    }
+    settle_clock_buffers
+    set padded [uplevel #0 $measure]
+    set stage [expr {max(($gap - $padded) / $round, 1.0)}]
+    set gap $padded
+    incr count $round
+    set round [expr {max(1, round($gap / $stage))}]
+    if {$count > 30} {
+      error "cts: $name branch still $gap ps early after $count buffers"
+    }
+  }
+  puts [format "cts: %s branch padded with %d buffers, %.1f ps left" $name $count $gap]
+}
+
+# Partitions near the band are padded to the latest one first, then the
+# free band registers to the gated ones, then the band to the partitions'
+# registers.
+proc partition_lag {pin} {
+  global sinks
+  set arrivals [dict get [pin_arrivals dsp_clk [dict get $sinks partition]] slow]
+  return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [dict get $arrivals $pin]}]
+}
+
+foreach pin [dict get $sinks partition] {
+  set name [get_full_name $pin]
+  regexp {(\d+)/} $name -> index
+  close_gap partition_$index clk_dsp_partition_$index/A [list partition_lag $name]
+}
+if {[gated_minus_free] > 0} {
+  close_gap free clk_dsp_free/A gated_minus_free
+} else {
+  close_gap gated clk_dsp_gate/A {expr {-[gated_minus_free]}}
+}
+if {[partition_minus_band] > 0} {
+  close_gap band clk_dsp_band/A partition_minus_band
+} else {
+  close_gap partitions {clk_dsp_north/A clk_dsp_south/A} {expr {-[partition_minus_band]}}
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_stage 5_1_cts_tree
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+read_built_tree_sdc
+
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_1_cts
+global_connect
+write_db $::env(LEVEL_DIR)/5_1_cts.odb

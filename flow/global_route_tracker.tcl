@@ -1,0 +1,81 @@
+# ============================================================================
+# global_route_tracker.tcl  Top global route on M2 to M7, repair on it
+# ============================================================================
+set design_input $::env(LEVEL_DIR)/5_1_cts.odb
+set corners {slow fast}
+source flow/corners_tracker.tcl
+source flow/padding.tcl
+source flow/report_stage_tracker.tcl
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
+set reports $::env(LEVEL_DIR)/reports
+set block [ord::get_db_block]
+
+# The router finds the clock nets from the SDC's clocks.
+estimate_parasitics -placement
+read_built_tree_sdc
+
+# ============================================================================
+# Reserved M7 tracks
+# ============================================================================
+# Every fourth M7 track keeps the floorplan's blockage over the whole die.
+set m7 [[ord::get_db_tech] findLayer M7]
+set die [$block getDieArea]
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m7 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
+  dict set blocked [expr {([$box xMin] + [$box xMax]) / 2}] 1
+}
+set tracks [[$block findTrackGrid $m7] getGridX]
+set missing 0
+for {set index 0} {$index < [llength $tracks]} {incr index 4} {
+  if {![dict exists $blocked [lindex $tracks $index]]} { incr missing }
+}
+if {$missing} {
+  error "global_route: $missing reserved M7 tracks have lost their blockage"
+}
+puts "global_route: [dict size $blocked] reserved M7 tracks blocked over the die"
+
+# ============================================================================
+# Layers
+# ============================================================================
+# M1 carries the cells' pins and rails, which the router reaches by vias,
+# and M8 and M9 carry the supply alone. The clock range binds the trunk
+# nets, those that drive no register clock pin, to M6 and M7. Leaf nets
+# route as signals. Over the partitions only M7 is open, and its reserved
+# tracks are taken out of its capacity by their blockages.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# ============================================================================
+# Route
+# ============================================================================
+# Without -allow_congestion the router stops on any overflow, so a route
+# that is written has none.
+global_route -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_2_grt_initial
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_timing.rpt
+check_placement -verbose
+
+# ============================================================================
+# Results
+# ============================================================================
+estimate_parasitics -global_routing
+report_stage 5_2_grt
+report_wire_length -summary -global_route > $reports/5_2_grt_wire_length.rpt
+global_connect
+write_db $::env(LEVEL_DIR)/5_2_grt.odb

@@ -16,4 +16,4 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area [list 0 0 $width $height] -width 1600 $::env(LEVEL_DIR)/images/6_final.png
+save_image -area [list 0 0 $width $height] -width 800 $::env(LEVEL_DIR)/images/6_final.png

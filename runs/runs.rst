@@ -16,4 +16,7 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 001    2026-12-24  88061cc  xpm_partition  placement  +1.3    0.0      -9.9    not run   not    6,683.2    56,666
 002    2026-12-24  6ed0ea3  xpm_partition  placement  +0.3    0.0      -11.9   not run   not    5,819.7    49,548
 004    2026-12-24  36bc3cb  xpm_tracker    placement  -12.7   -181.0   +54.6   not run   not    3,789.3    35,578
+005    2026-12-24  36bc3cb  xpm_partition  global     -19.0   -198.1   +30.2   0         not    5,982.4    50,831
+006    2026-12-24  b63e061  xpm_partition  global     -9.3    -40.4    +36.9   0         not    5,921.0    50,412
+007    2026-12-24  966c21f  xpm_partition  routed     +2.9    0.0      +32.1   0         0      5,921.0    50,412
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========

@@ -209,3 +209,4 @@ include flow/checks.mk
 include flow/ci.mk
 include flow/back_end_tracker.mk
 include flow/back_end.mk
+include flow/views.mk

@@ -41,6 +41,9 @@ tracker_job=$!
   echo $? > "$out/function-xpm_partition.rc" ) &
 partition_job=$!
 
+# Run-time views that sign-off reads
+step signoff-views make signoff-views
+
 # Model and committed vectors
 step model-selftest python3 model/xpm_model.py --selftest
 vectors_current() {

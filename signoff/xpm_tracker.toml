@@ -19,7 +19,7 @@ gds   = "$level/6_final.gds"
 [[macro]]
 name  = "fakeregfile_64x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib   = { typical = "build/views/fakeregfile_64x64_signoff.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]

@@ -159,7 +159,7 @@ def check_trunks(level):
             continue
         pins = pin_boxes(net)
         for shape in wire_shapes(wire):
-            if shape.isVia():
+            if shape.isVia() or shape.getTechLayer() is None:
                 continue
             length = max(shape.getDX(), shape.getDY())
             if shape.getTechLayer().getName() in allowed:

@@ -214,7 +214,8 @@ settle_clock_buffers
 # Band trees
 # ============================================================================
 # Only the band's three leaf nets get trees. The trunk and branches above
-# them stay as built.
+# them stay as built. No dummy loads are hung on leaf nets, since a buffer
+# there makes the net a trunk that the router does not keep on M6 and M7.
 set sink_cluster 20
 clock_tree_synthesis \
   -clk_nets                     [list $free_net $gated_net $hclk_net] \
@@ -223,6 +224,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         $sink_cluster \
   -sink_clustering_max_diameter 20 \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 detailed_placement

@@ -10,9 +10,8 @@ if {![grt::have_routes]} {
   error "detail_route: $design_input holds no global route"
 }
 
+set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -output_drc           $reports/5_3_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1

@@ -52,7 +52,14 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # ============================================================================
 # Without -allow_congestion the router stops on any overflow, so a route
 # that is written has none.
+# This router closes every layer over a master of class BLOCK, whatever its
+# obstructions, and so M7 over the partitions. The partition is typed CORE
+# while the routing grid is built, so that its obstructions on M1 to M6
+# alone bind, and is a block again for every later step.
+set partition [[ord::get_db] findMaster xpm_partition]
+$partition setType CORE
 global_route -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose
+$partition setType BLOCK
 estimate_parasitics -global_routing
 report_stage 5_2_grt_initial
 

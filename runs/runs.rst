@@ -19,4 +19,5 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 005    2026-12-24  36bc3cb  xpm_partition  global     -19.0   -198.1   +30.2   0         not    5,982.4    50,831
 006    2026-12-24  b63e061  xpm_partition  global     -9.3    -40.4    +36.9   0         not    5,921.0    50,412
 007    2026-12-24  966c21f  xpm_partition  routed     +2.9    0.0      +32.1   0         0      5,921.0    50,412
+008    2026-12-24  6bbd338  xpm_tracker    global     -13.2   -85.9    +30.3   0         not    3,879.8    36,289
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========

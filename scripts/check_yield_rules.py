@@ -128,6 +128,45 @@ def near_pin(box, pins, reach):
     return False
 
 
+class WireShape:
+    # The iterator reuses its shape, so each one is copied as it is read.
+    def __init__(self, shape):
+        self.via = shape.isVia()
+        self.layer = shape.getTechLayer()
+        self.tech_via = shape.getTechVia() if self.via else None
+        self.box = odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+    def isVia(self):
+        return self.via
+
+    def getTechLayer(self):
+        return self.layer
+
+    def getTechVia(self):
+        return self.tech_via
+
+    def getBox(self):
+        return self.box
+
+    def getDX(self):
+        return self.box.dx()
+
+    def getDY(self):
+        return self.box.dy()
+
+    def xMin(self):
+        return self.box.xMin()
+
+    def yMin(self):
+        return self.box.yMin()
+
+    def xMax(self):
+        return self.box.xMax()
+
+    def yMax(self):
+        return self.box.yMax()
+
+
 def wire_shapes(wire):
     shapes = []
     paths = odb.dbWirePathItr()
@@ -136,8 +175,7 @@ def wire_shapes(wire):
     shape = odb.dbWirePathShape()
     while paths.getNextPath(path):
         while paths.getNextShape(shape):
-            shapes.append(shape.shape)
-            shape = odb.dbWirePathShape()
+            shapes.append(WireShape(shape.shape))
     return shapes
 
 
@@ -159,7 +197,7 @@ def check_trunks(level):
             continue
         pins = pin_boxes(net)
         for shape in wire_shapes(wire):
-            if shape.isVia() or shape.getTechLayer() is None:
+            if shape.isVia():
                 continue
             length = max(shape.getDX(), shape.getDY())
             if shape.getTechLayer().getName() in allowed:
@@ -180,7 +218,9 @@ def check_trunks(level):
     print(f"FIGURE {name}_trunk_off_layers_um {off_trunk / dbu:.1f}")
     if unrouted:
         print(f"  unrouted trunk nets, for example {', '.join(sorted(unrouted)[:4])}")
-    met = bool(trunks) and not unrouted and off_trunk == 0
+    if trunks and not unrouted and on_trunk + stubs + off_trunk == 0:
+        print("  FAIL no wire was read on the routed trunk nets")
+    met = bool(trunks) and not unrouted and off_trunk == 0 and on_trunk > 0
     rule(name, f"clock trunks on {'-'.join(level['trunk_layers'])}",
          met, f"{len(trunks)} trunk nets, {len(unrouted)} unrouted, "
          f"{off_trunk / dbu:.1f} um off the layers, {stubs / dbu:.1f} um of stubs")

@@ -36,7 +36,7 @@ In the partition, the tree below the root gate is built of BUFx12 in LVT.
 The trunk nets, from the clock pin to the nets that feed the leaf buffers,
 are routed with the global router's clock layer range of M5 and M6. The
 routed partition of run 007 has 1,404 um of trunk wire on M5 and M6, 124 um
-of pin stubs and 73.9 um on M2 to M4 away from pins (run 008), so the rule
+of pin stubs and 73.9 um on M2 to M4 away from pins (run 020), so the rule
 is not met yet. The cause is that the router's range binds only clock nets
 that drive no register pin. At the top, the trunks are to run on M6 and M7
 from the north pins to the band centre and branch there, and the top's

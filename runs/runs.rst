@@ -20,4 +20,10 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 006    2026-12-24  b63e061  xpm_partition  global     -9.3    -40.4    +36.9   0         not    5,921.0    50,412
 007    2026-12-24  966c21f  xpm_partition  routed     +2.9    0.0      +32.1   0         0      5,921.0    50,412
 008    2026-12-24  6bbd338  xpm_tracker    global     -13.2   -85.9    +30.3   0         not    3,879.8    36,289
+020    2026-12-24  966c21f  xpm_partition  routed     +2.9    0.0      +32.1   0         0      5,921.0    50,412
+021    2026-12-24  966c21f  xpm_partition  sign-off   +2.9    0.0      +7.9    0         0      5,885.2    49,182
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
+
+Runs 019 to 021 read databases of the runs above: 019 the flow and
+floorplan checks, 020 the manufacturability report of the routed partition,
+and 021 the whole sign-off of the partition, whose hold column is at FF.

@@ -1,8 +1,8 @@
 .. ============================================================================
-.. 009-partition-signoff.rst  First whole sign-off run of the partition
+.. 021-partition-signoff.rst  First whole sign-off run of the partition
 .. ============================================================================
 
-Run 009: whole sign-off of the partition
+Run 021: whole sign-off of the partition
 ========================================
 
 ``signoff run signoff/xpm_partition.toml`` was run on the routed partition

@@ -1,8 +1,8 @@
 .. ============================================================================
-.. 008-yield-rules-partition.rst  Manufacturability report on the routed partition
+.. 020-yield-rules-partition.rst  Manufacturability report on the routed partition
 .. ============================================================================
 
-Run 008: manufacturability report on the routed partition
+Run 020: manufacturability report on the routed partition
 =========================================================
 
 ``make check-yield-rules PARTITION_STAGE=6_final TRACKER_STAGE=4_place``

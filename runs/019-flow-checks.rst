@@ -1,8 +1,8 @@
 .. ============================================================================
-.. 005-flow-checks.rst  Flow and floorplan checks on good and bad inputs
+.. 019-flow-checks.rst  Flow and floorplan checks on good and bad inputs
 .. ============================================================================
 
-Run 005: flow and floorplan checks on good and bad inputs
+Run 019: flow and floorplan checks on good and bad inputs
 =========================================================
 
 Both checks were run on the placed databases of runs 002 and 004, and once

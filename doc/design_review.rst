@@ -91,7 +91,8 @@ The findings of the first review are listed in the next table.
      - high
      - Sign-off reads a run-time copy of the SRAM Liberty without internal
        power, made by a committed script.
-     - power and IR sign-off of the partition
+     - power and IR sign-off of the partition (run 021: 3.16 mW per SRAM,
+       0.58% drop)
    * - DR-9
      - ``sym_in_valid`` and ``sym_in_start`` fan out along 146 um of the west
        channel and need 105 ps, more than a 0.45 ns partition budget leaves.

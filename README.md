@@ -19,55 +19,65 @@ in the middle.*
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size and
-placed on their designed floorplans at the real clock. The partition's clock
-tree and routing are in progress, and the top's back end, GDS and the whole
-sign-off runs have not been done yet. The figures below come from commit
-2e67ba7 unless a row names another run.
+placed on their designed floorplans at the real clock. The partition is
+routed to GDS and its whole sign-off run is OPEN on one item only, the scan
+ports that wait for chain stitching (run 021). The top's clock trees and
+global routing are done and its detailed routing, GDS and sign-off run have
+not finished. Figures come from commit e462e18 and the runs named in
+each row; the records are in `runs/`.
 
 The next table compares the targets of the specification with what was
-measured.
+measured. Slack and power rest on the SRAM's typical-only view and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload` |
 | Update loop latency | at most 24 cycles | 21 | bench, matched at the ports |
 | Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload` |
-| Partition size | about 27,000 instances | 44,207 synthesized | runs/est-lanes-sizing.rst |
+| Partition size | about 27,000 instances | 44,199 synthesized, 49,182 placed | run 021 |
 | Top's own logic | about 17,000 instances | 25,849 synthesized | runs/est-lanes-sizing.rst |
-| Setup slack after placement, SS | within 47 ps of closure | partition +0.3 ps, top -12.7 ps | runs 002 and 004 |
+| Partition setup and hold, routed, SS/TT/FF | no negative slack | setup +2.9 ps at SS, hold +7.9 ps at FF | run 021 |
+| Top setup after global route, SS | no negative slack | -13.2 ps | run 008 |
+| Partition static IR drop | at most 1% | 0.58% | run 021 |
+| Top static IR drop | at most 2% | not run | |
+| SRAM power in sign-off | 3 mW each | 3.16 mW | run 021 |
 | Partition starting utilization | 52% | 52.0% | run 002 |
 | Channel width | at most 10 um | 4.32 um | run 004 |
 | Die aspect ratio | about 1.6 | 1.639 | run 004 |
-| SLVT share of cells | at most 32% | partition 25.7% after placement | run 002 |
-| Setup and hold at SS and FF, routed | no negative slack | not run | |
-| Static IR drop | 1% partition, 2% top | not run | |
-| Idle over full-load power | at most 15% | not run | |
-| Manufacturability rules | all three met | not run on routed databases | |
-| Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | signoff mutants |
+| SLVT share of cells | at most 32% | 25.7% partition, 28.0% top, placed | run 003 |
+| Idle over full-load power | at most 15% | 11.7%, estimate on placed netlists | run 003 |
+| Clock trunks on M5-M6 (partition) | all trunk wire | 73.9 um off the layers | run 020 |
+| Padding of cells with six or more signal pins | one site each side | met at both levels | run 020 |
+| Every fourth M7 track free | no shape | met on the placed top | run 020 |
+| Coverage | 90% lines and branches | 100% and 100% (partition), 99.5% and 99.0% (top) | run 021, CI |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 (partition) | run 021 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, design review and the bit-exact reference model.
+- Specification, interface, design review, integration notes and the
+  bit-exact reference model.
 - Full-size RTL of both levels, with `EST_LANES` = 1 chosen from real counts.
-- The self-checking testbench passes all eleven runs, with loop and
-  input-to-output latencies met. `signoff run --only lock,design,bench`
-  gives SIGNOFF PARTIAL with no failure at both levels, and the mutants and
-  coverage checks pass at the top.
-- Constraints by level and mode, and the flow through placement at both
-  levels, with the early constraint checks passing.
+- The self-checking testbench passes all eleven runs, with the loop and
+  input-to-output latencies met, and mutants and coverage pass at both
+  levels.
+- Constraints by level and mode, the flow through placement at both levels,
+  and the partition's clock tree, routing, GDS and views.
+- Every sign-off check of the partition but `structure`.
+- CI (`make ci`) passes on a fresh clone (runs/ci-trial.rst).
 
-Open:
+Open (each listed in `signoff/pending`):
+- Scan chains are not stitched, so the partition's `structure` check and
+  the scan shift simulation fail.
+- The partition's clock trunks leave M5 and M6 for 73.9 um (run 020).
+- The top's detailed routing, GDS, whole sign-off, IR drop, flat timing and
+  the idle ratio on final netlists.
 - The design is 1.6 times the size estimate at both levels (see
   runs/est-lanes-sizing.rst).
 - The slicer works before carrier-phase recovery, so a common carrier phase
   makes the decision-directed loop diverge (DR-10 in the design review). The
   workload carries no carrier phase.
-- Scan chains are not stitched, so the scan shift simulation fails.
-- Clock trees, routing, GDS, views and whole sign-off runs of both levels,
-  the idle ratio, IR drop, flat timing and the manufacturability report on
-  routed databases.
 
 ## Building and testing
 
@@ -80,6 +90,9 @@ found through `FLOW_HOME` and `PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks at both levels, model and vectors, the partition flow through global placement, both levels placed with the floorplan and early constraint checks |
 | `make place` | synthesis, floorplan, power grid and placement of both levels |
+| `make back-end-partition` | clock tree, routing, fill, GDS and views of the partition |
+| `make back-end-top` | the same for the top, on the partition's views |
+| `make checks` | the project's checks beside sign-off, on the final databases |
 | `python3 model/generate_cases.py` | regenerates the vectors in `tests/cases` |
 | `signoff run signoff/xpm_tracker.toml` | the whole sign-off of the top level |
 
@@ -90,7 +103,7 @@ to `build/`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface definition, design review record |
+| `doc/` | specification, interface definition, design review record, integration notes, note on latencies, idle ratio and clock trunks |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | self-checking testbench of `xpm_tracker` |
 | `model/` | bit-exact reference model and vector generator |

@@ -123,7 +123,9 @@ specification settles each one.
      - Open. The estimation lane needs a common-phase estimate removed
        before slicing and restored on the decision. The workload carries no
        carrier phase, so the bench does not show the fault.
-     - not covered
+     - ``model/carrier_phase.py`` fails as expected: with 45 degrees of
+       common phase the phase between the polarizations runs from 80.6 to
+       178.7 degrees, and without it from 1.0 to -0.1 degrees
    * - DR-11
      - A configuration write that meets ``dsp_rst_n`` is cleared from the
        crossing, and the data path then runs on the older configuration.

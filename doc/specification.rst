@@ -397,24 +397,33 @@ at most 15% of full load.
 -----------
 
 The outline follows from the cell area and the starting utilization of 52%
-in the partitions. The first estimate used 0.12 um2 for a cell, so a
-partition of 27,000 instances and one SRAM (234 um2) needs
-(27,000 x 0.12 + 234) / 0.52 = 6,680 um2. The first outline is listed in the
-next table. It is corrected from the first synthesis and fixed at RTL
-freeze.
+in the partitions. The plan's estimate of 27,000 instances at 0.12 um2 gave
+partitions of 198 by 33.8 um. The first synthesis gave 44,207 instances and
+5,432 um2 of cells counted with their scan flip-flops, so the outline was
+derived again from that area.
+
+A partition's core area A is its cell area plus the SRAM (234 um2) over
+0.52, which is 10,896 um2. The die holds eight partitions, the band b and
+ten channels of width c in one column, and must be 1.6 times as tall as it
+is wide. With the partition width W close to the die width, this gives
+1.6 W^2 − (b + 6.8 c) W − 8 A = 0. The result is rounded up to whole rows of
+0.27 um and sites of 0.054 um, with one row and four sites of margin at the
+edges. The band holds the top's own cells at 52% across the partition width
+and is at least 20 um tall, and the channel width is then chosen within 4.3
+to 5 um for the aspect ratio. The outline is listed in the next table.
 
 =======================================================  =================
 Item                                                     Size (um)
 =======================================================  =================
-Die                                                      208 x 332
-Partition, eight in one column                           198 x 33.8
-Band, between ``u_partition_3`` and ``u_partition_4``    198 x 20
-West and east channels                                   5
-Channels between rows, north and south channels          4.3 to 5
+Die                                                      258.2 x 423.4
+Partition, eight in one column                           249.6 x 44.28
+Band, between ``u_partition_3`` and ``u_partition_4``    249.6 x 25.92
+Channels between rows, north and south channels          4.32
 =======================================================  =================
 
-The die is 1.6 times as tall as it is wide. Every channel is at most 10 um
-wide.
+The die is 1.64 times as tall as it is wide, the nearest to 1.6 that the
+4.3 um minimum channel allows at this partition size. Every channel is at
+most 10 um wide. The outline is fixed at RTL freeze.
 
 8.2 Partition placement
 -----------------------

@@ -418,7 +418,7 @@ Item                                                     Size (um)
 Die                                                      258.2 x 423.4
 Partition, eight in one column                           249.6 x 44.28
 Band, between ``u_partition_3`` and ``u_partition_4``    249.6 x 25.92
-Channels between rows, north and south channels          4.32
+Every channel, west, east, between rows and at the ends   4.32
 =======================================================  =================
 
 The die is 1.64 times as tall as it is wide, the nearest to 1.6 that the

@@ -102,10 +102,10 @@ Clock-pin slew, SS (ps)                59.9          not read      72.1
 Overflow                               not run       0             0
 Instances                              36,258        36,258        36,289
 Cell area (um2)                        3,872.7       3,872.7       3,879.8
-Wall time (s)                          989           376 (stage)   376 (stage)
 =====================================  ============  ============  ============
 
-Repair after the tree inserted 459 hold buffers for 351 endpoints, and the
+The clock-tree stage took 989 s of wall time, the failed global route
+1,517 s and the second one 376 s. Repair after the tree inserted 459 hold buffers for 351 endpoints, and the
 repair on global-route parasitics resized 531 cells and added 27 buffers.
 The clock-pin slew rose from 59.9 ps to 72.1 ps at SS once the leaf nets
 had global-route parasitics, over the 60 ps that sign-off allows at TT.
@@ -121,3 +121,22 @@ load, a buffer that makes them trunks for the check while the router routes
 them as leaves. ``cts_tracker.tcl`` now builds the trees without dummy
 loads. The other four are short nets between buffers a few microns apart in
 the band, which the router keeps in one gcell. Neither change has been run.
+
+Detailed route
+--------------
+
+Detailed route started from the repaired global route, on M2 to M7 with
+six threads, after one start that stopped at once because the router no
+longer takes ``-bottom_routing_layer`` (DRT-0509). The first iterations gave
+the following counts.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10098.     (iteration 0, 13.6 min)
+   [INFO DRT-0199]   Number of violations = 3283.      (iteration 1, 7.5 min)
+
+Most of the first iteration's markers are end-of-line keep-outs, rechecks
+and shorts on M2 and M3 in the band. The route was still converging when
+this record was written, so router violations, the final database, fill,
+extracted timing, GDS and the yield-rule check on routed trunks were not
+reached in this run.

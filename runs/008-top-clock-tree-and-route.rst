@@ -104,11 +104,12 @@ Instances                              36,258        36,258        36,289
 Cell area (um2)                        3,872.7       3,872.7       3,879.8
 =====================================  ============  ============  ============
 
-The clock-tree stage took 989 s of wall time, the failed global route
-1,517 s and the second one 376 s. Repair after the tree inserted 459 hold buffers for 351 endpoints, and the
-repair on global-route parasitics resized 531 cells and added 27 buffers.
-The clock-pin slew rose from 59.9 ps to 72.1 ps at SS once the leaf nets
-had global-route parasitics, over the 60 ps that sign-off allows at TT.
+The clock-tree stage took 989 s of wall time, the failed global route 1,517
+s and the second one 376 s. Repair after the tree inserted 459 hold buffers
+for 351 endpoints, and the repair on global-route parasitics resized 531
+cells and added 27 buffers. The clock-pin slew rose from 59.9 ps to 72.1 ps
+at SS once the leaf nets had global-route parasitics, over the 60 ps that
+sign-off allows at TT.
 
 Trunk layers
 ------------

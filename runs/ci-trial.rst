@@ -32,3 +32,15 @@ the floorplan check needs, make up most of the time.
 The vector check compares every case that the generator writes with the
 committed one. It was seen to fail once, when one character of a freshly
 generated ``block8/expected.hex`` was changed by hand.
+
+A second run on a fresh clone of commit d9d53a9 added the step that
+writes the run-time SRAM Liberty, which the sign-off configurations now
+read. All ten steps passed in 22 minutes:
+
+.. code-block:: text
+
+   pass signoff-views (0 s)
+   pass flow-partition (508 s)
+   pass place (520 s)
+   pass floorplan (187 s)
+   10 passed, 0 failed

@@ -23,7 +23,7 @@ placed on their designed floorplans at the real clock. The partition is
 routed to GDS and its whole sign-off run is OPEN on one item only, the scan
 ports that wait for chain stitching (run 021). The top's clock trees and
 global routing are done and its detailed routing, GDS and sign-off run have
-not finished. Figures come from commit e462e18 and the runs named in
+not finished. Figures come from commit 8b3a92d and the runs named in
 each row; the records are in `runs/`.
 
 The next table compares the targets of the specification with what was

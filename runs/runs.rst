@@ -22,8 +22,10 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 008    2026-12-24  6bbd338  xpm_tracker    global     -13.2   -85.9    +30.3   0         not    3,879.8    36,289
 020    2026-12-24  966c21f  xpm_partition  routed     +2.9    0.0      +32.1   0         0      5,921.0    50,412
 021    2026-12-24  966c21f  xpm_partition  sign-off   +2.9    0.0      +7.9    0         0      5,885.2    49,182
+022    2026-12-24  c327193  xpm_tracker    routed     not     not      not     0         0      3,879.8    36,289
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
 floorplan checks, 020 the manufacturability report of the routed partition,
-and 021 the whole sign-off of the partition, whose hold column is at FF.
+021 the whole sign-off of the partition, whose hold column is at FF, and
+022 the top's detailed route, whose timing was not read.

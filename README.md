@@ -21,9 +21,10 @@ in the middle.*
 The design is not signed off. Both levels are synthesized at full size and
 placed on their designed floorplans at the real clock. The partition is
 routed to GDS and its whole sign-off run is OPEN on one item only, the scan
-ports that wait for chain stitching (run 021). The top's clock trees and
-global routing are done and its detailed routing, GDS and sign-off run have
-not finished. Figures come from commit 8b3a92d and the runs named in
+ports that wait for chain stitching (run 021). The top's clock trees, global
+routing and detailed routing (0 router violations, run 022) are done on
+interim partition views, and its fill, GDS and sign-off run have not been
+run. Figures come from commit 8b3a92d and the runs named in
 each row; the records are in `runs/`.
 
 The next table compares the targets of the specification with what was
@@ -49,7 +50,8 @@ estimates.
 | Idle over full-load power | at most 15% | 11.7%, estimate on placed netlists | run 003 |
 | Clock trunks on M5-M6 (partition) | all trunk wire | 73.9 um off the layers | run 020 |
 | Padding of cells with six or more signal pins | one site each side | met at both levels | run 020 |
-| Every fourth M7 track free | no shape | met on the placed top | run 020 |
+| Every fourth M7 track free | no shape | met on the routed top | run 022 |
+| Clock trunks on M6-M7 (top) | all trunk wire | 1,309.5 um off the layers | run 022 |
 | Coverage | 90% lines and branches | 100% and 100% (partition), 99.5% and 99.0% (top) | run 021, CI |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 (partition) | run 021 |
 
@@ -71,8 +73,9 @@ Open (each listed in `signoff/pending`):
 - Scan chains are not stitched, so the partition's `structure` check and
   the scan shift simulation fail.
 - The partition's clock trunks leave M5 and M6 for 73.9 um (run 020).
-- The top's detailed routing, GDS, whole sign-off, IR drop, flat timing and
-  the idle ratio on final netlists.
+- The top's floorplan on the partition's final views, fill, GDS, whole
+  sign-off, IR drop, flat timing and the idle ratio on final netlists.
+- The top's clock trunks leave M6 and M7 for 1,309.5 um (run 022).
 - The design is 1.6 times the size estimate at both levels (see
   runs/est-lanes-sizing.rst).
 - The slicer works before carrier-phase recovery, so a common carrier phase

@@ -24,7 +24,7 @@ routed to GDS and its whole sign-off run is OPEN on one item only, the scan
 ports that wait for chain stitching (run 021). The top's clock trees, global
 routing and detailed routing (0 router violations, run 022) are done on
 interim partition views, and its fill, GDS and sign-off run have not been
-run. Figures come from commit 8b3a92d and the runs named in
+run. Figures come from commit 0eb6122 and the runs named in
 each row; the records are in `runs/`.
 
 The next table compares the targets of the specification with what was

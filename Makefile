@@ -63,16 +63,25 @@ RTL_xpm_tracker    := $(if $(TRACKER_JSON),$(call json_files,$(TRACKER_JSON)),$(
 # ============================================================================
 # Levels
 # ============================================================================
-PARTITION_VIEWS := $(PARTITION)/views/xpm_partition.lef $(PARTITION)/views/xpm_partition_slow.lib \
-                   $(PARTITION)/views/xpm_partition_typical.lib $(PARTITION)/views/xpm_partition_fast.lib
+# The partition's views come in two sets: interim ones from its placed
+# database, which let the top be placed early (CI), and final ones from its
+# routed and extracted database. TOP_VIEWS chooses the set the top is built
+# on; a release build uses the final set.
+TOP_VIEWS          ?= final
+view_files          = $(1)/xpm_partition.lef $(1)/xpm_partition_slow.lib \
+                      $(1)/xpm_partition_typical.lib $(1)/xpm_partition_fast.lib
+INTERIM_VIEW_DIR   := $(PARTITION)/views
+INTERIM_VIEWS      := $(call view_files,$(INTERIM_VIEW_DIR))
+PARTITION_VIEW_DIR := $(if $(filter interim,$(TOP_VIEWS)),$(INTERIM_VIEW_DIR),$(PARTITION)/views/final)
+PARTITION_VIEWS    := $(call view_files,$(PARTITION_VIEW_DIR))
 
 BLACKBOXES_xpm_partition := fakeregfile_64x64
 BLACKBOXES_xpm_tracker   := fakeregfile_64x64 xpm_partition
 
 MACRO_LEFS_xpm_partition := $(SRAM_LEF)
 MACRO_LIBS_xpm_partition := $(SRAM_LIB)
-MACRO_LEFS_xpm_tracker   := $(SRAM_LEF) $(PARTITION)/views/xpm_partition.lef
-MACRO_LIBS_xpm_tracker   := $(SRAM_LIB) $(PARTITION)/views/xpm_partition_slow.lib
+MACRO_LEFS_xpm_tracker   := $(SRAM_LEF) $(PARTITION_VIEW_DIR)/xpm_partition.lef
+MACRO_LIBS_xpm_tracker   := $(SRAM_LIB) $(PARTITION_VIEW_DIR)/xpm_partition_slow.lib
 
 FLOORPLAN_xpm_partition  := flow/floorplan_partition.tcl flow/outline.tcl flow/cell_area.tcl flow/scan_replace.tcl
 FLOORPLAN_xpm_tracker    := flow/floorplan_tracker.tcl flow/cell_area.tcl flow/scan_replace.tcl $(PARTITION_VIEWS)
@@ -123,7 +132,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
 	$(call level_env,$*) $(OPENROAD) $(PDN_$*) > $(BUILD)/$*/logs/3_pdn.log 2>&1
 
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/3_pdn.odb FORCE
-	@flow/stamp.sh $@ $< flow/global_place.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
+	@flow/stamp.sh $@ $< flow/global_place.tcl flow/scan_stitch.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
 	  -- $(PLACE_DENSITY_$*)
 
 $(BUILD)/%/4_1_global_place.odb: $(BUILD)/%/stamps/global_place
@@ -157,7 +166,7 @@ $(BUILD)/%/images/4_place.png: $(BUILD)/%/stamps/timing flow/image.tcl
 $(PARTITION)/stamps/views: $(PARTITION)/4_place.odb FORCE
 	@flow/stamp.sh $@ $< flow/views.tcl $(COMMON_TCL) constraints/xpm_partition.func.sdc
 
-$(PARTITION_VIEWS) &: $(PARTITION)/stamps/views
+$(INTERIM_VIEWS) &: $(PARTITION)/stamps/views
 	@echo "abstract and timing views of xpm_partition"
 	$(call level_env,xpm_partition) VIEW_CORNER=slow LIB_FILES="$(SLOW_LIBS)" \
 	  $(OPENROAD) flow/views.tcl > $(PARTITION)/logs/5_views_slow.log 2>&1
@@ -180,7 +189,7 @@ pdn-partition:          $(PARTITION)/3_pdn.odb
 global-place-partition: $(PARTITION)/4_1_global_place.odb
 place-partition:        $(PARTITION)/4_place.odb $(PARTITION)/reports/4_place_timing.rpt $(PARTITION)/images/4_place.png
 timing-partition:       $(PARTITION)/reports/4_place_timing.rpt
-views-partition:        $(PARTITION_VIEWS)
+views-partition:        $(INTERIM_VIEWS)
 
 synth-top:              $(TRACKER)/1_synth.v
 floorplan-top:          $(TRACKER)/2_floorplan.odb
@@ -210,3 +219,4 @@ include flow/ci.mk
 include flow/back_end_tracker.mk
 include flow/back_end.mk
 include flow/views.mk
+include flow/signoff.mk

@@ -525,3 +525,26 @@ Each partition has four chains, and the band has three on ``dsp_clk`` and one
 on ``hclk``. No chain crosses a clock domain or a partition boundary, so no
 lockup latch is needed. During shift ``scan_enable`` opens every clock gate
 through its test enable.
+
+The chains are stitched by location after global placement. The flip-flops
+of a domain are split by x into as many strips as the domain has chains, with
+equal counts, and each strip is walked in rows of 4.32 um, alternately left
+to right and right to left. The two stages of a synchronizer stay adjacent,
+first stage then second, so that the first stage drives only the second, and
+no chain begins or ends on a synchronizer. The chains are assigned to the
+ports as follows.
+
+=================  ==================  ===========  =================================
+Level              Ports               Clock        Flip-flops
+=================  ==================  ===========  =================================
+``xpm_partition``  ``scan_in[3:0]``    ``dsp_clk``  457 or 458 each
+``xpm_tracker``    ``scan_in[31:0]``   ``dsp_clk``  the partitions' chains, four each
+``xpm_tracker``    ``scan_in[34:32]``  ``dsp_clk``  549 or 550 each
+``xpm_tracker``    ``scan_in[35]``     ``hclk``     206
+=================  ==================  ===========  =================================
+
+Because the scan flip-flop has only the inverted output, every stage inverts.
+The flip-flop k places down a chain, counting from 1, holds the bit shifted
+in from ``scan_in`` inverted k-1 times, and ``scan_out`` gives each bit
+inverted as many times as the chain is long. A pattern generator reads the
+inversion from the chain lengths that the flow reports.

@@ -28,7 +28,7 @@ endef
 # Clock tree
 # ============================================================================
 $(PARTITION)/stamps/cts: $(PARTITION)/4_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/cts.tcl flow/padding.tcl $(BACK_END_TCL) \
+	@flow/stamp.sh $@ $< flow/cts.tcl flow/clock_trunks.tcl flow/padding.tcl $(BACK_END_TCL) \
 	  -- $(DONT_USE)
 
 $(PARTITION)/5_1_cts.odb: $(PARTITION)/stamps/cts

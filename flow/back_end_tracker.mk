@@ -1,9 +1,9 @@
 # ============================================================================
 # back_end_tracker.mk  Top clock trees, routing, fill and GDS
 # ============================================================================
-# The top is timed by the partition's views of every corner, the routed
-# partition's by default. TRACKER_VIEWS names another folder of views.
-TRACKER_VIEWS      ?= $(PARTITION)/views/final
+# The top is timed by the partition's views of every corner, from the set
+# that TOP_VIEWS chooses (the routed partition's by default).
+TRACKER_VIEWS      := $(PARTITION_VIEW_DIR)
 TRACKER_VIEW_LIBS   = $(foreach corner,slow typical fast,$(TRACKER_VIEWS)/xpm_partition_$(corner).lib)
 TRACKER_ENV         = $(call level_env,xpm_tracker) PARTITION_VIEWS=$(TRACKER_VIEWS)
 TRACKER_BACK_END    = flow/corners_tracker.tcl flow/report_stage_tracker.tcl flow/flow_sdc.tcl \
@@ -12,7 +12,7 @@ TRACKER_BACK_END    = flow/corners_tracker.tcl flow/report_stage_tracker.tcl flo
 TRACKER_PYTHON     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 TRACKER_LYT        := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TRACKER_CELL_GDS   := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-TRACKER_MACRO_LEFS := $(SRAM_LEF) $(PARTITION)/views/xpm_partition.lef
+TRACKER_MACRO_LEFS := $(SRAM_LEF) $(PARTITION_VIEW_DIR)/xpm_partition.lef
 
 # The partitions stream from the partition's own GDS once it exists, and
 # stay black boxes until then.
@@ -33,7 +33,7 @@ endef
 # Clock trees
 # ============================================================================
 $(TRACKER)/stamps/cts: $(TRACKER)/4_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/cts_tracker.tcl flow/padding.tcl $(TRACKER_BACK_END) \
+	@flow/stamp.sh $@ $< flow/cts_tracker.tcl flow/clock_trunks.tcl flow/padding.tcl $(TRACKER_BACK_END) \
 	  -- $(DONT_USE)
 
 $(TRACKER)/5_1_cts.odb: $(TRACKER)/stamps/cts
@@ -48,6 +48,10 @@ $(TRACKER)/stamps/grt: $(TRACKER)/5_1_cts.odb FORCE
 
 $(TRACKER)/5_2_grt.odb: $(TRACKER)/stamps/grt
 	$(call run_tracker_stage,$(OPENROAD) flow/global_route_tracker.tcl,5_2_grt)
+	@overflow=$$(grep "Total wire overflow:" $(TRACKER)/logs/5_2_grt.log | tail -n 1 | awk '{print $$4}'); \
+	if [ "$$overflow" != "0" ]; then \
+	  echo "global route of xpm_tracker: overflow '$$overflow' in the final route"; mv $@ $@.overflow; exit 1; \
+	fi
 
 # ============================================================================
 # Detailed route

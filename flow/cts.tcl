@@ -89,6 +89,12 @@ insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $loa
   -buffer_name clkbuf_sram -net_name clknet_sram
 puts "cts: SRAM clock pins on clkbuf_sram, fed from [$parent getName] beside [$nearest getName]"
 
+# ============================================================================
+# Trunks apart from leaves
+# ============================================================================
+source flow/clock_trunks.tcl
+split_clock_trunks $clock_buffer clkbuf_trunk_leaf
+
 estimate_parasitics -placement
 report_stage 5_1_cts_tree
 

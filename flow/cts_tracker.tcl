@@ -38,16 +38,17 @@ proc output_net {cell} {
   return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
 
-# Inserts a clock buffer ahead of the loads and gives it and its output net
-# the name, which insert_buffer would number. The new net is marked as a
-# clock net, which the parasitic estimate and the router's clock layers
-# read.
+# Inserts a clock buffer ahead of the loads and names it and its output net
+# (clknet_ and the buffer's name), which insert_buffer would number. A cell
+# and a net of one name would stop the sign-off netlist reader. The new net
+# is marked as a clock net, which the parasitic estimate and the router's
+# clock layers read.
 proc clock_buffer {net loads x y name} {
   set inst [insert_buffer -buffer_cell $::clock_cell -net $net -load_pins $loads \
-    -location [list $x $y] -buffer_name $name -net_name $name]
+    -location [list $x $y] -buffer_name $name -net_name clknet_$name]
   set db_inst [sta::sta_to_db_inst $inst]
   set db_net [[$db_inst getFirstOutput] getNet]
-  $db_net rename $name
+  $db_net rename clknet_$name
   $db_net setSigType CLOCK
   [[$db_inst findITerm A] getNet] setSigType CLOCK
   $db_inst rename $name
@@ -56,10 +57,14 @@ proc clock_buffer {net loads x y name} {
 
 # Legalizes the new cells and fixes the hand-built clock buffers where they
 # landed, so that later legalization moves no stage of the trunk.
+# The root gate is fixed too, so that its input net, which the router takes
+# for a leaf, stays as short as the buffer beside it makes it.
 proc settle_clock_buffers {} {
   detailed_placement
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(dsp|hclk)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
+    if {[regexp {^clk_(dsp|hclk)_} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+    }
   }
   estimate_parasitics -placement
 }
@@ -226,6 +231,12 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 20 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# The tree builder leaves nets that feed both its next level and some
+# registers; those registers move behind leaf buffers of their own, so that
+# every net above the leaves routes on the clock layers.
+source flow/clock_trunks.tcl
+split_clock_trunks $tree_cell clk_band_leaf
 
 detailed_placement
 set_propagated_clock [all_clocks]

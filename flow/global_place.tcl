@@ -8,6 +8,9 @@ source flow/padding.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Scan chains by the flops' placed locations
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -101,10 +101,15 @@ def tree_nets(block, clocks):
                 continue
             if iterm.getMTerm().getName() in ("SE", "ENA"):
                 continue
+            # The tree builder's dummy loads, inverters with their output
+            # open, are no stage of the tree: a net that feeds registers
+            # and dummy loads alone is a leaf.
+            outputs = [output.getNet() for output in inst.getITerms()
+                       if output.isOutputSignal() and output.getNet() is not None]
+            if not outputs:
+                continue
             drives_tree = True
-            for output in inst.getITerms():
-                if output.isOutputSignal() and output.getNet() is not None:
-                    pending.append(output.getNet())
+            pending.extend(outputs)
         found[net.getName()] = (net, drives_tree)
     return found
 

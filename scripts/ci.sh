@@ -60,9 +60,10 @@ step flow-partition make ci-flow THREADS=8
 step early-partition signoff run signoff/xpm_partition.toml --early build/xpm_partition/4_1_global_place.odb \
   --out "$out/early-xpm_partition"
 
-# Both levels placed, floorplan and scan targets, the top's constraints
-step place make place THREADS=8
-step floorplan make check-floorplan
+# Both levels placed, the top on the partition's interim views from its
+# placed database, then the floorplan and scan targets and the top's constraints
+step place make place THREADS=8 TOP_VIEWS=interim
+step floorplan make check-floorplan TOP_VIEWS=interim
 step early-tracker signoff run signoff/xpm_tracker.toml --early build/xpm_tracker/4_place.odb \
   --out "$out/early-xpm_tracker"
 

@@ -24,8 +24,8 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "xpm_partition"
-lef  = "$partition/views/xpm_partition.lef"
-lib  = { slow = "$partition/views/xpm_partition_slow.lib", typical = "$partition/views/xpm_partition_typical.lib", fast = "$partition/views/xpm_partition_fast.lib" }
+lef  = "$partition/views/final/xpm_partition.lef"
+lib  = { slow = "$partition/views/final/xpm_partition_slow.lib", typical = "$partition/views/final/xpm_partition_typical.lib", fast = "$partition/views/final/xpm_partition_fast.lib" }
 gds  = "$partition/6_final.gds"
 
 # ============================================================================

@@ -72,7 +72,7 @@ view_files          = $(1)/xpm_partition.lef $(1)/xpm_partition_slow.lib \
                       $(1)/xpm_partition_typical.lib $(1)/xpm_partition_fast.lib
 INTERIM_VIEW_DIR   := $(PARTITION)/views
 INTERIM_VIEWS      := $(call view_files,$(INTERIM_VIEW_DIR))
-PARTITION_VIEW_DIR := $(if $(filter interim,$(TOP_VIEWS)),$(INTERIM_VIEW_DIR),$(PARTITION)/views/final)
+PARTITION_VIEW_DIR ?= $(if $(filter interim,$(TOP_VIEWS)),$(INTERIM_VIEW_DIR),$(PARTITION)/views/final)
 PARTITION_VIEWS    := $(call view_files,$(PARTITION_VIEW_DIR))
 
 BLACKBOXES_xpm_partition := fakeregfile_64x64

@@ -51,11 +51,26 @@ set_input_delay  {*}$dsp_outside -max 470 [get_ports sb_*]
 set_input_delay  {*}$dsp_outside -min 0   [get_ports sb_*]
 
 # Scan ports also capture at the functional clock once the chains are
-# stitched, so they take the sideband's budget in this mode.
-set_input_delay  {*}$dsp_outside -max 470 [get_ports scan_in*]
-set_input_delay  {*}$dsp_outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$dsp_outside -max 470 [get_ports scan_out*]
-set_output_delay {*}$dsp_outside -min 0   [get_ports scan_out*]
+# stitched, so they take the sideband's budget in this mode. Chain 35 is
+# the band's hclk chain and counts from hclk.
+set dsp_scan_in {}
+set dsp_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend dsp_scan_in "scan_in\[$chain\]"
+  lappend dsp_scan_out "scan_out\[$chain\]"
+}
+set dsp_scan_in   [get_ports $dsp_scan_in]
+set dsp_scan_out  [get_ports $dsp_scan_out]
+set hclk_scan_in  [get_ports {scan_in[35]}]
+set hclk_scan_out [get_ports {scan_out[35]}]
+set_input_delay  {*}$dsp_outside  -max 470 $dsp_scan_in
+set_input_delay  {*}$dsp_outside  -min 0   $dsp_scan_in
+set_output_delay {*}$dsp_outside  -max 470 $dsp_scan_out
+set_output_delay {*}$dsp_outside  -min 0   $dsp_scan_out
+set_input_delay  {*}$hclk_outside -max 470 $hclk_scan_in
+set_input_delay  {*}$hclk_outside -min 0   $hclk_scan_in
+set_output_delay {*}$hclk_outside -max 470 $hclk_scan_out
+set_output_delay {*}$hclk_outside -min 0   $hclk_scan_out
 
 # ============================================================================
 # hclk interface, AHB-Lite

@@ -40,12 +40,18 @@ set hclk_outside [at_mean_arrival hclk]
 # ============================================================================
 # Tester interface
 # ============================================================================
-# Every chain is on dsp_clk except the band's one on hclk, so the scan and
-# dsp_clk ports count from dsp_clk and the AHB ports from hclk.
-set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
-set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
-set dsp_inputs  [get_ports {sym_in_* sb_* scan_in*}]
-set dsp_outputs [get_ports {sym_out_* scan_out*}]
+# Every chain is on dsp_clk except the band's chain 35 on hclk, so that
+# chain's ports and the AHB ports count from hclk and the rest from dsp_clk.
+set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in[35]}]
+set ahb_outputs [get_ports {hreadyout hrdata* hresp scan_out[35]}]
+set dsp_scan_in {}
+set dsp_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend dsp_scan_in "scan_in\[$chain\]"
+  lappend dsp_scan_out "scan_out\[$chain\]"
+}
+set dsp_inputs  [get_ports [concat {sym_in_* sb_*} $dsp_scan_in]]
+set dsp_outputs [get_ports [concat {sym_out_*} $dsp_scan_out]]
 
 set_input_delay  {*}$dsp_outside  -max 2000 $dsp_inputs
 set_input_delay  {*}$dsp_outside  -min 0    $dsp_inputs

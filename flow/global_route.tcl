@@ -36,16 +36,26 @@ report_stage 5_2_grt_initial
 # ============================================================================
 # Repair on global-route parasitics
 # ============================================================================
+# The incremental route can stop in its maze stage (GRT-0183, heap
+# underflow) on a net it was given. The whole design is then routed again
+# from the repaired placement.
+proc end_incremental_route {report} {
+  if {[catch {global_route -end_incremental -resistance_aware -congestion_report_file $report} message]} {
+    puts "global_route: incremental route stopped ($message), so the whole design is routed again"
+    global_route -resistance_aware -congestion_report_file $report
+  }
+}
+
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_2_grt_congestion_design.rpt
+end_incremental_route $reports/5_2_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_2_grt_congestion_timing.rpt
+end_incremental_route $reports/5_2_grt_congestion_timing.rpt
 check_placement -verbose
 
 # ============================================================================

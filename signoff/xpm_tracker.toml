@@ -54,3 +54,111 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, and scan_enable stays low in mode func"
+
+# ============================================================================
+# Supply feed points
+# ============================================================================
+# The bump sites on M9, each rail every 50 um (specification, section 10).
+[power]
+# begin bump sources (written by scripts/bump_sources.py)
+sources.VDD = [
+  ["M9", 24.616, 19.000], ["M9", 24.616, 25.000], ["M9", 24.616, 31.000], ["M9", 78.616, 19.000],
+  ["M9", 78.616, 25.000], ["M9", 78.616, 31.000], ["M9", 67.816, 19.000], ["M9", 67.816, 25.000],
+  ["M9", 67.816, 31.000], ["M9", 132.616, 19.000], ["M9", 132.616, 25.000], ["M9", 132.616, 31.000],
+  ["M9", 121.816, 19.000], ["M9", 121.816, 25.000], ["M9", 121.816, 31.000], ["M9", 175.816, 19.000],
+  ["M9", 175.816, 25.000], ["M9", 175.816, 31.000], ["M9", 229.816, 19.000], ["M9", 229.816, 25.000],
+  ["M9", 229.816, 31.000], ["M9", 219.016, 19.000], ["M9", 219.016, 25.000], ["M9", 219.016, 31.000],
+  ["M9", 24.616, 69.000], ["M9", 24.616, 75.000], ["M9", 24.616, 81.000], ["M9", 78.616, 69.000],
+  ["M9", 78.616, 75.000], ["M9", 78.616, 81.000], ["M9", 67.816, 69.000], ["M9", 67.816, 75.000],
+  ["M9", 67.816, 81.000], ["M9", 132.616, 69.000], ["M9", 132.616, 75.000], ["M9", 132.616, 81.000],
+  ["M9", 121.816, 69.000], ["M9", 121.816, 75.000], ["M9", 121.816, 81.000], ["M9", 175.816, 69.000],
+  ["M9", 175.816, 75.000], ["M9", 175.816, 81.000], ["M9", 229.816, 69.000], ["M9", 229.816, 75.000],
+  ["M9", 229.816, 81.000], ["M9", 219.016, 69.000], ["M9", 219.016, 75.000], ["M9", 219.016, 81.000],
+  ["M9", 24.616, 119.000], ["M9", 24.616, 125.000], ["M9", 24.616, 131.000], ["M9", 78.616, 119.000],
+  ["M9", 78.616, 125.000], ["M9", 78.616, 131.000], ["M9", 67.816, 119.000], ["M9", 67.816, 125.000],
+  ["M9", 67.816, 131.000], ["M9", 132.616, 119.000], ["M9", 132.616, 125.000], ["M9", 132.616, 131.000],
+  ["M9", 121.816, 119.000], ["M9", 121.816, 125.000], ["M9", 121.816, 131.000], ["M9", 175.816, 119.000],
+  ["M9", 175.816, 125.000], ["M9", 175.816, 131.000], ["M9", 229.816, 119.000], ["M9", 229.816, 125.000],
+  ["M9", 229.816, 131.000], ["M9", 219.016, 119.000], ["M9", 219.016, 125.000], ["M9", 219.016, 131.000],
+  ["M9", 24.616, 169.000], ["M9", 24.616, 175.000], ["M9", 24.616, 181.000], ["M9", 78.616, 169.000],
+  ["M9", 78.616, 175.000], ["M9", 78.616, 181.000], ["M9", 67.816, 169.000], ["M9", 67.816, 175.000],
+  ["M9", 67.816, 181.000], ["M9", 132.616, 169.000], ["M9", 132.616, 175.000], ["M9", 132.616, 181.000],
+  ["M9", 121.816, 169.000], ["M9", 121.816, 175.000], ["M9", 121.816, 181.000], ["M9", 175.816, 169.000],
+  ["M9", 175.816, 175.000], ["M9", 175.816, 181.000], ["M9", 229.816, 169.000], ["M9", 229.816, 175.000],
+  ["M9", 229.816, 181.000], ["M9", 219.016, 169.000], ["M9", 219.016, 175.000], ["M9", 219.016, 181.000],
+  ["M9", 24.616, 219.000], ["M9", 24.616, 225.000], ["M9", 24.616, 231.000], ["M9", 78.616, 219.000],
+  ["M9", 78.616, 225.000], ["M9", 78.616, 231.000], ["M9", 67.816, 219.000], ["M9", 67.816, 225.000],
+  ["M9", 67.816, 231.000], ["M9", 132.616, 219.000], ["M9", 132.616, 225.000], ["M9", 132.616, 231.000],
+  ["M9", 121.816, 219.000], ["M9", 121.816, 225.000], ["M9", 121.816, 231.000], ["M9", 175.816, 219.000],
+  ["M9", 175.816, 225.000], ["M9", 175.816, 231.000], ["M9", 229.816, 219.000], ["M9", 229.816, 225.000],
+  ["M9", 229.816, 231.000], ["M9", 219.016, 219.000], ["M9", 219.016, 225.000], ["M9", 219.016, 231.000],
+  ["M9", 24.616, 269.000], ["M9", 24.616, 275.000], ["M9", 24.616, 281.000], ["M9", 78.616, 269.000],
+  ["M9", 78.616, 275.000], ["M9", 78.616, 281.000], ["M9", 67.816, 269.000], ["M9", 67.816, 275.000],
+  ["M9", 67.816, 281.000], ["M9", 132.616, 269.000], ["M9", 132.616, 275.000], ["M9", 132.616, 281.000],
+  ["M9", 121.816, 269.000], ["M9", 121.816, 275.000], ["M9", 121.816, 281.000], ["M9", 175.816, 269.000],
+  ["M9", 175.816, 275.000], ["M9", 175.816, 281.000], ["M9", 229.816, 269.000], ["M9", 229.816, 275.000],
+  ["M9", 229.816, 281.000], ["M9", 219.016, 269.000], ["M9", 219.016, 275.000], ["M9", 219.016, 281.000],
+  ["M9", 24.616, 319.000], ["M9", 24.616, 325.000], ["M9", 24.616, 331.000], ["M9", 78.616, 319.000],
+  ["M9", 78.616, 325.000], ["M9", 78.616, 331.000], ["M9", 67.816, 319.000], ["M9", 67.816, 325.000],
+  ["M9", 67.816, 331.000], ["M9", 132.616, 319.000], ["M9", 132.616, 325.000], ["M9", 132.616, 331.000],
+  ["M9", 121.816, 319.000], ["M9", 121.816, 325.000], ["M9", 121.816, 331.000], ["M9", 175.816, 319.000],
+  ["M9", 175.816, 325.000], ["M9", 175.816, 331.000], ["M9", 229.816, 319.000], ["M9", 229.816, 325.000],
+  ["M9", 229.816, 331.000], ["M9", 219.016, 319.000], ["M9", 219.016, 325.000], ["M9", 219.016, 331.000],
+  ["M9", 24.616, 369.000], ["M9", 24.616, 375.000], ["M9", 24.616, 381.000], ["M9", 78.616, 369.000],
+  ["M9", 78.616, 375.000], ["M9", 78.616, 381.000], ["M9", 67.816, 369.000], ["M9", 67.816, 375.000],
+  ["M9", 67.816, 381.000], ["M9", 132.616, 369.000], ["M9", 132.616, 375.000], ["M9", 132.616, 381.000],
+  ["M9", 121.816, 369.000], ["M9", 121.816, 375.000], ["M9", 121.816, 381.000], ["M9", 175.816, 369.000],
+  ["M9", 175.816, 375.000], ["M9", 175.816, 381.000], ["M9", 229.816, 369.000], ["M9", 229.816, 375.000],
+  ["M9", 229.816, 381.000], ["M9", 219.016, 369.000], ["M9", 219.016, 375.000], ["M9", 219.016, 381.000],
+]
+sources.VSS = [
+  ["M9", 51.616, 44.000], ["M9", 51.616, 50.000], ["M9", 51.616, 56.000], ["M9", 105.616, 44.000],
+  ["M9", 105.616, 50.000], ["M9", 105.616, 56.000], ["M9", 94.816, 44.000], ["M9", 94.816, 50.000],
+  ["M9", 94.816, 56.000], ["M9", 148.816, 44.000], ["M9", 148.816, 50.000], ["M9", 148.816, 56.000],
+  ["M9", 202.816, 44.000], ["M9", 202.816, 50.000], ["M9", 202.816, 56.000], ["M9", 192.016, 44.000],
+  ["M9", 192.016, 50.000], ["M9", 192.016, 56.000], ["M9", 256.816, 44.000], ["M9", 256.816, 50.000],
+  ["M9", 256.816, 56.000], ["M9", 246.016, 44.000], ["M9", 246.016, 50.000], ["M9", 246.016, 56.000],
+  ["M9", 51.616, 94.000], ["M9", 51.616, 100.000], ["M9", 51.616, 106.000], ["M9", 105.616, 94.000],
+  ["M9", 105.616, 100.000], ["M9", 105.616, 106.000], ["M9", 94.816, 94.000], ["M9", 94.816, 100.000],
+  ["M9", 94.816, 106.000], ["M9", 148.816, 94.000], ["M9", 148.816, 100.000], ["M9", 148.816, 106.000],
+  ["M9", 202.816, 94.000], ["M9", 202.816, 100.000], ["M9", 202.816, 106.000], ["M9", 192.016, 94.000],
+  ["M9", 192.016, 100.000], ["M9", 192.016, 106.000], ["M9", 256.816, 94.000], ["M9", 256.816, 100.000],
+  ["M9", 256.816, 106.000], ["M9", 246.016, 94.000], ["M9", 246.016, 100.000], ["M9", 246.016, 106.000],
+  ["M9", 51.616, 144.000], ["M9", 51.616, 150.000], ["M9", 51.616, 156.000], ["M9", 105.616, 144.000],
+  ["M9", 105.616, 150.000], ["M9", 105.616, 156.000], ["M9", 94.816, 144.000], ["M9", 94.816, 150.000],
+  ["M9", 94.816, 156.000], ["M9", 148.816, 144.000], ["M9", 148.816, 150.000], ["M9", 148.816, 156.000],
+  ["M9", 202.816, 144.000], ["M9", 202.816, 150.000], ["M9", 202.816, 156.000], ["M9", 192.016, 144.000],
+  ["M9", 192.016, 150.000], ["M9", 192.016, 156.000], ["M9", 256.816, 144.000], ["M9", 256.816, 150.000],
+  ["M9", 256.816, 156.000], ["M9", 246.016, 144.000], ["M9", 246.016, 150.000], ["M9", 246.016, 156.000],
+  ["M9", 51.616, 194.000], ["M9", 51.616, 200.000], ["M9", 51.616, 206.000], ["M9", 105.616, 194.000],
+  ["M9", 105.616, 200.000], ["M9", 105.616, 206.000], ["M9", 94.816, 194.000], ["M9", 94.816, 200.000],
+  ["M9", 94.816, 206.000], ["M9", 148.816, 194.000], ["M9", 148.816, 200.000], ["M9", 148.816, 206.000],
+  ["M9", 202.816, 194.000], ["M9", 202.816, 200.000], ["M9", 202.816, 206.000], ["M9", 192.016, 194.000],
+  ["M9", 192.016, 200.000], ["M9", 192.016, 206.000], ["M9", 256.816, 194.000], ["M9", 256.816, 200.000],
+  ["M9", 256.816, 206.000], ["M9", 246.016, 194.000], ["M9", 246.016, 200.000], ["M9", 246.016, 206.000],
+  ["M9", 51.616, 244.000], ["M9", 51.616, 250.000], ["M9", 51.616, 256.000], ["M9", 105.616, 244.000],
+  ["M9", 105.616, 250.000], ["M9", 105.616, 256.000], ["M9", 94.816, 244.000], ["M9", 94.816, 250.000],
+  ["M9", 94.816, 256.000], ["M9", 148.816, 244.000], ["M9", 148.816, 250.000], ["M9", 148.816, 256.000],
+  ["M9", 202.816, 244.000], ["M9", 202.816, 250.000], ["M9", 202.816, 256.000], ["M9", 192.016, 244.000],
+  ["M9", 192.016, 250.000], ["M9", 192.016, 256.000], ["M9", 256.816, 244.000], ["M9", 256.816, 250.000],
+  ["M9", 256.816, 256.000], ["M9", 246.016, 244.000], ["M9", 246.016, 250.000], ["M9", 246.016, 256.000],
+  ["M9", 51.616, 294.000], ["M9", 51.616, 300.000], ["M9", 51.616, 306.000], ["M9", 105.616, 294.000],
+  ["M9", 105.616, 300.000], ["M9", 105.616, 306.000], ["M9", 94.816, 294.000], ["M9", 94.816, 300.000],
+  ["M9", 94.816, 306.000], ["M9", 148.816, 294.000], ["M9", 148.816, 300.000], ["M9", 148.816, 306.000],
+  ["M9", 202.816, 294.000], ["M9", 202.816, 300.000], ["M9", 202.816, 306.000], ["M9", 192.016, 294.000],
+  ["M9", 192.016, 300.000], ["M9", 192.016, 306.000], ["M9", 256.816, 294.000], ["M9", 256.816, 300.000],
+  ["M9", 256.816, 306.000], ["M9", 246.016, 294.000], ["M9", 246.016, 300.000], ["M9", 246.016, 306.000],
+  ["M9", 51.616, 344.000], ["M9", 51.616, 350.000], ["M9", 51.616, 356.000], ["M9", 105.616, 344.000],
+  ["M9", 105.616, 350.000], ["M9", 105.616, 356.000], ["M9", 94.816, 344.000], ["M9", 94.816, 350.000],
+  ["M9", 94.816, 356.000], ["M9", 148.816, 344.000], ["M9", 148.816, 350.000], ["M9", 148.816, 356.000],
+  ["M9", 202.816, 344.000], ["M9", 202.816, 350.000], ["M9", 202.816, 356.000], ["M9", 192.016, 344.000],
+  ["M9", 192.016, 350.000], ["M9", 192.016, 356.000], ["M9", 256.816, 344.000], ["M9", 256.816, 350.000],
+  ["M9", 256.816, 356.000], ["M9", 246.016, 344.000], ["M9", 246.016, 350.000], ["M9", 246.016, 356.000],
+  ["M9", 51.616, 394.000], ["M9", 51.616, 400.000], ["M9", 51.616, 406.000], ["M9", 105.616, 394.000],
+  ["M9", 105.616, 400.000], ["M9", 105.616, 406.000], ["M9", 94.816, 394.000], ["M9", 94.816, 400.000],
+  ["M9", 94.816, 406.000], ["M9", 148.816, 394.000], ["M9", 148.816, 400.000], ["M9", 148.816, 406.000],
+  ["M9", 202.816, 394.000], ["M9", 202.816, 400.000], ["M9", 202.816, 406.000], ["M9", 192.016, 394.000],
+  ["M9", 192.016, 400.000], ["M9", 192.016, 406.000], ["M9", 256.816, 394.000], ["M9", 256.816, 400.000],
+  ["M9", 256.816, 406.000], ["M9", 246.016, 394.000], ["M9", 246.016, 400.000], ["M9", 246.016, 406.000],
+]
+# end bump sources

@@ -48,10 +48,6 @@ $(TRACKER)/stamps/grt: $(TRACKER)/5_1_cts.odb FORCE
 
 $(TRACKER)/5_2_grt.odb: $(TRACKER)/stamps/grt
 	$(call run_tracker_stage,$(OPENROAD) flow/global_route_tracker.tcl,5_2_grt)
-	@overflow=$$(grep "Total wire overflow:" $(TRACKER)/logs/5_2_grt.log | tail -n 1 | awk '{print $$4}'); \
-	if [ "$$overflow" != "0" ]; then \
-	  echo "global route of xpm_tracker: overflow '$$overflow' in the final route"; mv $@ $@.overflow; exit 1; \
-	fi
 
 # ============================================================================
 # Detailed route

@@ -36,26 +36,20 @@ report_stage 5_2_grt_initial
 # ============================================================================
 # Repair on global-route parasitics
 # ============================================================================
-# The incremental route can stop in its maze stage (GRT-0183, heap
-# underflow) on a net it was given. The whole design is then routed again
-# from the repaired placement.
-proc end_incremental_route {report} {
-  if {[catch {global_route -end_incremental -resistance_aware -congestion_report_file $report} message]} {
-    puts "global_route: incremental route stopped ($message), so the whole design is routed again"
-    global_route -resistance_aware -congestion_report_file $report
-  }
-}
-
+# Resistance-aware layer assignment in the incremental routes stopped
+# repair_timing twice on a two-pin net (GRT-0183, heap underflow in the 3D
+# maze). The incremental routes go without it, and the nets of the first
+# route keep their layers unless a repair changes them.
 repair_design
 global_route -start_incremental
 detailed_placement
-end_incremental_route $reports/5_2_grt_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
-end_incremental_route $reports/5_2_grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_timing.rpt
 check_placement -verbose
 
 # ============================================================================

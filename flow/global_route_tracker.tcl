@@ -79,19 +79,6 @@ global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestio
 check_placement -verbose
 
 # ============================================================================
-# Route for the detailed router
-# ============================================================================
-# The router above takes the clock layer range as a cost only, and routed
-# the band's trunk nets on M4 and M5. The second router (-use_cugr) holds
-# them to M6 and M7, so it routes the repaired design afresh for the
-# detailed router. It needs no layer adjustment, and overflowed 6 times at
-# 0.25. It does not stop on overflow: the make rule reads its log.
-set_global_routing_layer_adjustment M2-M6 0
-$partition setType CORE
-global_route -use_cugr -verbose
-$partition setType BLOCK
-
-# ============================================================================
 # Results
 # ============================================================================
 estimate_parasitics -global_routing

@@ -72,6 +72,15 @@ set_input_delay  {*}$hclk_outside -min 0   $hclk_scan_in
 set_output_delay {*}$hclk_outside -max 470 $hclk_scan_out
 set_output_delay {*}$hclk_outside -min 0   $hclk_scan_out
 
+# With scan_enable low no flop captures a scan input, and scan_out carries
+# no data (interface definition, ports), so scan paths need no setup in
+# this mode. Sign-off's equivalence check proves, with scan_enable held
+# low, that the final netlist equals the synthesized one, which reads no
+# scan input. The chains that cross the die to the partitions are timed in
+# mode shift.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
+
 # ============================================================================
 # hclk interface, AHB-Lite
 # ============================================================================

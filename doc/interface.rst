@@ -47,7 +47,8 @@ Port                    Dir    Width   Clock      Function
 L is B + 24 cycles (section 4 of the specification). ``sym_out_data`` is
 not defined in a cycle where ``sym_out_valid`` is low. In mode ``shift``
 both clocks run at 100 MHz from the tester and ``scan_enable`` is high. In
-mode ``func`` ``scan_enable`` is low and ``scan_in`` is ignored.
+mode ``func`` ``scan_enable`` is low, ``scan_in`` is ignored and
+``scan_out`` is not defined.
 
 2 Registers
 ===========

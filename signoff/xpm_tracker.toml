@@ -56,6 +56,63 @@ stage  = "layout"
 reason = "scan chains are stitched after placement, and scan_enable stays low in mode func"
 
 # ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme   = "reset"
+from     = ["dsp_rst_n"]
+to       = ["u_reset_control.u_dsp_reset_sync.first_stage", "u_reset_control.u_dsp_reset_hclk_sync.first_stage"]
+reason   = "the raw dsp_rst_n enters one synchronizer on each clock, whose outputs reset the logic (interface definition, resets)"
+
+[[crossing]]
+scheme   = "reset"
+from     = ["hresetn"]
+to       = ["u_reset_control.u_hreset_sync.first_stage", "u_reset_control.u_hreset_dsp_sync.first_stage"]
+reason   = "the raw hresetn enters one synchronizer on each clock, whose outputs reset the logic behind the bus front end"
+
+[[crossing]]
+scheme   = "other"
+from     = ["hresetn"]
+to       = ["u_register_slave.phase_valid", "u_register_slave.error_second"]
+reason   = "AHB-Lite deasserts HRESETn synchronously to HCLK, so the slave's address phase and error response take it as a synchronous reset on hclk and are clear from the first edge of a reset"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_config_sender.request", "u_config_receiver.acknowledge", "u_snapshot_sender.request", "u_snapshot_receiver.acknowledge"]
+gated_by = ["u_reset_control.u_dsp_reset_sync.data_out", "u_reset_control.u_hreset_dsp_sync.data_out", "u_reset_control.u_hreset_sync.data_out", "u_reset_control.u_dsp_reset_hclk_sync.data_out"]
+reason   = "four-phase request and acknowledge of the configuration and snapshot transfers; each synchronizer is cleared by its side's crossing reset, which comes from the reset synchronizers"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_config_sender.shadow"]
+to       = ["u_config_receiver.bundle", "u_config_receiver.clear", "u_config_receiver.length_changed"]
+reason   = "the configuration bundle is held in the sender's shadow register while the request is high, and the receiver loads it only on the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_snapshot_sender.shadow"]
+to       = ["u_snapshot_receiver.snapshot"]
+reason   = "the snapshot is held in the sender's shadow register while the request is high, and the receiver loads it only on the synchronized request"
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot"]
+reason = "AHB-Lite burst and protection control, which a slave of single-word registers does not need"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer is taken on htrans[1] alone, so NONSEQ and SEQ are served alike (interface definition, responses)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable field lies above bit 23, and unused bits ignore writes (interface definition, register map)"
+
+# ============================================================================
 # Supply feed points
 # ============================================================================
 # The bump sites on M9, each rail every 50 um (specification, section 10).

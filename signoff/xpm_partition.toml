@@ -50,6 +50,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
+# Scan ports in mode func carry no data; the partition's SDC gives them the
+# configuration's budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]

@@ -59,9 +59,18 @@ $(TRACKER)/5_3_route.odb: $(TRACKER)/stamps/route
 	$(call run_tracker_stage,$(OPENROAD) flow/detail_route_tracker.tcl,5_3_route)
 
 # ============================================================================
+# Threshold-voltage ECO on the routed database
+# ============================================================================
+$(TRACKER)/stamps/eco: $(TRACKER)/5_3_route.odb FORCE
+	@flow/stamp.sh $@ $< flow/eco_tracker.tcl $(TRACKER_BACK_END)
+
+$(TRACKER)/5_4_eco.odb: $(TRACKER)/stamps/eco
+	$(call run_tracker_stage,$(OPENROAD) flow/eco_tracker.tcl,5_4_eco)
+
+# ============================================================================
 # Fill, final database, DEF, netlist and parasitics
 # ============================================================================
-$(TRACKER)/stamps/finish: $(TRACKER)/5_3_route.odb FORCE
+$(TRACKER)/stamps/finish: $(TRACKER)/5_4_eco.odb FORCE
 	@flow/stamp.sh $@ $< flow/finish_tracker.tcl $(TRACKER_BACK_END)
 
 $(TRACKER)/6_final.odb $(TRACKER)/6_final.def $(TRACKER)/6_final.v $(TRACKER)/6_final.spef &: \
@@ -93,11 +102,12 @@ $(TRACKER)/images/6_final.png: $(TRACKER)/6_final.odb flow/final_image.tcl
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: cts-top grt-top route-top final-top gds-top image-top back-end-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top image-top back-end-top
 
 cts-top:      $(TRACKER)/5_1_cts.odb
 grt-top:      $(TRACKER)/5_2_grt.odb
 route-top:    $(TRACKER)/5_3_route.odb
+eco-top:      $(TRACKER)/5_4_eco.odb
 final-top:    $(TRACKER)/6_final.odb
 gds-top:      $(TRACKER)/6_final.gds
 image-top:    $(TRACKER)/images/6_final.png

@@ -1,7 +1,7 @@
 # ============================================================================
 # finish_tracker.tcl  Top fill, final database, DEF, netlist, parasitics
 # ============================================================================
-set design_input $::env(LEVEL_DIR)/5_3_route.odb
+set design_input $::env(LEVEL_DIR)/5_4_eco.odb
 set corners {slow typical fast}
 source flow/corners_tracker.tcl
 source flow/report_stage_tracker.tcl

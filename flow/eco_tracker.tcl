@@ -1,0 +1,85 @@
+# ============================================================================
+# eco_tracker.tcl  Threshold-voltage ECO on the routed top
+# ============================================================================
+# Cells on setup paths that miss at SS with extracted parasitics move to the
+# SLVT flavour of the same cell. The flavours share their footprint and pin
+# shapes, so the routing stands and only the GDS changes. The swap stops
+# when setup is met, when a round finds no cell left to swap, or before the
+# SLVT share of the top's cells would pass its limit. Hold at FF is read
+# afterwards and the stage fails on a hold miss.
+set design_input $::env(LEVEL_DIR)/5_3_route.odb
+set corners {slow fast}
+source flow/corners_tracker.tcl
+source flow/report_stage_tracker.tcl
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+set slvt_limit 0.32
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/5_4_eco_start.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(LEVEL_DIR)/5_4_eco_start.spef
+}
+read_built_tree_sdc
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_* $name] || [string match FILLER* $name] || [string match TAP* $name]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+  }
+  return [expr {double($slvt) / $cells}]
+}
+
+# Instances on the failing setup paths at SS, read from the path report
+proc failing_instances {} {
+  set file [file join $::reports 5_4_eco_paths.rpt]
+  report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0 -format full > $file
+  set handle [open $file]
+  set found [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s+[0-9.-]+\s+[0-9.-]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+_ASAP7_75t_(L|R))\)} $line -> inst pin master]} {
+      dict set found $inst $master
+    }
+  }
+  close $handle
+  return $found
+}
+
+# ============================================================================
+# Swap rounds
+# ============================================================================
+set swapped 0
+for {set round 1} {$round <= 8} {incr round} {
+  set worst [sta::worst_slack -max]
+  puts [format "eco: round %d, worst setup %.1f ps, SLVT share %.1f%%" $round $worst [expr {100 * [slvt_share]}]]
+  if {$worst >= 0} break
+  set candidates [failing_instances]
+  if {[dict size $candidates] == 0} {
+    puts "eco: no cell left to swap on the failing paths"
+    break
+  }
+  set done 0
+  dict for {inst master} $candidates {
+    if {[slvt_share] >= $slvt_limit} break
+    regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target
+    if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $inst]] $target
+    incr done
+  }
+  incr swapped $done
+  puts "eco: round $round swapped $done cells to SLVT"
+  if {$done == 0} break
+}
+
+puts [format "eco: %d cells swapped, worst setup %.1f ps, worst hold %.1f ps, SLVT share %.1f%%" \
+  $swapped [sta::worst_slack -max] [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
+report_stage 5_4_eco
+if {[sta::worst_slack -min] < 0} {
+  error "eco: the swaps leave a hold miss"
+}
+write_db $::env(LEVEL_DIR)/5_4_eco.odb

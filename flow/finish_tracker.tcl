@@ -12,8 +12,9 @@ set final $::env(LEVEL_DIR)/6_final
 # Fill
 # ============================================================================
 # Plain fillers only. Decap cells placed after routing can break spacing to
-# the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the wires above them. Each threshold flavour has an implant of its own, so
+# a gap is filled with the flavour of the cells around it.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
 global_connect
 

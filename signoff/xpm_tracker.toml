@@ -4,6 +4,9 @@
 include = "signoff/xpm_tracker.limits.toml"
 design  = "design.json"
 
+# The top simulates and times eight partitions with its own logic.
+patience = 4
+
 [vars]
 level     = "build/xpm_tracker"
 partition = "build/xpm_partition"

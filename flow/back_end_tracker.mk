@@ -12,7 +12,10 @@ TRACKER_BACK_END    = flow/corners_tracker.tcl flow/report_stage_tracker.tcl flo
 TRACKER_PYTHON     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 TRACKER_LYT        := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TRACKER_CELL_GDS   := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-TRACKER_MACRO_LEFS := $(SRAM_LEF) $(PARTITION_VIEW_DIR)/xpm_partition.lef
+# KLayout finds a relative LEF path from the DEF's folder, and with the
+# partition's LEF not found it made a dummy of it and put the mirrored
+# partitions out of place, so the path is absolute.
+TRACKER_MACRO_LEFS := $(SRAM_LEF) $(abspath $(PARTITION_VIEW_DIR)/xpm_partition.lef)
 
 # The partitions stream from the partition's own GDS once it exists, and
 # stay black boxes until then.

@@ -15,10 +15,20 @@ set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 set slvt_limit 0.32
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/5_4_eco_start.spef
+# Extraction drops the router's patches from the database it runs on, and
+# this stage writes its database, so the parasitics are extracted in a
+# session of their own.
+set spef $::env(LEVEL_DIR)/5_4_eco_start.spef
+set script [open $::env(LEVEL_DIR)/5_4_eco_extract.tcl w]
+puts $script "read_lef $::env(TECH_LEF)"
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { puts $script "read_lef $lef" }
+puts $script "read_db $design_input"
+puts $script "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+puts $script "write_spef $spef"
+close $script
+exec openroad -no_init -no_splash -exit $::env(LEVEL_DIR)/5_4_eco_extract.tcl > $::env(LEVEL_DIR)/logs/5_4_eco_extract.log 2>@1
 foreach corner $corners {
-  read_spef -corner $corner $::env(LEVEL_DIR)/5_4_eco_start.spef
+  read_spef -corner $corner $spef
 }
 read_built_tree_sdc
 

@@ -66,7 +66,11 @@ report_stage 5_2_grt_initial
 # ============================================================================
 # Repair on global-route parasitics
 # ============================================================================
-repair_design
+# The extracted top read 354 ps of slew on the long scan_enable branch into
+# the band's received-data registers, against Liberty's 320 ps, where this
+# stage had it under the limit. Slew and load are repaired with 20% to
+# spare.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_design.rpt

@@ -4,20 +4,23 @@
 # Run by openroad -python on the top's power-grid database. Writes the
 # [power] sources table of signoff/xpm_tracker.toml between its markers.
 #
-# Each rail has a bump every 50 um in x and y, the two rails offset by half
-# a pitch in both directions. A bump is a 16 um pad that touches every M9
-# strap of its rail beneath it, so each such strap gets feed points at the
-# pad's centre row and 6 um above and below it.
+# The bump sites form one array, centred on the die, with a column every
+# 25 um and a row every 50 um. Columns alternate between VDD and VSS, so
+# each rail has a bump every 50 um in x and in y, and no edge of the die is
+# more than half a pitch from a bump of either rail. A bump is a 16 um pad
+# that touches every M9 strap of its rail beneath it, so each such strap gets
+# feed points at the pad's centre row and 6 um above and below it.
 import os
 import re
 import sys
 
 import odb
 
-PITCH_UM = 50.0
+COLUMN_UM = 25.0
+ROW_UM = 50.0
 PAD_UM = 16.0
 ROW_OFFSETS_UM = (-6.0, 0.0, 6.0)
-OFFSETS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+RAILS = ("VDD", "VSS")
 BEGIN = "# begin bump sources (written by scripts/bump_sources.py)"
 END = "# end bump sources"
 
@@ -29,8 +32,18 @@ die = block.getDieArea()
 width = die.xMax() / dbu
 height = die.yMax() / dbu
 
+def centred(length, pitch):
+    count = int((length - PAD_UM) // pitch) + 1
+    first = (length - (count - 1) * pitch) / 2
+    return [first + index * pitch for index in range(count)]
+
+
+columns = centred(width, COLUMN_UM)
+rows = centred(height, ROW_UM)
+print(f"bump_sources: {len(columns)} columns from {columns[0]:.2f} um, {len(rows)} rows from {rows[0]:.2f} um")
+
 lines = [BEGIN]
-for name, (x0, y0) in OFFSETS.items():
+for rail_index, name in enumerate(RAILS):
     straps = []
     for swire in block.findNet(name).getSWires():
         for box in swire.getWires():
@@ -40,18 +53,14 @@ for name, (x0, y0) in OFFSETS.items():
     if not straps:
         sys.exit(f"bump_sources: no M9 strap on {name}")
     points = []
-    y = y0
-    while y <= height - PAD_UM / 2:
-        x = x0
-        while x <= width - PAD_UM / 2:
+    for y in rows:
+        for x in columns[rail_index::2]:
             under = [s for s in straps if abs(s - x) <= PAD_UM / 2]
             if not under:
-                sys.exit(f"bump_sources: the {name} bump at ({x}, {y}) covers no strap")
+                sys.exit(f"bump_sources: the {name} bump at ({x:.2f}, {y:.2f}) covers no strap")
             for strap in under:
                 for offset in ROW_OFFSETS_UM:
                     points.append(f'["M9", {strap:.3f}, {y + offset:.3f}]')
-            x += PITCH_UM
-        y += PITCH_UM
     lines.append(f"sources.{name} = [")
     for index in range(0, len(points), 4):
         lines.append("  " + ", ".join(points[index:index + 4]) + ",")

@@ -89,6 +89,19 @@ if {[llength $spef_files] == 2} {
 # ============================================================================
 # Constraints
 # ============================================================================
+# The SDC counts its port budgets from the mean clock arrival, which it
+# reads while it runs, so its clocks are propagated as they are created.
+# Propagated after the SDC, every budget counted from an ideal arrival of 0.
+if {$parasitics eq "extracted"} {
+  rename create_clock sta_create_clock
+  proc create_clock {args} {
+    uplevel 1 [list sta_create_clock {*}$args]
+    set index [lsearch -exact $args -name]
+    if {$index < 0} { error "flat_timing: a clock without -name" }
+    set name [lindex $args [expr {$index + 1}]]
+    set_propagated_clock [get_clocks $name]
+  }
+}
 read_sdc $::env(SDC)
 
 # The top's SDC sees each partition as a block, so the derate that the

@@ -80,6 +80,12 @@ to       = ["u_register_slave.phase_valid", "u_register_slave.error_second"]
 reason   = "AHB-Lite deasserts HRESETn synchronously to HCLK, so the slave's address phase and error response take it as a synchronous reset on hclk and are clear from the first edge of a reset"
 
 [[crossing]]
+scheme   = "other"
+from     = ["scan_in"]
+to       = ["u_partition_*.scan_in"]
+reason   = "scan inputs of the partitions' chains, which capture only in mode shift and are timed there; with scan_enable low the partition reads no scan input (its equivalence check holds scan_enable low)"
+
+[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_config_sender.request", "u_config_receiver.acknowledge", "u_snapshot_sender.request", "u_snapshot_receiver.acknowledge"]
 gated_by = ["u_reset_control.u_dsp_reset_sync.data_out", "u_reset_control.u_hreset_dsp_sync.data_out", "u_reset_control.u_hreset_sync.data_out", "u_reset_control.u_dsp_reset_hclk_sync.data_out"]
@@ -122,103 +128,102 @@ reason = "no writable field lies above bit 23, and unused bits ignore writes (in
 [power]
 # begin bump sources (written by scripts/bump_sources.py)
 sources.VDD = [
-  ["M9", 24.616, 19.000], ["M9", 24.616, 25.000], ["M9", 24.616, 31.000], ["M9", 78.616, 19.000],
-  ["M9", 78.616, 25.000], ["M9", 78.616, 31.000], ["M9", 67.816, 19.000], ["M9", 67.816, 25.000],
-  ["M9", 67.816, 31.000], ["M9", 132.616, 19.000], ["M9", 132.616, 25.000], ["M9", 132.616, 31.000],
-  ["M9", 121.816, 19.000], ["M9", 121.816, 25.000], ["M9", 121.816, 31.000], ["M9", 175.816, 19.000],
-  ["M9", 175.816, 25.000], ["M9", 175.816, 31.000], ["M9", 229.816, 19.000], ["M9", 229.816, 25.000],
-  ["M9", 229.816, 31.000], ["M9", 219.016, 19.000], ["M9", 219.016, 25.000], ["M9", 219.016, 31.000],
-  ["M9", 24.616, 69.000], ["M9", 24.616, 75.000], ["M9", 24.616, 81.000], ["M9", 78.616, 69.000],
-  ["M9", 78.616, 75.000], ["M9", 78.616, 81.000], ["M9", 67.816, 69.000], ["M9", 67.816, 75.000],
-  ["M9", 67.816, 81.000], ["M9", 132.616, 69.000], ["M9", 132.616, 75.000], ["M9", 132.616, 81.000],
-  ["M9", 121.816, 69.000], ["M9", 121.816, 75.000], ["M9", 121.816, 81.000], ["M9", 175.816, 69.000],
-  ["M9", 175.816, 75.000], ["M9", 175.816, 81.000], ["M9", 229.816, 69.000], ["M9", 229.816, 75.000],
-  ["M9", 229.816, 81.000], ["M9", 219.016, 69.000], ["M9", 219.016, 75.000], ["M9", 219.016, 81.000],
-  ["M9", 24.616, 119.000], ["M9", 24.616, 125.000], ["M9", 24.616, 131.000], ["M9", 78.616, 119.000],
-  ["M9", 78.616, 125.000], ["M9", 78.616, 131.000], ["M9", 67.816, 119.000], ["M9", 67.816, 125.000],
-  ["M9", 67.816, 131.000], ["M9", 132.616, 119.000], ["M9", 132.616, 125.000], ["M9", 132.616, 131.000],
-  ["M9", 121.816, 119.000], ["M9", 121.816, 125.000], ["M9", 121.816, 131.000], ["M9", 175.816, 119.000],
-  ["M9", 175.816, 125.000], ["M9", 175.816, 131.000], ["M9", 229.816, 119.000], ["M9", 229.816, 125.000],
-  ["M9", 229.816, 131.000], ["M9", 219.016, 119.000], ["M9", 219.016, 125.000], ["M9", 219.016, 131.000],
-  ["M9", 24.616, 169.000], ["M9", 24.616, 175.000], ["M9", 24.616, 181.000], ["M9", 78.616, 169.000],
-  ["M9", 78.616, 175.000], ["M9", 78.616, 181.000], ["M9", 67.816, 169.000], ["M9", 67.816, 175.000],
-  ["M9", 67.816, 181.000], ["M9", 132.616, 169.000], ["M9", 132.616, 175.000], ["M9", 132.616, 181.000],
-  ["M9", 121.816, 169.000], ["M9", 121.816, 175.000], ["M9", 121.816, 181.000], ["M9", 175.816, 169.000],
-  ["M9", 175.816, 175.000], ["M9", 175.816, 181.000], ["M9", 229.816, 169.000], ["M9", 229.816, 175.000],
-  ["M9", 229.816, 181.000], ["M9", 219.016, 169.000], ["M9", 219.016, 175.000], ["M9", 219.016, 181.000],
-  ["M9", 24.616, 219.000], ["M9", 24.616, 225.000], ["M9", 24.616, 231.000], ["M9", 78.616, 219.000],
-  ["M9", 78.616, 225.000], ["M9", 78.616, 231.000], ["M9", 67.816, 219.000], ["M9", 67.816, 225.000],
-  ["M9", 67.816, 231.000], ["M9", 132.616, 219.000], ["M9", 132.616, 225.000], ["M9", 132.616, 231.000],
-  ["M9", 121.816, 219.000], ["M9", 121.816, 225.000], ["M9", 121.816, 231.000], ["M9", 175.816, 219.000],
-  ["M9", 175.816, 225.000], ["M9", 175.816, 231.000], ["M9", 229.816, 219.000], ["M9", 229.816, 225.000],
-  ["M9", 229.816, 231.000], ["M9", 219.016, 219.000], ["M9", 219.016, 225.000], ["M9", 219.016, 231.000],
-  ["M9", 24.616, 269.000], ["M9", 24.616, 275.000], ["M9", 24.616, 281.000], ["M9", 78.616, 269.000],
-  ["M9", 78.616, 275.000], ["M9", 78.616, 281.000], ["M9", 67.816, 269.000], ["M9", 67.816, 275.000],
-  ["M9", 67.816, 281.000], ["M9", 132.616, 269.000], ["M9", 132.616, 275.000], ["M9", 132.616, 281.000],
-  ["M9", 121.816, 269.000], ["M9", 121.816, 275.000], ["M9", 121.816, 281.000], ["M9", 175.816, 269.000],
-  ["M9", 175.816, 275.000], ["M9", 175.816, 281.000], ["M9", 229.816, 269.000], ["M9", 229.816, 275.000],
-  ["M9", 229.816, 281.000], ["M9", 219.016, 269.000], ["M9", 219.016, 275.000], ["M9", 219.016, 281.000],
-  ["M9", 24.616, 319.000], ["M9", 24.616, 325.000], ["M9", 24.616, 331.000], ["M9", 78.616, 319.000],
-  ["M9", 78.616, 325.000], ["M9", 78.616, 331.000], ["M9", 67.816, 319.000], ["M9", 67.816, 325.000],
-  ["M9", 67.816, 331.000], ["M9", 132.616, 319.000], ["M9", 132.616, 325.000], ["M9", 132.616, 331.000],
-  ["M9", 121.816, 319.000], ["M9", 121.816, 325.000], ["M9", 121.816, 331.000], ["M9", 175.816, 319.000],
-  ["M9", 175.816, 325.000], ["M9", 175.816, 331.000], ["M9", 229.816, 319.000], ["M9", 229.816, 325.000],
-  ["M9", 229.816, 331.000], ["M9", 219.016, 319.000], ["M9", 219.016, 325.000], ["M9", 219.016, 331.000],
-  ["M9", 24.616, 369.000], ["M9", 24.616, 375.000], ["M9", 24.616, 381.000], ["M9", 78.616, 369.000],
-  ["M9", 78.616, 375.000], ["M9", 78.616, 381.000], ["M9", 67.816, 369.000], ["M9", 67.816, 375.000],
-  ["M9", 67.816, 381.000], ["M9", 132.616, 369.000], ["M9", 132.616, 375.000], ["M9", 132.616, 381.000],
-  ["M9", 121.816, 369.000], ["M9", 121.816, 375.000], ["M9", 121.816, 381.000], ["M9", 175.816, 369.000],
-  ["M9", 175.816, 375.000], ["M9", 175.816, 381.000], ["M9", 229.816, 369.000], ["M9", 229.816, 375.000],
-  ["M9", 229.816, 381.000], ["M9", 219.016, 369.000], ["M9", 219.016, 375.000], ["M9", 219.016, 381.000],
+  ["M9", 13.816, 5.680], ["M9", 13.816, 11.680], ["M9", 13.816, 17.680], ["M9", 67.816, 5.680],
+  ["M9", 67.816, 11.680], ["M9", 67.816, 17.680], ["M9", 121.816, 5.680], ["M9", 121.816, 11.680],
+  ["M9", 121.816, 17.680], ["M9", 111.016, 5.680], ["M9", 111.016, 11.680], ["M9", 111.016, 17.680],
+  ["M9", 165.016, 5.680], ["M9", 165.016, 11.680], ["M9", 165.016, 17.680], ["M9", 219.016, 5.680],
+  ["M9", 219.016, 11.680], ["M9", 219.016, 17.680], ["M9", 13.816, 55.680], ["M9", 13.816, 61.680],
+  ["M9", 13.816, 67.680], ["M9", 67.816, 55.680], ["M9", 67.816, 61.680], ["M9", 67.816, 67.680],
+  ["M9", 121.816, 55.680], ["M9", 121.816, 61.680], ["M9", 121.816, 67.680], ["M9", 111.016, 55.680],
+  ["M9", 111.016, 61.680], ["M9", 111.016, 67.680], ["M9", 165.016, 55.680], ["M9", 165.016, 61.680],
+  ["M9", 165.016, 67.680], ["M9", 219.016, 55.680], ["M9", 219.016, 61.680], ["M9", 219.016, 67.680],
+  ["M9", 13.816, 105.680], ["M9", 13.816, 111.680], ["M9", 13.816, 117.680], ["M9", 67.816, 105.680],
+  ["M9", 67.816, 111.680], ["M9", 67.816, 117.680], ["M9", 121.816, 105.680], ["M9", 121.816, 111.680],
+  ["M9", 121.816, 117.680], ["M9", 111.016, 105.680], ["M9", 111.016, 111.680], ["M9", 111.016, 117.680],
+  ["M9", 165.016, 105.680], ["M9", 165.016, 111.680], ["M9", 165.016, 117.680], ["M9", 219.016, 105.680],
+  ["M9", 219.016, 111.680], ["M9", 219.016, 117.680], ["M9", 13.816, 155.680], ["M9", 13.816, 161.680],
+  ["M9", 13.816, 167.680], ["M9", 67.816, 155.680], ["M9", 67.816, 161.680], ["M9", 67.816, 167.680],
+  ["M9", 121.816, 155.680], ["M9", 121.816, 161.680], ["M9", 121.816, 167.680], ["M9", 111.016, 155.680],
+  ["M9", 111.016, 161.680], ["M9", 111.016, 167.680], ["M9", 165.016, 155.680], ["M9", 165.016, 161.680],
+  ["M9", 165.016, 167.680], ["M9", 219.016, 155.680], ["M9", 219.016, 161.680], ["M9", 219.016, 167.680],
+  ["M9", 13.816, 205.680], ["M9", 13.816, 211.680], ["M9", 13.816, 217.680], ["M9", 67.816, 205.680],
+  ["M9", 67.816, 211.680], ["M9", 67.816, 217.680], ["M9", 121.816, 205.680], ["M9", 121.816, 211.680],
+  ["M9", 121.816, 217.680], ["M9", 111.016, 205.680], ["M9", 111.016, 211.680], ["M9", 111.016, 217.680],
+  ["M9", 165.016, 205.680], ["M9", 165.016, 211.680], ["M9", 165.016, 217.680], ["M9", 219.016, 205.680],
+  ["M9", 219.016, 211.680], ["M9", 219.016, 217.680], ["M9", 13.816, 255.680], ["M9", 13.816, 261.680],
+  ["M9", 13.816, 267.680], ["M9", 67.816, 255.680], ["M9", 67.816, 261.680], ["M9", 67.816, 267.680],
+  ["M9", 121.816, 255.680], ["M9", 121.816, 261.680], ["M9", 121.816, 267.680], ["M9", 111.016, 255.680],
+  ["M9", 111.016, 261.680], ["M9", 111.016, 267.680], ["M9", 165.016, 255.680], ["M9", 165.016, 261.680],
+  ["M9", 165.016, 267.680], ["M9", 219.016, 255.680], ["M9", 219.016, 261.680], ["M9", 219.016, 267.680],
+  ["M9", 13.816, 305.680], ["M9", 13.816, 311.680], ["M9", 13.816, 317.680], ["M9", 67.816, 305.680],
+  ["M9", 67.816, 311.680], ["M9", 67.816, 317.680], ["M9", 121.816, 305.680], ["M9", 121.816, 311.680],
+  ["M9", 121.816, 317.680], ["M9", 111.016, 305.680], ["M9", 111.016, 311.680], ["M9", 111.016, 317.680],
+  ["M9", 165.016, 305.680], ["M9", 165.016, 311.680], ["M9", 165.016, 317.680], ["M9", 219.016, 305.680],
+  ["M9", 219.016, 311.680], ["M9", 219.016, 317.680], ["M9", 13.816, 355.680], ["M9", 13.816, 361.680],
+  ["M9", 13.816, 367.680], ["M9", 67.816, 355.680], ["M9", 67.816, 361.680], ["M9", 67.816, 367.680],
+  ["M9", 121.816, 355.680], ["M9", 121.816, 361.680], ["M9", 121.816, 367.680], ["M9", 111.016, 355.680],
+  ["M9", 111.016, 361.680], ["M9", 111.016, 367.680], ["M9", 165.016, 355.680], ["M9", 165.016, 361.680],
+  ["M9", 165.016, 367.680], ["M9", 219.016, 355.680], ["M9", 219.016, 361.680], ["M9", 219.016, 367.680],
+  ["M9", 13.816, 405.680], ["M9", 13.816, 411.680], ["M9", 13.816, 417.680], ["M9", 67.816, 405.680],
+  ["M9", 67.816, 411.680], ["M9", 67.816, 417.680], ["M9", 121.816, 405.680], ["M9", 121.816, 411.680],
+  ["M9", 121.816, 417.680], ["M9", 111.016, 405.680], ["M9", 111.016, 411.680], ["M9", 111.016, 417.680],
+  ["M9", 165.016, 405.680], ["M9", 165.016, 411.680], ["M9", 165.016, 417.680], ["M9", 219.016, 405.680],
+  ["M9", 219.016, 411.680], ["M9", 219.016, 417.680],
 ]
 sources.VSS = [
-  ["M9", 51.616, 44.000], ["M9", 51.616, 50.000], ["M9", 51.616, 56.000], ["M9", 105.616, 44.000],
-  ["M9", 105.616, 50.000], ["M9", 105.616, 56.000], ["M9", 94.816, 44.000], ["M9", 94.816, 50.000],
-  ["M9", 94.816, 56.000], ["M9", 148.816, 44.000], ["M9", 148.816, 50.000], ["M9", 148.816, 56.000],
-  ["M9", 202.816, 44.000], ["M9", 202.816, 50.000], ["M9", 202.816, 56.000], ["M9", 192.016, 44.000],
-  ["M9", 192.016, 50.000], ["M9", 192.016, 56.000], ["M9", 256.816, 44.000], ["M9", 256.816, 50.000],
-  ["M9", 256.816, 56.000], ["M9", 246.016, 44.000], ["M9", 246.016, 50.000], ["M9", 246.016, 56.000],
-  ["M9", 51.616, 94.000], ["M9", 51.616, 100.000], ["M9", 51.616, 106.000], ["M9", 105.616, 94.000],
-  ["M9", 105.616, 100.000], ["M9", 105.616, 106.000], ["M9", 94.816, 94.000], ["M9", 94.816, 100.000],
-  ["M9", 94.816, 106.000], ["M9", 148.816, 94.000], ["M9", 148.816, 100.000], ["M9", 148.816, 106.000],
-  ["M9", 202.816, 94.000], ["M9", 202.816, 100.000], ["M9", 202.816, 106.000], ["M9", 192.016, 94.000],
-  ["M9", 192.016, 100.000], ["M9", 192.016, 106.000], ["M9", 256.816, 94.000], ["M9", 256.816, 100.000],
-  ["M9", 256.816, 106.000], ["M9", 246.016, 94.000], ["M9", 246.016, 100.000], ["M9", 246.016, 106.000],
-  ["M9", 51.616, 144.000], ["M9", 51.616, 150.000], ["M9", 51.616, 156.000], ["M9", 105.616, 144.000],
-  ["M9", 105.616, 150.000], ["M9", 105.616, 156.000], ["M9", 94.816, 144.000], ["M9", 94.816, 150.000],
-  ["M9", 94.816, 156.000], ["M9", 148.816, 144.000], ["M9", 148.816, 150.000], ["M9", 148.816, 156.000],
-  ["M9", 202.816, 144.000], ["M9", 202.816, 150.000], ["M9", 202.816, 156.000], ["M9", 192.016, 144.000],
-  ["M9", 192.016, 150.000], ["M9", 192.016, 156.000], ["M9", 256.816, 144.000], ["M9", 256.816, 150.000],
-  ["M9", 256.816, 156.000], ["M9", 246.016, 144.000], ["M9", 246.016, 150.000], ["M9", 246.016, 156.000],
-  ["M9", 51.616, 194.000], ["M9", 51.616, 200.000], ["M9", 51.616, 206.000], ["M9", 105.616, 194.000],
-  ["M9", 105.616, 200.000], ["M9", 105.616, 206.000], ["M9", 94.816, 194.000], ["M9", 94.816, 200.000],
-  ["M9", 94.816, 206.000], ["M9", 148.816, 194.000], ["M9", 148.816, 200.000], ["M9", 148.816, 206.000],
-  ["M9", 202.816, 194.000], ["M9", 202.816, 200.000], ["M9", 202.816, 206.000], ["M9", 192.016, 194.000],
-  ["M9", 192.016, 200.000], ["M9", 192.016, 206.000], ["M9", 256.816, 194.000], ["M9", 256.816, 200.000],
-  ["M9", 256.816, 206.000], ["M9", 246.016, 194.000], ["M9", 246.016, 200.000], ["M9", 246.016, 206.000],
-  ["M9", 51.616, 244.000], ["M9", 51.616, 250.000], ["M9", 51.616, 256.000], ["M9", 105.616, 244.000],
-  ["M9", 105.616, 250.000], ["M9", 105.616, 256.000], ["M9", 94.816, 244.000], ["M9", 94.816, 250.000],
-  ["M9", 94.816, 256.000], ["M9", 148.816, 244.000], ["M9", 148.816, 250.000], ["M9", 148.816, 256.000],
-  ["M9", 202.816, 244.000], ["M9", 202.816, 250.000], ["M9", 202.816, 256.000], ["M9", 192.016, 244.000],
-  ["M9", 192.016, 250.000], ["M9", 192.016, 256.000], ["M9", 256.816, 244.000], ["M9", 256.816, 250.000],
-  ["M9", 256.816, 256.000], ["M9", 246.016, 244.000], ["M9", 246.016, 250.000], ["M9", 246.016, 256.000],
-  ["M9", 51.616, 294.000], ["M9", 51.616, 300.000], ["M9", 51.616, 306.000], ["M9", 105.616, 294.000],
-  ["M9", 105.616, 300.000], ["M9", 105.616, 306.000], ["M9", 94.816, 294.000], ["M9", 94.816, 300.000],
-  ["M9", 94.816, 306.000], ["M9", 148.816, 294.000], ["M9", 148.816, 300.000], ["M9", 148.816, 306.000],
-  ["M9", 202.816, 294.000], ["M9", 202.816, 300.000], ["M9", 202.816, 306.000], ["M9", 192.016, 294.000],
-  ["M9", 192.016, 300.000], ["M9", 192.016, 306.000], ["M9", 256.816, 294.000], ["M9", 256.816, 300.000],
-  ["M9", 256.816, 306.000], ["M9", 246.016, 294.000], ["M9", 246.016, 300.000], ["M9", 246.016, 306.000],
-  ["M9", 51.616, 344.000], ["M9", 51.616, 350.000], ["M9", 51.616, 356.000], ["M9", 105.616, 344.000],
-  ["M9", 105.616, 350.000], ["M9", 105.616, 356.000], ["M9", 94.816, 344.000], ["M9", 94.816, 350.000],
-  ["M9", 94.816, 356.000], ["M9", 148.816, 344.000], ["M9", 148.816, 350.000], ["M9", 148.816, 356.000],
-  ["M9", 202.816, 344.000], ["M9", 202.816, 350.000], ["M9", 202.816, 356.000], ["M9", 192.016, 344.000],
-  ["M9", 192.016, 350.000], ["M9", 192.016, 356.000], ["M9", 256.816, 344.000], ["M9", 256.816, 350.000],
-  ["M9", 256.816, 356.000], ["M9", 246.016, 344.000], ["M9", 246.016, 350.000], ["M9", 246.016, 356.000],
-  ["M9", 51.616, 394.000], ["M9", 51.616, 400.000], ["M9", 51.616, 406.000], ["M9", 105.616, 394.000],
-  ["M9", 105.616, 400.000], ["M9", 105.616, 406.000], ["M9", 94.816, 394.000], ["M9", 94.816, 400.000],
-  ["M9", 94.816, 406.000], ["M9", 148.816, 394.000], ["M9", 148.816, 400.000], ["M9", 148.816, 406.000],
-  ["M9", 202.816, 394.000], ["M9", 202.816, 400.000], ["M9", 202.816, 406.000], ["M9", 192.016, 394.000],
-  ["M9", 192.016, 400.000], ["M9", 192.016, 406.000], ["M9", 256.816, 394.000], ["M9", 256.816, 400.000],
-  ["M9", 256.816, 406.000], ["M9", 246.016, 394.000], ["M9", 246.016, 400.000], ["M9", 246.016, 406.000],
+  ["M9", 40.816, 5.680], ["M9", 40.816, 11.680], ["M9", 40.816, 17.680], ["M9", 94.816, 5.680],
+  ["M9", 94.816, 11.680], ["M9", 94.816, 17.680], ["M9", 84.016, 5.680], ["M9", 84.016, 11.680],
+  ["M9", 84.016, 17.680], ["M9", 148.816, 5.680], ["M9", 148.816, 11.680], ["M9", 148.816, 17.680],
+  ["M9", 138.016, 5.680], ["M9", 138.016, 11.680], ["M9", 138.016, 17.680], ["M9", 192.016, 5.680],
+  ["M9", 192.016, 11.680], ["M9", 192.016, 17.680], ["M9", 246.016, 5.680], ["M9", 246.016, 11.680],
+  ["M9", 246.016, 17.680], ["M9", 235.216, 5.680], ["M9", 235.216, 11.680], ["M9", 235.216, 17.680],
+  ["M9", 40.816, 55.680], ["M9", 40.816, 61.680], ["M9", 40.816, 67.680], ["M9", 94.816, 55.680],
+  ["M9", 94.816, 61.680], ["M9", 94.816, 67.680], ["M9", 84.016, 55.680], ["M9", 84.016, 61.680],
+  ["M9", 84.016, 67.680], ["M9", 148.816, 55.680], ["M9", 148.816, 61.680], ["M9", 148.816, 67.680],
+  ["M9", 138.016, 55.680], ["M9", 138.016, 61.680], ["M9", 138.016, 67.680], ["M9", 192.016, 55.680],
+  ["M9", 192.016, 61.680], ["M9", 192.016, 67.680], ["M9", 246.016, 55.680], ["M9", 246.016, 61.680],
+  ["M9", 246.016, 67.680], ["M9", 235.216, 55.680], ["M9", 235.216, 61.680], ["M9", 235.216, 67.680],
+  ["M9", 40.816, 105.680], ["M9", 40.816, 111.680], ["M9", 40.816, 117.680], ["M9", 94.816, 105.680],
+  ["M9", 94.816, 111.680], ["M9", 94.816, 117.680], ["M9", 84.016, 105.680], ["M9", 84.016, 111.680],
+  ["M9", 84.016, 117.680], ["M9", 148.816, 105.680], ["M9", 148.816, 111.680], ["M9", 148.816, 117.680],
+  ["M9", 138.016, 105.680], ["M9", 138.016, 111.680], ["M9", 138.016, 117.680], ["M9", 192.016, 105.680],
+  ["M9", 192.016, 111.680], ["M9", 192.016, 117.680], ["M9", 246.016, 105.680], ["M9", 246.016, 111.680],
+  ["M9", 246.016, 117.680], ["M9", 235.216, 105.680], ["M9", 235.216, 111.680], ["M9", 235.216, 117.680],
+  ["M9", 40.816, 155.680], ["M9", 40.816, 161.680], ["M9", 40.816, 167.680], ["M9", 94.816, 155.680],
+  ["M9", 94.816, 161.680], ["M9", 94.816, 167.680], ["M9", 84.016, 155.680], ["M9", 84.016, 161.680],
+  ["M9", 84.016, 167.680], ["M9", 148.816, 155.680], ["M9", 148.816, 161.680], ["M9", 148.816, 167.680],
+  ["M9", 138.016, 155.680], ["M9", 138.016, 161.680], ["M9", 138.016, 167.680], ["M9", 192.016, 155.680],
+  ["M9", 192.016, 161.680], ["M9", 192.016, 167.680], ["M9", 246.016, 155.680], ["M9", 246.016, 161.680],
+  ["M9", 246.016, 167.680], ["M9", 235.216, 155.680], ["M9", 235.216, 161.680], ["M9", 235.216, 167.680],
+  ["M9", 40.816, 205.680], ["M9", 40.816, 211.680], ["M9", 40.816, 217.680], ["M9", 94.816, 205.680],
+  ["M9", 94.816, 211.680], ["M9", 94.816, 217.680], ["M9", 84.016, 205.680], ["M9", 84.016, 211.680],
+  ["M9", 84.016, 217.680], ["M9", 148.816, 205.680], ["M9", 148.816, 211.680], ["M9", 148.816, 217.680],
+  ["M9", 138.016, 205.680], ["M9", 138.016, 211.680], ["M9", 138.016, 217.680], ["M9", 192.016, 205.680],
+  ["M9", 192.016, 211.680], ["M9", 192.016, 217.680], ["M9", 246.016, 205.680], ["M9", 246.016, 211.680],
+  ["M9", 246.016, 217.680], ["M9", 235.216, 205.680], ["M9", 235.216, 211.680], ["M9", 235.216, 217.680],
+  ["M9", 40.816, 255.680], ["M9", 40.816, 261.680], ["M9", 40.816, 267.680], ["M9", 94.816, 255.680],
+  ["M9", 94.816, 261.680], ["M9", 94.816, 267.680], ["M9", 84.016, 255.680], ["M9", 84.016, 261.680],
+  ["M9", 84.016, 267.680], ["M9", 148.816, 255.680], ["M9", 148.816, 261.680], ["M9", 148.816, 267.680],
+  ["M9", 138.016, 255.680], ["M9", 138.016, 261.680], ["M9", 138.016, 267.680], ["M9", 192.016, 255.680],
+  ["M9", 192.016, 261.680], ["M9", 192.016, 267.680], ["M9", 246.016, 255.680], ["M9", 246.016, 261.680],
+  ["M9", 246.016, 267.680], ["M9", 235.216, 255.680], ["M9", 235.216, 261.680], ["M9", 235.216, 267.680],
+  ["M9", 40.816, 305.680], ["M9", 40.816, 311.680], ["M9", 40.816, 317.680], ["M9", 94.816, 305.680],
+  ["M9", 94.816, 311.680], ["M9", 94.816, 317.680], ["M9", 84.016, 305.680], ["M9", 84.016, 311.680],
+  ["M9", 84.016, 317.680], ["M9", 148.816, 305.680], ["M9", 148.816, 311.680], ["M9", 148.816, 317.680],
+  ["M9", 138.016, 305.680], ["M9", 138.016, 311.680], ["M9", 138.016, 317.680], ["M9", 192.016, 305.680],
+  ["M9", 192.016, 311.680], ["M9", 192.016, 317.680], ["M9", 246.016, 305.680], ["M9", 246.016, 311.680],
+  ["M9", 246.016, 317.680], ["M9", 235.216, 305.680], ["M9", 235.216, 311.680], ["M9", 235.216, 317.680],
+  ["M9", 40.816, 355.680], ["M9", 40.816, 361.680], ["M9", 40.816, 367.680], ["M9", 94.816, 355.680],
+  ["M9", 94.816, 361.680], ["M9", 94.816, 367.680], ["M9", 84.016, 355.680], ["M9", 84.016, 361.680],
+  ["M9", 84.016, 367.680], ["M9", 148.816, 355.680], ["M9", 148.816, 361.680], ["M9", 148.816, 367.680],
+  ["M9", 138.016, 355.680], ["M9", 138.016, 361.680], ["M9", 138.016, 367.680], ["M9", 192.016, 355.680],
+  ["M9", 192.016, 361.680], ["M9", 192.016, 367.680], ["M9", 246.016, 355.680], ["M9", 246.016, 361.680],
+  ["M9", 246.016, 367.680], ["M9", 235.216, 355.680], ["M9", 235.216, 361.680], ["M9", 235.216, 367.680],
+  ["M9", 40.816, 405.680], ["M9", 40.816, 411.680], ["M9", 40.816, 417.680], ["M9", 94.816, 405.680],
+  ["M9", 94.816, 411.680], ["M9", 94.816, 417.680], ["M9", 84.016, 405.680], ["M9", 84.016, 411.680],
+  ["M9", 84.016, 417.680], ["M9", 148.816, 405.680], ["M9", 148.816, 411.680], ["M9", 148.816, 417.680],
+  ["M9", 138.016, 405.680], ["M9", 138.016, 411.680], ["M9", 138.016, 417.680], ["M9", 192.016, 405.680],
+  ["M9", 192.016, 411.680], ["M9", 192.016, 417.680], ["M9", 246.016, 405.680], ["M9", 246.016, 411.680],
+  ["M9", 246.016, 417.680], ["M9", 235.216, 405.680], ["M9", 235.216, 411.680], ["M9", 235.216, 417.680],
 ]
 # end bump sources

@@ -44,3 +44,24 @@ read. All ten steps passed in 22 minutes:
    pass place (520 s)
    pass floorplan (187 s)
    10 passed, 0 failed
+
+Third run
+---------
+
+``.ci/run`` was run again with ``CI=true`` and an empty ``HOME`` on a fresh
+clone of commit 4d6f9e4, which stitches the scan chains in global placement
+and places the top on the partition's interim views (``TOP_VIEWS=interim``).
+Every step passed in 24 minutes, while a sign-off run of the top shared the
+machine:
+
+.. code-block:: text
+
+   pass flow-partition (591 s)
+   pass early-partition (54 s)
+   pass place (604 s)
+   pass floorplan (165 s)
+   pass early-tracker (42 s)
+   pass function-xpm_tracker
+   pass function-xpm_partition
+   10 passed, 0 failed
+

@@ -23,9 +23,15 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 020    2026-12-24  966c21f  xpm_partition  routed     +2.9    0.0      +32.1   0         0      5,921.0    50,412
 021    2026-12-24  966c21f  xpm_partition  sign-off   +2.9    0.0      +7.9    0         0      5,885.2    49,182
 022    2026-12-24  c327193  xpm_tracker    routed     not     not      not     0         0      3,879.8    36,289
+023    2026-12-24  a64a750  xpm_partition  routed     +10.9   0.0      +5.6    0         0      5,943.3    50,774
+024    2026-12-25  1388b48  xpm_partition  sign-off   +10.9   0.0      +5.5    0         0      5,907.5    49,544
+025    2026-12-25  4c528bb  xpm_tracker    sign-off   +5.1    0.0      +7.3    0         0      3,867.6    36,111
+026    2026-12-25  4d6f9e4  xpm_tracker    sign-off   +1.0    0.0      +5.8    0         0      3,870.1    36,121
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
 floorplan checks, 020 the manufacturability report of the routed partition,
 021 the whole sign-off of the partition, whose hold column is at FF, and
-022 the top's detailed route, whose timing was not read.
+022 the top's detailed route, whose timing was not read. From run 023 on,
+the hold column is at FF, and the top's figures are those of its final
+database after the ECO stage.

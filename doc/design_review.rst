@@ -77,7 +77,9 @@ The findings of the first review are listed in the next table.
      - medium
      - The band and channels carry the partitions' M5 and M6 straps, joined
        to M8 by stacked vias whose M7 pads avoid the reserved tracks.
-     - top grid and IR sign-off, placement supply check
+     - top grid and IR sign-off, placement supply check (run 026: the
+       grid is in one piece, but the drop is 4.44% against 2%, so this
+       stays open)
    * - DR-7
      - Mirrored partitions reverse the order of their west and east pins,
        so straight wiring puts the south lanes out of order at the top pins.
@@ -91,14 +93,15 @@ The findings of the first review are listed in the next table.
      - high
      - Sign-off reads a run-time copy of the SRAM Liberty without internal
        power, made by a committed script.
-     - power and IR sign-off of the partition (run 021: 3.16 mW per SRAM,
-       0.58% drop)
+     - power and IR sign-off of the partition (run 024: 3.16 mW per SRAM,
+       0.59% drop)
    * - DR-9
      - ``sym_in_valid`` and ``sym_in_start`` fan out along 146 um of the west
        channel and need 105 ps, more than a 0.45 ns partition budget leaves.
      - medium
      - Those two partition inputs get a 0.50 ns budget.
-     - partition and top timing, flat timing
+     - partition and top timing, flat timing (run 026: 70.1 ps of setup
+       slack from ``sym_in_start`` to the farthest partition at SS)
 
 3 Findings on the revised plan
 ==============================

@@ -496,7 +496,10 @@ M2 rails, M5 and M6 straps, dense M5 straps over each SRAM's supply stripes,
 and supply pins on M6. The band and the channels carry the same lower grid.
 The top's grid is on M8 and M9, with M8 straps over the M6 straps of the
 partitions and the band, joined by stacked vias whose M7 pads avoid the
-reserved tracks. The top is fed at bump sites on M9 at a 50 um pitch.
+reserved tracks. The top is fed at bump sites on M9 at a 50 um pitch. The
+sites form one array centred on the die, with a column every 25 um and a
+row every 50 um, and the columns alternate between ``VDD`` and ``VSS``, so
+each rail has a 16 um bump every 50 um in both directions.
 
 11 Manufacturability rules
 ==========================

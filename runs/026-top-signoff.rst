@@ -85,6 +85,8 @@ The project's checks on this database:
    FLAT TIMING shift ff PASS   (hold +9.7 ps)
    SCAN SHIFT PASS             (36 chains, 16,486 flops)
    VT SHARE PASS               (SLVT 27.3% partition, 29.3% top, 27.4% in all)
+   IDLE RATIO PASS             (18.205 mW idle over 154.355 mW workload at SS, 11.79%)
+   FOUR STATE PASS
    RULE xpm_tracker clock trunks on M6-M7: 50 trunk nets, 0 unrouted, 64.6 um off the layers NOT MET
    RULE xpm_tracker every fourth M7 track free: 1009 of 4035 tracks reserved, 0 on reserved tracks MET
 

@@ -52,13 +52,13 @@ estimates.
 | Channel width | at most 10 um | 4.32 um | run 004 |
 | Die aspect ratio | about 1.6 | 1.639 | run 004 |
 | SLVT share of cells | at most 32% | 27.3% partition, 29.3% top, 27.4% in all | run 026 |
-| Idle over full-load power | at most 15% | 11.79% (18.20 over 154.35 mW) | run 025 |
+| Idle over full-load power | at most 15% | 11.79% (18.21 over 154.36 mW, SS) | run 026 |
 | Clock-pin slew at TT | at most 60 ps | 32.5 ps partition, 64.0 ps on 4 of 1,854 pins at the top | runs 024, 026 |
 | Clock trunks on M5-M6 (partition) | all trunk wire | 1.6 um off the layers | run 023 |
 | Clock trunks on M6-M7 (top) | all trunk wire | 64.6 um off the layers | run 026 |
 | Padding of cells with six or more signal pins | one site each side | met at both levels | run 026 |
 | Every fourth M7 track free | no shape | met on the routed top | run 026 |
-| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, 16,486 flops, all shifted | run 025 |
+| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, 16,486 flops, all shifted | run 026 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | runs 024, 026; CI |
 | Mutants | 85% of 30, 70% of 20 control | 93.3% and 70.0% (partition), 96.7% and 80.0% (top) | runs 024, 026 |
 
@@ -92,6 +92,8 @@ Open (each listed in `signoff/pending`):
   `u_sine_cosine` wrongly where synthesis named each register array after
   its first element (likely cause, not proved; equivalence and the
   gate-level bench pass). No run has yet read the new pending rows.
+- `make signoff` is written but has not been run end to end from a clean
+  checkout; the stages it chains were run one by one for runs 023 to 026.
 - The clock trunks leave their layers for 1.6 um in the partition and
   64.6 um at the top, in short jogs of the router near buffers.
 - Cells with slack are not moved to RVT after routing (specification,

@@ -46,8 +46,15 @@ entry for the partitions' scan inputs and the centred bump array:
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF FAIL xpm_tracker (not signed off): 26 passed; failed: rtl, ir, clocks
 
-The three failures were listed in ``signoff/pending`` after the run had
-started, so the verdict reads FAIL; no run has yet read the new rows.
+The three failures were listed in ``signoff/pending`` after that run had
+started, so its verdict reads FAIL. The whole run was repeated on the same
+database at commit d07cd74, without ``--record``:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 624 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN xpm_tracker (not signed off): 27 passed; open: rtl, ir, clocks
 
 ========================================  ====================
 Figure                                    Run 026

@@ -85,14 +85,15 @@ Closed:
   padding and reserved-track rules.
 - CI (`make ci`) passes on a fresh clone (runs/ci-trial.rst).
 
-Open (each listed in `signoff/pending`):
+Open (the misses of sign-off and of the project's checks stand in
+`signoff/pending`):
 - The top's whole sign-off run (run 026) is open on three checks:
   static IR drop (4.44% against the top's 2%, at the partitions' supply
   pins), clock-pin slew (64.0 ps at TT on four pins of one leaf, against
-  60 ps), and the RTL comparison, which pairs 51 registers of
-  `u_sine_cosine` wrongly where synthesis named each register array after
-  its first element (likely cause, not proved; equivalence and the
-  gate-level bench pass).
+  60 ps), and the RTL comparison, which finds 51 registers of
+  `u_sine_cosine` different or unmatched. Synthesis named each of that
+  module's register arrays after its first element, the likely cause,
+  which was not proved; equivalence and the gate-level bench pass.
 - `make signoff` is written but has not been run end to end from a clean
   checkout; the stages it chains were run one by one for runs 023 to 026.
 - The clock trunks leave their layers for 1.6 um in the partition and

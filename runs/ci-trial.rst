@@ -65,3 +65,6 @@ machine:
    pass function-xpm_partition
    10 passed, 0 failed
 
+
+A fourth run, on a fresh clone of commit c909b30 with the machine otherwise
+idle, passed the same ten steps in 19 minutes.

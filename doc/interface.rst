@@ -64,12 +64,13 @@ Offset   Register     Access  Reset        Fields
 =======  ===========  ======  ===========  ==============================================
 0x00     ``CTRL``     RW      0x00000020   [0] ``ENABLE``, [5:4] ``BLOCK_LENGTH``,
                                            [9:8] ``CONSTELLATION``, [16] ``CLEAR`` (W1, reads 0)
-0x04     ``STEP``     RW      0x00101010   [7:0] μ1, [15:8] μ2, [23:16] μ3
+0x04     ``STEP``     RW      0x10101010   [7:0] μ1, [15:8] μ2, [23:16] μ3, [31:24] μ0
 0x08     ``SLICER``   RW      0x00000040   [7:0] slicer scale S
 0x0C     ``STATUS``   RO      0x00000000   [15:0] update count, [31:16] dropped count
 0x10     ``ANGLE1``   RO      0x00000000   [15:0] θ1, sign-extended to 32 bits
 0x14     ``ANGLE2``   RO      0x00000000   [15:0] θ2, sign-extended to 32 bits
 0x18     ``ANGLE3``   RO      0x00000000   [15:0] θ3, sign-extended to 32 bits
+0x1C     ``ANGLE0``   RO      0x00000000   [15:0] θ0, sign-extended to 32 bits
 =======  ===========  ======  ===========  ==============================================
 
 ``BLOCK_LENGTH`` codes 0, 1 and 2 select 4, 8 and 16 cycles, and code 3 acts
@@ -87,9 +88,9 @@ outcome of each kind of transfer is given in the next table.
 Transfer                                  Outcome
 ========================================  ============================================
 32-bit read or write to a mapped offset   OKAY, zero wait states unless stated below
-write to ``STATUS`` or ``ANGLE1..3``      OKAY, no effect
+write to ``STATUS`` or ``ANGLE0..3``      OKAY, no effect
 ``hsize`` not 2, or ``haddr[1:0]`` not 0  ERROR, no effect
-offset above 0x18                         ERROR, no effect
+offset above 0x1C                         ERROR, no effect
 ``htrans`` IDLE or BUSY                   OKAY, no effect
 ========================================  ============================================
 
@@ -133,12 +134,13 @@ The ``dsp_clk`` side sends θ1, θ2, θ3 and both counts as one snapshot
 whenever the previous one has been acknowledged, so the ``hclk`` side always
 holds a complete snapshot at most about 30 ns old.
 
-A read of ``ANGLE1`` returns θ1 of the latest snapshot and copies θ2 and θ3
-of the same snapshot into holding registers. ``ANGLE2`` and ``ANGLE3``
-return the holding registers. A software read of ``ANGLE1``, ``ANGLE2`` and
-``ANGLE3`` in that order therefore always returns one snapshot. A read of
-``ANGLE2`` or ``ANGLE3`` without a preceding read of ``ANGLE1`` returns the
-values copied by the last read of ``ANGLE1``, or 0 after ``hresetn``.
+A read of ``ANGLE1`` returns θ1 of the latest snapshot and copies θ2, θ3
+and θ0 of the same snapshot into holding registers. ``ANGLE2``, ``ANGLE3``
+and ``ANGLE0`` return the holding registers. A software read of ``ANGLE1``
+followed by ``ANGLE2``, ``ANGLE3`` and ``ANGLE0`` therefore always returns
+one snapshot. A read of ``ANGLE2``, ``ANGLE3`` or ``ANGLE0`` without a
+preceding read of ``ANGLE1`` returns the values copied by the last read of
+``ANGLE1``, or 0 after ``hresetn``.
 ``STATUS`` returns the counts of the latest snapshot.
 
 3 Resets
@@ -197,9 +199,9 @@ Port                       Dir    Width   Function
 ``sym_in_valid``           in     1       as at the top
 ``sym_in_start``           in     1       as at the top
 ``sym_out_data``           out    64      rotated lanes 2p and 2p+1
-``gradient_data``          out    48      {g3, g2, g1}, 16 bits each, g1 in [15:0]
+``gradient_data``          out    64      {g0, g3, g2, g1}, 16 bits each, g1 in [15:0]
 ``gradient_valid``         out    1       one cycle for each complete block
-``matrix_data``            in     48      {bi, br, ai, ar}, 12 bits each, ar in [11:0]
+``matrix_data``            in     144     {vi, vr, ui, ur, qi, qr, pi, pr, bi, br, ai, ar}, 12 bits each, ar in [11:0]
 ``matrix_valid``           in     1       one cycle for each new matrix
 ``config_enable``          in     1       ``ENABLE``
 ``config_block_length``    in     2       ``BLOCK_LENGTH``

@@ -25,8 +25,9 @@ made.
 Eight identical hardened partitions (``xpm_partition``, instances
 ``u_partition_0`` to ``u_partition_7`` from north to south) each own two
 symbol lanes. A band of shared logic across the middle of the block reduces
-the eight partial gradients, updates three Stokes angles, evaluates sine and
-cosine, builds the matrix and broadcasts it back. The band also holds the
+the eight partial gradients, updates three Stokes angles and the common
+carrier phase, evaluates sine and cosine, builds the matrices and broadcasts
+them back. The band also holds the
 AHB-Lite register slave on ``hclk``. The top level is ``xpm_tracker``.
 
 The block is implemented in the ASAP7 kit. The bit-exact reference model of
@@ -60,13 +61,23 @@ parameter is set once in ``xpm_pkg`` and is not overridden at instantiation.
 3.1 Jones matrix
 ----------------
 
-The matrix is J = R1(θ1) R2(θ2) R3(θ3) with Rk(θ) = cos(θ/2) I − j sin(θ/2) σk,
-where σ1 = diag(1, −1), σ2 = [[0, 1], [1, 0]] and σ3 = [[0, −j], [j, 0]].
-J has the form [[a, b], [−b*, a*]], so only a and b are carried. Each output
-symbol is y = J x for the symbol's vector x = (X, Y):
+The output matrix is J = R2(θ2) R3(θ3) R1(θ1) with
+Rk(θ) = cos(θ/2) I − j sin(θ/2) σk, where σ1 = diag(1, −1),
+σ2 = [[0, 1], [1, 0]] and σ3 = [[0, −j], [j, 0]]. J has the form
+[[a, b], [−b*, a*]], so only a and b are carried. Each output symbol is
+y = J x for the symbol's vector x = (X, Y):
 
 * yX = a X + b Y
 * yY = −b* X + a* Y
+
+R1 stands to the right, next to the input, because the phase between the
+polarizations that the equalizer leaves can take any value while θ2 and θ3
+stay small. The gradients of section 3.6 are then correct at every θ1.
+
+The estimation lanes use E = R0(θ0) J with R0(θ0) = e^(−jθ0/2) I, which also
+removes the common carrier phase (section 3.11). E is not of the form of J,
+so its rows are carried separately as [[p, q], [−v*, u*]]. The output never
+carries R0.
 
 3.2 Number formats
 ------------------
@@ -79,17 +90,19 @@ w-bit two's complement integer.
 Quantity            Width     Meaning
 ==================  ========  ==================================================
 x components        8 s       input codes
-a, b components     12 s      value = code / 1024 (Q1.10)
+a, b, p, q, u, v    12 s      value = code / 1024 (Q1.10)
 estimate y          10 s      four times the input scale (two fraction bits)
 slicer scale S      8 u       grid spacing in units of the estimate y
 decision d          12 s      k S, with k an odd level
 error e             13 s      y − d, exact
-per-symbol g        25 s      exact sum of four products of e and y
+per-symbol g1–g3    25 s      exact sum of four products of e and y
+per-symbol g0       20 s      fourth-power phase term, section 3.6
 block sum           30 s      exact sum of g over the block's estimation symbols
 partial gradient    16 s      sat16(floor(block sum / 256))
 total gradient Gk   19 s      exact sum of the eight partial gradients
 step μ              8 u       register ``STEP``
 angle θ             16 s      θ/2 = π θcode / 32768, wraps modulo 2^16
+frequency f         24 s      angle codes per update with 8 fraction bits
 sine, cosine        12 s      Q1.10, from the half angle θ/2
 ==================  ========  ==================================================
 
@@ -110,9 +123,11 @@ symbol. With J = I (ar = 1024, the rest 0) every symbol leaves unchanged.
 3.4 Estimation rotation
 -----------------------
 
-The estimation lane rotates its symbol by the same formula, with rnd8 in
-place of rnd10 and sat10 in place of sat8. The estimate y therefore carries
-two fraction bits.
+The estimation lane rotates its symbol by E. The X row uses (p, q) in place
+of (a, b) in the yX formulas of section 3.3, and the Y row uses (u, v) in
+place of (a, b) in the yY formulas. Rounding is rnd8 in place of rnd10 and
+saturation sat10 in place of sat8. The estimate y therefore carries two
+fraction bits.
 
 3.5 Slicer and error
 --------------------
@@ -143,8 +158,21 @@ angle k is Im(e^H σk y), which gives the three exact sums:
 * g2 = (eXr yYi − eXi yYr) + (eYr yXi − eYi yXr)
 * g3 = (eYr yXr + eYi yXi) − (eXr yYr + eXi yYi)
 
-This is the derivative of the squared error with respect to θk at small angles, so the
-update θk ← θk − μk Gk descends.
+This is the derivative of the squared error with respect to θk while θ2 and
+θ3 are small, so the update θk ← θk − μk Gk descends.
+
+The common phase is not estimated from the decisions, because a
+decision-directed phase detector locks falsely on 16-QAM and 64-QAM beyond
+about 17 and 8 degrees. It uses the fourth power of the estimate instead,
+which every square grid turns into a negative real number, so its phase
+gives four times the residual phase over the whole circle. For each
+polarization with estimate r + j i:
+
+* m = floor(r i / 32)
+* n = floor((r + i)(r − i) / 32)
+* h = m n, which is Im(y^4) / 4096 within the truncation
+
+and g0 = floor((hX + hY) / 256).
 
 3.7 Blocks
 ----------
@@ -177,16 +205,18 @@ symbols of a complete block and sends its 16-bit partial gradient.
 3.8 Angle update
 ----------------
 
-For each angle k the band adds the eight partial gradients to Gk and
-computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. The angle then becomes
-θk − Δk modulo 2^16. The update is made when ``ENABLE`` is 1 and ``sb_hold``
+For each angle k (0 to 3) the band adds the eight partial gradients to Gk
+and computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. The angle
+then becomes θk − Δk modulo 2^16. The common phase also follows the carrier
+frequency. In the same update θ0 gains floor(f / 256), with f as it stood
+before the update, and f becomes sat24(f − 16 Δ0). The update is made when ``ENABLE`` is 1 and ``sb_hold``
 is low. ``ENABLE`` is read by the partitions when the block completes (edge 7
 of section 4) and by the band at edge 12, and both must see it set. A written
 ``ENABLE`` reaches them at an edge that depends on the phase of the two
 clocks, so the first and last updates around such a write are not fixed.
 Otherwise the angles are kept and the update count is not incremented.
 
-A clear sets the three angles to zero. It comes from a write of 1 to
+A clear sets the four angles and f to zero. It comes from a write of 1 to
 ``CLEAR`` or from ``sb_clear`` high in one cycle. A clear acts whatever the
 state of ``ENABLE`` and ``sb_hold``. A clear in the same cycle as an update
 wins, that update is lost and the update count does not increment. Updates
@@ -220,14 +250,93 @@ and (s10, −c10) for q = 0, 1, 2 and 3.
 3.10 Matrix build
 -----------------
 
-With ck and sk the cosine and sine of θk/2, the matrix is built in two
-rounded steps. All products are exact before rounding.
+With ck and sk the cosine and sine of θk/2, R2 R3 = [[α, β], [−β*, α*]] is
+built first, then each of a, b, p, q, u and v is α or β turned by a half
+angle. Turning z = zr + j zi by the code φ (cos and sin c and s) gives
+T(φ, z) = (rnd10(c zr + s zi), rnd10(c zi − s zr)), which is e^(−jφ) z.
+All products are exact before rounding.
 
 * αr = rnd10(c2 c3), αi = rnd10(−s2 s3), βr = rnd10(−c2 s3), βi = rnd10(−s2 c3)
-* ar = rnd10(c1 αr + s1 αi), ai = rnd10(c1 αi − s1 αr)
-* br = rnd10(c1 βr + s1 βi), bi = rnd10(c1 βi − s1 βr)
+* a = T(θ1, α), b = T(−θ1, β)
+* p = T(θ1 + θ0, α), q = T(θ0 − θ1, β)
+* u = T(θ1 − θ0, α), v = T(−θ1 − θ0, β)
 
-``matrix_data`` carries {bi, br, ai, ar} with ar in bits [11:0].
+The half-angle codes are summed modulo 2^16, and T(−φ, z) takes the sine
+of φ with its sign changed, so three sine and cosine pairs serve the six
+turns (θ1, θ1 + θ0 and θ1 − θ0) together with those of θ2 and θ3.
+
+``matrix_data`` carries {vi, vr, ui, ur, qi, qr, pi, pr, bi, br, ai, ar},
+12 bits each, with ar in bits [11:0].
+
+3.11 Carrier phase
+------------------
+
+The input of the tracker carries a common carrier phase, a residual
+frequency offset and laser phase noise, all of which pass through J
+untouched to carrier-phase recovery. Only the slicer must not see them, so
+E removes them by θ0, which follows them in a second-order loop: a
+fourth-power phase detector (section 3.6) with step μ0, and the frequency
+term f of section 3.8.
+
+A decision-directed loop on a square grid locks each polarization to one of
+four phases 90 degrees apart. The output may therefore carry a static
+phase of a multiple of 90 degrees between the polarizations, which
+carrier-phase recovery resolves together with its own quadrant ambiguity.
+
+With input symbols A k (k the odd levels, A codes per level, so S = 4A),
+the mean detector output per estimation symbol at a residual phase ε is
+E[g0] = −(4A)^4 cM sin(4ε) / 2^19, where cM is 4, 68 and 1092 for QPSK,
+16-QAM and 64-QAM (cM = 6 E[k^2]^2 − 2 E[k^4]). Summed over the B cycles of a
+block in eight partitions and scaled as in sections 3.7 and 3.8, the
+correction per update at small ε is K ε with
+
+  K = μ0 B (4A)^4 cM π / 2^46
+
+The gain does not depend on EST_LANES beyond a factor of two. A block's
+correction reaches the estimation coefficients 21 cycles after its last
+symbol, so the loop acts with a delay of D = ceil(21 / B) updates, which is
+6, 3 and 2 updates at B = 4, 8 and 16. A first-order loop with that delay is
+stable for K < 2 sin(π / (4D + 2)), which is 0.24, 0.44 and 0.62. The
+integral path adds K/16 per update and leaves the damping near 0.7.
+
+The ranges that follow are stated for the programming in the next table,
+which gives K of 0.30, 0.48 and 0.49 at B = 16 and a quarter of that at
+B = 4, inside the limits at every block length. The model shows them with
+the polarization rotation of the table applied ahead of the phase.
+
+=============  ====  ===  ========  ====================  ============  ===========
+Constellation  A     S    μ0        μ1, μ2, μ3            Rotation      Linewidth
+=============  ====  ===  ========  ====================  ============  ===========
+QPSK           60    240  32        15, 14, 16            0.5 rad       100 kHz
+16-QAM         30    120  48        12, 12, 12            0.5 rad       30 kHz
+64-QAM         14    56   64        12, 12, 12            0.25 rad      10 kHz
+=============  ====  ===  ========  ====================  ============  ===========
+
+Common phase
+  Any. The detector's S-curve sin(4ε) has a single stable point in every
+  90 degrees, so acquisition needs no help from the decisions.
+
+Frequency offset
+  Up to ±0.5 MHz at every block length. While f builds up, the loop lags by
+  2π Δf B Tc / K, with Tc the 0.941 ns cycle. Pull-in requires that lag to
+  stay inside the detector's 22.5 degrees of monotonic range, which gives
+  Δf < K / (16 B Tc). K grows with B, so the bound does not depend on the
+  block length. It is 1.25 MHz for QPSK and 2.0 MHz for 16-QAM and 64-QAM
+  with the programming above, and the stated range keeps a factor of 2.5.
+  Once locked, the phase moves by π Δf B Tc on either side of the estimate
+  within a block, 1.4 degrees at 0.5 MHz and B = 16.
+
+Laser phase noise
+  A combined linewidth Δν gives a tracking error of variance
+  2π Δν Tc (B / (2K) + 21 + B / 3), about 2π Δν × 50 ns at B = 16. The
+  linewidths of the table keep its standard deviation near 10, 5 and 3
+  degrees, against slicer margins of 45, 17 and 8 degrees. The gradients
+  of θ1 to θ3 average the resulting decision errors.
+
+The model's test runs every 15 degrees of common phase at each constellation
+with the offset and linewidth above, at B = 16 and B = 4, and passes when the
+phase between the polarizations settles within 3 degrees of a multiple of 90
+and the residual crosstalk between them is below −20 dB.
 
 4 Pipeline and latency
 ======================
@@ -243,18 +352,20 @@ Edges    Unit                    Registered result
 =======  ======================  =============================================
 0        partition input         symbols, valid, start
 1, 2     estimation rotation     products, then rounded estimate y
-3        slicer                  decision d and error e
-4, 5     gradient                products, then the symbol's three sums
-6        block accumulator       block sum
+3        slicer                  decision d and error e, factors m and n
+4, 5     gradient                products and h, then the symbol's four sums
+6        block accumulator       block sums
 7        partition output        ``gradient_data``, ``gradient_valid``
 8        band receive            one register per partition
-9, 10    reduction               partial sums, then G
-11, 12   angle update            Δk, then θk
-13–15    sine and cosine         fold and table, interpolation, unfold
-16–18    matrix build            α and β, products, rounded a and b
+9, 10    reduction               partial sums, then G0 to G3
+11, 12   angle update            Δk, then θk and f
+13–15    sine and cosine         sums θ1 ± θ0, fold and table, interpolation,
+                                 unfold, for five half angles
+16–18    matrix build            α and β, products, rounded a, b, p, q, u, v
 19       band broadcast          ``matrix_data``, ``matrix_valid``
-20       partition receive       matrix
-21       coefficient registers   one copy at each rotation
+20       partition receive       matrices
+21       coefficient registers   (a, b) at the output rotation, (p, q, u, v)
+                                 at the estimation rotation
 =======  ======================  =============================================
 
 A symbol is written into the SRAM one edge after its input register and read
@@ -333,7 +444,7 @@ it loads a bundle whose toggle differs from its own copy. A write to
 flight, a write to one of them is held with ``hreadyout`` low until the
 transfer has completed.
 
-The snapshot holds θ1, θ2, θ3, the update count and the dropped count. The
+The snapshot holds θ1, θ2, θ3, θ0, the update count and the dropped count. The
 ``dsp_clk`` side loads a new snapshot whenever the previous one has been
 acknowledged, so a snapshot is at most about 30 ns old.
 

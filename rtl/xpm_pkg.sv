@@ -17,18 +17,26 @@ package xpm_pkg;
   localparam int ERROR_WIDTH     = 13;
   localparam int LEVEL_WIDTH     = 4;
 
-  // Gradient and angle widths
+  // Gradient and angle widths, four angles with the common phase last
+  localparam int ANGLES                = 4;
   localparam int SYMBOL_GRADIENT_WIDTH = 25;
+  localparam int PHASE_FACTOR_WIDTH    = 15;
+  localparam int PHASE_PRODUCT_WIDTH   = 26;
+  localparam int PHASE_GRADIENT_WIDTH  = 20;
   localparam int BLOCK_SUM_WIDTH       = 30;
   localparam int GW                    = 16;
   localparam int TOTAL_GRADIENT_WIDTH  = 19;
   localparam int STEP_WIDTH            = 8;
   localparam int ANGLE_WIDTH           = 16;
   localparam int DELTA_WIDTH           = 15;
+  localparam int FREQUENCY_WIDTH       = 24;
+  localparam int FREQUENCY_SHIFT       = 4;
 
-  // Matrix bus {bi, br, ai, ar}
-  localparam int MATRIX_WIDTH    = 4 * COEFF_WIDTH;
-  localparam int COEFF_ONE       = 1024;
+  // Matrix bus {vi, vr, ui, ur, qi, qr, pi, pr, bi, br, ai, ar}
+  localparam int OUTPUT_MATRIX_WIDTH     = 4 * COEFF_WIDTH;
+  localparam int ESTIMATION_MATRIX_WIDTH = 8 * COEFF_WIDTH;
+  localparam int MATRIX_WIDTH            = OUTPUT_MATRIX_WIDTH + ESTIMATION_MATRIX_WIDTH;
+  localparam int COEFF_ONE               = 1024;
 
   // Block length codes
   localparam logic [1:0] BLOCK_4  = 2'd0;
@@ -46,13 +54,13 @@ package xpm_pkg;
   localparam int IO_LATENCY_BASE = 24;
 
   // Register reset values
-  localparam logic [1:0]              RESET_BLOCK_LENGTH = BLOCK_16;
-  localparam logic [3*STEP_WIDTH-1:0] RESET_STEP         = 24'h101010;
-  localparam logic [7:0]              RESET_SLICER_SCALE = 8'h40;
+  localparam logic [1:0]                   RESET_BLOCK_LENGTH = BLOCK_16;
+  localparam logic [ANGLES*STEP_WIDTH-1:0] RESET_STEP    = 32'h10101010;
+  localparam logic [7:0]                   RESET_SLICER_SCALE = 8'h40;
 
   // Crossing bundles
   localparam int COUNT_WIDTH         = 16;
-  localparam int CONFIG_BUNDLE_WIDTH = 38;
-  localparam int SNAPSHOT_WIDTH      = 3 * ANGLE_WIDTH + 2 * COUNT_WIDTH;
+  localparam int CONFIG_BUNDLE_WIDTH = 46;
+  localparam int SNAPSHOT_WIDTH      = ANGLES * ANGLE_WIDTH + 2 * COUNT_WIDTH;
 
 endpackage

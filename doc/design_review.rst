@@ -123,12 +123,12 @@ specification settles each one.
        phase, which a matrix of determinant 1 cannot remove, makes the
        decision-directed error drive the polarizations apart.
      - high
-     - Open. The estimation lane needs a common-phase estimate removed
-       before slicing and restored on the decision. The workload carries no
-       carrier phase, so the bench does not show the fault.
-     - ``model/carrier_phase.py`` fails as expected: with 45 degrees of
-       common phase the phase between the polarizations runs from 80.6 to
-       178.7 degrees, and without it from 1.0 to -0.1 degrees
+     - The estimation lanes rotate by E = R0(θ0) J, with θ0 from a
+       fourth-power phase detector and a frequency term, and R1 moves next
+       to the input (specification, sections 3.1, 3.6, 3.8 and 3.11).
+     - ``model/carrier_phase.py`` (every 15 degrees of common phase, each
+       constellation, 0.5 MHz and phase noise, B = 16 and 4); the
+       ``workload`` case carries a carrier phase; run 027
    * - DR-11
      - A configuration write that meets ``dsp_rst_n`` is cleared from the
        crossing, and the data path then runs on the older configuration.
@@ -154,3 +154,84 @@ specification settles each one.
      - Every read of ``ANGLE1`` takes the latest snapshot, and ``ANGLE2``
        and ``ANGLE3`` return the copies it made.
      - ``registers``
+
+4 Findings on the carrier-phase change
+======================================
+
+The change that settles DR-10 was reviewed by reading only the
+requirements, the specification and the change. The findings are listed in
+the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - 64-QAM, θ2 = θ3 = 0, no common phase, 0.5 rad between the
+       polarizations. The decisions drive θ1 alone and hold it near 30
+       degrees (31.0 at 26 dB), and the fourth-power θ0 cannot see a phase
+       of opposite sign on the two rows.
+     - high
+     - g1 gains the fourth-power difference floor((hX − hY) / 256).
+     - ``model/carrier_phase.py`` sweeps the phase between the
+       polarizations every 30 degrees; without the term the model locked
+       at 30 degrees from 28.6, 40 and 150 degrees (run 027)
+   * - DR-16
+     - K grows with EST_LANES and the fourth power of the amplitude. With
+       EST_LANES = 2 or an amplitude 18% high, 16-QAM and 64-QAM at B = 16
+       exceed the stability limit.
+     - medium
+     - The specification states that μ0 halves with EST_LANES = 2 and that
+       the programming assumes the amplitude within about 15%.
+     - specification, section 3.11; EST_LANES is 1
+   * - DR-17
+     - ``sb_hold``, ``ENABLE`` low or dropped blocks freeze θ0 while the
+       carrier moves 0.17 degrees a cycle at 0.5 MHz, beyond the 64-QAM
+       margin after about 47 cycles.
+     - medium
+     - Kept as the specified meaning of a hold. The specification states
+       the pause after which θ0 re-acquires by the fourth-power detector.
+     - specification, section 3.11; ``sideband``
+   * - DR-18
+     - f counts codes per update and survives a change of
+       ``BLOCK_LENGTH``. From B = 16 to B = 4 at 0.5 MHz, θ0 then turns as
+       for 2.0 MHz and the residual phase peaks at 27 degrees on QPSK.
+     - medium
+     - A change of ``BLOCK_LENGTH`` that reaches the ``dsp_clk`` side
+       clears f.
+     - model and bench, ``crossing``
+   * - DR-19
+     - The change adds about 160 flops and 290 um2 of detector logic per
+       partition, about 7.6% of the cell area, against the outline fixed at
+       RTL freeze.
+     - medium
+     - The outline is derived again from the new synthesis at RTL freeze.
+     - specification, section 8.1
+   * - DR-20
+     - The pull-in bound took the detector's peak as K π/8 instead of K/4
+       (0.80 MHz, not 1.25, for QPSK). The damping was stated as 0.7, where
+       a phase step overshoots 25 to 70%, and the phase-noise figure at
+       B = 4 was low.
+     - low
+     - Figures corrected in the specification.
+     - specification, section 3.11
+   * - DR-21
+     - The snapshot sentence of the interface listed only θ1 to θ3, and
+       neither reset table said whether ``dsp_rst_n`` clears f.
+     - low
+     - Both documents corrected.
+     - ``registers``, ``resets``
+
+The review found sound: the build of a, b, p, q, u and v against R2 R3 R1
+and e^(−jθ0/2) J within 2.2 LSB over 2,000 angle sets, the Y row of E, the
+five sine and cosine evaluations, the widths of m, n, h, g0 and their sums
+(g0 within ±201,817), the detector's sign and gain against the stated
+formula within 1%, K, D and the stability limits, the register map and
+crossing widths, and the unchanged 21-cycle loop. It did not check the
+timing of the sums θ1 ± θ0 ahead of the sine table at edge 13, nor the band's
+added area.

@@ -130,7 +130,7 @@ section 5). An unchanged ``BLOCK_LENGTH`` disturbs no symbol.
 2.4 Angle and status snapshot
 -----------------------------
 
-The ``dsp_clk`` side sends θ1, θ2, θ3 and both counts as one snapshot
+The ``dsp_clk`` side sends θ1, θ2, θ3, θ0 and both counts as one snapshot
 whenever the previous one has been acknowledged, so the ``hclk`` side always
 holds a complete snapshot at most about 30 ns old.
 
@@ -155,8 +155,8 @@ effect of each reset alone are given in the next table.
 =============  ===============  =============================================================
 Reset          Minimum length   Effect when asserted alone
 =============  ===============  =============================================================
-``dsp_rst_n``  64 ``dsp_clk``   data path, framing, delay line, counts and angles cleared
-                                (J = I); registers kept; configuration resent on release
+``dsp_rst_n``  64 ``dsp_clk``   data path, framing, delay line, counts, angles and f cleared
+                                (J = E = I); registers kept; configuration resent on release
 ``hresetn``    16 ``hclk``      registers to reset values; ``dsp_clk`` configuration to
                                 reset values; angles, counts and data path kept
 =============  ===============  =============================================================

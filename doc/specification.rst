@@ -154,12 +154,17 @@ exactly on a threshold takes the upper level.
 For the estimate y = (yX, yY) and the error e = (eX, eY) the gradient for
 angle k is Im(e^H σk y), which gives the three exact sums:
 
-* g1 = (eXr yXi − eXi yXr) − (eYr yYi − eYi yYr)
+* g1 = (eXr yXi − eXi yXr) − (eYr yYi − eYi yYr) + floor((hX − hY) / 256)
 * g2 = (eXr yYi − eXi yYr) + (eYr yXi − eYi yXr)
 * g3 = (eYr yXr + eYi yXi) − (eXr yYr + eXi yYi)
 
-This is the derivative of the squared error with respect to θk while θ2 and
-θ3 are small, so the update θk ← θk − μk Gk descends.
+Without its last term, this is the derivative of the squared error with
+respect to θk while θ2 and θ3 are small, so the update θk ← θk − μk Gk
+descends. The last term of g1, defined below, is the fourth-power phase
+detector of each polarization taken as a difference. It keeps θ1 from a
+false lock of the decisions on 16-QAM and 64-QAM, which otherwise holds the
+phase between the polarizations near 30 degrees from a start at 28 to 40
+degrees.
 
 The common phase is not estimated from the decisions, because a
 decision-directed phase detector locks falsely on 16-QAM and 64-QAM beyond
@@ -172,7 +177,8 @@ polarization with estimate r + j i:
 * n = floor((r + i)(r − i) / 32)
 * h = m n, which is Im(y^4) / 4096 within the truncation
 
-and g0 = floor((hX + hY) / 256).
+and g0 = floor((hX + hY) / 256). Row X of E turns by (θ0 + θ1)/2 and row Y
+by (θ0 − θ1)/2, so hX and hY steer the two rows through θ0 and θ1.
 
 3.7 Blocks
 ----------
@@ -209,7 +215,9 @@ For each angle k (0 to 3) the band adds the eight partial gradients to Gk
 and computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. The angle
 then becomes θk − Δk modulo 2^16. The common phase also follows the carrier
 frequency. In the same update θ0 gains floor(f / 256), with f as it stood
-before the update, and f becomes sat24(f − 16 Δ0). The update is made when ``ENABLE`` is 1 and ``sb_hold``
+before the update, and f becomes sat24(f − 16 Δ0). Because f counts angle
+codes per block, a change of ``BLOCK_LENGTH`` that reaches the ``dsp_clk``
+side (section 5) clears it. The update is made when ``ENABLE`` is 1 and ``sb_hold``
 is low. ``ENABLE`` is read by the partitions when the block completes (edge 7
 of section 4) and by the band at edge 12, and both must see it set. A written
 ``ENABLE`` reaches them at an edge that depends on the phase of the two
@@ -292,12 +300,15 @@ correction per update at small ε is K ε with
 
   K = μ0 B (4A)^4 cM π / 2^46
 
-The gain does not depend on EST_LANES beyond a factor of two. A block's
+With EST_LANES of 2, K doubles and μ0 must be halved. K also grows with
+the fourth power of the amplitude, so the programming assumes an amplitude
+held within about 15% by the equalizer. A block's
 correction reaches the estimation coefficients 21 cycles after its last
 symbol, so the loop acts with a delay of D = ceil(21 / B) updates, which is
 6, 3 and 2 updates at B = 4, 8 and 16. A first-order loop with that delay is
 stable for K < 2 sin(π / (4D + 2)), which is 0.24, 0.44 and 0.62. The
-integral path adds K/16 per update and leaves the damping near 0.7.
+integral path adds K/16 per update. It lowers the limit slightly (to 0.236
+at B = 4) and lets a phase step overshoot by 25 to 70%.
 
 The ranges that follow are stated for the programming in the next table,
 which gives K of 0.30, 0.48 and 0.49 at B = 16 and a quarter of that at
@@ -307,7 +318,7 @@ the polarization rotation of the table applied ahead of the phase.
 =============  ====  ===  ========  ====================  ============  ===========
 Constellation  A     S    μ0        μ1, μ2, μ3            Rotation      Linewidth
 =============  ====  ===  ========  ====================  ============  ===========
-QPSK           60    240  32        15, 14, 16            0.5 rad       100 kHz
+QPSK           60    240  32        8, 14, 16             0.5 rad       100 kHz
 16-QAM         30    120  48        12, 12, 12            0.5 rad       30 kHz
 64-QAM         14    56   64        12, 12, 12            0.25 rad      10 kHz
 =============  ====  ===  ========  ====================  ============  ===========
@@ -318,25 +329,36 @@ Common phase
 
 Frequency offset
   Up to ±0.5 MHz at every block length. While f builds up, the loop lags by
-  2π Δf B Tc / K, with Tc the 0.941 ns cycle. Pull-in requires that lag to
-  stay inside the detector's 22.5 degrees of monotonic range, which gives
-  Δf < K / (16 B Tc). K grows with B, so the bound does not depend on the
-  block length. It is 1.25 MHz for QPSK and 2.0 MHz for 16-QAM and 64-QAM
-  with the programming above, and the stated range keeps a factor of 2.5.
+  2π Δf B Tc / K, with Tc the 0.941 ns cycle. The detector's correction
+  per update is (K/4) sin(4ε), at most K/4 at 22.5 degrees, so pull-in
+  requires 2π Δf B Tc < K/4, or Δf < K / (8π B Tc). K grows with B, so
+  the bound does not depend on the block length. It is 0.80 MHz for QPSK
+  and 1.28 MHz for 16-QAM and 64-QAM with the programming above, and the
+  stated range keeps a factor of 1.6.
   Once locked, the phase moves by π Δf B Tc on either side of the estimate
   within a block, 1.4 degrees at 0.5 MHz and B = 16.
 
 Laser phase noise
   A combined linewidth Δν gives a tracking error of variance
-  2π Δν Tc (B / (2K) + 21 + B / 3), about 2π Δν × 50 ns at B = 16. The
-  linewidths of the table keep its standard deviation near 10, 5 and 3
-  degrees, against slicer margins of 45, 17 and 8 degrees. The gradients
-  of θ1 to θ3 average the resulting decision errors.
+  about 2π Δν Tc (B / (2K) + 21 + B / 3), 2π Δν × 50 ns at B = 16 and
+  more at B = 4. The linewidths of the table keep its standard deviation
+  near 10 to 14, 5 and 3 degrees, against slicer margins of 45, 17 and 8
+  degrees. The gradients of θ1 to θ3 average the resulting decision
+  errors. The detector's own noise adds about 1.3 degrees on 64-QAM.
+
+Pauses
+  ``sb_hold`` high, ``ENABLE`` low and dropped blocks keep θ0 and f as
+  they are, while the carrier moves on by 360 Δf Tc degrees a cycle
+  (0.17 degrees at 0.5 MHz). After a pause that exceeds the slicer's
+  margin (about 47 cycles on 64-QAM at 0.5 MHz), the first updates
+  re-acquire θ0 by the fourth-power detector, which needs no decisions,
+  and θ1 to θ3 see decision errors until it has.
 
 The model's test runs every 15 degrees of common phase at each constellation
-with the offset and linewidth above, at B = 16 and B = 4, and passes when the
-phase between the polarizations settles within 3 degrees of a multiple of 90
-and the residual crosstalk between them is below −20 dB.
+with the offset and linewidth above, at B = 16 and B = 4, and every 30
+degrees of phase between the polarizations at B = 16. It passes when the
+phase between the output polarizations settles within 3 degrees of a
+multiple of 90 and the residual crosstalk between them is below −20 dB.
 
 4 Pipeline and latency
 ======================
@@ -459,8 +481,9 @@ none. The minimum reset lengths are given in the next table.
 =============  ===================  =========================================
 Reset          Minimum length       What it clears
 =============  ===================  =========================================
-``dsp_rst_n``  64 ``dsp_clk``       data path, framing, angles (J = I), counts,
-                                    delay line, both crossings' ``dsp_clk`` ends
+``dsp_rst_n``  64 ``dsp_clk``       data path, framing, angles and f (J = E = I),
+                                    counts, delay line, both crossings' ``dsp_clk``
+                                    ends
 ``hresetn``    16 ``hclk``          registers to reset values, both crossings'
                                     ``hclk`` ends, the ``dsp_clk`` configuration
 =============  ===================  =========================================

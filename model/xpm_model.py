@@ -170,10 +170,12 @@ def symbol_gradient(estimate, thresholds, scale):
     eyr = yyr - decide(yyr, thresholds, scale)
     eyi = yyi - decide(yyi, thresholds, scale)
 
-    g1 = (exr * yxi - exi * yxr) - (eyr * yyi - eyi * yyr)
+    phase_x = fourth_power_im(yxr, yxi)
+    phase_y = fourth_power_im(yyr, yyi)
+    g1 = (exr * yxi - exi * yxr) - (eyr * yyi - eyi * yyr) + ((phase_x - phase_y) >> 8)
     g2 = (exr * yyi - exi * yyr) + (eyr * yxi - eyi * yxr)
     g3 = (eyr * yxr + eyi * yxi) - (exr * yyr + exi * yyi)
-    g0 = (fourth_power_im(yxr, yxi) + fourth_power_im(yyr, yyi)) >> 8
+    g0 = (phase_x + phase_y) >> 8
     return g1, g2, g3, g0
 
 
@@ -300,6 +302,8 @@ class Tracker:
         self.write_registers(CTRL_RESET, STEP_RESET, SLICER_RESET)
 
     def restart(self):
+        # f counts angle codes per block, so a new block length clears it
+        self.frequency = 0
         self.delay_line = deque([(0, 0, None)] * self.io_latency)
         self.framed = False
         self.block_position = 0

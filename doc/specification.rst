@@ -269,9 +269,12 @@ All products are exact before rounding.
 * p = T(θ1 + θ0, α), q = T(θ0 − θ1, β)
 * u = T(θ1 − θ0, α), v = T(−θ1 − θ0, β)
 
-The half-angle codes are summed modulo 2^16, and T(−φ, z) takes the sine
-of φ with its sign changed, so three sine and cosine pairs serve the six
-turns (θ1, θ1 + θ0 and θ1 − θ0) together with those of θ2 and θ3.
+The half-angle codes are summed modulo 2^16, and T(−φ, z) uses the cosine
+and sine of the code −φ by section 3.9. The code −φ reads the same table
+interval as φ from its other end, so its values follow from those of φ and
+differ from the cosine and the negated sine of φ by at most one in the last
+rounding. Three table evaluations therefore serve the six turns (θ1,
+θ1 + θ0 and θ1 − θ0) together with those of θ2 and θ3.
 
 ``matrix_data`` carries {vi, vr, ui, ur, qi, qr, pi, pr, bi, br, ai, ar},
 12 bits each, with ar in bits [11:0].
@@ -374,15 +377,15 @@ Edges    Unit                    Registered result
 =======  ======================  =============================================
 0        partition input         symbols, valid, start
 1, 2     estimation rotation     products, then rounded estimate y
-3        slicer                  decision d and error e, factors m and n
+3        slicer, gradient        decision d and error e, factors m and n
 4, 5     gradient                products and h, then the symbol's four sums
 6        block accumulator       block sums
 7        partition output        ``gradient_data``, ``gradient_valid``
 8        band receive            one register per partition
 9, 10    reduction               partial sums, then G0 to G3
-11, 12   angle update            Δk, then θk and f
-13–15    sine and cosine         sums θ1 ± θ0, fold and table, interpolation,
-                                 unfold, for five half angles
+11, 12   angle update            Δk, then θk, f and the sums θ1 ± θ0
+13–15    sine and cosine         fold and table, interpolation, unfold, for
+                                 five half angles
 16–18    matrix build            α and β, products, rounded a, b, p, q, u, v
 19       band broadcast          ``matrix_data``, ``matrix_valid``
 20       partition receive       matrices

@@ -57,14 +57,16 @@ proc bus_bits {port width} {
 
 set west [concat [bus_bits sym_in_data 64] sym_in_valid sym_in_start]
 set east [bus_bits sym_out_data 64]
-set gradient [concat [bus_bits gradient_data 48] gradient_valid]
-set matrix [concat [bus_bits matrix_data 48] matrix_valid]
+set gradient [concat [bus_bits gradient_data 64] gradient_valid]
+set matrix [concat [bus_bits matrix_data 144] matrix_valid]
 set middle [concat [bus_bits config_block_length 2] [bus_bits config_constellation 2] \
   [bus_bits config_slicer_scale 8] config_enable dsp_clk dsp_reset scan_enable \
   [bus_bits scan_in 4] [bus_bits scan_out 4]]
 
-set estimation_lane [format "%.3f-%.3f" [expr {0.02 * $partition_width}] [expr {0.32 * $partition_width}]]
-set centre          [format "%.3f-%.3f" [expr {0.35 * $partition_width}] [expr {0.65 * $partition_width}]]
+# The 145 matrix pins and the configuration pins need about 75 um of edge
+# at the 0.432 um pin pitch, so the centre region spans 0.33 to 0.80.
+set estimation_lane [format "%.3f-%.3f" [expr {0.02 * $partition_width}] [expr {0.30 * $partition_width}]]
+set centre          [format "%.3f-%.3f" [expr {0.33 * $partition_width}] [expr {0.80 * $partition_width}]]
 
 set_io_pin_constraint -group -order -pin_names [lreverse $west] -region left:*
 set_io_pin_constraint -group -order -pin_names [lreverse $east] -region right:*

@@ -1,44 +1,49 @@
 // ============================================================================
-// xpm_angle_update.sv  Step scaling, angle registers and update count
+// xpm_angle_update.sv  Step scaling, angles, frequency term and update count
 // ============================================================================
 
 module xpm_angle_update
   import xpm_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              reset,
+  input  logic                                   clk,
+  input  logic                                   reset,
 
-  input  logic [3*TOTAL_GRADIENT_WIDTH-1:0] total_gradient,
-  input  logic                              total_valid,
-  input  logic [3*STEP_WIDTH-1:0]           step,
-  input  logic                              enable,
-  input  logic                              hold,
-  input  logic                              clear,
+  input  logic [ANGLES*TOTAL_GRADIENT_WIDTH-1:0] total_gradient,
+  input  logic                                   total_valid,
+  input  logic [ANGLES*STEP_WIDTH-1:0]           step,
+  input  logic                                   enable,
+  input  logic                                   hold,
+  input  logic                                   clear,
 
-  output logic [3*ANGLE_WIDTH-1:0]          angle,
-  output logic [COUNT_WIDTH-1:0]            update_count,
-  output logic                              angle_changed
+  output logic [ANGLES*ANGLE_WIDTH-1:0]          angle,
+  output logic [2*ANGLE_WIDTH-1:0]               angle_sum,
+  output logic [COUNT_WIDTH-1:0]                 update_count,
+  output logic                                   angle_changed
 );
 
   localparam int PRODUCT_WIDTH = STEP_WIDTH + TOTAL_GRADIENT_WIDTH;
   localparam int ROUNDED_WIDTH = PRODUCT_WIDTH - 9;
+  localparam int COMMON_PHASE  = ANGLES - 1;
 
   localparam logic signed [ROUNDED_WIDTH-1:0] DELTA_MAX = ROUNDED_WIDTH'(2 ** (DELTA_WIDTH - 1) - 1);
   localparam logic signed [ROUNDED_WIDTH-1:0] DELTA_MIN = -ROUNDED_WIDTH'(2 ** (DELTA_WIDTH - 1));
+
+  localparam logic signed [FREQUENCY_WIDTH-1:0] FREQUENCY_MAX = {1'b0, {(FREQUENCY_WIDTH-1){1'b1}}};
+  localparam logic signed [FREQUENCY_WIDTH-1:0] FREQUENCY_MIN = {1'b1, {(FREQUENCY_WIDTH-1){1'b0}}};
 
   // ==========================================================================
   // Scaled step, edge 11
   // ==========================================================================
 
-  logic signed [TOTAL_GRADIENT_WIDTH-1:0] gradient [3];
-  logic signed [PRODUCT_WIDTH-1:0]        product [3];
-  logic signed [ROUNDED_WIDTH-1:0]        rounded [3];
-  logic signed [DELTA_WIDTH-1:0]          delta [3];
+  logic signed [TOTAL_GRADIENT_WIDTH-1:0] gradient [ANGLES];
+  logic signed [PRODUCT_WIDTH-1:0]        product [ANGLES];
+  logic signed [ROUNDED_WIDTH-1:0]        rounded [ANGLES];
+  logic signed [DELTA_WIDTH-1:0]          delta [ANGLES];
   logic                                   delta_valid;
 
   // delta = sat15(rnd9(mu G))
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < ANGLES; index++) begin
       gradient[index] = total_gradient[TOTAL_GRADIENT_WIDTH*index +: TOTAL_GRADIENT_WIDTH];
       product[index]  = PRODUCT_WIDTH'(signed'({1'b0, step[STEP_WIDTH*index +: STEP_WIDTH]})) * PRODUCT_WIDTH'(gradient[index]);
       rounded[index]  = ROUNDED_WIDTH'((product[index] + PRODUCT_WIDTH'(256)) >>> 9);
@@ -46,7 +51,7 @@ module xpm_angle_update
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < ANGLES; index++) begin
       if (rounded[index] > DELTA_MAX) begin
         delta[index] <= DELTA_WIDTH'(DELTA_MAX);
       end else if (rounded[index] < DELTA_MIN) begin
@@ -66,20 +71,66 @@ module xpm_angle_update
   end
 
   // ==========================================================================
-  // Angle registers, edge 12
+  // Angle and frequency registers, edge 12
   // ==========================================================================
 
   // A clear wins over an update at the same edge
-  logic apply;
+  logic                              apply;
+  logic signed [FREQUENCY_WIDTH-1:0] frequency;
+  logic signed [FREQUENCY_WIDTH:0]   frequency_next;
+  logic signed [ANGLE_WIDTH-1:0]     frequency_turn;
 
   assign apply = delta_valid && enable && !hold && !clear;
 
+  // The common phase also gains the frequency term as it stood before the update
+  assign frequency_turn = ANGLE_WIDTH'(frequency >>> 8);
+
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 3; index++) begin
-      if (reset || clear) begin
-        angle[ANGLE_WIDTH*index +: ANGLE_WIDTH] <= '0;
-      end else if (apply) begin
+    if (reset || clear) begin
+      angle <= '0;
+    end else if (apply) begin
+      for (int index = 0; index < COMMON_PHASE; index++) begin
         angle[ANGLE_WIDTH*index +: ANGLE_WIDTH] <= angle[ANGLE_WIDTH*index +: ANGLE_WIDTH] - ANGLE_WIDTH'(delta[index]);
+      end
+      angle[ANGLE_WIDTH*COMMON_PHASE +: ANGLE_WIDTH] <= angle[ANGLE_WIDTH*COMMON_PHASE +: ANGLE_WIDTH] - ANGLE_WIDTH'(delta[COMMON_PHASE])
+                                                      + frequency_turn;
+    end
+  end
+
+  // The sine table takes theta1 + theta0 and theta1 - theta0 from registers
+  // that load with the angles, so that no adder stands ahead of it at edge 13.
+  logic [ANGLE_WIDTH-1:0] angle1;
+  logic [ANGLE_WIDTH-1:0] angle0;
+  logic [ANGLE_WIDTH-1:0] step_1;
+  logic [ANGLE_WIDTH-1:0] step_0;
+
+  assign angle1 = angle[0 +: ANGLE_WIDTH];
+  assign angle0 = angle[ANGLE_WIDTH*COMMON_PHASE +: ANGLE_WIDTH];
+  assign step_1 = ANGLE_WIDTH'(delta[0]);
+  assign step_0 = ANGLE_WIDTH'(delta[COMMON_PHASE]) - frequency_turn;
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      angle_sum <= '0;
+    end else if (apply) begin
+      angle_sum[0 +: ANGLE_WIDTH]           <= angle1 + angle0 - step_1 - step_0;
+      angle_sum[ANGLE_WIDTH +: ANGLE_WIDTH] <= angle1 - angle0 - step_1 + step_0;
+    end
+  end
+
+  // f = sat24(f - 16 delta0)
+  assign frequency_next = (FREQUENCY_WIDTH+1)'(frequency) - ((FREQUENCY_WIDTH+1)'(delta[COMMON_PHASE]) <<< FREQUENCY_SHIFT);
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      frequency <= '0;
+    end else if (apply) begin
+      if (frequency_next > (FREQUENCY_WIDTH+1)'(FREQUENCY_MAX)) begin
+        frequency <= FREQUENCY_MAX;
+      end else if (frequency_next < (FREQUENCY_WIDTH+1)'(FREQUENCY_MIN)) begin
+        frequency <= FREQUENCY_MIN;
+      end else begin
+        frequency <= FREQUENCY_WIDTH'(frequency_next);
       end
     end
   end

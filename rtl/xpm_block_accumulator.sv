@@ -5,14 +5,14 @@
 module xpm_block_accumulator
   import xpm_pkg::*;
 (
-  input  logic                                         clk,
-  input  logic                                         reset,
-  input  logic                                         enable,
-  input  logic                                         block_first,
-  input  logic                                         block_last,
-  input  logic [EST_LANES*3*SYMBOL_GRADIENT_WIDTH-1:0] symbol_gradient,
-  output logic [3*GW-1:0]                              gradient_data,
-  output logic                                         gradient_valid
+  input  logic                                              clk,
+  input  logic                                              reset,
+  input  logic                                              enable,
+  input  logic                                              block_first,
+  input  logic                                              block_last,
+  input  logic [EST_LANES*ANGLES*SYMBOL_GRADIENT_WIDTH-1:0] symbol_gradient,
+  output logic [ANGLES*GW-1:0]                              gradient_data,
+  output logic                                              gradient_valid
 );
 
   localparam int SCALED_WIDTH = BLOCK_SUM_WIDTH - 8;
@@ -43,7 +43,7 @@ module xpm_block_accumulator
     end
   end
 
-  for (genvar angle = 0; angle < 3; angle++) begin : g_angle
+  for (genvar angle = 0; angle < ANGLES; angle++) begin : g_angle
     block_sum_t block_sum;
     block_sum_t next_sum;
 
@@ -51,7 +51,7 @@ module xpm_block_accumulator
       next_sum = block_first ? '0 : block_sum;
       for (int lane = 0; lane < EST_LANES; lane++) begin
         next_sum = next_sum
-                 + block_sum_t'(signed'(symbol_gradient[(3*lane+angle)*SYMBOL_GRADIENT_WIDTH +: SYMBOL_GRADIENT_WIDTH]));
+                 + block_sum_t'(signed'(symbol_gradient[(ANGLES*lane+angle)*SYMBOL_GRADIENT_WIDTH +: SYMBOL_GRADIENT_WIDTH]));
       end
     end
 

@@ -20,7 +20,7 @@ module xpm_config_receiver
 
   output logic                           enable,
   output logic [1:0]                     block_length,
-  output logic [3*STEP_WIDTH-1:0]        step,
+  output logic [ANGLES*STEP_WIDTH-1:0]   step,
 
   output logic                           config_enable,
   output logic [1:0]                     config_block_length,

@@ -5,12 +5,12 @@
 module xpm_estimation_lane
   import xpm_pkg::*;
 (
-  input  logic                               clk,
-  input  logic [4*SAMPLE_WIDTH-1:0]          symbol,
-  input  logic [MATRIX_WIDTH-1:0]            matrix,
-  input  logic [1:0]                         constellation,
-  input  logic [7:0]                         slicer_scale,
-  output logic [3*SYMBOL_GRADIENT_WIDTH-1:0] gradient
+  input  logic                                    clk,
+  input  logic [4*SAMPLE_WIDTH-1:0]               symbol,
+  input  logic [ESTIMATION_MATRIX_WIDTH-1:0]      matrix,
+  input  logic [1:0]                              constellation,
+  input  logic [7:0]                              slicer_scale,
+  output logic [ANGLES*SYMBOL_GRADIENT_WIDTH-1:0] gradient
 );
 
   logic [4*ESTIMATE_WIDTH-1:0] estimate;
@@ -22,7 +22,8 @@ module xpm_estimation_lane
   xpm_rotation #(
     .SHIFT        (8),
     .OUTPUT_WIDTH (ESTIMATE_WIDTH),
-    .SUM_STAGE    (1'b0)
+    .SUM_STAGE    (1'b0),
+    .PAIRS        (2)
   ) u_rotation (
     .clk     (clk),
     .symbol  (symbol),
@@ -41,13 +42,14 @@ module xpm_estimation_lane
     .scale_delayed    (scale)
   );
 
-  // Edges 4 and 5
+  // Edges 3 to 5
   xpm_gradient u_gradient (
-    .clk      (clk),
-    .estimate (estimate_delayed),
-    .level    (level),
-    .scale    (scale),
-    .gradient (gradient)
+    .clk              (clk),
+    .estimate         (estimate),
+    .estimate_delayed (estimate_delayed),
+    .level            (level),
+    .scale            (scale),
+    .gradient         (gradient)
   );
 
 endmodule

@@ -5,14 +5,14 @@
 module xpm_gradient_reduction
   import xpm_pkg::*;
 (
-  input  logic                                clk,
-  input  logic                                reset,
+  input  logic                                   clk,
+  input  logic                                   reset,
 
-  input  logic [PARTITIONS*3*GW-1:0]         gradient_data,
-  input  logic [PARTITIONS-1:0]               gradient_valid,
+  input  logic [PARTITIONS*ANGLES*GW-1:0]        gradient_data,
+  input  logic [PARTITIONS-1:0]                  gradient_valid,
 
-  output logic [3*TOTAL_GRADIENT_WIDTH-1:0]   total_gradient,
-  output logic                                total_valid
+  output logic [ANGLES*TOTAL_GRADIENT_WIDTH-1:0] total_gradient,
+  output logic                                   total_valid
 );
 
   localparam int HALF_WIDTH = GW + 2;
@@ -21,8 +21,8 @@ module xpm_gradient_reduction
   // Receive registers, edge 8
   // ==========================================================================
 
-  logic [PARTITIONS*3*GW-1:0] received_data;
-  logic [PARTITIONS-1:0]      received_valid;
+  logic [PARTITIONS*ANGLES*GW-1:0] received_data;
+  logic [PARTITIONS-1:0]           received_valid;
 
   always_ff @(posedge clk) begin
     received_data <= gradient_data;
@@ -40,21 +40,21 @@ module xpm_gradient_reduction
   // Partial sums of the north and south partitions, edge 9
   // ==========================================================================
 
-  logic signed [GW-1:0]         partial [PARTITIONS][3];
-  logic signed [HALF_WIDTH-1:0] north_sum [3];
-  logic signed [HALF_WIDTH-1:0] south_sum [3];
+  logic signed [GW-1:0]         partial [PARTITIONS][ANGLES];
+  logic signed [HALF_WIDTH-1:0] north_sum [ANGLES];
+  logic signed [HALF_WIDTH-1:0] south_sum [ANGLES];
   logic                         sum_valid;
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      for (int angle = 0; angle < 3; angle++) begin
-        partial[partition][angle] = received_data[3*GW*partition + GW*angle +: GW];
+      for (int angle = 0; angle < ANGLES; angle++) begin
+        partial[partition][angle] = received_data[ANGLES*GW*partition + GW*angle +: GW];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int angle = 0; angle < 3; angle++) begin
+    for (int angle = 0; angle < ANGLES; angle++) begin
       north_sum[angle] <= HALF_WIDTH'(partial[0][angle]) + HALF_WIDTH'(partial[1][angle])
                         + HALF_WIDTH'(partial[2][angle]) + HALF_WIDTH'(partial[3][angle]);
       south_sum[angle] <= HALF_WIDTH'(partial[4][angle]) + HALF_WIDTH'(partial[5][angle])
@@ -75,7 +75,7 @@ module xpm_gradient_reduction
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    for (int angle = 0; angle < 3; angle++) begin
+    for (int angle = 0; angle < ANGLES; angle++) begin
       total_gradient[TOTAL_GRADIENT_WIDTH*angle +: TOTAL_GRADIENT_WIDTH] <= TOTAL_GRADIENT_WIDTH'(north_sum[angle])
                                                                           + TOTAL_GRADIENT_WIDTH'(south_sum[angle]);
     end

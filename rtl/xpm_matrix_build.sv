@@ -1,19 +1,24 @@
 // ============================================================================
-// xpm_matrix_build.sv  Jones matrix from sines and cosines, broadcast
+// xpm_matrix_build.sv  Output and estimation matrices, broadcast
 // ============================================================================
 
 module xpm_matrix_build
   import xpm_pkg::*;
-(
-  input  logic                     clk,
-  input  logic                     reset,
+#(
+  localparam int HALF_ANGLES    = 5,
+  localparam int NEGATED_ANGLES = 3
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
 
-  input  logic [3*COEFF_WIDTH-1:0] cosine,
-  input  logic [3*COEFF_WIDTH-1:0] sine,
-  input  logic                     valid,
+  input  logic [HALF_ANGLES*COEFF_WIDTH-1:0]    cosine,
+  input  logic [HALF_ANGLES*COEFF_WIDTH-1:0]    sine,
+  input  logic [NEGATED_ANGLES*COEFF_WIDTH-1:0] negated_cosine,
+  input  logic [NEGATED_ANGLES*COEFF_WIDTH-1:0] negated_sine,
+  input  logic                                  valid,
 
-  output logic [MATRIX_WIDTH-1:0]  matrix_data,
-  output logic                     matrix_valid
+  output logic [MATRIX_WIDTH-1:0]               matrix_data,
+  output logic                                  matrix_valid
 );
 
   // Sines, cosines and alpha, beta lie within +-1024, so every product fits
@@ -29,9 +34,23 @@ module xpm_matrix_build
   logic signed [COEFF_WIDTH-1:0] sine2;
   logic signed [COEFF_WIDTH-1:0] cosine3;
   logic signed [COEFF_WIDTH-1:0] sine3;
+  logic signed [COEFF_WIDTH-1:0] cosine_sum;
+  logic signed [COEFF_WIDTH-1:0] sine_sum;
+  logic signed [COEFF_WIDTH-1:0] cosine_difference;
+  logic signed [COEFF_WIDTH-1:0] sine_difference;
+  logic signed [COEFF_WIDTH-1:0] negated_cosine1;
+  logic signed [COEFF_WIDTH-1:0] negated_sine1;
+  logic signed [COEFF_WIDTH-1:0] negated_cosine_sum;
+  logic signed [COEFF_WIDTH-1:0] negated_sine_sum;
+  logic signed [COEFF_WIDTH-1:0] negated_cosine_difference;
+  logic signed [COEFF_WIDTH-1:0] negated_sine_difference;
 
-  assign {cosine3, cosine2, cosine1} = cosine;
-  assign {sine3, sine2, sine1}       = sine;
+  // Half angles theta1, theta1 + theta0, theta1 - theta0, theta2 and theta3
+  assign {cosine3, cosine2, cosine_difference, cosine_sum, cosine1} = cosine;
+  assign {sine3, sine2, sine_difference, sine_sum, sine1}           = sine;
+
+  assign {negated_cosine_difference, negated_cosine_sum, negated_cosine1} = negated_cosine;
+  assign {negated_sine_difference, negated_sine_sum, negated_sine1}       = negated_sine;
 
   // ==========================================================================
   // Alpha and beta from angles 2 and 3, edge 16
@@ -47,6 +66,16 @@ module xpm_matrix_build
   logic signed [COEFF_WIDTH-1:0]   beta_imaginary;
   logic signed [COEFF_WIDTH-1:0]   cosine1_late;
   logic signed [COEFF_WIDTH-1:0]   sine1_late;
+  logic signed [COEFF_WIDTH-1:0]   negated_cosine1_late;
+  logic signed [COEFF_WIDTH-1:0]   negated_sine1_late;
+  logic signed [COEFF_WIDTH-1:0]   cosine_sum_late;
+  logic signed [COEFF_WIDTH-1:0]   sine_sum_late;
+  logic signed [COEFF_WIDTH-1:0]   negated_cosine_sum_late;
+  logic signed [COEFF_WIDTH-1:0]   negated_sine_sum_late;
+  logic signed [COEFF_WIDTH-1:0]   cosine_difference_late;
+  logic signed [COEFF_WIDTH-1:0]   sine_difference_late;
+  logic signed [COEFF_WIDTH-1:0]   negated_cosine_difference_late;
+  logic signed [COEFF_WIDTH-1:0]   negated_sine_difference_late;
   logic                            alpha_valid;
 
   assign cosine2_cosine3 = PRODUCT_WIDTH'(cosine2) * PRODUCT_WIDTH'(cosine3);
@@ -56,12 +85,22 @@ module xpm_matrix_build
 
   // Negated before rounding, as rnd10 rounds half up
   always_ff @(posedge clk) begin
-    alpha_real      <= COEFF_WIDTH'((cosine2_cosine3 + HALF) >>> 10);
-    alpha_imaginary <= COEFF_WIDTH'((HALF - sine2_sine3) >>> 10);
-    beta_real       <= COEFF_WIDTH'((HALF - cosine2_sine3) >>> 10);
-    beta_imaginary  <= COEFF_WIDTH'((HALF - sine2_cosine3) >>> 10);
-    cosine1_late    <= cosine1;
-    sine1_late      <= sine1;
+    alpha_real                     <= COEFF_WIDTH'((cosine2_cosine3 + HALF) >>> 10);
+    alpha_imaginary                <= COEFF_WIDTH'((HALF - sine2_sine3) >>> 10);
+    beta_real                      <= COEFF_WIDTH'((HALF - cosine2_sine3) >>> 10);
+    beta_imaginary                 <= COEFF_WIDTH'((HALF - sine2_cosine3) >>> 10);
+    cosine1_late                   <= cosine1;
+    sine1_late                     <= sine1;
+    negated_cosine1_late           <= negated_cosine1;
+    negated_sine1_late             <= negated_sine1;
+    cosine_sum_late                <= cosine_sum;
+    sine_sum_late                  <= sine_sum;
+    negated_cosine_sum_late        <= negated_cosine_sum;
+    negated_sine_sum_late          <= negated_sine_sum;
+    cosine_difference_late         <= cosine_difference;
+    sine_difference_late           <= sine_difference;
+    negated_cosine_difference_late <= negated_cosine_difference;
+    negated_sine_difference_late   <= negated_sine_difference;
   end
 
   always_ff @(posedge clk) begin
@@ -73,9 +112,12 @@ module xpm_matrix_build
   end
 
   // ==========================================================================
-  // Products with angle 1, edge 17
+  // Turn products, edge 17
   // ==========================================================================
 
+  // a = T(theta1, alpha), b = T(-theta1, beta)
+  // p = T(theta1 + theta0, alpha), q = T(theta0 - theta1, beta)
+  // u = T(theta1 - theta0, alpha), v = T(-theta1 - theta0, beta)
   logic signed [PRODUCT_WIDTH-1:0] cosine_alpha_real;
   logic signed [PRODUCT_WIDTH-1:0] sine_alpha_imaginary;
   logic signed [PRODUCT_WIDTH-1:0] cosine_alpha_imaginary;
@@ -84,6 +126,22 @@ module xpm_matrix_build
   logic signed [PRODUCT_WIDTH-1:0] sine_beta_imaginary;
   logic signed [PRODUCT_WIDTH-1:0] cosine_beta_imaginary;
   logic signed [PRODUCT_WIDTH-1:0] sine_beta_real;
+  logic signed [PRODUCT_WIDTH-1:0] p_cosine_real;
+  logic signed [PRODUCT_WIDTH-1:0] p_sine_imaginary;
+  logic signed [PRODUCT_WIDTH-1:0] p_cosine_imaginary;
+  logic signed [PRODUCT_WIDTH-1:0] p_sine_real;
+  logic signed [PRODUCT_WIDTH-1:0] q_cosine_real;
+  logic signed [PRODUCT_WIDTH-1:0] q_sine_imaginary;
+  logic signed [PRODUCT_WIDTH-1:0] q_cosine_imaginary;
+  logic signed [PRODUCT_WIDTH-1:0] q_sine_real;
+  logic signed [PRODUCT_WIDTH-1:0] u_cosine_real;
+  logic signed [PRODUCT_WIDTH-1:0] u_sine_imaginary;
+  logic signed [PRODUCT_WIDTH-1:0] u_cosine_imaginary;
+  logic signed [PRODUCT_WIDTH-1:0] u_sine_real;
+  logic signed [PRODUCT_WIDTH-1:0] v_cosine_real;
+  logic signed [PRODUCT_WIDTH-1:0] v_sine_imaginary;
+  logic signed [PRODUCT_WIDTH-1:0] v_cosine_imaginary;
+  logic signed [PRODUCT_WIDTH-1:0] v_sine_real;
   logic                            product_valid;
 
   always_ff @(posedge clk) begin
@@ -91,10 +149,29 @@ module xpm_matrix_build
     sine_alpha_imaginary   <= PRODUCT_WIDTH'(sine1_late) * PRODUCT_WIDTH'(alpha_imaginary);
     cosine_alpha_imaginary <= PRODUCT_WIDTH'(cosine1_late) * PRODUCT_WIDTH'(alpha_imaginary);
     sine_alpha_real        <= PRODUCT_WIDTH'(sine1_late) * PRODUCT_WIDTH'(alpha_real);
-    cosine_beta_real       <= PRODUCT_WIDTH'(cosine1_late) * PRODUCT_WIDTH'(beta_real);
-    sine_beta_imaginary    <= PRODUCT_WIDTH'(sine1_late) * PRODUCT_WIDTH'(beta_imaginary);
-    cosine_beta_imaginary  <= PRODUCT_WIDTH'(cosine1_late) * PRODUCT_WIDTH'(beta_imaginary);
-    sine_beta_real         <= PRODUCT_WIDTH'(sine1_late) * PRODUCT_WIDTH'(beta_real);
+    cosine_beta_real       <= PRODUCT_WIDTH'(negated_cosine1_late) * PRODUCT_WIDTH'(beta_real);
+    sine_beta_imaginary    <= PRODUCT_WIDTH'(negated_sine1_late) * PRODUCT_WIDTH'(beta_imaginary);
+    cosine_beta_imaginary  <= PRODUCT_WIDTH'(negated_cosine1_late) * PRODUCT_WIDTH'(beta_imaginary);
+    sine_beta_real         <= PRODUCT_WIDTH'(negated_sine1_late) * PRODUCT_WIDTH'(beta_real);
+  end
+
+  always_ff @(posedge clk) begin
+    p_cosine_real      <= PRODUCT_WIDTH'(cosine_sum_late) * PRODUCT_WIDTH'(alpha_real);
+    p_sine_imaginary   <= PRODUCT_WIDTH'(sine_sum_late) * PRODUCT_WIDTH'(alpha_imaginary);
+    p_cosine_imaginary <= PRODUCT_WIDTH'(cosine_sum_late) * PRODUCT_WIDTH'(alpha_imaginary);
+    p_sine_real        <= PRODUCT_WIDTH'(sine_sum_late) * PRODUCT_WIDTH'(alpha_real);
+    q_cosine_real      <= PRODUCT_WIDTH'(negated_cosine_difference_late) * PRODUCT_WIDTH'(beta_real);
+    q_sine_imaginary   <= PRODUCT_WIDTH'(negated_sine_difference_late) * PRODUCT_WIDTH'(beta_imaginary);
+    q_cosine_imaginary <= PRODUCT_WIDTH'(negated_cosine_difference_late) * PRODUCT_WIDTH'(beta_imaginary);
+    q_sine_real        <= PRODUCT_WIDTH'(negated_sine_difference_late) * PRODUCT_WIDTH'(beta_real);
+    u_cosine_real      <= PRODUCT_WIDTH'(cosine_difference_late) * PRODUCT_WIDTH'(alpha_real);
+    u_sine_imaginary   <= PRODUCT_WIDTH'(sine_difference_late) * PRODUCT_WIDTH'(alpha_imaginary);
+    u_cosine_imaginary <= PRODUCT_WIDTH'(cosine_difference_late) * PRODUCT_WIDTH'(alpha_imaginary);
+    u_sine_real        <= PRODUCT_WIDTH'(sine_difference_late) * PRODUCT_WIDTH'(alpha_real);
+    v_cosine_real      <= PRODUCT_WIDTH'(negated_cosine_sum_late) * PRODUCT_WIDTH'(beta_real);
+    v_sine_imaginary   <= PRODUCT_WIDTH'(negated_sine_sum_late) * PRODUCT_WIDTH'(beta_imaginary);
+    v_cosine_imaginary <= PRODUCT_WIDTH'(negated_cosine_sum_late) * PRODUCT_WIDTH'(beta_imaginary);
+    v_sine_real        <= PRODUCT_WIDTH'(negated_sine_sum_late) * PRODUCT_WIDTH'(beta_real);
   end
 
   always_ff @(posedge clk) begin
@@ -106,29 +183,61 @@ module xpm_matrix_build
   end
 
   // ==========================================================================
-  // Rounded a and b, edge 18
+  // Rounded a, b, p, q, u and v, edge 18
   // ==========================================================================
 
   logic signed [SUM_WIDTH-1:0]   a_real_sum;
   logic signed [SUM_WIDTH-1:0]   a_imaginary_sum;
   logic signed [SUM_WIDTH-1:0]   b_real_sum;
   logic signed [SUM_WIDTH-1:0]   b_imaginary_sum;
+  logic signed [SUM_WIDTH-1:0]   p_real_sum;
+  logic signed [SUM_WIDTH-1:0]   p_imaginary_sum;
+  logic signed [SUM_WIDTH-1:0]   q_real_sum;
+  logic signed [SUM_WIDTH-1:0]   q_imaginary_sum;
+  logic signed [SUM_WIDTH-1:0]   u_real_sum;
+  logic signed [SUM_WIDTH-1:0]   u_imaginary_sum;
+  logic signed [SUM_WIDTH-1:0]   v_real_sum;
+  logic signed [SUM_WIDTH-1:0]   v_imaginary_sum;
   logic signed [COEFF_WIDTH-1:0] a_real;
   logic signed [COEFF_WIDTH-1:0] a_imaginary;
   logic signed [COEFF_WIDTH-1:0] b_real;
   logic signed [COEFF_WIDTH-1:0] b_imaginary;
+  logic signed [COEFF_WIDTH-1:0] p_real;
+  logic signed [COEFF_WIDTH-1:0] p_imaginary;
+  logic signed [COEFF_WIDTH-1:0] q_real;
+  logic signed [COEFF_WIDTH-1:0] q_imaginary;
+  logic signed [COEFF_WIDTH-1:0] u_real;
+  logic signed [COEFF_WIDTH-1:0] u_imaginary;
+  logic signed [COEFF_WIDTH-1:0] v_real;
+  logic signed [COEFF_WIDTH-1:0] v_imaginary;
   logic                          matrix_ready;
 
   assign a_real_sum      = SUM_WIDTH'(cosine_alpha_real) + SUM_WIDTH'(sine_alpha_imaginary) + SUM_WIDTH'(HALF);
   assign a_imaginary_sum = SUM_WIDTH'(cosine_alpha_imaginary) - SUM_WIDTH'(sine_alpha_real) + SUM_WIDTH'(HALF);
   assign b_real_sum      = SUM_WIDTH'(cosine_beta_real) + SUM_WIDTH'(sine_beta_imaginary) + SUM_WIDTH'(HALF);
   assign b_imaginary_sum = SUM_WIDTH'(cosine_beta_imaginary) - SUM_WIDTH'(sine_beta_real) + SUM_WIDTH'(HALF);
+  assign p_real_sum      = SUM_WIDTH'(p_cosine_real) + SUM_WIDTH'(p_sine_imaginary) + SUM_WIDTH'(HALF);
+  assign p_imaginary_sum = SUM_WIDTH'(p_cosine_imaginary) - SUM_WIDTH'(p_sine_real) + SUM_WIDTH'(HALF);
+  assign q_real_sum      = SUM_WIDTH'(q_cosine_real) + SUM_WIDTH'(q_sine_imaginary) + SUM_WIDTH'(HALF);
+  assign q_imaginary_sum = SUM_WIDTH'(q_cosine_imaginary) - SUM_WIDTH'(q_sine_real) + SUM_WIDTH'(HALF);
+  assign u_real_sum      = SUM_WIDTH'(u_cosine_real) + SUM_WIDTH'(u_sine_imaginary) + SUM_WIDTH'(HALF);
+  assign u_imaginary_sum = SUM_WIDTH'(u_cosine_imaginary) - SUM_WIDTH'(u_sine_real) + SUM_WIDTH'(HALF);
+  assign v_real_sum      = SUM_WIDTH'(v_cosine_real) + SUM_WIDTH'(v_sine_imaginary) + SUM_WIDTH'(HALF);
+  assign v_imaginary_sum = SUM_WIDTH'(v_cosine_imaginary) - SUM_WIDTH'(v_sine_real) + SUM_WIDTH'(HALF);
 
   always_ff @(posedge clk) begin
     a_real      <= COEFF_WIDTH'(a_real_sum >>> 10);
     a_imaginary <= COEFF_WIDTH'(a_imaginary_sum >>> 10);
     b_real      <= COEFF_WIDTH'(b_real_sum >>> 10);
     b_imaginary <= COEFF_WIDTH'(b_imaginary_sum >>> 10);
+    p_real      <= COEFF_WIDTH'(p_real_sum >>> 10);
+    p_imaginary <= COEFF_WIDTH'(p_imaginary_sum >>> 10);
+    q_real      <= COEFF_WIDTH'(q_real_sum >>> 10);
+    q_imaginary <= COEFF_WIDTH'(q_imaginary_sum >>> 10);
+    u_real      <= COEFF_WIDTH'(u_real_sum >>> 10);
+    u_imaginary <= COEFF_WIDTH'(u_imaginary_sum >>> 10);
+    v_real      <= COEFF_WIDTH'(v_real_sum >>> 10);
+    v_imaginary <= COEFF_WIDTH'(v_imaginary_sum >>> 10);
   end
 
   always_ff @(posedge clk) begin
@@ -144,7 +253,8 @@ module xpm_matrix_build
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    matrix_data <= {b_imaginary, b_real, a_imaginary, a_real};
+    matrix_data <= {v_imaginary, v_real, u_imaginary, u_real, q_imaginary, q_real, p_imaginary, p_real,
+                    b_imaginary, b_real, a_imaginary, a_real};
   end
 
   always_ff @(posedge clk) begin

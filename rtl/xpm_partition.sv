@@ -13,7 +13,7 @@ module xpm_partition
   input  logic                    sym_in_start,
   output logic [63:0]             sym_out_data,
 
-  output logic [3*GW-1:0]         gradient_data,
+  output logic [ANGLES*GW-1:0]    gradient_data,
   output logic                    gradient_valid,
   input  logic [MATRIX_WIDTH-1:0] matrix_data,
   input  logic                    matrix_valid,
@@ -107,14 +107,16 @@ module xpm_partition
   // Coefficient registers, edge 21
   // ==========================================================================
 
-  logic [MATRIX_WIDTH-1:0] estimation_matrix;
-  logic [MATRIX_WIDTH-1:0] output_matrix;
+  logic [ESTIMATION_MATRIX_WIDTH-1:0] estimation_matrix;
+  logic [OUTPUT_MATRIX_WIDTH-1:0]     output_matrix;
 
-  xpm_coefficient_register u_estimation_coefficients (
+  xpm_coefficient_register #(
+    .PAIRS (2)
+  ) u_estimation_coefficients (
     .clk        (gated_clk),
     .reset      (reset),
     .load       (matrix_load),
-    .matrix_in  (matrix),
+    .matrix_in  (matrix[MATRIX_WIDTH-1:OUTPUT_MATRIX_WIDTH]),
     .matrix_out (estimation_matrix)
   );
 
@@ -122,7 +124,7 @@ module xpm_partition
     .clk        (gated_clk),
     .reset      (reset),
     .load       (matrix_load),
-    .matrix_in  (matrix),
+    .matrix_in  (matrix[OUTPUT_MATRIX_WIDTH-1:0]),
     .matrix_out (output_matrix)
   );
 
@@ -130,9 +132,9 @@ module xpm_partition
   // Estimation, edges 1 to 7
   // ==========================================================================
 
-  logic                                         block_first;
-  logic                                         block_last;
-  logic [EST_LANES*3*SYMBOL_GRADIENT_WIDTH-1:0] symbol_gradient;
+  logic                                              block_first;
+  logic                                              block_last;
+  logic [EST_LANES*ANGLES*SYMBOL_GRADIENT_WIDTH-1:0] symbol_gradient;
 
   xpm_framing #(
     .OUTPUT_EDGE (5)
@@ -154,7 +156,7 @@ module xpm_partition
       .matrix        (estimation_matrix),
       .constellation (configuration.constellation),
       .slicer_scale  (configuration.slicer_scale),
-      .gradient      (symbol_gradient[3*SYMBOL_GRADIENT_WIDTH*lane +: 3*SYMBOL_GRADIENT_WIDTH])
+      .gradient      (symbol_gradient[ANGLES*SYMBOL_GRADIENT_WIDTH*lane +: ANGLES*SYMBOL_GRADIENT_WIDTH])
     );
   end
 

@@ -34,6 +34,7 @@ module xpm_register_slave
   localparam logic [2:0] INDEX_ANGLE1 = 3'd4;
   localparam logic [2:0] INDEX_ANGLE2 = 3'd5;
   localparam logic [2:0] INDEX_ANGLE3 = 3'd6;
+  localparam logic [2:0] INDEX_ANGLE0 = 3'd7;
 
   // ==========================================================================
   // Address phase, reset by the raw hresetn
@@ -51,7 +52,7 @@ module xpm_register_slave
   logic [2:0] phase_index;
 
   assign transfer = hsel && htrans[1] && hready;
-  assign mapped   = haddr[11:5] == 7'd0 && haddr[4:2] != 3'd7;
+  assign mapped   = haddr[11:5] == 7'd0;
   assign aligned  = haddr[1:0] == 2'b00;
   assign word     = hsize == 3'b010;
 
@@ -121,14 +122,15 @@ module xpm_register_slave
   // Register file
   // ==========================================================================
 
-  logic                      enable;
-  logic [1:0]                block_length;
-  logic [1:0]                constellation;
-  logic                      clear_toggle;
-  logic [3*STEP_WIDTH-1:0]   step;
-  logic [7:0]                slicer_scale;
-  logic [ANGLE_WIDTH-1:0]    angle2_hold;
-  logic [ANGLE_WIDTH-1:0]    angle3_hold;
+  logic                         enable;
+  logic [1:0]                   block_length;
+  logic [1:0]                   constellation;
+  logic                         clear_toggle;
+  logic [ANGLES*STEP_WIDTH-1:0] step;
+  logic [7:0]                   slicer_scale;
+  logic [ANGLE_WIDTH-1:0]       angle2_hold;
+  logic [ANGLE_WIDTH-1:0]       angle3_hold;
+  logic [ANGLE_WIDTH-1:0]       angle0_hold;
 
   always_ff @(posedge hclk) begin
     if (logic_reset) begin
@@ -148,7 +150,7 @@ module xpm_register_slave
     if (logic_reset) begin
       step <= RESET_STEP;
     end else if (write_done && phase_index == INDEX_STEP) begin
-      step <= hwdata[23:0];
+      step <= hwdata;
     end
   end
 
@@ -169,19 +171,22 @@ module xpm_register_slave
   logic [ANGLE_WIDTH-1:0] angle1;
   logic [ANGLE_WIDTH-1:0] angle2;
   logic [ANGLE_WIDTH-1:0] angle3;
+  logic [ANGLE_WIDTH-1:0] angle0;
   logic [COUNT_WIDTH-1:0] update_count;
   logic [COUNT_WIDTH-1:0] dropped_count;
 
-  assign {dropped_count, update_count, angle3, angle2, angle1} = snapshot;
+  assign {dropped_count, update_count, angle0, angle3, angle2, angle1} = snapshot;
 
-  // A read of ANGLE1 copies the other two angles of the same snapshot
+  // A read of ANGLE1 copies the other three angles of the same snapshot
   always_ff @(posedge hclk) begin
     if (logic_reset) begin
       angle2_hold <= '0;
       angle3_hold <= '0;
+      angle0_hold <= '0;
     end else if (read_done && phase_index == INDEX_ANGLE1) begin
       angle2_hold <= angle2;
       angle3_hold <= angle3;
+      angle0_hold <= angle0;
     end
   end
 
@@ -192,22 +197,24 @@ module xpm_register_slave
   logic [31:0] angle1_word;
   logic [31:0] angle2_word;
   logic [31:0] angle3_word;
+  logic [31:0] angle0_word;
   logic [31:0] read_data;
 
   assign angle1_word = 32'(signed'(angle1));
   assign angle2_word = 32'(signed'(angle2_hold));
   assign angle3_word = 32'(signed'(angle3_hold));
+  assign angle0_word = 32'(signed'(angle0_hold));
 
   always_comb begin
     case (phase_index)
       INDEX_CTRL:   read_data = {22'd0, constellation, 2'd0, block_length, 3'd0, enable};
-      INDEX_STEP:   read_data = {8'd0, step};
+      INDEX_STEP:   read_data = step;
       INDEX_SLICER: read_data = {24'd0, slicer_scale};
       INDEX_STATUS: read_data = {dropped_count, update_count};
       INDEX_ANGLE1: read_data = angle1_word;
       INDEX_ANGLE2: read_data = angle2_word;
       INDEX_ANGLE3: read_data = angle3_word;
-      default:      read_data = 32'd0;
+      INDEX_ANGLE0: read_data = angle0_word;
     endcase
   end
 

@@ -7,17 +7,19 @@ module xpm_rotation
 #(
   parameter int SHIFT        = 10,
   parameter int OUTPUT_WIDTH = SAMPLE_WIDTH,
-  parameter bit SUM_STAGE    = 1'b1
+  parameter bit SUM_STAGE    = 1'b1,
+  parameter int PAIRS        = 1
 ) (
-  input  logic                      clk,
-  input  logic [4*SAMPLE_WIDTH-1:0] symbol,
-  input  logic [MATRIX_WIDTH-1:0]   matrix,
-  output logic [4*OUTPUT_WIDTH-1:0] rotated
+  input  logic                                 clk,
+  input  logic [4*SAMPLE_WIDTH-1:0]            symbol,
+  input  logic [PAIRS*OUTPUT_MATRIX_WIDTH-1:0] matrix,
+  output logic [4*OUTPUT_WIDTH-1:0]            rotated
 );
 
   localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + COEFF_WIDTH;
   localparam int SUM_WIDTH     = PRODUCT_WIDTH + 2;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - SHIFT;
+  localparam int ROW_Y         = (PAIRS - 1) * OUTPUT_MATRIX_WIDTH;
 
   typedef logic signed [SUM_WIDTH-1:0] sum_t;
 
@@ -37,6 +39,9 @@ module xpm_rotation
   endfunction
 
   // Operands
+  //
+  // The X row takes the first pair and the Y row the last, so a single pair
+  // (a, b) serves both rows and two pairs give (p, q) and (u, v).
   logic signed [SAMPLE_WIDTH-1:0] xr;
   logic signed [SAMPLE_WIDTH-1:0] xi;
   logic signed [SAMPLE_WIDTH-1:0] yr;
@@ -45,6 +50,10 @@ module xpm_rotation
   logic signed [COEFF_WIDTH-1:0]  ai;
   logic signed [COEFF_WIDTH-1:0]  br;
   logic signed [COEFF_WIDTH-1:0]  bi;
+  logic signed [COEFF_WIDTH-1:0]  ur;
+  logic signed [COEFF_WIDTH-1:0]  ui;
+  logic signed [COEFF_WIDTH-1:0]  vr;
+  logic signed [COEFF_WIDTH-1:0]  vi;
 
   assign xr = symbol[0*SAMPLE_WIDTH +: SAMPLE_WIDTH];
   assign xi = symbol[1*SAMPLE_WIDTH +: SAMPLE_WIDTH];
@@ -54,6 +63,10 @@ module xpm_rotation
   assign ai = matrix[1*COEFF_WIDTH +: COEFF_WIDTH];
   assign br = matrix[2*COEFF_WIDTH +: COEFF_WIDTH];
   assign bi = matrix[3*COEFF_WIDTH +: COEFF_WIDTH];
+  assign ur = matrix[ROW_Y + 0*COEFF_WIDTH +: COEFF_WIDTH];
+  assign ui = matrix[ROW_Y + 1*COEFF_WIDTH +: COEFF_WIDTH];
+  assign vr = matrix[ROW_Y + 2*COEFF_WIDTH +: COEFF_WIDTH];
+  assign vi = matrix[ROW_Y + 3*COEFF_WIDTH +: COEFF_WIDTH];
 
   // Products
   logic signed [PRODUCT_WIDTH-1:0] ar_xr;
@@ -64,14 +77,14 @@ module xpm_rotation
   logic signed [PRODUCT_WIDTH-1:0] ai_xr;
   logic signed [PRODUCT_WIDTH-1:0] br_yi;
   logic signed [PRODUCT_WIDTH-1:0] bi_yr;
-  logic signed [PRODUCT_WIDTH-1:0] br_xr;
-  logic signed [PRODUCT_WIDTH-1:0] bi_xi;
-  logic signed [PRODUCT_WIDTH-1:0] ar_yr;
-  logic signed [PRODUCT_WIDTH-1:0] ai_yi;
-  logic signed [PRODUCT_WIDTH-1:0] bi_xr;
-  logic signed [PRODUCT_WIDTH-1:0] br_xi;
-  logic signed [PRODUCT_WIDTH-1:0] ar_yi;
-  logic signed [PRODUCT_WIDTH-1:0] ai_yr;
+  logic signed [PRODUCT_WIDTH-1:0] vr_xr;
+  logic signed [PRODUCT_WIDTH-1:0] vi_xi;
+  logic signed [PRODUCT_WIDTH-1:0] ur_yr;
+  logic signed [PRODUCT_WIDTH-1:0] ui_yi;
+  logic signed [PRODUCT_WIDTH-1:0] vi_xr;
+  logic signed [PRODUCT_WIDTH-1:0] vr_xi;
+  logic signed [PRODUCT_WIDTH-1:0] ur_yi;
+  logic signed [PRODUCT_WIDTH-1:0] ui_yr;
 
   always_ff @(posedge clk) begin
     ar_xr <= ar * xr;
@@ -82,14 +95,14 @@ module xpm_rotation
     ai_xr <= ai * xr;
     br_yi <= br * yi;
     bi_yr <= bi * yr;
-    br_xr <= br * xr;
-    bi_xi <= bi * xi;
-    ar_yr <= ar * yr;
-    ai_yi <= ai * yi;
-    bi_xr <= bi * xr;
-    br_xi <= br * xi;
-    ar_yi <= ar * yi;
-    ai_yr <= ai * yr;
+    vr_xr <= vr * xr;
+    vi_xi <= vi * xi;
+    ur_yr <= ur * yr;
+    ui_yi <= ui * yi;
+    vi_xr <= vi * xr;
+    vr_xi <= vr * xi;
+    ur_yi <= ur * yi;
+    ui_yr <= ui * yr;
   end
 
   // Sums with the rounding constant
@@ -100,8 +113,8 @@ module xpm_rotation
 
   assign x_re_sum =  sum_t'(ar_xr) - sum_t'(ai_xi) + sum_t'(br_yr) - sum_t'(bi_yi) + HALF;
   assign x_im_sum =  sum_t'(ar_xi) + sum_t'(ai_xr) + sum_t'(br_yi) + sum_t'(bi_yr) + HALF;
-  assign y_re_sum = -sum_t'(br_xr) - sum_t'(bi_xi) + sum_t'(ar_yr) + sum_t'(ai_yi) + HALF;
-  assign y_im_sum =  sum_t'(bi_xr) - sum_t'(br_xi) + sum_t'(ar_yi) - sum_t'(ai_yr) + HALF;
+  assign y_re_sum = -sum_t'(vr_xr) - sum_t'(vi_xi) + sum_t'(ur_yr) + sum_t'(ui_yi) + HALF;
+  assign y_im_sum =  sum_t'(vi_xr) - sum_t'(vr_xi) + sum_t'(ur_yi) - sum_t'(ui_yr) + HALF;
 
   // Rounded and saturated result
   generate

@@ -1,19 +1,25 @@
 // ============================================================================
-// xpm_sine_cosine.sv  Sine and cosine of the three half angles
+// xpm_sine_cosine.sv  Sine and cosine of the five half angles
 // ============================================================================
 
 module xpm_sine_cosine
   import xpm_pkg::*;
-(
-  input  logic                     clk,
-  input  logic                     reset,
+#(
+  localparam int HALF_ANGLES    = 5,
+  localparam int NEGATED_ANGLES = 3
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
 
-  input  logic [3*ANGLE_WIDTH-1:0] angle,
-  input  logic                     angle_valid,
+  input  logic [3*ANGLE_WIDTH-1:0]              angle,
+  input  logic [2*ANGLE_WIDTH-1:0]              angle_sum,
+  input  logic                                  angle_valid,
 
-  output logic [3*COEFF_WIDTH-1:0] cosine,
-  output logic [3*COEFF_WIDTH-1:0] sine,
-  output logic                     valid
+  output logic [HALF_ANGLES*COEFF_WIDTH-1:0]    cosine,
+  output logic [HALF_ANGLES*COEFF_WIDTH-1:0]    sine,
+  output logic [NEGATED_ANGLES*COEFF_WIDTH-1:0] negated_cosine,
+  output logic [NEGATED_ANGLES*COEFF_WIDTH-1:0] negated_sine,
+  output logic                                  valid
 );
 
   // ==========================================================================
@@ -163,36 +169,51 @@ module xpm_sine_cosine
   // Quadrant fold, table and partial products, edge 13
   // ==========================================================================
 
+  logic [ANGLE_WIDTH-1:0]             angle1;
+  logic [ANGLE_WIDTH-1:0]             angle2;
+  logic [ANGLE_WIDTH-1:0]             angle3;
+  logic [ANGLE_WIDTH-1:0]             angle_plus;
+  logic [ANGLE_WIDTH-1:0]             angle_minus;
+  logic [HALF_ANGLES*ANGLE_WIDTH-1:0] half_angle;
+
+  assign angle1                    = angle[0 +: ANGLE_WIDTH];
+  assign angle2                    = angle[ANGLE_WIDTH +: ANGLE_WIDTH];
+  assign angle3                    = angle[2*ANGLE_WIDTH +: ANGLE_WIDTH];
+  assign {angle_minus, angle_plus} = angle_sum;
+
+  // Half angles theta1, theta1 + theta0, theta1 - theta0, theta2 and theta3
+  assign half_angle = {angle3, angle2, angle_minus, angle_plus, angle1};
+
   // The product of step and fraction is split at fraction bit 4 and summed
   // at edge 14, so that the table's fan-out and a full product never share
   // one edge.
-  logic [5:0]  table_index [3];
-  logic [3:0]  fraction_low [3];
-  logic [3:0]  fraction_high [3];
-  logic [8:0]  sine_step [3];
-  logic [8:0]  cosine_step [3];
-  logic [1:0]  quadrant [3];
-  logic [14:0] sine_base [3];
-  logic [14:0] cosine_base [3];
-  logic [12:0] sine_low [3];
-  logic [12:0] sine_high [3];
-  logic [12:0] cosine_low [3];
-  logic [12:0] cosine_high [3];
+  logic [5:0]  table_index [HALF_ANGLES];
+  logic [3:0]  fraction_low [HALF_ANGLES];
+  logic [3:0]  fraction_high [HALF_ANGLES];
+  logic [8:0]  sine_step [HALF_ANGLES];
+  logic [8:0]  cosine_step [HALF_ANGLES];
+  logic [1:0]  quadrant [HALF_ANGLES];
+  logic [14:0] sine_base [HALF_ANGLES];
+  logic [14:0] cosine_base [HALF_ANGLES];
+  logic [12:0] sine_low [HALF_ANGLES];
+  logic [12:0] sine_high [HALF_ANGLES];
+  logic [12:0] cosine_low [HALF_ANGLES];
+  logic [12:0] cosine_high [HALF_ANGLES];
   logic        table_valid;
 
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      table_index[index]   = angle[ANGLE_WIDTH*index + 8 +: 6];
-      fraction_low[index]  = angle[ANGLE_WIDTH*index +: 4];
-      fraction_high[index] = angle[ANGLE_WIDTH*index + 4 +: 4];
+    for (int index = 0; index < HALF_ANGLES; index++) begin
+      table_index[index]   = half_angle[ANGLE_WIDTH*index + 8 +: 6];
+      fraction_low[index]  = half_angle[ANGLE_WIDTH*index +: 4];
+      fraction_high[index] = half_angle[ANGLE_WIDTH*index + 4 +: 4];
       sine_step[index]     = quarter_step(table_index[index]);
       cosine_step[index]   = quarter_step(6'd63 - table_index[index]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 3; index++) begin
-      quadrant[index]    <= angle[ANGLE_WIDTH*index + 14 +: 2];
+    for (int index = 0; index < HALF_ANGLES; index++) begin
+      quadrant[index]    <= half_angle[ANGLE_WIDTH*index + 14 +: 2];
       sine_base[index]   <= quarter_wave({1'b0, table_index[index]});
       cosine_base[index] <= quarter_wave(7'd64 - 7'(table_index[index]));
       sine_low[index]    <= 13'(sine_step[index]) * 13'(fraction_low[index]);
@@ -214,17 +235,17 @@ module xpm_sine_cosine
   // Interpolation and rounding to Q1.10, edge 14
   // ==========================================================================
 
-  logic [16:0] sine_product [3];
-  logic [16:0] cosine_product [3];
-  logic [14:0] sine_value [3];
-  logic [14:0] cosine_value [3];
-  logic [1:0]  quadrant_late [3];
-  logic [10:0] sine_rounded [3];
-  logic [10:0] cosine_rounded [3];
+  logic [16:0] sine_product [HALF_ANGLES];
+  logic [16:0] cosine_product [HALF_ANGLES];
+  logic [14:0] sine_value [HALF_ANGLES];
+  logic [14:0] cosine_value [HALF_ANGLES];
+  logic [1:0]  quadrant_late [HALF_ANGLES];
+  logic [10:0] sine_rounded [HALF_ANGLES];
+  logic [10:0] cosine_rounded [HALF_ANGLES];
   logic        rounded_valid;
 
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < HALF_ANGLES; index++) begin
       sine_product[index]   = 17'(sine_low[index]) + {sine_high[index], 4'd0};
       cosine_product[index] = 17'(cosine_low[index]) + {cosine_high[index], 4'd0};
       sine_value[index]     = sine_base[index] + 15'(sine_product[index] >> 8);
@@ -233,10 +254,25 @@ module xpm_sine_cosine
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < HALF_ANGLES; index++) begin
       quadrant_late[index]  <= quadrant[index];
       sine_rounded[index]   <= 11'((sine_value[index] + 15'd8) >> 4);
       cosine_rounded[index] <= 11'((cosine_value[index] + 15'd8) >> 4);
+    end
+  end
+
+  // b, q and v turn by the negated codes of the first three half angles. A
+  // negated code interpolates from the other table entry, so its cosine and
+  // sine are those of the code with the correction rounded up, and the sine
+  // negated. Rounding up moves a rounded value by at most one, which is
+  // carried to edge 15 as one bit per value.
+  logic sine_round_up [NEGATED_ANGLES];
+  logic cosine_round_down [NEGATED_ANGLES];
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < NEGATED_ANGLES; index++) begin
+      sine_round_up[index]     <= sine_product[index][7:0] != 8'd0 && sine_value[index][3:0] == 4'd7;
+      cosine_round_down[index] <= cosine_product[index][7:0] != 8'd0 && cosine_value[index][3:0] == 4'd8;
     end
   end
 
@@ -253,7 +289,7 @@ module xpm_sine_cosine
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < HALF_ANGLES; index++) begin
       case (quadrant_late[index])
         2'd0: begin
           cosine[COEFF_WIDTH*index +: COEFF_WIDTH] <= 12'(cosine_rounded[index]);
@@ -270,6 +306,44 @@ module xpm_sine_cosine
         default: begin
           cosine[COEFF_WIDTH*index +: COEFF_WIDTH] <= 12'(sine_rounded[index]);
           sine[COEFF_WIDTH*index +: COEFF_WIDTH]   <= -12'(cosine_rounded[index]);
+        end
+      endcase
+    end
+  end
+
+  // Negated codes, with -(x + d) formed as ~x + 1 - d
+  logic [COEFF_WIDTH-1:0] sine_up [NEGATED_ANGLES];
+  logic [COEFF_WIDTH-1:0] cosine_down [NEGATED_ANGLES];
+  logic [COEFF_WIDTH-1:0] sine_up_negated [NEGATED_ANGLES];
+  logic [COEFF_WIDTH-1:0] cosine_down_negated [NEGATED_ANGLES];
+
+  always_comb begin
+    for (int index = 0; index < NEGATED_ANGLES; index++) begin
+      sine_up[index]             = 12'(sine_rounded[index]) + 12'(sine_round_up[index]);
+      cosine_down[index]         = 12'(cosine_rounded[index]) - 12'(cosine_round_down[index]);
+      sine_up_negated[index]     = ~12'(sine_rounded[index]) + 12'(!sine_round_up[index]);
+      cosine_down_negated[index] = ~12'(cosine_rounded[index]) + 12'(1 + cosine_round_down[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < NEGATED_ANGLES; index++) begin
+      case (quadrant_late[index])
+        2'd0: begin
+          negated_cosine[COEFF_WIDTH*index +: COEFF_WIDTH] <= cosine_down[index];
+          negated_sine[COEFF_WIDTH*index +: COEFF_WIDTH]   <= sine_up_negated[index];
+        end
+        2'd1: begin
+          negated_cosine[COEFF_WIDTH*index +: COEFF_WIDTH] <= sine_up_negated[index];
+          negated_sine[COEFF_WIDTH*index +: COEFF_WIDTH]   <= cosine_down_negated[index];
+        end
+        2'd2: begin
+          negated_cosine[COEFF_WIDTH*index +: COEFF_WIDTH] <= cosine_down_negated[index];
+          negated_sine[COEFF_WIDTH*index +: COEFF_WIDTH]   <= sine_up[index];
+        end
+        default: begin
+          negated_cosine[COEFF_WIDTH*index +: COEFF_WIDTH] <= sine_up[index];
+          negated_sine[COEFF_WIDTH*index +: COEFF_WIDTH]   <= cosine_down[index];
         end
       endcase
     end

@@ -106,7 +106,7 @@ module xpm_tracker
   logic                           block_length_change;
   logic                           enable;
   logic [1:0]                     block_length;
-  logic [3*STEP_WIDTH-1:0]        step;
+  logic [ANGLES*STEP_WIDTH-1:0]   step;
   logic                           config_enable;
   logic [1:0]                     config_block_length;
   logic [1:0]                     config_constellation;
@@ -175,10 +175,10 @@ module xpm_tracker
   // Partitions
   // ==========================================================================
 
-  logic [PARTITIONS*3*GW-1:0] gradient_data;
-  logic [PARTITIONS-1:0]      gradient_valid;
-  logic [MATRIX_WIDTH-1:0]    matrix_data;
-  logic                       matrix_valid;
+  logic [PARTITIONS*ANGLES*GW-1:0] gradient_data;
+  logic [PARTITIONS-1:0]           gradient_valid;
+  logic [MATRIX_WIDTH-1:0]         matrix_data;
+  logic                            matrix_valid;
 
   xpm_partition u_partition_0 (
     .dsp_clk              (dsp_clk),
@@ -187,7 +187,7 @@ module xpm_tracker
     .sym_in_valid         (sym_in_valid),
     .sym_in_start         (sym_in_start),
     .sym_out_data         (sym_out_data[63:0]),
-    .gradient_data        (gradient_data[47:0]),
+    .gradient_data        (gradient_data[63:0]),
     .gradient_valid       (gradient_valid[0]),
     .matrix_data          (matrix_data),
     .matrix_valid         (matrix_valid),
@@ -207,7 +207,7 @@ module xpm_tracker
     .sym_in_valid         (sym_in_valid),
     .sym_in_start         (sym_in_start),
     .sym_out_data         (sym_out_data[127:64]),
-    .gradient_data        (gradient_data[95:48]),
+    .gradient_data        (gradient_data[127:64]),
     .gradient_valid       (gradient_valid[1]),
     .matrix_data          (matrix_data),
     .matrix_valid         (matrix_valid),
@@ -227,7 +227,7 @@ module xpm_tracker
     .sym_in_valid         (sym_in_valid),
     .sym_in_start         (sym_in_start),
     .sym_out_data         (sym_out_data[191:128]),
-    .gradient_data        (gradient_data[143:96]),
+    .gradient_data        (gradient_data[191:128]),
     .gradient_valid       (gradient_valid[2]),
     .matrix_data          (matrix_data),
     .matrix_valid         (matrix_valid),
@@ -247,7 +247,7 @@ module xpm_tracker
     .sym_in_valid         (sym_in_valid),
     .sym_in_start         (sym_in_start),
     .sym_out_data         (sym_out_data[255:192]),
-    .gradient_data        (gradient_data[191:144]),
+    .gradient_data        (gradient_data[255:192]),
     .gradient_valid       (gradient_valid[3]),
     .matrix_data          (matrix_data),
     .matrix_valid         (matrix_valid),
@@ -267,7 +267,7 @@ module xpm_tracker
     .sym_in_valid         (sym_in_valid),
     .sym_in_start         (sym_in_start),
     .sym_out_data         (sym_out_data[319:256]),
-    .gradient_data        (gradient_data[239:192]),
+    .gradient_data        (gradient_data[319:256]),
     .gradient_valid       (gradient_valid[4]),
     .matrix_data          (matrix_data),
     .matrix_valid         (matrix_valid),
@@ -287,7 +287,7 @@ module xpm_tracker
     .sym_in_valid         (sym_in_valid),
     .sym_in_start         (sym_in_start),
     .sym_out_data         (sym_out_data[383:320]),
-    .gradient_data        (gradient_data[287:240]),
+    .gradient_data        (gradient_data[383:320]),
     .gradient_valid       (gradient_valid[5]),
     .matrix_data          (matrix_data),
     .matrix_valid         (matrix_valid),
@@ -307,7 +307,7 @@ module xpm_tracker
     .sym_in_valid         (sym_in_valid),
     .sym_in_start         (sym_in_start),
     .sym_out_data         (sym_out_data[447:384]),
-    .gradient_data        (gradient_data[335:288]),
+    .gradient_data        (gradient_data[447:384]),
     .gradient_valid       (gradient_valid[6]),
     .matrix_data          (matrix_data),
     .matrix_valid         (matrix_valid),
@@ -327,7 +327,7 @@ module xpm_tracker
     .sym_in_valid         (sym_in_valid),
     .sym_in_start         (sym_in_start),
     .sym_out_data         (sym_out_data[511:448]),
-    .gradient_data        (gradient_data[383:336]),
+    .gradient_data        (gradient_data[511:448]),
     .gradient_valid       (gradient_valid[7]),
     .matrix_data          (matrix_data),
     .matrix_valid         (matrix_valid),
@@ -344,15 +344,23 @@ module xpm_tracker
   // Update loop, edges 8 to 19
   // ==========================================================================
 
-  logic [3*TOTAL_GRADIENT_WIDTH-1:0] total_gradient;
-  logic                              total_valid;
-  logic [3*ANGLE_WIDTH-1:0]          angle;
-  logic [COUNT_WIDTH-1:0]            update_count;
-  logic                              angle_changed;
-  logic [3*COEFF_WIDTH-1:0]          cosine;
-  logic [3*COEFF_WIDTH-1:0]          sine;
-  logic                              trigonometry_valid;
-  logic                              angle_clear;
+  // Half angles theta1, theta1 + theta0, theta1 - theta0, theta2 and theta3,
+  // the first three also negated
+  localparam int HALF_ANGLES    = 5;
+  localparam int NEGATED_ANGLES = 3;
+
+  logic [ANGLES*TOTAL_GRADIENT_WIDTH-1:0] total_gradient;
+  logic                                   total_valid;
+  logic [ANGLES*ANGLE_WIDTH-1:0]          angle;
+  logic [2*ANGLE_WIDTH-1:0]               angle_sum;
+  logic [COUNT_WIDTH-1:0]                 update_count;
+  logic                                   angle_changed;
+  logic [HALF_ANGLES*COEFF_WIDTH-1:0]     cosine;
+  logic [HALF_ANGLES*COEFF_WIDTH-1:0]     sine;
+  logic [NEGATED_ANGLES*COEFF_WIDTH-1:0]  negated_cosine;
+  logic [NEGATED_ANGLES*COEFF_WIDTH-1:0]  negated_sine;
+  logic                                   trigonometry_valid;
+  logic                                   angle_clear;
 
   assign angle_clear = band_clear || config_clear;
 
@@ -375,28 +383,34 @@ module xpm_tracker
     .hold           (band_hold),
     .clear          (angle_clear),
     .angle          (angle),
+    .angle_sum      (angle_sum),
     .update_count   (update_count),
     .angle_changed  (angle_changed)
   );
 
   xpm_sine_cosine u_sine_cosine (
-    .clk         (band_clk),
-    .reset       (band_reset),
-    .angle       (angle),
-    .angle_valid (angle_changed),
-    .cosine      (cosine),
-    .sine        (sine),
-    .valid       (trigonometry_valid)
+    .clk            (band_clk),
+    .reset          (band_reset),
+    .angle          (angle[3*ANGLE_WIDTH-1:0]),
+    .angle_sum      (angle_sum),
+    .angle_valid    (angle_changed),
+    .cosine         (cosine),
+    .sine           (sine),
+    .negated_cosine (negated_cosine),
+    .negated_sine   (negated_sine),
+    .valid          (trigonometry_valid)
   );
 
   xpm_matrix_build u_matrix_build (
-    .clk          (band_clk),
-    .reset        (band_reset),
-    .cosine       (cosine),
-    .sine         (sine),
-    .valid        (trigonometry_valid),
-    .matrix_data  (matrix_data),
-    .matrix_valid (matrix_valid)
+    .clk            (band_clk),
+    .reset          (band_reset),
+    .cosine         (cosine),
+    .sine           (sine),
+    .negated_cosine (negated_cosine),
+    .negated_sine   (negated_sine),
+    .valid          (trigonometry_valid),
+    .matrix_data    (matrix_data),
+    .matrix_valid   (matrix_valid)
   );
 
   // ==========================================================================

@@ -35,7 +35,7 @@ module scan_shift_tb;
     .sym_out_data        (),
     .gradient_data       (),
     .gradient_valid      (),
-    .matrix_data         (48'd0),
+    .matrix_data         (144'd0),
     .matrix_valid        (1'b0),
     .config_enable       (1'b0),
     .config_block_length (2'd0),

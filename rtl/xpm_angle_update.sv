@@ -14,6 +14,7 @@ module xpm_angle_update
   input  logic                                   enable,
   input  logic                                   hold,
   input  logic                                   clear,
+  input  logic                                   block_length_change,
 
   output logic [ANGLES*ANGLE_WIDTH-1:0]          angle,
   output logic [2*ANGLE_WIDTH-1:0]               angle_sum,
@@ -118,11 +119,12 @@ module xpm_angle_update
     end
   end
 
-  // f = sat24(f - 16 delta0)
+  // f = sat24(f - 16 delta0). f counts codes per block, so a new block
+  // length clears it.
   assign frequency_next = (FREQUENCY_WIDTH+1)'(frequency) - ((FREQUENCY_WIDTH+1)'(delta[COMMON_PHASE]) <<< FREQUENCY_SHIFT);
 
   always_ff @(posedge clk) begin
-    if (reset || clear) begin
+    if (reset || clear || block_length_change) begin
       frequency <= '0;
     end else if (apply) begin
       if (frequency_next > (FREQUENCY_WIDTH+1)'(FREQUENCY_MAX)) begin

@@ -374,18 +374,19 @@ module xpm_tracker
   );
 
   xpm_angle_update u_angle_update (
-    .clk            (band_clk),
-    .reset          (band_reset),
-    .total_gradient (total_gradient),
-    .total_valid    (total_valid),
-    .step           (step),
-    .enable         (enable),
-    .hold           (band_hold),
-    .clear          (angle_clear),
-    .angle          (angle),
-    .angle_sum      (angle_sum),
-    .update_count   (update_count),
-    .angle_changed  (angle_changed)
+    .clk                 (band_clk),
+    .reset               (band_reset),
+    .total_gradient      (total_gradient),
+    .total_valid         (total_valid),
+    .step                (step),
+    .enable              (enable),
+    .hold                (band_hold),
+    .clear               (angle_clear),
+    .block_length_change (block_length_change),
+    .angle               (angle),
+    .angle_sum           (angle_sum),
+    .update_count        (update_count),
+    .angle_changed       (angle_changed)
   );
 
   xpm_sine_cosine u_sine_cosine (

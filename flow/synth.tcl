@@ -26,6 +26,13 @@ setattr -unset init
 
 hierarchy -check -top $top
 
+# Unpacked arrays are mapped to registers before synthesis, which would
+# otherwise merge an array's writes into one wide word named after element 0
+# (cosine_base[0][44]). Each element then keeps its RTL name
+# (cosine_base[2][14]).
+memory_collect
+memory_map
+
 # ----------------------------------------------------------------------------
 # Coarse synthesis and kept hierarchy
 # ----------------------------------------------------------------------------

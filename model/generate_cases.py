@@ -32,12 +32,13 @@ def package_est_lanes():
 
 class Case:
 
-    def __init__(self, name, ctrl, step, slicer, angles=(0, 0, 0), counts=(0, 0)):
+    def __init__(self, name, ctrl, step, slicer, angles=(0, 0, 0, 0), frequency=0, counts=(0, 0)):
         self.name = name
         self.ctrl = ctrl
         self.step = step
         self.slicer = slicer
         self.initial_angles = angles
+        self.initial_frequency = frequency
         self.initial_counts = counts
         self.inputs = []
         self.sent = []
@@ -48,6 +49,7 @@ class Case:
         sent = None
         if valid:
             sent, symbols = self.source.cycle(len(self.inputs))
+            sent = model.with_carrier(sent, self.source.phases)
             data = model.pack_symbols(symbols)
         elif garbage:
             data = self.filler.getrandbits(512)
@@ -67,6 +69,7 @@ class Case:
     def tracker(self, loop_latency, est_lanes):
         tracker = model.Tracker(loop_latency, est_lanes, self.initial_angles, self.initial_counts)
         tracker.write_registers(self.ctrl, self.step, self.slicer)
+        tracker.frequency = self.initial_frequency
         return tracker
 
     def run(self, loop_latency, est_lanes):
@@ -110,10 +113,12 @@ def write_case(case, directory, est_lanes, sweep=False):
             write_lines(directory / f"expected_ll{loop_latency}.hex",
                         [expected_line(output) for output in swept])
 
+    # Angles in the order theta1, theta2, theta3, theta0, each set followed
+    # by the frequency term
     values = [case.ctrl, case.step, case.slicer, len(case.inputs)]
-    values += [code & model.ANGLE_MASK for code in case.initial_angles]
-    values += tracker.angles + [tracker.status]
-    write_lines(directory / "case.hex", [f"{value:08x}" for value in values])
+    values += [code & model.ANGLE_MASK for code in case.initial_angles] + [case.initial_frequency]
+    values += tracker.angles + [tracker.frequency, tracker.status]
+    write_lines(directory / "case.hex", [f"{value & 0xFFFFFFFF:08x}" for value in values])
     return tracker, outputs
 
 
@@ -127,7 +132,7 @@ def summary(case, tracker, outputs, amplitude, settle):
             pairs_in.append((sent, model.unpack_symbols(case.inputs[cycle - latency].sym_in_data)))
             pairs_out.append((sent, model.unpack_symbols(output.sym_out_data)))
     angles = " ".join(f"{model.to_signed(code, 16):6d}" for code in tracker.angles)
-    line = (f"{case.name:10s} cycles {len(case.inputs):5d}  angles {angles}"
+    line = (f"{case.name:10s} cycles {len(case.inputs):5d}  angles {angles}  f {tracker.frequency:8d}"
             f"  updates {tracker.update_count:4d}  dropped {tracker.dropped_count:3d}")
     if pairs_out and amplitude:
         line += (f"  evm in {model.error_vector_db(pairs_in, amplitude):6.1f} dB"
@@ -155,9 +160,9 @@ def idle():
 
 
 def block4():
-    case = Case("block4", ctrl=0x00000201, step=0x000B0D0C, slicer=60)
+    case = Case("block4", ctrl=0x00000201, step=0x400B0D0C, slicer=60)
     case.source = model.SymbolSource(103, model.QAM64, 15, 28, model.sinusoid_angles((
-        (0.3, 2500, 0.0), (0.25, 3100, 2.0), (0.3, 2700, 4.0))))
+        (0.3, 2500, 0.0), (0.25, 3100, 2.0), (0.3, 2700, 4.0))), (-25.0, 0.5e6, 10e3))
     case.idle(3)
     case.traffic(576)
     case.idle(FLUSH)
@@ -165,9 +170,9 @@ def block4():
 
 
 def block8():
-    case = Case("block8", ctrl=0x00000011, step=0x000E100F, slicer=240)
+    case = Case("block8", ctrl=0x00000011, step=0x200E1008, slicer=240)
     case.source = model.SymbolSource(104, model.QPSK, 60, 20, model.sinusoid_angles((
-        (0.4, 1600, 1.0), (0.3, 1300, 0.0), (0.4, 1900, 2.0))))
+        (0.4, 1600, 1.0), (0.3, 1300, 0.0), (0.4, 1900, 2.0))), (40.0, -0.5e6, 100e3))
     case.idle(2)
     case.traffic(560)
     case.idle(FLUSH)
@@ -175,7 +180,7 @@ def block8():
 
 
 def framing():
-    case = Case("framing", ctrl=0x00000111, step=0x000D0B0C, slicer=112)
+    case = Case("framing", ctrl=0x00000111, step=0x300D0B0C, slicer=112)
     case.source = model.SymbolSource(105, model.QAM16, 28, 22, model.sinusoid_angles((
         (0.5, 2200, 0.3), (0.4, 1900, 1.1), (0.4, 2600, 2.5))))
     pattern = random.Random(205)
@@ -228,9 +233,9 @@ def framing():
 
 
 def sideband():
-    case = Case("sideband", ctrl=0x00000101, step=0x000E0C0D, slicer=112)
+    case = Case("sideband", ctrl=0x00000101, step=0x300E0C0D, slicer=112)
     case.source = model.SymbolSource(106, model.QAM16, 28, 22, model.sinusoid_angles((
-        (0.5, 2000, 0.9), (0.4, 1700, 2.0), (0.45, 2300, 0.2))))
+        (0.5, 2000, 0.9), (0.4, 1700, 2.0), (0.45, 2300, 0.2))), (15.0, 0.5e6, 30e3))
     pattern = random.Random(206)
     length = 576
 
@@ -252,9 +257,9 @@ def sideband():
 
 
 def idle_gaps():
-    # All three steps lie far above the stability limit, so the angles wander
+    # All four steps lie far above the stability limit, so the angles wander
     # through every quadrant and some updates saturate at the 15-bit step.
-    case = Case("idle_gaps", ctrl=0x00000021, step=0x00FFFFFF, slicer=240)
+    case = Case("idle_gaps", ctrl=0x00000021, step=0xFFFFFFFF, slicer=240)
     case.source = model.SymbolSource(111, model.QPSK, 60, 20, model.sinusoid_angles((
         (0.5, 1500, 0.5), (0.4, 1300, 1.5), (0.4, 1800, 2.5))))
 
@@ -278,16 +283,19 @@ def idle_gaps():
 
 def resets():
     static = (0.35, -0.25, 0.3)
-    first = Case("resets_a", ctrl=0x00000111, step=0x000D0B0C, slicer=112)
-    first.source = model.SymbolSource(108, model.QAM16, 28, 22, lambda cycle: static)
+    first = Case("resets_a", ctrl=0x00000111, step=0x300D0B0C, slicer=112)
+    first.source = model.SymbolSource(108, model.QAM16, 28, 22, lambda cycle: static, (20.0, 0.5e6, 30e3))
     first.traffic(400)
     first.idle(FLUSH)
     return first, 28, 160
 
 
 def resets_continued(first, tracker):
+    # hresetn alone returns the registers to their reset values, which clears
+    # f when the block length changes
+    tracker.register_reset()
     case = Case("resets_b", model.CTRL_RESET, model.STEP_RESET, model.SLICER_RESET,
-                angles=tuple(tracker.angles),
+                angles=tuple(tracker.angles), frequency=tracker.frequency,
                 counts=(tracker.update_count, tracker.dropped_count))
     case.source = model.SymbolSource(109, model.QPSK, 60, 22, first.source.angles)
     case.idle(2)

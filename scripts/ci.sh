@@ -46,6 +46,7 @@ step signoff-views make signoff-views
 
 # Model and committed vectors
 step model-selftest python3 model/xpm_model.py --selftest
+step carrier-phase python3 model/carrier_phase.py
 vectors_current() {
   python3 model/generate_cases.py --output "$out/cases" || return 1
   local case

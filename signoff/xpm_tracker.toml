@@ -116,11 +116,6 @@ what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "a transfer is taken on htrans[1] alone, so NONSEQ and SEQ are served alike (interface definition, responses)"
 
-[[allow]]
-what   = "unread_input"
-names  = ["hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "no writable field lies above bit 23, and unused bits ignore writes (interface definition, register map)"
-
 # ============================================================================
 # Supply feed points
 # ============================================================================

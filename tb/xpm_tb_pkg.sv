@@ -51,14 +51,23 @@ package xpm_tb_pkg;
   endfunction
 
   // ==========================================================================
-  // Jones matrix {bi, br, ai, ar}
+  // Matrices {vi, vr, ui, ur, qi, qr, pi, pr, bi, br, ai, ar}
   // ==========================================================================
-  function automatic logic [47:0] jones_matrix(logic [15:0] theta1, logic [15:0] theta2,
-                                               logic [15:0] theta3);
-    longint c1, s1, c2, s2, c3, s3;
-    longint alpha_re, alpha_im, beta_re, beta_im;
-    longint a_re, a_im, b_re, b_im;
-    sine_cosine(theta1, c1, s1);
+  // z turned by the half angle phi of the code, e^(-j phi) z
+  function automatic logic [23:0] phase_turn(logic [15:0] code, longint z_re, longint z_im);
+    longint cosine, sine, turned_re, turned_im;
+    sine_cosine(code, cosine, sine);
+    turned_re = rnd(cosine * z_re + sine * z_im, 10);
+    turned_im = rnd(cosine * z_im - sine * z_re, 10);
+    return {turned_im[11:0], turned_re[11:0]};
+  endfunction
+
+  // J = R2 R3 R1 in [47:0], the rows of E = R0 J above it
+  function automatic logic [143:0] matrix_set(logic [15:0] theta1, logic [15:0] theta2,
+                                              logic [15:0] theta3, logic [15:0] theta0);
+    longint      c2, s2, c3, s3;
+    longint      alpha_re, alpha_im, beta_re, beta_im;
+    logic [47:0] output_matrix, estimation_x, estimation_y;
     sine_cosine(theta2, c2, s2);
     sine_cosine(theta3, c3, s3);
 
@@ -67,11 +76,19 @@ package xpm_tb_pkg;
     beta_re  = rnd(-c2 * s3, 10);
     beta_im  = rnd(-s2 * c3, 10);
 
-    a_re = rnd(c1 * alpha_re + s1 * alpha_im, 10);
-    a_im = rnd(c1 * alpha_im - s1 * alpha_re, 10);
-    b_re = rnd(c1 * beta_re + s1 * beta_im, 10);
-    b_im = rnd(c1 * beta_im - s1 * beta_re, 10);
-    return {b_im[11:0], b_re[11:0], a_im[11:0], a_re[11:0]};
+    output_matrix = {phase_turn(16'(-theta1), beta_re, beta_im),
+                     phase_turn(theta1, alpha_re, alpha_im)};
+    estimation_x  = {phase_turn(16'(theta0 - theta1), beta_re, beta_im),
+                     phase_turn(16'(theta1 + theta0), alpha_re, alpha_im)};
+    estimation_y  = {phase_turn(16'(-theta1 - theta0), beta_re, beta_im),
+                     phase_turn(16'(theta1 - theta0), alpha_re, alpha_im)};
+    return {estimation_y, estimation_x, output_matrix};
+  endfunction
+
+  function automatic logic [47:0] jones_matrix(logic [15:0] theta1, logic [15:0] theta2,
+                                               logic [15:0] theta3);
+    logic [143:0] matrices = matrix_set(theta1, theta2, theta3, 16'h0);
+    return matrices[47:0];
   endfunction
 
   // ==========================================================================
@@ -79,26 +96,31 @@ package xpm_tb_pkg;
   // ==========================================================================
   typedef longint components_t [4];
 
-  function automatic components_t rotate(logic [31:0] symbol, logic [47:0] matrix, int shift,
-                                         int width);
+  // The X row takes (a, b) of row_x, the Y row (a, b) of row_y
+  function automatic components_t rotate(logic [31:0] symbol, logic [47:0] row_x, logic [47:0] row_y,
+                                         int shift, int width);
     longint xr = longint'($signed(symbol[7:0]));
     longint xi = longint'($signed(symbol[15:8]));
     longint yr = longint'($signed(symbol[23:16]));
     longint yi = longint'($signed(symbol[31:24]));
-    longint ar = longint'(field(matrix, 0));
-    longint ai = longint'(field(matrix, 1));
-    longint br = longint'(field(matrix, 2));
-    longint bi = longint'(field(matrix, 3));
+    longint ar = longint'(field(row_x, 0));
+    longint ai = longint'(field(row_x, 1));
+    longint br = longint'(field(row_x, 2));
+    longint bi = longint'(field(row_x, 3));
+    longint cr = longint'(field(row_y, 0));
+    longint ci = longint'(field(row_y, 1));
+    longint dr = longint'(field(row_y, 2));
+    longint di = longint'(field(row_y, 3));
     components_t result;
     result[0] = sat(rnd(ar * xr - ai * xi + br * yr - bi * yi, shift), width);
     result[1] = sat(rnd(ar * xi + ai * xr + br * yi + bi * yr, shift), width);
-    result[2] = sat(rnd(-br * xr - bi * xi + ar * yr + ai * yi, shift), width);
-    result[3] = sat(rnd(bi * xr - br * xi + ar * yi - ai * yr, shift), width);
+    result[2] = sat(rnd(-dr * xr - di * xi + cr * yr + ci * yi, shift), width);
+    result[3] = sat(rnd(di * xr - dr * xi + cr * yi - ci * yr, shift), width);
     return result;
   endfunction
 
   function automatic logic [31:0] rotate_symbol(logic [31:0] symbol, logic [47:0] matrix);
-    components_t result = rotate(symbol, matrix, 10, 8);
+    components_t result = rotate(symbol, matrix, matrix, 10, 8);
     return {result[3][7:0], result[2][7:0], result[1][7:0], result[0][7:0]};
   endfunction
 
@@ -120,23 +142,37 @@ package xpm_tb_pkg;
     return (2 * count - (levels - 1)) * scale;
   endfunction
 
+  // Im(y^4) / 4096 with both factors truncated by 32
+  function automatic longint fourth_power_im(longint real_part, longint imaginary_part);
+    longint product    = (real_part * imaginary_part) >>> 5;
+    longint difference = ((real_part + imaginary_part) * (real_part - imaginary_part)) >>> 5;
+    return product * difference;
+  endfunction
+
+  // g1, g2, g3 and the common-phase term g0, in that order
   function automatic components_t symbol_gradient(components_t estimate, int levels, longint scale);
     longint error [4];
+    longint phase_x = fourth_power_im(estimate[0], estimate[1]);
+    longint phase_y = fourth_power_im(estimate[2], estimate[3]);
     components_t gradient;
     foreach (error[k]) error[k] = estimate[k] - decide(estimate[k], levels, scale);
-    gradient[0] = (error[0] * estimate[1] - error[1] * estimate[0]) - (error[2] * estimate[3] - error[3] * estimate[2]);
+    gradient[0] = (error[0] * estimate[1] - error[1] * estimate[0]) - (error[2] * estimate[3] - error[3] * estimate[2]) +
+                  ((phase_x - phase_y) >>> 8);
     gradient[1] = (error[0] * estimate[3] - error[1] * estimate[2]) + (error[2] * estimate[1] - error[3] * estimate[0]);
     gradient[2] = (error[2] * estimate[0] + error[3] * estimate[1]) - (error[0] * estimate[2] + error[1] * estimate[3]);
-    gradient[3] = 0;
+    gradient[3] = (phase_x + phase_y) >>> 8;
     return gradient;
   endfunction
 
   // ==========================================================================
   // Cycle model of the tracker at its ports
   // ==========================================================================
-  localparam int PARTITIONS  = 8;
-  localparam int UPDATE_EDGE = 12;
-  localparam int OUTPUT_LAG  = 4;
+  localparam int PARTITIONS      = 8;
+  localparam int ANGLES          = 4;
+  localparam int UPDATE_EDGE     = 12;
+  localparam int OUTPUT_LAG      = 4;
+  localparam int FREQUENCY_WIDTH = 24;
+  localparam int FREQUENCY_SHIFT = 4;
 
   typedef struct packed {
     logic         valid;
@@ -148,13 +184,15 @@ package xpm_tb_pkg;
     logic [15:0] theta1;
     logic [15:0] theta2;
     logic [15:0] theta3;
+    logic [15:0] theta0;
   } angles_t;
 
   class tracker_model;
     int          loop_latency;
     int          est_lanes;
     longint      cycle;
-    logic [15:0] angles [3];
+    logic [15:0] angles [ANGLES];
+    longint      frequency;
     logic [15:0] update_count;
     logic [15:0] dropped_count;
     logic [31:0] ctrl;
@@ -165,30 +203,31 @@ package xpm_tb_pkg;
     bit          clear_requested;
     bit          framed;
     int          block_position;
-    longint      block_sums [PARTITIONS][3];
-    logic [95:0] pending [longint];
-    logic [47:0] matrix_pipe [$];
-    logic [47:0] coefficient_history [$];
-    port_word_t  delay_line [$];
-    angles_t     trajectory [$];
-    angles_t     matrix_angles;
-    logic [47:0] matrix;
+    longint       block_sums [PARTITIONS][ANGLES];
+    logic [127:0] pending [longint];
+    logic [143:0] matrix_pipe [$];
+    logic [143:0] coefficient_history [$];
+    port_word_t   delay_line [$];
+    angles_t      trajectory [$];
+    angles_t      matrix_angles;
+    logic [143:0] matrix;
 
     function new(int loop_latency, int est_lanes, angles_t start_angles, logic [31:0] status);
       this.loop_latency = loop_latency;
       this.est_lanes    = est_lanes;
       cycle             = 0;
-      angles            = '{start_angles.theta1, start_angles.theta2, start_angles.theta3};
+      angles            = '{start_angles.theta1, start_angles.theta2, start_angles.theta3, start_angles.theta0};
       update_count      = status[15:0];
       dropped_count     = status[31:16];
       ctrl              = 32'h0000_0020;
-      step_word         = 32'h0010_1010;
+      step_word         = 32'h1010_1010;
       slicer_word       = 32'h0000_0040;
       hold_captured     = 1'b0;
       clear_captured    = 1'b0;
       clear_requested   = 1'b0;
       matrix_angles     = start_angles;
-      matrix            = jones_matrix(start_angles.theta1, start_angles.theta2, start_angles.theta3);
+      matrix            = matrix_set(start_angles.theta1, start_angles.theta2, start_angles.theta3,
+                                     start_angles.theta0);
       repeat (loop_latency - UPDATE_EDGE) matrix_pipe.push_back(matrix);
       repeat (OUTPUT_LAG) coefficient_history.push_back(matrix);
       trajectory.push_back(start_angles);
@@ -212,11 +251,13 @@ package xpm_tb_pkg;
     endfunction
 
     function angles_t current_angles();
-      return {angles[0], angles[1], angles[2]};
+      return {angles[0], angles[1], angles[2], angles[3]};
     endfunction
 
+    // f counts angle codes per block, so a new block length clears it
     function void restart();
       port_word_t empty = '0;
+      frequency = 0;
       delay_line.delete();
       repeat (io_latency()) delay_line.push_back(empty);
       framed         = 1'b0;
@@ -228,7 +269,7 @@ package xpm_tb_pkg;
       int old_length = block_length();
       if (new_ctrl[16]) clear_requested = 1'b1;
       ctrl        = new_ctrl & 32'h0000_0331;
-      step_word   = new_step & 32'h00FF_FFFF;
+      step_word   = new_step;
       slicer_word = new_slicer & 32'h0000_00FF;
       if (block_length() != old_length) restart();
     endfunction
@@ -240,10 +281,10 @@ package xpm_tb_pkg;
       foreach (block_sums[p, k]) block_sums[p][k] = 0;
     endfunction
 
-    function void estimate(logic [511:0] data, logic start, logic [47:0] coefficients, longint capture_edge);
+    function void estimate(logic [511:0] data, logic start, logic [143:0] coefficients, longint capture_edge);
       int     levels = ctrl[9] ? 8 : ctrl[8] ? 4 : 2;
       longint scale  = longint'(slicer_word[7:0]);
-      longint total [3];
+      longint total [ANGLES];
       if (start) begin
         if (block_position != 0) drop();
         framed = 1'b1;
@@ -252,9 +293,9 @@ package xpm_tb_pkg;
 
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         for (int lane = 2 * partition; lane < 2 * partition + est_lanes; lane++) begin
-          components_t gradient = symbol_gradient(rotate(data[32*lane +: 32], coefficients, 8, 10),
-                                                  levels, scale);
-          for (int k = 0; k < 3; k++) block_sums[partition][k] += gradient[k];
+          components_t estimate = rotate(data[32*lane +: 32], coefficients[95:48], coefficients[143:96], 8, 10);
+          components_t gradient = symbol_gradient(estimate, levels, scale);
+          for (int k = 0; k < ANGLES; k++) block_sums[partition][k] += gradient[k];
         end
       end
 
@@ -265,7 +306,7 @@ package xpm_tb_pkg;
         for (int partition = 0; partition < PARTITIONS; partition++)
           total[k] += sat(block_sums[partition][k] >>> 8, 16);
       end
-      pending[capture_edge + UPDATE_EDGE] = {32'(total[2]), 32'(total[1]), 32'(total[0])};
+      pending[capture_edge + UPDATE_EDGE] = {32'(total[3]), 32'(total[2]), 32'(total[1]), 32'(total[0])};
       block_position = 0;
       foreach (block_sums[p, k]) block_sums[p][k] = 0;
     endfunction
@@ -275,22 +316,27 @@ package xpm_tb_pkg;
       logic        valid     = valid_in;
       logic        start     = valid_in && start_in;
       longint      this_edge = cycle;
-      port_word_t  word      = delay_line.pop_front();
-      port_word_t  outputs;
-      logic [47:0] coefficients;
-      angles_t     now_angles;
+      port_word_t   word      = delay_line.pop_front();
+      port_word_t   outputs;
+      logic [143:0] coefficients;
+      angles_t      now_angles;
+      longint       delta;
 
       // Output register
       outputs = word;
-      if (word.valid) outputs.data = rotate_cycle(word.data, coefficient_history[0]);
+      if (word.valid) outputs.data = rotate_cycle(word.data, coefficient_history[0][47:0]);
 
-      // Angle registers
+      // Angle registers, theta0 last with its frequency term
       if (clear_captured || clear_requested) begin
-        angles = '{16'h0, 16'h0, 16'h0};
+        angles    = '{16'h0, 16'h0, 16'h0, 16'h0};
+        frequency = 0;
       end else if (pending.exists(this_edge) && ctrl[0] && !hold_captured) begin
-        for (int k = 0; k < 3; k++)
-          angles[k] = angles[k] - 16'(sat(rnd(longint'(step_word[8*k +: 8]) *
-                                              longint'($signed(pending[this_edge][32*k +: 32])), 9), 15));
+        for (int k = 0; k < ANGLES; k++) begin
+          delta = sat(rnd(longint'(step_word[8*k +: 8]) * longint'($signed(pending[this_edge][32*k +: 32])), 9), 15);
+          angles[k] = angles[k] - 16'(delta);
+        end
+        angles[3] = angles[3] + 16'(frequency >>> 8);
+        frequency = sat(frequency - (delta <<< FREQUENCY_SHIFT), FREQUENCY_WIDTH);
         update_count++;
       end
       if (pending.exists(this_edge)) pending.delete(this_edge);
@@ -301,7 +347,7 @@ package xpm_tb_pkg;
       // Matrix pipeline to the coefficient copies
       if (now_angles != matrix_angles) begin
         matrix_angles = now_angles;
-        matrix = jones_matrix(angles[0], angles[1], angles[2]);
+        matrix = matrix_set(angles[0], angles[1], angles[2], angles[3]);
       end
       matrix_pipe.push_back(matrix);
       coefficients = matrix_pipe.pop_front();

@@ -26,12 +26,13 @@ module xpm_tracker_tb;
   localparam logic [11:0] ANGLE1       = 12'h010;
   localparam logic [11:0] ANGLE2       = 12'h014;
   localparam logic [11:0] ANGLE3       = 12'h018;
+  localparam logic [11:0] ANGLE0       = 12'h01C;
 
   localparam logic [31:0] CTRL_RESET   = 32'h0000_0020;
-  localparam logic [31:0] STEP_RESET   = 32'h0010_1010;
+  localparam logic [31:0] STEP_RESET   = 32'h1010_1010;
   localparam logic [31:0] SLICER_RESET = 32'h0000_0040;
   localparam logic [31:0] CTRL_MASK    = 32'h0000_0331;
-  localparam logic [31:0] STEP_MASK    = 32'h00FF_FFFF;
+  localparam logic [31:0] STEP_MASK    = 32'hFFFF_FFFF;
   localparam logic [31:0] SLICER_MASK  = 32'h0000_00FF;
   localparam logic [31:0] CLEAR        = 32'h0001_0000;
   localparam logic [31:0] ENABLE       = 32'h0000_0001;
@@ -212,6 +213,13 @@ module xpm_tracker_tb;
     shape_t        shape;
   } result_t;
 
+  // The frequency term f cannot be read. It is 0 after a clear, dsp_rst_n
+  // or a change of the block length, and only updates with a nonzero step
+  // mu0 change it, which the bench runs under its model, so the model's f is
+  // carried to the next one.
+  longint      known_frequency = 0;
+  int          written_block   = 16;
+
   command_t    commands [COMMANDS];
   result_t     results  [COMMANDS];
   int          command_tail  = 0;
@@ -258,7 +266,18 @@ module xpm_tracker_tb;
       else
         results[slot].shape = SHAPE_BAD;
       results[slot].done = 1'b1;
+      if (results[slot].shape == SHAPE_OKAY && commands[slot].write && commands[slot].trans[1] &&
+          commands[slot].address <= SLICER)
+        note_activity(dsp_cycle + CROSSING_CYCLES);
+      if (results[slot].shape == SHAPE_OKAY && commands[slot].write && commands[slot].trans[1] &&
+          commands[slot].address == CTRL)
+        written_ctrl(commands[slot].wdata);
     end
+  endfunction
+
+  function automatic void written_ctrl(logic [31:0] ctrl);
+    if (ctrl[16] || block_cycles(ctrl) != written_block) known_frequency = 0;
+    written_block = block_cycles(ctrl);
   endfunction
 
   // Transfers change at the falling edge of hclk, and the slave's outputs
@@ -315,6 +334,7 @@ module xpm_tracker_tb;
           COMMAND_HRESET: begin
             if (data_owner == OWNER_NONE) begin
               hresetn = 1'b0;
+              written_ctrl(CTRL_RESET);
               reset_left = command.count;
               reset_id = command_head;
               command_head++;
@@ -488,38 +508,33 @@ module xpm_tracker_tb;
     expect_register(SLICER, slicer & SLICER_MASK, context_text);
   endtask
 
-  // Three reads back to back, one snapshot
-  task automatic read_angles(output logic [15:0] theta1, output logic [15:0] theta2,
-                             output logic [15:0] theta3);
-    int first  = push_read(ANGLE1);
-    int second = push_read(ANGLE2);
-    int third  = push_read(ANGLE3);
-    logic [31:0] values [3];
-    wait_done(third);
+  // Four reads back to back, one snapshot
+  task automatic read_angles(output angles_t angles);
+    logic [11:0] addresses [4] = '{ANGLE1, ANGLE2, ANGLE3, ANGLE0};
+    logic [31:0] values    [4];
+    int          first = push_read(addresses[0]);
+    for (int k = 1; k < 4; k++) void'(push_read(addresses[k]));
+    wait_done(first + 3);
     foreach (values[k]) begin
       expect_okay(first + k);
       values[k] = result(first + k).rdata;
       check(values[k][31:16] === {16{values[k][15]}},
-            $sformatf("ANGLE%0d reads %h, not sign-extended", k + 1, values[k]));
+            $sformatf("register %h reads %h, not sign-extended", addresses[k], values[k]));
     end
-    theta1 = values[0][15:0];
-    theta2 = values[1][15:0];
-    theta3 = values[2][15:0];
+    angles = {values[0][15:0], values[1][15:0], values[2][15:0], values[3][15:0]};
   endtask
 
-  task automatic expect_angles(logic [15:0] theta1, logic [15:0] theta2, logic [15:0] theta3,
-                               string context_text);
-    logic [15:0] got1, got2, got3;
-    read_angles(got1, got2, got3);
-    check({got1, got2, got3} === {theta1, theta2, theta3},
-          $sformatf("%s: angles %h %h %h, expected %h %h %h", context_text, got1, got2, got3,
-                    theta1, theta2, theta3));
+  task automatic expect_angles(angles_t expected, string context_text);
+    angles_t angles;
+    read_angles(angles);
+    check(angles === expected, $sformatf("%s: angles %h, expected %h (theta1, theta2, theta3, theta0)",
+                                         context_text, angles, expected));
   endtask
 
   task automatic current_matrix(output logic [47:0] matrix);
-    logic [15:0] theta1, theta2, theta3;
-    read_angles(theta1, theta2, theta3);
-    matrix = jones_matrix(theta1, theta2, theta3);
+    angles_t angles;
+    read_angles(angles);
+    matrix = jones_matrix(angles.theta1, angles.theta2, angles.theta3);
   endtask
 
   // ==========================================================================
@@ -584,10 +599,15 @@ module xpm_tracker_tb;
   bit           repeat_symbols  = 1'b0;
   logic [31:0]  block_symbol    = '0;
 
+  // Between streams the symbol inputs carry noise with sym_in_valid low,
+  // which the input registers take and the gated logic must not
+  bit           idle_noise      = 1'b1;
+
   // Checking against the input history
   bit           check_on        = 1'b0;
   int           check_latency   = 40;
   longint       check_from      = 0;
+  longint       discard_from    = 0;
   logic [47:0]  check_matrices [MATRICES];
   int           matrix_count    = 1;
   int           matrix_index    = 0;
@@ -659,9 +679,13 @@ module xpm_tracker_tb;
       restart_phase = RESTART_DONE;
     end
 
+    // Symbols from discard_from up to check_from may be discarded, but
+    // leave unchanged when they leave
     source = dsp_cycle - check_latency;
     slot = int'(source % HISTORY);
     expect_valid = source >= check_from && history_valid[slot];
+    if (sym_out_valid === 1'b1 && source >= discard_from && source < check_from && history_valid[slot])
+      expect_valid = 1'b1;
     expect_start = expect_valid && history_start[slot];
     if (sym_out_valid !== expect_valid || sym_out_start !== expect_start) begin
       check(1'b0, $sformatf("cycle %0d: sym_out_valid %b start %b, expected %b %b (latency %0d)",
@@ -708,6 +732,9 @@ module xpm_tracker_tb;
         stream_position = (stream_position + 1) % stream_block;
       end
       data = repeat_symbols ? {LANES{block_symbol}} : random_symbols();
+    end else if (idle_noise) begin
+      start = 1'($urandom);
+      data  = random_symbols();
     end
     sym_in_valid = valid;
     sym_in_start = start;
@@ -726,6 +753,8 @@ module xpm_tracker_tb;
   logic [519:0] stimulus_lines [CASE_LINES];
   logic [519:0] expected_lines [CANDIDATES][CASE_LINES];
   logic [35:0]  case_values    [16];
+  angles_t      case_start_angles;
+  angles_t      case_end_angles;
   string        case_name       = "";
   int           case_cycles     = 0;
   int           case_index      = 0;
@@ -816,13 +845,47 @@ module xpm_tracker_tb;
     end
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Root clock gates in idle
+  // --------------------------------------------------------------------------
+  // Every root gate closes a drain time after the last valid symbol, matrix
+  // broadcast, clear, reset or configuration change, and the gated output
+  // registers then hold sym_out_data. The bound adds the longest latency,
+  // the drain time and a margin, and a configuration write counts from the
+  // end of its crossing.
+  localparam int QUIET_CYCLES    = 40 + 64 + 8;
+  localparam int CROSSING_CYCLES = 48;
+
+  longint       last_activity  = 0;
+  logic [511:0] last_output    = '0;
+  int           output_changes = 0;
+
+  function automatic void note_activity(longint cycle);
+    if (cycle > last_activity) last_activity = cycle;
+  endfunction
+
+  function automatic void quiet_check();
+    if (sym_in_valid || sb_clear) note_activity(dsp_cycle);
+    if (!dsp_rst_n) note_activity(dsp_cycle + 64);
+    if (!hresetn) note_activity(dsp_cycle + CROSSING_CYCLES);
+    if (sym_out_data !== last_output) begin
+      output_changes++;
+      check(dsp_cycle <= last_activity + QUIET_CYCLES,
+            $sformatf("cycle %0d: sym_out_data changed %0d cycles after the last activity, past the drain time of the root clock gates",
+                      dsp_cycle, dsp_cycle - last_activity));
+    end
+    last_output = sym_out_data;
+  endfunction
+
   always @(negedge dsp_clk) begin : dsp_engine
+    if (!dsp_rst_n || sb_clear) known_frequency = 0;
     if (dsp_mode == DSP_CASE) case_cycle();
     else begin
       if (check_on && !model_on) stream_check();
       stream_drive();
       if (model_on) model_check();
     end
+    quiet_check();
     dsp_cycle++;
   end
 
@@ -850,6 +913,7 @@ module xpm_tracker_tb;
     stop_request      = 1'b0;
     check_latency     = latency;
     check_from        = dsp_cycle;
+    discard_from      = dsp_cycle;
     check_matrices[0] = matrix;
     matrix_count      = 1;
     matrix_index      = 0;
@@ -904,15 +968,16 @@ module xpm_tracker_tb;
   // registers, angles and counts of the settled design
   task automatic start_model_stream(int block);
     logic [31:0] ctrl, step, slicer, status;
-    logic [15:0] theta1, theta2, theta3;
+    angles_t     angles;
     read_register(CTRL, ctrl);
     read_register(STEP, step);
     read_register(SLICER, slicer);
     read_register(STATUS, status);
-    read_angles(theta1, theta2, theta3);
+    read_angles(angles);
     @(posedge dsp_clk);
-    model = new(21, xpm_pkg::EST_LANES, {theta1, theta2, theta3}, status);
+    model = new(21, xpm_pkg::EST_LANES, angles, status);
     model.write_registers(ctrl, step, slicer);
+    model.frequency = known_frequency;
     model_errors    = 0;
     checked_outputs = 0;
     stream_block    = block;
@@ -932,14 +997,15 @@ module xpm_tracker_tb;
     model_on = 1'b0;
     check(checked_outputs > 0, $sformatf("%s: no output was checked", context_text));
     final_angles = model.current_angles();
+    known_frequency = model.frequency;
     dsp_cycles(SETTLE_CYCLES / 2);
-    expect_angles(final_angles.theta1, final_angles.theta2, final_angles.theta3, context_text);
+    expect_angles(final_angles, context_text);
     expect_register(STATUS, model.status(), context_text);
   endtask
 
   // Traffic that moves the angles, normally checked against the model. The
-  // model reads ANGLE1, so a run that tests the ANGLE2 and ANGLE3 copies
-  // uses unchecked traffic.
+  // model reads ANGLE1, so a run that tests the copies of ANGLE2, ANGLE3 and
+  // ANGLE0 uses unchecked traffic.
   task automatic traffic(int cycles, int block, bit checked = 1'b1);
     dsp_cycles(SETTLE_CYCLES / 2);
     if (checked) begin
@@ -985,8 +1051,10 @@ module xpm_tracker_tb;
     require_file(path);
     foreach (case_values[k]) case_values[k] = '1;
     $readmemh(path, case_values);
-    if (case_values[10][35:32] !== 4'h0 || case_values[11][35:32] !== 4'hF)
-      bench_fail($sformatf("%s does not hold 11 values", path));
+    if (case_values[14][35:32] !== 4'h0 || case_values[15][35:32] !== 4'hF)
+      bench_fail($sformatf("%s does not hold 15 values", path));
+    case_start_angles = {case_values[4][15:0], case_values[5][15:0], case_values[6][15:0], case_values[7][15:0]};
+    case_end_angles   = {case_values[9][15:0], case_values[10][15:0], case_values[11][15:0], case_values[12][15:0]};
     case_cycles = int'(case_values[3][31:0]);
     if (case_cycles < 1 || case_cycles >= CASE_LINES)
       bench_fail($sformatf("%s: %0d cycles, the bench holds at most %0d", path, case_cycles, CASE_LINES - 1));
@@ -1005,10 +1073,14 @@ module xpm_tracker_tb;
   function automatic logic [31:0] case_step();   return case_values[1][31:0]; endfunction
   function automatic logic [31:0] case_slicer(); return case_values[2][31:0]; endfunction
 
+  function automatic longint case_frequency(bit at_end);
+    return longint'($signed(case_values[at_end ? 13 : 8][31:0]));
+  endfunction
+
   task automatic play_case(logic [31:0] ctrl);
-    model = new(21, xpm_pkg::EST_LANES, {case_values[4][15:0], case_values[5][15:0], case_values[6][15:0]},
-                32'h0);
+    model = new(21, xpm_pkg::EST_LANES, case_start_angles, 32'h0);
     model.write_registers(ctrl, case_step(), case_slicer());
+    model.frequency = case_frequency(1'b0);
     model_errors = 0;
     @(posedge dsp_clk);
     foreach (mismatches[k]) mismatches[k] = 0;
@@ -1023,18 +1095,20 @@ module xpm_tracker_tb;
     while (dsp_mode == DSP_CASE) @(posedge dsp_clk);
     check(mismatches[0] == 0, $sformatf("case %s: %0d cycles differ from expected.hex", case_name,
                                         mismatches[0]));
+    check(model.current_angles() == case_end_angles && model.frequency == case_frequency(1'b1),
+          $sformatf("the bench's model ends %s with angles %h and f %0d, case.hex with %h and %0d", case_name,
+                    model.current_angles(), model.frequency, case_end_angles, case_frequency(1'b1)));
+    known_frequency = case_frequency(1'b1);
   endtask
 
   task automatic expect_case_start(string context_text);
-    expect_angles(case_values[4][15:0], case_values[5][15:0], case_values[6][15:0],
-                  {context_text, " before the case"});
+    expect_angles(case_start_angles, {context_text, " before the case"});
   endtask
 
   task automatic expect_case_end(string context_text);
     dsp_cycles(SETTLE_CYCLES / 2);
-    expect_angles(case_values[7][15:0], case_values[8][15:0], case_values[9][15:0],
-                  {context_text, " at the end of the case"});
-    expect_register(STATUS, case_values[10][31:0], {context_text, " at the end of the case"});
+    expect_angles(case_end_angles, {context_text, " at the end of the case"});
+    expect_register(STATUS, case_values[14][31:0], {context_text, " at the end of the case"});
   endtask
 
   // Reset, program, play and check one case
@@ -1081,18 +1155,46 @@ module xpm_tracker_tb;
     check(valid_outputs == 0, "sym_out_valid high in the idle case");
     $display("FIGURE idle_start_ns %0.3f", case_start_ns);
     $display("FIGURE idle_end_ns %0.3f", case_end_ns);
+    test_gates();
+  endtask
+
+  task automatic wait_quiet();
+    while (dsp_cycle <= last_activity + QUIET_CYCLES + 8) @(posedge dsp_clk);
+  endtask
+
+  // Each change of a partition's configuration opens its root gate for a
+  // drain time, in which the gated output registers take the noise of the
+  // idle inputs. Between the changes the gates stay closed.
+  task automatic test_gates();
+    logic [11:0] addresses [6] = '{CTRL, CTRL, SLICER, CTRL, CTRL, CTRL};
+    logic [31:0] values    [6] = '{32'h0000_0010, 32'h0000_0110, 32'h0000_0050, 32'h0000_0100,
+                                   32'h0000_0101, 32'h0001_0101};
+    string       changes   [6] = '{"ENABLE", "CONSTELLATION", "SLICER", "BLOCK_LENGTH", "ENABLE", "CLEAR"};
+    write_configuration(32'h0000_0011, STEP_RESET, SLICER_RESET);
+    traffic(64, 8);
+    wait_quiet();
+    dsp_cycles(QUIET_CYCLES);
+    foreach (values[k]) begin
+      wait_quiet();
+      output_changes = 0;
+      write_register(addresses[k], values[k]);
+      dsp_cycles(CROSSING_CYCLES + 16);
+      check(output_changes > 0, $sformatf("a change of %s in idle left sym_out_data unchanged", changes[k]));
+    end
+    wait_quiet();
+    dsp_cycles(QUIET_CYCLES);
   endtask
 
   // sb_clear long after the last activity, when every root gate is closed.
   // The cleared matrix must reach the idle partitions.
   task automatic clear_while_idle();
-    logic [15:0] theta1, theta2, theta3;
-    read_angles(theta1, theta2, theta3);
-    check({theta1, theta2, theta3} != '0, "angles zero before sb_clear while idle");
+    angles_t angles;
+    read_angles(angles);
+    check(angles != '0, "angles zero before sb_clear while idle");
     dsp_cycles(4 * DSP_RESET_CYCLES);
     pulse_sb_clear();
     dsp_cycles(SETTLE_CYCLES);
-    expect_angles(16'h0, 16'h0, 16'h0, "sb_clear while idle");
+    expect_angles('0, "sb_clear while idle");
     dsp_cycles(4 * DSP_RESET_CYCLES);
     traffic(4 * block_cycles(case_ctrl()), block_cycles(case_ctrl()));
   endtask
@@ -1113,16 +1215,16 @@ module xpm_tracker_tb;
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] patterns [6];
-    logic [15:0] theta1, theta2, theta3;
-    logic [15:0] moved1, moved2, moved3;
+    angles_t     angles;
+    angles_t     moved;
     logic [11:0] address;
-    logic [11:0] unmapped [10] = '{12'h01C, 12'h020, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400,
-                                   12'h800, 12'hFFC, 12'h024};
-    logic [95:0] limits [6] = '{{32'h0000_0021, 32'h00FF_FFFF, 32'h0000_00FF},
-                                {32'h0001_0001, 32'h00FF_FFFF, 32'h0000_0001},
-                                {32'h0000_0111, 32'h0001_0101, 32'h0000_0080},
-                                {32'h0000_0211, 32'h00FF_01FF, 32'h0000_0020},
-                                {32'h0000_0331, 32'h0080_FF01, 32'h0000_0010},
+    logic [11:0] unmapped [10] = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200,
+                                   12'h400, 12'h800, 12'hFFC};
+    logic [95:0] limits [6] = '{{32'h0000_0021, 32'hFFFF_FFFF, 32'h0000_00FF},
+                                {32'h0001_0001, 32'hFFFF_FFFF, 32'h0000_0001},
+                                {32'h0000_0111, 32'h0101_0101, 32'h0000_0080},
+                                {32'h0000_0211, 32'h01FF_01FF, 32'h0000_0020},
+                                {32'h0000_0331, 32'hFF80_FF01, 32'h0000_0010},
                                 {32'h0001_0021, 32'h0000_0000, 32'h0000_00FF}};
     int          id, other;
 
@@ -1132,7 +1234,7 @@ module xpm_tracker_tb;
     // Reset values
     expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "reset");
     expect_register(STATUS, 32'h0, "reset");
-    expect_angles(16'h0, 16'h0, 16'h0, "reset");
+    expect_angles('0, "reset");
 
     // Read and write of every field
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, $urandom, $urandom};
@@ -1153,13 +1255,13 @@ module xpm_tracker_tb;
     write_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET);
 
     // Read-only registers
-    for (address = STATUS; address <= ANGLE3; address += 4) begin
+    for (address = STATUS; address <= ANGLE0; address += 4) begin
       id = push_write(address, 32'hFFFF_FFFF);
       wait_done(id);
       expect_okay(id);
     end
     expect_register(STATUS, 32'h0, "after writes to read-only registers");
-    expect_angles(16'h0, 16'h0, 16'h0, "after writes to read-only registers");
+    expect_angles('0, "after writes to read-only registers");
     expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "after writes to read-only registers");
 
     // Sizes, alignment and unmapped offsets
@@ -1245,53 +1347,67 @@ module xpm_tracker_tb;
     check(result(id + 6).rdata === 32'h0000_0010, "CTRL read after held writes");
     expect_register(SLICER, 32'h44, "held SLICER write");
 
-    // Both bundles of two writes in a row reach the data path
+    // Both bundles of two writes in a row reach the data path, the second
+    // with mu0 alone
     for (int order = 0; order < 2; order++) begin
       write_configuration(CLEAR, 32'h0000_0000, SLICER_RESET);
       hclk_cycles(20);
       if (order == 0) begin
         id = push_write(CTRL, ENABLE);
-        other = push_write(STEP, 32'h0014_1014);
+        other = push_write(STEP, 32'h1814_1014);
       end else begin
-        id = push_write(STEP, 32'h0014_1014);
+        id = push_write(STEP, 32'h1800_0000);
         other = push_write(CTRL, ENABLE);
       end
       wait_done(other);
       expect_okay(other, CONFIG_WAITS);
       traffic(96, 4);
-      read_angles(theta1, theta2, theta3);
-      check({theta1, theta2, theta3} != '0, $sformatf("two writes in a row (order %0d): no update", order));
+      read_angles(angles);
+      check(angles.theta0 != '0 && (order == 1 || angles.theta1 != '0),
+            $sformatf("two writes in a row (order %0d): no update", order));
     end
 
     // Angle snapshot: copies, 0 after hresetn, no stale ANGLE1
+    write_configuration(ENABLE, 32'h200C_1014, SLICER_RESET);
+    traffic(96, 4);
     hreset_pulse(HCLK_RESET_CYCLES);
     dsp_cycles(SETTLE_CYCLES);
     expect_register(ANGLE2, 32'h0, "ANGLE2 after hresetn");
     expect_register(ANGLE3, 32'h0, "ANGLE3 after hresetn");
-    read_angles(theta1, theta2, theta3);
-    check(theta1 != 16'h0 || theta2 != 16'h0 || theta3 != 16'h0, "angles lost at hresetn");
-    write_configuration(ENABLE, 32'h000C_1014, SLICER_RESET);
+    expect_register(ANGLE0, 32'h0, "ANGLE0 after hresetn");
+    read_angles(angles);
+    check(angles.theta1 != '0 && angles.theta2 != '0 && angles.theta3 != '0 && angles.theta0 != '0,
+          $sformatf("angles %h lost at hresetn", angles));
+    write_configuration(ENABLE, 32'h200C_1014, SLICER_RESET);
     traffic(80, 4, 1'b0);
-    expect_register(ANGLE2, {{16{theta2[15]}}, theta2}, "ANGLE2 without ANGLE1");
-    expect_register(ANGLE3, {{16{theta3[15]}}, theta3}, "ANGLE3 without ANGLE1");
+    expect_register(ANGLE2, {{16{angles.theta2[15]}}, angles.theta2}, "ANGLE2 without ANGLE1");
+    expect_register(ANGLE3, {{16{angles.theta3[15]}}, angles.theta3}, "ANGLE3 without ANGLE1");
+    expect_register(ANGLE0, {{16{angles.theta0[15]}}, angles.theta0}, "ANGLE0 without ANGLE1");
     write_register(ANGLE2, $urandom);
     write_register(ANGLE3, $urandom);
-    expect_register(ANGLE2, {{16{theta2[15]}}, theta2}, "ANGLE2 after a write to it");
-    expect_register(ANGLE3, {{16{theta3[15]}}, theta3}, "ANGLE3 after a write to it");
+    write_register(ANGLE0, $urandom);
+    expect_register(ANGLE2, {{16{angles.theta2[15]}}, angles.theta2}, "ANGLE2 after a write to it");
+    expect_register(ANGLE3, {{16{angles.theta3[15]}}, angles.theta3}, "ANGLE3 after a write to it");
+    expect_register(ANGLE0, {{16{angles.theta0[15]}}, angles.theta0}, "ANGLE0 after a write to it");
     read_register(ANGLE1, value);
-    check(value[15:0] != theta1, "ANGLE1 did not refresh");
-    moved1 = value[15:0];
+    check(value[15:0] != angles.theta1, "ANGLE1 did not refresh");
+    read_register(ANGLE0, value);
+    check(value[15:0] != angles.theta0, "ANGLE0 not copied by a read of ANGLE1");
+    read_register(ANGLE1, value);
+    moved.theta1 = value[15:0];
     traffic(80, 4, 1'b0);
     read_register(ANGLE1, value);
-    check(value[15:0] != moved1, "ANGLE1 stale after an abandoned sequence");
-    read_angles(moved1, moved2, moved3);
-    check(moved1 == value[15:0], "ANGLE1 changed with tracking stopped");
+    check(value[15:0] != moved.theta1, "ANGLE1 stale after an abandoned sequence");
+    read_angles(moved);
+    check(moved.theta1 == value[15:0], "ANGLE1 changed with tracking stopped");
     read_register(STATUS, value);
     check(value[15:0] > 16'd0 && value[31:16] == 16'd0,
           $sformatf("STATUS %h after continuous traffic", value));
 
     // Fields at their limits reach the data path: every constellation code,
-    // the largest and smallest steps and slicer scales
+    // the largest and smallest steps and slicer scales. The unchecked
+    // traffic above left f unknown, so a clear comes first.
+    write_register(CTRL, CLEAR);
     repeat_symbols = 1'b1;
     foreach (limits[k]) begin
       write_configuration(limits[k][95:64], limits[k][63:32], limits[k][31:0]);
@@ -1318,7 +1434,7 @@ module xpm_tracker_tb;
   // --------------------------------------------------------------------------
   task automatic test_resets();
     logic [31:0] value;
-    logic [15:0] theta1, theta2, theta3;
+    angles_t     angles;
     logic [47:0] matrix;
     int          id;
     longint      asserted;
@@ -1326,7 +1442,7 @@ module xpm_tracker_tb;
 
     // Both resets together at their minimum lengths, in mid-traffic
     reset_both();
-    write_configuration(32'h0000_0201, 32'h0010_1010, 32'h0000_0040);
+    write_configuration(32'h0000_0201, 32'h1010_1010, 32'h0000_0040);
     start_stream(28, IDENTITY, 4, 1'b0);
     dsp_cycles(100);
     fork
@@ -1337,17 +1453,17 @@ module xpm_tracker_tb;
     dsp_cycles(RELEASE_CYCLES);
     expect_configuration(CTRL_RESET, STEP_RESET, SLICER_RESET, "both resets");
     expect_register(STATUS, 32'h0, "both resets");
-    expect_angles(16'h0, 16'h0, 16'h0, "both resets");
+    expect_angles('0, "both resets");
     start_stream(40, IDENTITY);
     dsp_cycles(100);
     end_stream();
 
     // dsp_rst_n alone, with a configuration write that meets it
-    write_configuration(32'h0000_0011, 32'h0018_1818, 32'h0000_0050);
+    write_configuration(32'h0000_0011, 32'h1818_1818, 32'h0000_0050);
     start_stream(32, IDENTITY, 8, 1'b0);
     dsp_cycles(120);
-    read_angles(theta1, theta2, theta3);
-    check({theta1, theta2, theta3} != '0, "no update before dsp_rst_n");
+    read_angles(angles);
+    check(angles.theta1 != '0 && angles.theta0 != '0, $sformatf("angles %h before dsp_rst_n", angles));
     #((dsp_period_ps / 4) * 1ps);
     dsp_rst_n = 1'b0;
     asserted = dsp_cycle;
@@ -1363,22 +1479,45 @@ module xpm_tracker_tb;
     id = push_read(STEP);
     wait_done(id);
     expect_okay(id);
-    check(result(id).rdata === 32'h0018_1818, "read in the first cycle after dsp_rst_n");
+    check(result(id).rdata === 32'h1818_1818, "read in the first cycle after dsp_rst_n");
     dsp_cycles(RELEASE_CYCLES);
-    expect_configuration(32'h0000_0000, 32'h0018_1818, 32'h0000_0050, "dsp_rst_n alone");
+    expect_configuration(32'h0000_0000, 32'h1818_1818, 32'h0000_0050, "dsp_rst_n alone");
     expect_register(STATUS, 32'h0, "dsp_rst_n alone");
-    expect_angles(16'h0, 16'h0, 16'h0, "dsp_rst_n alone");
+    expect_angles('0, "dsp_rst_n alone");
     start_stream(28, IDENTITY, 4);
     dsp_cycles(100);
     end_stream();
 
+    // Traffic from the release of dsp_rst_n. The data path leaves reset
+    // within 64 cycles, once it has loaded the bundle with the write that met
+    // the reset, so the symbols it takes leave at that write's latency and
+    // the others are discarded. Blocks of 4 cycles then drop none, and with
+    // tracking off nothing is updated.
+    write_register(CTRL, ENABLE | 32'h0000_0010);
+    dsp_cycles(SETTLE_CYCLES / 2);
+    fork
+      dsp_reset_pulse(DSP_RESET_CYCLES);
+      begin
+        hclk_cycles(4);
+        write_register(CTRL, 32'h0000_0000);
+        check(!dsp_rst_n, "write meant to meet dsp_rst_n completed after its release");
+      end
+    join
+    start_stream(28, IDENTITY, 4);
+    check_from = discard_from + 64;
+    dsp_cycles(200);
+    end_stream();
+    expect_register(STATUS, 32'h0, "traffic from the release of dsp_rst_n");
+    expect_angles('0, "traffic from the release of dsp_rst_n");
+
     // Resets from idle, with every root gate closed and J away from I. The
-    // gated flip-flops must still see the reset.
+    // gated flip-flops must still see the reset, and the traffic after it
+    // starts from f = 0.
     for (int both = 0; both < 2; both++) begin
-      write_configuration(ENABLE, 32'h0018_1C20, SLICER_RESET);
+      write_configuration(ENABLE, 32'h2018_1C20, SLICER_RESET);
       traffic(64, 4);
-      read_angles(theta1, theta2, theta3);
-      check({theta1, theta2, theta3} != '0, "no update before the reset from idle");
+      read_angles(angles);
+      check(angles.theta1 != '0 && angles.theta0 != '0, $sformatf("angles %h before the reset from idle", angles));
       dsp_cycles(4 * DSP_RESET_CYCLES);
       if (both) begin
         fork
@@ -1389,7 +1528,7 @@ module xpm_tracker_tb;
         dsp_reset_pulse(DSP_RESET_CYCLES);
       end
       dsp_cycles(RELEASE_CYCLES);
-      expect_angles(16'h0, 16'h0, 16'h0, both ? "both resets from idle" : "dsp_rst_n from idle");
+      expect_angles('0, both ? "both resets from idle" : "dsp_rst_n from idle");
       if (both) write_register(CTRL, ENABLE);
       traffic(64, 4);
     end
@@ -1481,24 +1620,25 @@ module xpm_tracker_tb;
   localparam int SNAPSHOT_READS = 96;
 
   task automatic test_crossing();
-    logic [15:0] theta1, theta2, theta3;
+    angles_t     angles;
     logic [31:0] value;
     logic [47:0] matrix;
     logic [31:0] lengths [5] = '{32'h10, 32'h20, 32'h00, 32'h30, 32'h20};
     int          id, other, changes, position;
 
     reset_both();
-    write_configuration(ENABLE, 32'h0010_1010, SLICER_RESET);
+    write_configuration(ENABLE, 32'h1010_1010, SLICER_RESET);
 
     // CLEAR next to another write, at a spread of clock phases
     for (int phase = 0; phase < CLEAR_PHASES; phase++) begin
       traffic(48, 4);
-      read_angles(theta1, theta2, theta3);
-      check({theta1, theta2, theta3} != '0, $sformatf("phase %0d: no update before CLEAR", phase));
+      read_angles(angles);
+      check(angles.theta1 != '0 && angles.theta0 != '0,
+            $sformatf("phase %0d: angles %h before CLEAR", phase, angles));
       set_hclk_phase(phase * dsp_period_ps / CLEAR_PHASES);
       if (phase % 2 == 0) begin
         id = push_write(CTRL, ENABLE | CLEAR);
-        other = push_write(STEP, phase % 4 == 0 ? 32'h0010_1010 : 32'h0012_1212);
+        other = push_write(STEP, phase % 4 == 0 ? 32'h1010_1010 : 32'h1212_1212);
       end else begin
         id = push_write(SLICER, 32'h0000_0040 + 32'(phase));
         other = push_write(CTRL, ENABLE | CLEAR);
@@ -1507,17 +1647,18 @@ module xpm_tracker_tb;
       expect_okay(id, CONFIG_WAITS);
       expect_okay(other, CONFIG_WAITS);
       dsp_cycles(SETTLE_CYCLES / 2);
-      expect_angles(16'h0, 16'h0, 16'h0, $sformatf("phase %0d: CLEAR", phase));
+      expect_angles('0, $sformatf("phase %0d: CLEAR", phase));
       traffic(48, 4);
-      read_angles(theta1, theta2, theta3);
-      check({theta1, theta2, theta3} != '0, $sformatf("phase %0d: no update after CLEAR", phase));
+      read_angles(angles);
+      check(angles.theta1 != '0 && angles.theta0 != '0,
+            $sformatf("phase %0d: angles %h after CLEAR", phase, angles));
       set_hclk_phase((2 * phase + 1) * dsp_period_ps / (2 * CLEAR_PHASES));
       id = push_write(CTRL, ENABLE);
-      other = push_write(STEP, 32'h0010_1010);
+      other = push_write(STEP, 32'h1010_1010);
       void'(push_write(CTRL, ENABLE));
       wait_done(other + 1);
       dsp_cycles(SETTLE_CYCLES / 2);
-      expect_angles(theta1, theta2, theta3, $sformatf("phase %0d: writes after CLEAR", phase));
+      expect_angles(angles, $sformatf("phase %0d: writes after CLEAR", phase));
     end
 
     // CLEAR meeting sb_clear
@@ -1526,11 +1667,11 @@ module xpm_tracker_tb;
       pulse_sb_clear();
     join
     dsp_cycles(SETTLE_CYCLES / 2);
-    expect_angles(16'h0, 16'h0, 16'h0, "CLEAR with sb_clear");
+    expect_angles('0, "CLEAR with sb_clear");
 
     // Snapshots during updates at B = 4, each a state that the model passed
     // through, in order
-    write_configuration(ENABLE, 32'h0018_1C20, SLICER_RESET);
+    write_configuration(ENABLE, 32'h2018_1C20, SLICER_RESET);
     dsp_cycles(SETTLE_CYCLES / 2);
     start_model_stream(4);
     changes = 0;
@@ -1538,22 +1679,36 @@ module xpm_tracker_tb;
     for (int read = 0; read < SNAPSHOT_READS; read++) begin
       int found = -1;
       set_hclk_phase(longint'($urandom_range(int'(dsp_period_ps) - 1)));
-      read_angles(theta1, theta2, theta3);
+      read_angles(angles);
       for (int index = position; index < model.trajectory.size() && found < 0; index++)
-        if (model.trajectory[index] == {theta1, theta2, theta3}) found = index;
-      check(found >= 0, $sformatf("snapshot read %0d: angles %h %h %h are no state of the model since the last read",
-                                  read, theta1, theta2, theta3));
+        if (model.trajectory[index] == angles) found = index;
+      check(found >= 0, $sformatf("snapshot read %0d: angles %h are no state of the model since the last read",
+                                  read, angles));
       if (found > position) changes++;
       if (found >= 0) position = found;
       hclk_cycles($urandom_range(12));
+      read_register(ANGLE0, value);
+      check(value[15:0] == angles.theta0, "ANGLE0 without ANGLE1 during updates");
       read_register(ANGLE3, value);
-      check(value[15:0] == theta3, "ANGLE3 without ANGLE1 during updates");
+      check(value[15:0] == angles.theta3, "ANGLE3 without ANGLE1 during updates");
       read_register(ANGLE2, value);
-      check(value[15:0] == theta2, "ANGLE2 without ANGLE1 during updates");
+      check(value[15:0] == angles.theta2, "ANGLE2 without ANGLE1 during updates");
     end
     end_model_stream("snapshot reads");
     check(changes >= SNAPSHOT_READS / 2,
           $sformatf("angles changed in only %0d of %0d snapshot reads", changes, SNAPSHOT_READS));
+
+    // With mu0 at 0 only f moves theta0. A write with the same block length
+    // keeps f, and a change of the block length clears it.
+    check(known_frequency >= 256 || known_frequency < -256,
+          $sformatf("f is %0d after the snapshot reads, too small to show", known_frequency));
+    write_configuration(ENABLE | 32'h0000_0100, 32'h0018_1C20, SLICER_RESET);
+    traffic(48, 4);
+    check(known_frequency >= 256 || known_frequency < -256, "f lost by a write with the same block length");
+    write_register(CTRL, ENABLE | 32'h0000_0110);
+    check(known_frequency == 0, "the bench missed a change of the block length");
+    traffic(48, 8);
+    write_register(CTRL, ENABLE);
 
     // Writes with an unchanged BLOCK_LENGTH disturb no symbol
     dsp_cycles(SETTLE_CYCLES / 2);
@@ -1567,7 +1722,7 @@ module xpm_tracker_tb;
         0: write_register(CTRL, ENABLE);
         1: write_register(CTRL, 32'h0000_0000);
         2: write_register(CTRL, 32'h0000_0200);
-        3: write_register(STEP, 32'h0020_2020);
+        3: write_register(STEP, 32'h2020_2020);
         4: write_register(SLICER, 32'h0000_0030);
         5: write_register(CTRL, ENABLE | 32'h0000_0100);
         6: write_register(CTRL, CLEAR | 32'h0000_0100);
@@ -1613,7 +1768,7 @@ module xpm_tracker_tb;
 
   task automatic test_reset_random();
     logic [31:0] ctrl, step, slicer, value;
-    logic [15:0] theta1, theta2, theta3;
+    angles_t     angles;
     int          id, kind;
 
     reset_both();
@@ -1624,7 +1779,8 @@ module xpm_tracker_tb;
       int offset = iteration % RESET_OFFSETS;
       kind = iteration / RESET_OFFSETS;
 
-      // Random start state
+      // Random start state, with mu0 at 0 in the unchecked traffic so that f
+      // stays known
       step   = {8'h0, 8'($urandom_range(255, 8)), 8'($urandom_range(255, 8)), 8'($urandom_range(255, 8))};
       slicer = 32'($urandom_range(255, 16));
       write_register(STEP, step);
@@ -1636,7 +1792,7 @@ module xpm_tracker_tb;
       for (int activity = 0; activity < 4; activity++) begin
         dsp_cycles($urandom_range(40, 5));
         if ($urandom_range(1)) pulse_sb_clear();
-        read_register(12'(4 * $urandom_range(6)), value);
+        read_register(12'(4 * $urandom_range(7)), value);
       end
 
       // Configuration write and reset, offset cycles apart
@@ -1679,10 +1835,9 @@ module xpm_tracker_tb;
 
       // Recovery
       expect_configuration(ctrl, step, slicer, $sformatf("reset %0d at offset %0d", kind, offset));
-      read_angles(theta1, theta2, theta3);
+      read_angles(angles);
       if (kind != RESET_HCLK) begin
-        check({theta1, theta2, theta3} == '0, $sformatf("reset %0d at offset %0d: angles %h %h %h",
-                                                        kind, offset, theta1, theta2, theta3));
+        check(angles == '0, $sformatf("reset %0d at offset %0d: angles %h", kind, offset, angles));
         expect_register(STATUS, 32'h0, $sformatf("reset %0d at offset %0d", kind, offset));
       end
       hold_percent   = 10;

@@ -87,8 +87,11 @@ FLOORPLAN_xpm_partition  := flow/floorplan_partition.tcl flow/outline.tcl flow/c
 FLOORPLAN_xpm_tracker    := flow/floorplan_tracker.tcl flow/cell_area.tcl flow/scan_replace.tcl $(PARTITION_VIEWS)
 PDN_xpm_partition        := flow/pdn_partition.tcl
 PDN_xpm_tracker          := flow/pdn_tracker.tcl
+# The band holds the top's own cells at the partitions' 52%. With padding
+# and timing-driven growth they fill about 75% of it, and at a lower target
+# the placer spilled 11,000 of them into the channels at the die's ends.
 PLACE_DENSITY_xpm_partition := 0.62
-PLACE_DENSITY_xpm_tracker   := 0.55
+PLACE_DENSITY_xpm_tracker   := 0.80
 
 level_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" \
             BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \

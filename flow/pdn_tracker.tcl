@@ -30,32 +30,80 @@ add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
 # ============================================================================
-# M8 straps over every M6 strap
+# Top grid dimensions
 # ============================================================================
-# Each M6 strap, a partition's supply pin or a strap of the band and the
-# channels, gets an M8 strap of the same outline above it. Stacked vias join
-# them on M7 tracks two places away from the reserved ones, so that no M7
-# landing pad touches a reserved track, and M7 carries no strap.
-set m6 [$tech findLayer M6]
-set m8 [$tech findLayer M8]
-set m9 [$tech findLayer M9]
-set via67 [$tech findVia VIA67]
-set via78 [$tech findVia VIA78]
-set via89 [$tech findVia VIA89]
-set m7_tracks [[$block findTrackGrid [$tech findLayer M7]] getGridX]
-set stack_tracks {}
-for {set index 2} {$index < [llength $m7_tracks]} {incr index 8} {
-  lappend stack_tracks [lindex $m7_tracks $index]
+# M8 straps are 0.48 um wide, the widest below the kit's 0.5 um class, so
+# straps of the two rails may stand 0.04 um apart and cover nine tenths of
+# M8. M9 straps are 0.98 um wide, below the 1 um class, at that class's
+# 0.5 um spacing. They cover M9 as 2 um straps at 1 um would, with twice the
+# crossings, so a partition's pin is never more than 1.5 um from one.
+set dbu         [$block getDbUnitsPerMicron]
+set die         [$block getDieArea]
+set core        [$block getCoreArea]
+set m6          [$tech findLayer M6]
+set m8          [$tech findLayer M8]
+set m9          [$tech findLayer M9]
+set m8_width    [expr {round(0.48  * $dbu)}]
+set m8_spacing  [expr {round(0.04  * $dbu)}]
+set m9_width    [expr {round(0.98  * $dbu)}]
+set m9_spacing  [expr {round(0.5   * $dbu)}]
+set v8_cut      [expr {round(0.04  * $dbu)}]
+set v8_pitch    [expr {round(0.114 * $dbu)}]
+set v8_rows     2
+set stack_cut   [expr {round(0.032 * $dbu)}]
+set stack_pitch [expr {round(0.078 * $dbu)}]
+set enclosure   [expr {round(0.011 * $dbu)}]
+set edge_margin [expr {round(0.06  * $dbu)}]
+
+# M9 pattern, centred on the die
+set m9_pitch [expr {2 * ($m9_width + $m9_spacing)}]
+set pairs    [expr {([$die dx] - $m9_width + $m9_pitch / 2) / $m9_pitch}]
+set m9_span  [expr {(2 * $pairs - 1) * $m9_pitch / 2 + $m9_width}]
+set m9_left  [expr {[$die xMin] + ([$die dx] - $m9_span) / 2}]
+set m9_right [expr {$m9_left + $m9_span}]
+
+# Via arrays of the kit's generate rules
+proc via_array {name rule layers cut rows columns pitch bottom_enclosure top_enclosure} {
+  set tech  [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  lassign $layers bottom_layer cut_layer top_layer
+  set params [odb::dbViaParams]
+  $params setBottomLayer      [$tech findLayer $bottom_layer]
+  $params setCutLayer         [$tech findLayer $cut_layer]
+  $params setTopLayer         [$tech findLayer $top_layer]
+  $params setXCutSize         $cut
+  $params setYCutSize         $cut
+  $params setXCutSpacing      [expr {$pitch - $cut}]
+  $params setYCutSpacing      [expr {$pitch - $cut}]
+  $params setNumCutRows       $rows
+  $params setNumCutCols       $columns
+  $params setXBottomEnclosure [lindex $bottom_enclosure 0]
+  $params setYBottomEnclosure [lindex $bottom_enclosure 1]
+  $params setXTopEnclosure    [lindex $top_enclosure 0]
+  $params setYTopEnclosure    [lindex $top_enclosure 1]
+  set via [odb::dbVia_create $block $name]
+  $via setViaGenerateRule [$tech findViaGenerateRule $rule]
+  $via setViaParams $params
+  return $via
 }
 
-set m8_straps [dict create VDD {} VSS {}]
+# ============================================================================
+# M6 shapes that the top joins
+# ============================================================================
+# The partitions' supply pins and the straps of the band and the channels
+# run across the block. The short straps of the east channel join the rest
+# through M5.
+set m6_shapes {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
-  set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m6} {
-        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box getDX] > [$core dx] / 2} {
+        lappend m6_shapes [list [$box yMin] [$box yMax] $name [$box xMin] [$box xMax]]
       }
     }
   }
@@ -64,72 +112,163 @@ foreach name {VDD VSS} {
     foreach shape [[$inst findITerm $name] getGeometries] {
       lassign $shape layer rect
       if {$layer eq $m6} {
-        lappend straps [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lappend m6_shapes [list [$rect yMin] [$rect yMax] $name [$rect xMin] [$rect xMax]]
       }
     }
   }
+}
+set m6_shapes [lsort -integer -index 0 $m6_shapes]
 
-  set swire [odb::dbSWire_create $net ROUTED]
-  set stacks 0
-  foreach strap $straps {
-    lassign $strap x1 y1 x2 y2
-    odb::dbSBox_create $swire $m8 $x1 $y1 $x2 $y2 STRIPE
-    set y [expr {($y1 + $y2) / 2}]
-    foreach x $stack_tracks {
-      if {$x < $x1 + 60 || $x > $x2 - 60} continue
-      odb::dbSBox_create $swire $via67 $x $y STRIPE
-      odb::dbSBox_create $swire $via78 $x $y STRIPE
-      incr stacks
-    }
+# ============================================================================
+# M8 straps over the M6 shapes
+# ============================================================================
+# Shapes closer than the wide-wire spacing, such as a partition's VDD and
+# VSS pins 0.096 um apart, form a group whose M8 straps share the gaps
+# between them. Every strap must cover its M6 shape.
+set group_gap [expr {round(0.5 * $dbu)}]
+set groups {}
+foreach shape $m6_shapes {
+  if {[llength $groups] && [lindex $shape 0] - [lindex $groups end end 1] < $group_gap} {
+    lset groups end [concat [lindex $groups end] [list $shape]]
+  } else {
+    lappend groups [list $shape]
   }
-  dict set m8_straps $name $straps
-  puts "pdn: $name [llength $straps] M8 straps, $stacks stacked vias from M6"
+}
+
+set covers {}
+foreach group $groups {
+  set count [llength $group]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $group $index] y1 y2 name x1 x2
+    if {$index > 0} {
+      set below [lindex $group [expr {$index - 1}] 1]
+      set low [expr {($below + $y1) / 2 + $m8_spacing / 2}]
+    }
+    if {$index < $count - 1} {
+      set above [lindex $group [expr {$index + 1}] 0]
+      set high [expr {($y2 + $above) / 2 - $m8_spacing / 2}]
+    }
+    if {$count == 1} {
+      set low [expr {($y1 + $y2 - $m8_width) / 2}]
+      set high [expr {$low + $m8_width}]
+    } elseif {$index == 0} {
+      set low [expr {$high - $m8_width}]
+    } elseif {$index == $count - 1} {
+      set high [expr {$low + $m8_width}]
+    }
+    if {$low > $y1 || $high < $y2} {
+      error "pdn: no room for an M8 strap over the $name M6 shape at [expr {$y1 / double($dbu)}] um"
+    }
+    lappend covers [list $low $high $name $y1 $y2 $x1 $x2]
+  }
 }
 
 # ============================================================================
-# M9 straps and supply pins
+# M8 fill between them
 # ============================================================================
-# Vertical M9 straps, VDD and VSS alternating every 5.4 um, cross every M8
-# strap and are the block's supply pins. Each crossing of the same net gets
-# two rows of V8 cuts at the kit's 0.114 um cut pitch over their overlap.
-set dbu        [$block getDbUnitsPerMicron]
-set m9_width   [expr {round(1.6 * $dbu)}]
-set m9_pitch   [expr {round(10.8 * $dbu)}]
-set m9_offset  [expr {round(2.0 * $dbu)}]
-set cut_pitch  [expr {round(0.114 * $dbu)}]
-set core       [$block getCoreArea]
-set die        [$block getDieArea]
+# Each gap between the straps above takes as many straps as fit at the
+# spacing, evenly spread, with the rails alternating.
+set fills {}
+set previous_high [$die yMin]
+set previous_name VSS
+foreach cover [concat $covers [list [list [$die yMax] [$die yMax] VSS]]] {
+  lassign $cover low high name
+  set gap [expr {$low - $previous_high}]
+  set count [expr {($gap - $m8_spacing) / ($m8_width + $m8_spacing)}]
+  if {$count > 0} {
+    set space [expr {($gap - $count * $m8_width) / ($count + 1)}]
+    set rail $previous_name
+    for {set index 0} {$index < $count} {incr index} {
+      set rail [expr {$rail eq "VDD" ? "VSS" : "VDD"}]
+      set y [expr {$previous_high + $space + $index * ($m8_width + $space)}]
+      lappend fills [list $y [expr {$y + $m8_width}] $rail]
+    }
+  }
+  set previous_high $high
+  set previous_name $name
+}
 
-foreach name {VDD VSS} shift {0 0.5} {
+set swires [dict create]
+foreach name {VDD VSS} {
+  dict set swires $name [odb::dbSWire_create [$block findNet $name] ROUTED]
+}
+foreach strap [concat $covers $fills] {
+  lassign $strap low high name
+  odb::dbSBox_create [dict get $swires $name] $m8 $m9_left $low $m9_right $high STRIPE
+}
+puts "pdn: [llength $covers] M8 straps over M6 shapes and [llength $fills] between them"
+
+# ============================================================================
+# Stacked vias from M6 to M8
+# ============================================================================
+# Stacks stand on every eighth M7 track, two tracks from the reserved ones,
+# so that no landing pad touches a reserved track and M7 carries no strap.
+# Each is a column of V6 and V7 cuts across the M6 shape at the deck's cut
+# pitch, whose pad fills the shape's height.
+set m7_tracks [[$block findTrackGrid [$tech findLayer M7]] getGridX]
+set stack_tracks {}
+for {set index 2} {$index < [llength $m7_tracks]} {incr index 8} {
+  lappend stack_tracks [lindex $m7_tracks $index]
+}
+
+set stacks [dict create VDD 0 VSS 0]
+set stack_rows {}
+foreach cover $covers {
+  lassign $cover low high name y1 y2 x1 x2
+  set rows [expr {($y2 - $y1 - 2 * $enclosure - $stack_cut) / $stack_pitch + 1}]
+  lappend stack_rows $rows
+  set v6 [via_array stack_v6_$rows M7_M6 {M6 V6 M7} $stack_cut $rows 1 $stack_pitch \
+    [list $enclosure 0] [list 0 $enclosure]]
+  set v7 [via_array stack_v7_$rows M8_M7 {M7 V7 M8} $stack_cut $rows 1 $stack_pitch \
+    [list 0 $enclosure] [list $enclosure 0]]
+  set y [expr {($y1 + $y2) / 2}]
+  foreach x $stack_tracks {
+    if {$x < $x1 + $edge_margin || $x > $x2 - $edge_margin} continue
+    odb::dbSBox_create [dict get $swires $name] $v6 $x $y STRIPE
+    odb::dbSBox_create [dict get $swires $name] $v7 $x $y STRIPE
+    dict incr stacks $name
+  }
+}
+foreach name {VDD VSS} {
+  puts "pdn: $name [dict get $stacks $name] stacked vias from M6,\
+    [lsort -unique $stack_rows] cuts a layer"
+}
+
+# ============================================================================
+# M9 straps, V8 arrays and supply pins
+# ============================================================================
+# M9 straps alternate between the rails and are the block's supply pins.
+# Each crossing with an M8 strap of the same net gets two rows of V8 cuts
+# across the M9 strap, at the cut pitch that keeps the GDS's cuts apart.
+set v8_columns [expr {($m9_width - $v8_cut) / $v8_pitch + 1}]
+set v8 [via_array v8_${v8_rows}x$v8_columns M9_M8 {M8 V8 M9} $v8_cut $v8_rows $v8_columns \
+  $v8_pitch {0 0} {0 0}]
+
+foreach name {VDD VSS} shift {0 1} {
   set net [$block findNet $name]
-  set swire [odb::dbSWire_create $net ROUTED]
+  set swire [dict get $swires $name]
   set port [odb::dbBTerm_create $net $name]
   $port setSigType [$net getSigType]
   $port setIoType INOUT
   $net setSpecial
-  set cuts 0
-  for {set x [expr {[$core xMin] + $m9_offset + round($shift * $m9_pitch)}]} \
-      {$x + $m9_width <= [$core xMax]} {incr x $m9_pitch} {
+  set count 0
+  set arrays 0
+  set first [expr {$m9_left + $shift * $m9_pitch / 2}]
+  for {set x $first} {$x + $m9_width <= $m9_right} {incr x $m9_pitch} {
     odb::dbSBox_create $swire $m9 $x [$die yMin] [expr {$x + $m9_width}] [$die yMax] STRIPE
     set pin [odb::dbBPin_create $port]
     odb::dbBox_create $pin $m9 $x [$die yMin] [expr {$x + $m9_width}] [$die yMax]
     $pin setPlacementStatus FIRM
+    incr count
 
-    foreach strap [dict get $m8_straps $name] {
-      lassign $strap x1 y1 x2 y2
-      set low [expr {max($x, $x1) + $cut_pitch}]
-      set high [expr {min($x + $m9_width, $x2) - $cut_pitch}]
-      if {$high < $low} continue
-      set y [expr {($y1 + $y2) / 2}]
-      for {set cut_x $low} {$cut_x <= $high} {incr cut_x $cut_pitch} {
-        foreach cut_y [list [expr {$y - $cut_pitch / 2}] [expr {$y + $cut_pitch / 2}]] {
-          odb::dbSBox_create $swire $via89 $cut_x $cut_y STRIPE
-          incr cuts
-        }
-      }
+    foreach strap [concat $covers $fills] {
+      lassign $strap low high rail
+      if {$rail ne $name} continue
+      odb::dbSBox_create $swire $v8 [expr {$x + $m9_width / 2}] [expr {($low + $high) / 2}] STRIPE
+      incr arrays
     }
   }
-  puts "pdn: $name M9 straps with $cuts V8 cuts"
+  puts "pdn: $name $count M9 straps with $arrays V8 arrays of $v8_rows x $v8_columns cuts"
 }
 
 check_power_grid -net VDD

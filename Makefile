@@ -88,10 +88,12 @@ FLOORPLAN_xpm_tracker    := flow/floorplan_tracker.tcl flow/cell_area.tcl flow/s
 PDN_xpm_partition        := flow/pdn_partition.tcl
 PDN_xpm_tracker          := flow/pdn_tracker.tcl
 # The band holds the top's own cells at the partitions' 52%. With padding
-# and timing-driven growth they fill about 75% of it, and at a lower target
-# the placer spilled 11,000 of them into the channels at the die's ends.
+# and timing-driven growth they fill about two thirds of it, above the
+# partitions' target, and at 0.55 the top's global placement diverged.
+GLOBAL_PLACE_xpm_partition  := flow/global_place.tcl
+GLOBAL_PLACE_xpm_tracker    := flow/global_place_tracker.tcl
 PLACE_DENSITY_xpm_partition := 0.62
-PLACE_DENSITY_xpm_tracker   := 0.80
+PLACE_DENSITY_xpm_tracker   := 0.70
 
 level_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" \
             BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
@@ -135,12 +137,12 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
 	$(call level_env,$*) $(OPENROAD) $(PDN_$*) > $(BUILD)/$*/logs/3_pdn.log 2>&1
 
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/3_pdn.odb FORCE
-	@flow/stamp.sh $@ $< flow/global_place.tcl flow/scan_stitch.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
+	@flow/stamp.sh $@ $< $(GLOBAL_PLACE_$*) flow/scan_stitch.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
 	  -- $(PLACE_DENSITY_$*)
 
 $(BUILD)/%/4_1_global_place.odb: $(BUILD)/%/stamps/global_place
 	@echo "global placement of $*"
-	$(call level_env,$*) $(OPENROAD) flow/global_place.tcl > $(BUILD)/$*/logs/4_1_global_place.log 2>&1
+	$(call level_env,$*) $(OPENROAD) $(GLOBAL_PLACE_$*) > $(BUILD)/$*/logs/4_1_global_place.log 2>&1
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/4_1_global_place.odb FORCE
 	@flow/stamp.sh $@ $< flow/place.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc

@@ -536,31 +536,37 @@ at most 15% of full load.
 The outline follows from the cell area and the starting utilization of 52%
 in the partitions. The plan's estimate of 27,000 instances at 0.12 um2 gave
 partitions of 198 by 33.8 um. The first synthesis gave 44,207 instances and
-5,432 um2 of cells counted with their scan flip-flops, so the outline was
-derived again from that area.
+5,432 um2 of cells counted with their scan flip-flops. The carrier-phase
+loop of section 3.11 added the estimation matrix, the fourth-power detector
+and the frequency term, and the second RTL freeze synthesizes to 52,261
+instances and 6,403 um2 a partition, and to 6,383 um2 of the top's own
+cells. The outline was derived again from those areas.
 
 A partition's core area A is its cell area plus the SRAM (234 um2) over
-0.52, which is 10,896 um2. The die holds eight partitions, the band b and
+0.52, which is 12,764 um2. The die holds eight partitions, the band b and
 ten channels of width c in one column, and must be 1.6 times as tall as it
 is wide. With the partition width W close to the die width, this gives
 1.6 W^2 − (b + 6.8 c) W − 8 A = 0. The result is rounded up to whole rows of
 0.27 um and sites of 0.054 um, with one row and four sites of margin at the
-edges. The band holds the top's own cells at 52% across the partition width
-and is at least 20 um tall, and the channel width is then chosen within 4.3
-to 5 um for the aspect ratio. The outline is listed in the next table.
+edges. The band holds the top's own cells at 52% across the partition width,
+and the channel width is 4.32 um. The outline is listed in the next table.
 
 =======================================================  =================
 Item                                                     Size (um)
 =======================================================  =================
-Die                                                      258.2 x 423.4
-Partition, eight in one column                           249.6 x 44.28
-Band, between ``u_partition_3`` and ``u_partition_4``    249.6 x 25.92
+Die                                                      277.7 x 473.3
+Partition, eight in one column                           269.1 x 48.06
+Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 45.63
 Every channel, west, east, between rows and at the ends   4.32
 =======================================================  =================
 
-The die is 1.64 times as tall as it is wide, the nearest to 1.6 that the
-4.3 um minimum channel allows at this partition size. Every channel is at
-most 10 um wide. The outline is fixed at RTL freeze.
+The die is 131,448 um2 and 1.70 times as tall as it is wide. The partition's
+outline solves the equation above with the band at its least height of
+20 um, while the band of the second freeze needs 45.63 um for the top's own
+cells, which makes the die taller than 1.6 times its width. Solving with the
+band's own height would give a partition about 8 um wider and 1.5 um lower
+and a die near 1.6; that rebuild has not been run. Every channel is at most
+10 um wide. The outline is fixed at RTL freeze.
 
 8.2 Partition placement
 -----------------------
@@ -656,6 +662,17 @@ Every fourth M7 track reserved        routing blockages on those tracks before
                                       any M7 use
 ====================================  ============================================
 
+A clock trunk is every net from a clock's root to the input of the last
+buffer level, that is every tree net that drives no register or clock-gate
+clock pin. Its wire is counted on the routed database. A via stack into a
+cell pin is not trunk wire. The stack is the column of vias from the pin up
+to the trunk layers, with each via's pads on the layers between, the pads
+taken lengthened along their layer to that layer's minimum area. Any planar
+wire on another layer that these pads do not cover is trunk wire off its
+layers and counts at its full length, however short it is and however near
+a pin it lies. The rule is met when every trunk net is routed and no trunk
+wire lies off M5 and M6 in a partition or off M6 and M7 at the top.
+
 12 Test
 =======
 
@@ -677,10 +694,10 @@ ports as follows.
 =================  ==================  ===========  =================================
 Level              Ports               Clock        Flip-flops
 =================  ==================  ===========  =================================
-``xpm_partition``  ``scan_in[3:0]``    ``dsp_clk``  457 or 458 each
+``xpm_partition``  ``scan_in[3:0]``    ``dsp_clk``  537 or 538 each
 ``xpm_tracker``    ``scan_in[31:0]``   ``dsp_clk``  the partitions' chains, four each
-``xpm_tracker``    ``scan_in[34:32]``  ``dsp_clk``  549 or 550 each
-``xpm_tracker``    ``scan_in[35]``     ``hclk``     206
+``xpm_tracker``    ``scan_in[34:32]``  ``dsp_clk``  983 or 984 each
+``xpm_tracker``    ``scan_in[35]``     ``hclk``     254
 =================  ==================  ===========  =================================
 
 Because the scan flip-flop has only the inverted output, every stage inverts.

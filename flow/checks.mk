@@ -115,10 +115,51 @@ check-flat-timing: $(PARTITION_NETLIST) $(TRACKER_NETLIST)
 	if [ "$$passed" -eq 4 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL ($$passed of 4 sessions passed)"; exit 1; fi
 
 # ============================================================================
+# Clock slew
+# ============================================================================
+# Every clock-tree pin of each level's final layout, at every corner and in
+# both modes, one session each and the three corners side by side. The
+# limit is the SDC's clock-path limit and, where it sets none, the
+# clock-pin slew limit that sign-off holds ASAP7 to at TT.
+CLOCK_SLEW_PS ?= 60
+CLOCK_SLEW    := $(CHECKS)/clock_slew
+LIBS_tt       := $(TYPICAL_LIBS) $(SRAM_LIB)
+VIEW_ss       := slow
+VIEW_tt       := typical
+VIEW_ff       := fast
+
+check-clock-slew:
+	@mkdir -p $(CLOCK_SLEW)
+	@rm -f $(CLOCK_SLEW)/*.log $(CLOCK_SLEW)/*.rpt
+	@for level in xpm_partition xpm_tracker; do \
+	  db=$(PARTITION_DB); spef=$(PARTITION_SPEF); \
+	  [ $$level = xpm_tracker ] && db=$(TRACKER_DB) && spef=$(TRACKER_SPEF); \
+	  for mode in func shift; do \
+	    for corner in ss tt ff; do \
+	      case $$corner in \
+	        ss) libs="$(LIBS_ss)"; view=$(VIEW_ss);; \
+	        tt) libs="$(LIBS_tt)"; view=$(VIEW_tt);; \
+	        ff) libs="$(LIBS_ff)"; view=$(VIEW_ff);; \
+	      esac; \
+	      [ $$level = xpm_tracker ] && libs="$$libs $(PARTITION_VIEW_DIR)/xpm_partition_$$view.lib"; \
+	      LEVEL=$$level CORNER=$$corner MODE=$$mode DB=$$db SPEF=$$spef LIBERTY="$$libs" \
+	        SDC=constraints/$$level.$$mode.sdc REPORTS=$(CLOCK_SLEW) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) \
+	        timeout $(CHECK_TIMEOUT) $(OPENROAD) scripts/clock_slew.tcl \
+	        > $(CLOCK_SLEW)/$$level.$$mode.$$corner.log 2>&1 & \
+	    done; \
+	    wait; \
+	  done; \
+	done
+	@cat $(CLOCK_SLEW)/xpm_{partition,tracker}.{func,shift}.{ss,tt,ff}.log | grep -E "^(FIGURE|FAIL|clock_slew|  |CLOCK)" \
+	  | tee $(CHECKS)/clock_slew.log
+	@passed=$$(grep -c "^CLOCK SLEW .* PASS$$" $(CHECKS)/clock_slew.log || true); \
+	if [ "$$passed" -eq 12 ]; then echo "CLOCK SLEW PASS"; else echo "CLOCK SLEW FAIL ($$passed of 12 sessions passed)"; exit 1; fi
+
+# ============================================================================
 # All
 # ============================================================================
 CHECK_TARGETS := check-yield-rules check-vt-share check-four-state check-scan-shift \
-                 check-idle-ratio check-flat-timing
+                 check-idle-ratio check-flat-timing check-clock-slew
 
 .PHONY: checks $(CHECK_TARGETS)
 

@@ -40,15 +40,17 @@ if {[llength $sram_clock_pins] != 2} {
 # Tree
 # ============================================================================
 # One buffer size keeps the stages alike on the free and the gated branch.
-# BUFx12 in LVT holds the clock-pin slew under 60 ps at TT with clusters of
-# 20 sinks within 20 um.
+# Clusters of 20 sinks within 20 um left 85 leaf buffers, and the nets that
+# fed them spanned up to 87 um with 12 loads, which reached 69 ps at SS on
+# the extracted layout. Clusters of 12 within 12 um give smaller regions to
+# the last tree level, and every pin of the tree stays under 60 ps at SS.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis \
   -buf_list                     $clock_buffer \
   -root_buf                     $clock_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size         20 \
-  -sink_clustering_max_diameter 20 \
+  -sink_clustering_size         12 \
+  -sink_clustering_max_diameter 12 \
   -repair_clock_nets
 
 # ============================================================================
@@ -56,7 +58,8 @@ clock_tree_synthesis \
 # ============================================================================
 # Each SRAM clock pin loads a net like 50 flops do, so both pins get a leaf
 # buffer of their own beside them. It hangs on the net that feeds the
-# nearest leaf buffer, which keeps it at the leaves' depth and latency.
+# nearest leaf buffer, which keeps it at the leaves' depth and latency. The
+# two pins' 50 fF took a BUFx12 to 65 ps at SS, so this leaf is a BUFx16f.
 lassign [[lindex $sram_clock_pins 0] getAvgXY] found pin_x pin_y
 set nearest ""
 set nearest_distance 1e12
@@ -84,7 +87,7 @@ foreach iterm $sram_clock_pins {
   lappend load_pins [get_pins [$iterm getName]]
 }
 set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
   -location [list [expr {$pin_x / double($dbu) + 2.0}] [expr {$pin_y / double($dbu)}]] \
   -buffer_name clkbuf_sram -net_name clknet_sram
 puts "cts: SRAM clock pins on clkbuf_sram, fed from [$parent getName] beside [$nearest getName]"

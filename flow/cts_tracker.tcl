@@ -104,17 +104,28 @@ proc channel_beside {edge} {
   error "cts: no channel borders y $edge"
 }
 
-# Middle of the channel nearest the middle of the run from the north edge to
-# the band
-proc trunk_channel {port_y} {
-  set middle [expr {($port_y + $::centre_y) / 2}]
-  set best ""
+# Middles of the channels between a clock pin on the north edge and the
+# band, north to south
+proc trunk_channels {port_y} {
+  set found {}
   foreach channel $::channels {
     set y [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
-    if {$y < $::band_top} continue
-    if {$best eq "" || abs($y - $middle) < abs($best - $middle)} { set best $y }
+    if {$y > $::band_top && $y < $port_y} { lappend found $y }
   }
-  return $best
+  return [lsort -real -decreasing $found]
+}
+
+# Runs a net south through a repeater in each of the channels and returns the
+# last repeater's net. At 48.6 um between repeaters the next stage's inputs
+# see at most 27 ps at SS on the extracted layout, where one repeater for
+# the whole height left 76 ps.
+proc trunk_run {net loads x port_y name} {
+  set count 0
+  foreach y [trunk_channels $port_y] {
+    set net [output_net [clock_buffer $net $loads $x $y ${name}_[incr count]]]
+    set loads [net_loads $net]
+  }
+  return $net
 }
 
 # ============================================================================
@@ -140,10 +151,10 @@ foreach clock {dsp_clk hclk} {
 # dsp_clk trunk
 # ============================================================================
 # The trunk runs straight south from the pin on M7 to the band centre, with
-# one repeater in the channel nearest its middle, and branches there.
+# a repeater in every channel, and branches there.
 set centre_x $port_x(dsp_clk)
 set tree_net [output_net $port_buffer(dsp_clk)]
-set tree_net [output_net [clock_buffer $tree_net [net_loads $tree_net] $centre_x [trunk_channel $port_y(dsp_clk)] clk_dsp_trunk]]
+set tree_net [trunk_run $tree_net [net_loads $tree_net] $centre_x $port_y(dsp_clk) clk_dsp_trunk]
 set centre_net [output_net [clock_buffer $tree_net [net_loads $tree_net] $centre_x $centre_y clk_dsp_centre]]
 
 # ============================================================================
@@ -151,7 +162,10 @@ set centre_net [output_net [clock_buffer $tree_net [net_loads $tree_net] $centre
 # ============================================================================
 # A branch buffer at each end of the band's centre line drives a spine on
 # M7 along the partitions' clock pins, north and south alike, and each pin
-# gets a leaf buffer in the channel it faces.
+# gets a leaf buffer in the channel it faces. Each spine is a chain with a
+# repeater at every leaf but the last two, so that no stage drives more than
+# one channel pitch of wire. The nearer partitions are padded to the later
+# ones below.
 set north_pins {}
 set south_pins {}
 foreach inst $partitions {
@@ -161,6 +175,7 @@ foreach inst $partitions {
 clock_buffer $centre_net $north_pins $centre_x [expr {$band_top - 1.0}] clk_dsp_north
 clock_buffer $centre_net $south_pins $centre_x [expr {$band_bottom + 1.0}] clk_dsp_south
 
+set spines {north {} south {}}
 foreach inst $partitions {
   set pin [get_pins [$inst getName]/dsp_clk]
   lassign [[$inst findITerm dsp_clk] getAvgXY] found x y
@@ -171,7 +186,21 @@ foreach inst $partitions {
     set leaf_y [channel_beside [um [$box yMax]]]
   }
   regexp {(\d+)$} [$inst getName] -> index
-  clock_buffer [get_nets -of_objects $pin] [list $pin] [um $x] $leaf_y clk_dsp_partition_$index
+  set leaf [clock_buffer [get_nets -of_objects $pin] [list $pin] [um $x] $leaf_y clk_dsp_partition_$index]
+  set side [expr {$leaf_y > $band_top ? "north" : "south"}]
+  dict lappend spines $side [list [expr {abs($leaf_y - $centre_y)}] [um $x] $leaf_y [get_full_name $leaf]]
+}
+
+foreach side {north south} {
+  set leaves [lsort -real -index 0 [dict get $spines $side]]
+  for {set index 1} {$index < [llength $leaves] - 1} {incr index} {
+    set loads {}
+    foreach leaf [lrange $leaves $index end] {
+      lappend loads [get_pins [lindex $leaf 3]/A]
+    }
+    lassign [lindex $leaves $index] distance x y
+    clock_buffer [get_nets -of_objects [lindex $loads 0]] $loads $x $y clk_dsp_${side}_$index
+  }
 }
 
 # ============================================================================
@@ -210,7 +239,7 @@ foreach pin $hclk_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set x_sum [expr {$x_sum + $x}]
 }
-set tree_net [output_net [clock_buffer $tree_net $hclk_pins $port_x(hclk) [trunk_channel $port_y(hclk)] clk_hclk_trunk]]
+set tree_net [trunk_run $tree_net $hclk_pins $port_x(hclk) $port_y(hclk) clk_hclk_trunk]
 set hclk_net [get_full_name [output_net [clock_buffer $tree_net $hclk_pins [um [expr {$x_sum / [llength $hclk_pins]}]] $centre_y clk_hclk_band]]]
 
 settle_clock_buffers
@@ -221,14 +250,16 @@ settle_clock_buffers
 # Only the band's three leaf nets get trees. The trunk and branches above
 # them stay as built. No dummy loads are hung on leaf nets, since a buffer
 # there makes the net a trunk that the router does not keep on M6 and M7.
-set sink_cluster 20
+# Clusters of 20 sinks within 20 um gave a leaf of the matrix build's
+# registers 71 ps at SS on the extracted layout, so they hold 12 within
+# 12 um.
 clock_tree_synthesis \
   -clk_nets                     [list $free_net $gated_net $hclk_net] \
   -buf_list                     $tree_cell \
   -root_buf                     $tree_cell \
   -sink_clustering_enable \
-  -sink_clustering_size         $sink_cluster \
-  -sink_clustering_max_diameter 20 \
+  -sink_clustering_size         12 \
+  -sink_clustering_max_diameter 12 \
   -dont_use_dummy_load \
   -repair_clock_nets
 
@@ -330,6 +361,15 @@ read_built_tree_sdc
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
+
+# Every cell of the trees is fixed where it stands. The global router
+# routes again the nets of a cell that a later legalization moves, and such
+# rerouted trunk nets left the clock layers for M4 along the band.
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  if {[[$output getNet] getSigType] eq "CLOCK"} { $inst setPlacementStatus FIRM }
+}
 
 estimate_parasitics -placement
 report_stage 5_1_cts

@@ -44,8 +44,11 @@ puts "global_route: [dict size $blocked] reserved M7 tracks blocked over the die
 # nets, those that drive no register clock pin, to M6 and M7. Leaf nets
 # route as signals. Over the partitions only M7 is open, and its reserved
 # tracks are taken out of its capacity by their blockages.
+# The clock range yields where its layers run short. With M6 derated like
+# the layers below, the first route put 125 um of the band's trunk nets on
+# M4 and M5 along the band's edges, and with M6 at full capacity 5 um.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
 
 # ============================================================================
 # Route

@@ -41,10 +41,6 @@ def open_block(path):
 # ============================================================================
 # Levels
 # ============================================================================
-# A wire below the trunk layers is a pin-access stub when it lies within
-# STUB_UM of one of the net's pins. That covers the via stack down to an M1
-# pin and one short jog beside it, and nothing of a trunk's run.
-STUB_UM = 1.0
 PADDING_SITES = 1
 SIGNAL_PINS = 6
 
@@ -114,32 +110,22 @@ def tree_nets(block, clocks):
     return found
 
 
-def pin_boxes(net):
-    boxes = []
-    for iterm in net.getITerms():
-        box = iterm.getBBox()
-        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    for bterm in net.getBTerms():
-        box = bterm.getBBox()
-        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    return boxes
-
-
-def near_pin(box, pins, reach):
-    for x0, y0, x1, y1 in pins:
-        if box.xMin() >= x0 - reach and box.xMax() <= x1 + reach \
-                and box.yMin() >= y0 - reach and box.yMax() <= y1 + reach:
-            return True
-    return False
-
-
 class WireShape:
     # The iterator reuses its shape, so each one is copied as it is read.
-    def __init__(self, shape):
+    # A via keeps its pads, the metal that it puts on each layer.
+    def __init__(self, shape, point):
         self.via = shape.isVia()
         self.layer = shape.getTechLayer()
         self.tech_via = shape.getTechVia() if self.via else None
         self.box = odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+        self.pads = []
+        if self.via:
+            via = self.tech_via or shape.getVia()
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getType() == "ROUTING":
+                    self.pads.append((layer, box.xMin() + point.x(), box.yMin() + point.y(),
+                                      box.xMax() + point.x(), box.yMax() + point.y()))
 
     def isVia(self):
         return self.via
@@ -180,19 +166,53 @@ def wire_shapes(wire):
     shape = odb.dbWirePathShape()
     while paths.getNextPath(path):
         while paths.getNextShape(shape):
-            shapes.append(WireShape(shape.shape))
+            shapes.append(WireShape(shape.shape, shape.point))
     return shapes
+
+
+# A via stack into a cell pin is not trunk wire, and any planar wire on
+# another layer is. The stack's metal on a layer between its vias is the
+# vias' pads, each lengthened along the layer to the layer's minimum area.
+# A planar shape there that these pads or a clock port's own pin shapes
+# cover is part of the stack, and any other counts off the trunk layers at
+# its full length.
+def landing(layer, dbu, x0, y0, x1, y1):
+    width = min(x1 - x0, y1 - y0)
+    length = max(x1 - x0, y1 - y0)
+    area = layer.getArea() * dbu * dbu
+    extra = max(0, int(area / width) - length) // 2 + 1 if width > 0 else 0
+    if layer.getDirection() == "HORIZONTAL":
+        return (x0 - extra, y0, x1 + extra, y1)
+    return (x0, y0 - extra, x1, y1 + extra)
+
+
+def covered(box, pads):
+    horizontal = box.dx() >= box.dy()
+    low, high = (box.xMin(), box.xMax()) if horizontal else (box.yMin(), box.yMax())
+    spans = []
+    for x0, y0, x1, y1 in pads:
+        if horizontal and y0 <= box.yMin() and y1 >= box.yMax() and x1 >= low and x0 <= high:
+            spans.append((x0, x1))
+        elif not horizontal and x0 <= box.xMin() and x1 >= box.xMax() and y1 >= low and y0 <= high:
+            spans.append((y0, y1))
+    reach = low
+    for start, end in sorted(spans):
+        if start > reach:
+            return False
+        reach = max(reach, end)
+        if reach >= high:
+            return True
+    return reach >= high
 
 
 def check_trunks(level):
     block = level["block"]
     dbu = block.getDbUnitsPerMicron()
-    reach = int(STUB_UM * dbu)
     allowed = set(level["trunk_layers"])
     nets = tree_nets(block, level["clocks"])
     trunks = [net for net, drives_tree in nets.values() if drives_tree]
     on_trunk = 0
-    stubs = 0
+    stacks = 0
     off_trunk = 0
     unrouted = []
     for net in trunks:
@@ -200,35 +220,45 @@ def check_trunks(level):
         if wire is None:
             unrouted.append(net.getName())
             continue
-        pins = pin_boxes(net)
-        for shape in wire_shapes(wire):
+        shapes = wire_shapes(wire)
+        pads = {}
+        for bterm in net.getBTerms():
+            for pin in bterm.getBPins():
+                for box in pin.getBoxes():
+                    pads.setdefault(box.getTechLayer().getName(), []).append(
+                        (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for shape in shapes:
+            for layer, x0, y0, x1, y1 in shape.pads:
+                if layer.getName() not in allowed:
+                    pads.setdefault(layer.getName(), []).append(landing(layer, dbu, x0, y0, x1, y1))
+        for shape in shapes:
             if shape.isVia():
                 continue
             length = max(shape.getDX(), shape.getDY())
-            if shape.getTechLayer().getName() in allowed:
+            layer = shape.getTechLayer().getName()
+            if layer in allowed:
                 on_trunk += length
-            elif near_pin(shape.getBox(), pins, reach):
-                stubs += length
+            elif covered(shape.getBox(), pads.get(layer, [])):
+                stacks += length
             else:
                 off_trunk += length
                 if off_trunk == length:
-                    print(f"  first wire off the trunk layers: {net.getName()} on "
-                          f"{shape.getTechLayer().getName()} at "
-                          f"({shape.xMin() / dbu:.3f}, {shape.yMin() / dbu:.3f})")
+                    print(f"  first wire off the trunk layers: {net.getName()} on {layer} at "
+                          f"({shape.xMin() / dbu:.3f}, {shape.yMin() / dbu:.3f}), {length / dbu:.3f} um")
     name = level["name"]
     print(f"FIGURE {name}_trunk_nets {len(trunks)}")
     print(f"FIGURE {name}_trunk_unrouted_nets {len(unrouted)}")
     print(f"FIGURE {name}_trunk_on_layers_um {on_trunk / dbu:.1f}")
-    print(f"FIGURE {name}_trunk_stub_um {stubs / dbu:.1f}")
+    print(f"FIGURE {name}_trunk_via_stack_um {stacks / dbu:.1f}")
     print(f"FIGURE {name}_trunk_off_layers_um {off_trunk / dbu:.1f}")
     if unrouted:
         print(f"  unrouted trunk nets, for example {', '.join(sorted(unrouted)[:4])}")
-    if trunks and not unrouted and on_trunk + stubs + off_trunk == 0:
+    if trunks and not unrouted and on_trunk + stacks + off_trunk == 0:
         print("  FAIL no wire was read on the routed trunk nets")
     met = bool(trunks) and not unrouted and off_trunk == 0 and on_trunk > 0
     rule(name, f"clock trunks on {'-'.join(level['trunk_layers'])}",
          met, f"{len(trunks)} trunk nets, {len(unrouted)} unrouted, "
-         f"{off_trunk / dbu:.1f} um off the layers, {stubs / dbu:.1f} um of stubs")
+         f"{off_trunk / dbu:.1f} um off the layers, {stacks / dbu:.1f} um in via stacks")
 
 
 # ============================================================================

@@ -626,7 +626,8 @@ At SS 100 C an SLVT inverter leaks about six times an LVT one and forty
 times an RVT one, so leakage sets most of the idle power. The flow maps with
 LVT first, which also gives the flip-flops and clock buffers, and uses SLVT
 only where timing needs it (at most 32% of cells). After routing, cells with
-slack move to RVT.
+slack are not moved to RVT in this revision, so leakage is that of the
+flow's LVT and SLVT mapping.
 
 The idle ratio is the standard-cell power with ``sym_in_valid`` low, AHB-Lite
 idle and both clocks running, over the power of the sustained workload, both
@@ -637,12 +638,68 @@ The static IR-drop limit of 3% per rail is shared out as 1% in the partition
 and 2% at the top, with 3 mW assumed for each SRAM. Partitions carry M1 and
 M2 rails, M5 and M6 straps, dense M5 straps over each SRAM's supply stripes,
 and supply pins on M6. The band and the channels carry the same lower grid.
-The top's grid is on M8 and M9, with M8 straps over the M6 straps of the
-partitions and the band, joined by stacked vias whose M7 pads avoid the
-reserved tracks. The top is fed at bump sites on M9 at a 50 um pitch. The
-sites form one array centred on the die, with a column every 25 um and a
-row every 50 um, and the columns alternate between ``VDD`` and ``VSS``, so
-each rail has a 16 um bump every 50 um in both directions.
+The top is fed at bump sites on M9 at a 50 um pitch. The sites form one
+array centred on the die, with a column every 25 um and a row every 50 um,
+and the columns alternate between ``VDD`` and ``VSS``, so each rail has a
+16 um bump every 50 um in both directions.
+
+10.1 Top power grid
+-------------------
+
+The top's grid on M8 and M9 is sized for the full load at SS. It was
+derived from the routed top of the first RTL freeze, which drew 169.1 mW on
+the workload, so each rail carried 268.5 mA at 0.63 V: 32.6 mA into each
+partition and 7.4 mA into the cells of the band and the channels. Each rail
+has 45 bumps, 5.97 mA a bump on average. The top's share of the static drop
+is 2% of 0.63 V, which is 12.6 mV. Resistances are those of the extraction
+rules that the static analysis uses, 0.38 ohm/sq on M6, 0.401 ohm/sq on M8
+and M9, 8.2 ohm a cut in V6 and V7 and 6.3 ohm a cut in V8.
+
+The static analysis draws each partition's current at one node on each of
+its supply pins, at the partition's centre, which is the centre line of the
+die. The current therefore crosses M8 from the bump columns to that line.
+The nearest column of each rail lies 12.5 um from it (``VDD`` to the west,
+``VSS`` to the east) and the next 37.5 um away on the other side, so the
+nearest column feeds three quarters of the load. That is 22 mA a bump, and
+0.55 mA for each micrometre of the partitions' height.
+
+This lateral flow sets M8. Its drop is 0.55 mA/um times 12.5 um times the
+rail's sheet resistance across M8, so the 6 mV given to it allow at most
+0.87 ohm/sq, the partitions' M6 pins included. At 0.401 ohm/sq that takes
+41% of M8 for each rail. Straps of 0.48 um, the widest whose spacing stays
+at 0.04 um, lie 0.04 um apart with the rails alternating and give each rail
+44%. Every M6 pin of the partitions, the band and the channels lies under a
+strap of its own rail. The grid of the first freeze had one 0.288 um strap a
+rail every 5.4 um (5% of M8), whose lateral drop alone came to 25 mV.
+
+M9 takes each bump's current along its column. Straps of 0.98 um at 0.5 um
+spacing give each rail a strap every 2.96 um and 33% of M9. They put five or
+six straps of the rail under every 16 um bump, which keeps the spreading
+from the bump under 1 mV, and a crossing within 1.48 um of every point of a
+pin. Every crossing of an M9 strap with an M8 strap of its own rail has two
+rows of nine V8 cuts at a 0.114 um pitch. A stack from M6 to M8 stands on
+every eighth M7 track (0.512 um apart), two tracks from the reserved ones,
+with four V6 and four V7 cuts at a 0.078 um pitch across the 0.288 um pin.
+Its M7 pad is 0.032 um by 0.288 um, so M7 carries no strap and no shape on
+a reserved track.
+
+The following table gives the drawn grid and the drop that each part of the
+path takes at the worst partition pin.
+
+=====================  ==========================  =====================  =======================  =======  ========
+Part                   Drawn                       Resistance             Current                  Budget   Estimate
+=====================  ==========================  =====================  =======================  =======  ========
+M9, bump to M8         0.98 um, 0.5 um apart       1.21 ohm/sq            22 mA a bump             1.0 mV   0.7 mV
+M8, column to centre   0.48 um, 0.04 um apart      0.80 ohm/sq with pins  0.55 mA/um over 12.5 um  6.0 mV   5.5 mV
+V8 and M8 to the node  2 x 9 cuts, 0.114 um pitch  0.35 ohm an array      1.8 mA at the nearest    1.5 mV   1.2 mV
+Stacks and M6 pin      4 + 4 cuts, every 0.512 um  4.1 ohm a stack        4.1 mA a node            3.5 mV   3.1 mV
+Margin                                                                                             0.6 mV
+Total                                                                                              12.6 mV  10.5 mV
+=====================  ==========================  =====================  =======================  =======  ========
+
+The estimate is 1.67% of the supply at the first freeze's load. The second
+freeze draws more, and its drop is stated in the README with the run that
+measured it.
 
 11 Manufacturability rules
 ==========================

@@ -32,6 +32,10 @@ foreach corner $corners {
 }
 read_built_tree_sdc
 
+# Sign-off times no scan-enable pin, so the swaps are chosen with
+# scan_enable at 0, and hold is read with it free again.
+set_case_analysis 0 [get_ports scan_enable]
+
 proc slvt_share {} {
   set cells 0
   set slvt 0
@@ -86,8 +90,10 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$done == 0} break
 }
 
+set worst_setup [sta::worst_slack -max]
+unset_case_analysis [get_ports scan_enable]
 puts [format "eco: %d cells swapped, worst setup %.1f ps, worst hold %.1f ps, SLVT share %.1f%%" \
-  $swapped [sta::worst_slack -max] [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
+  $swapped $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
 report_stage 5_4_eco
 if {[sta::worst_slack -min] < 0} {
   error "eco: the swaps leave a hold miss"

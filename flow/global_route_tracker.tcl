@@ -78,8 +78,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_design.rpt
 
+# Sign-off times no scan-enable pin (scan_enable is 0 in func and 1 in
+# shift), but the flow's SDC frees it, and its max-delay paths into the hclk
+# flops held the clock-tree stage's repair at -69 ps on 554 endpoints while
+# the band's own paths went unrepaired. Setup is repaired with scan_enable
+# at 0, and hold with it free.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin 5 -verbose
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_timing.rpt

@@ -48,10 +48,11 @@ with the clock running. ``hresetn`` must be released synchronously to
 4 Power
 =======
 
-The supply pins of the top are vertical M9 straps, VDD and VSS alternating
-every 5.4 um. The integration grid is assumed to feed them at bump sites on
-M9 at a 50 um pitch. Every fourth M7 track over the block is left free for
-the DSP's subcarrier buses, and M7 carries no supply strap of this block.
+The supply pins of the top are vertical M9 straps of 0.98 um, with VDD and
+VSS alternating every 1.48 um. The integration grid is assumed to feed them
+at bump sites on M9 at a 50 um pitch, in the array of the specification's
+power section. Every fourth M7 track over the block is left free for the
+DSP's subcarrier buses, and M7 carries no supply strap of this block.
 The partitions' supply pins are their M6 straps, reached from M8 by stacked
 vias. Each SRAM is counted at 3 mW.
 

@@ -131,7 +131,8 @@ proc check_layers {level block signal_top supply_layer} {
 }
 
 # The port that drives a net, through any number of buffers, since repair
-# builds trees from the ports.
+# builds trees from the ports. The kit's buffers are BUF and, for the hold
+# and port buffers that repair also picks, HB.
 proc port_behind {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach port [$net getBTerms] {
@@ -141,7 +142,9 @@ proc port_behind {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
   return ""

@@ -43,9 +43,14 @@ set band_height [expr {ceil($band_height / $row_height) * $row_height}]
 set channel [expr {($aspect * $partition_width - 8 * $partition_height - $band_height) / (10 - 2 * $aspect)}]
 set channel [expr {min(max($channel, 4.3), 5.0)}]
 set channel_y [expr {round($channel / $row_height) * $row_height}]
-set channel_x [expr {round($channel / $site_width) * $site_width}]
-set die_width  [expr {$partition_width + 2 * $channel_x}]
 set die_height [expr {8 * $partition_height + $band_height + 10 * $channel_y}]
+
+# The partition's outline assumes the band at its least height. A taller
+# band leaves the die too tall for its width, so the west and east channels
+# widen toward the aspect ratio, up to the 10 um that a channel may have.
+set channel_x [expr {min(max(($die_height / $aspect - $partition_width) / 2, $channel), 10.0)}]
+set channel_x [expr {floor($channel_x / $site_width) * $site_width}]
+set die_width [expr {$partition_width + 2 * $channel_x}]
 
 puts [format "outline: partition %.3f x %.3f um, channels %.3f (x) %.3f (y) um" \
   $partition_width $partition_height $channel_x $channel_y]

@@ -27,6 +27,7 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 024    2026-12-25  1388b48  xpm_partition  sign-off   +10.9   0.0      +5.5    0         0      5,907.5    49,544
 025    2026-12-25  4c528bb  xpm_tracker    sign-off   +5.1    0.0      +7.3    0         0      3,867.6    36,111
 026    2026-12-25  4d6f9e4  xpm_tracker    sign-off   +1.0    0.0      +5.8    0         0      3,870.1    36,121
+028    2026-12-25  89bd461  xpm_partition  sign-off   +11.2   0.0      +6.4    0         0      7,182.3    60,840
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and

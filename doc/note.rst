@@ -14,7 +14,9 @@ partition's input register to both coefficient copies holding the matrix
 estimated from that block, against the limit of 24. The input to output
 latency is B + 24 cycles, which is 40 cycles for blocks of 16 against the
 limit of 48. Both figures were measured at the ports by the testbench's
-workload run (``+test=workload``). The loop latency is the one candidate of
+workload run (``+test=workload``) in the sign-off runs 028 and 029, with a
+workload that carries a carrier phase of 30 degrees, 0.2 MHz of offset and
+30 kHz of linewidth. The loop latency is the one candidate of
 the reference model, run at loop latencies of 18 to 24, whose outputs match
 the design's on every cycle.
 
@@ -23,21 +25,22 @@ the design's on every cycle.
 
 With ``sym_in_valid`` low, AHB-Lite idle and both clocks running, the root
 clock gates of the partitions and of the band close once the pipeline has
-drained, and the SRAMs see no clock edge. The ratio of idle to full-load
-standard-cell power at SS was 11.7% against the limit of 15% (14.8 mW over
-127.3 mW) in run 003. That run read placed netlists without clock trees or
-parasitics, so the figure is an estimate. The ratio of the final netlists has
-not been measured yet.
+drained, and the SRAMs see no clock edge. On the final netlists of runs 028
+and 029, with their extracted parasitics, the ratio of idle to full-load
+standard-cell power at SS is 12.40% (24.86 mW over 200.45 mW) against the
+limit of 15% (idle ratio of ``make checks``).
 
 3 Clock trunks
 ==============
 
-In the partition, the tree below the root gate is built of BUFx12 in LVT.
-The trunk nets, from the clock pin to the nets that feed the leaf buffers,
-are routed with the global router's clock layer range of M5 and M6. The
-routed partition of run 007 has 1,404 um of trunk wire on M5 and M6, 124 um
-of pin stubs and 73.9 um on M2 to M4 away from pins (run 020), so the rule
-is not met yet. The cause is that the router's range binds only clock nets
-that drive no register pin. At the top, the trunks are to run on M6 and M7
-from the north pins to the band centre and branch there, and the top's
-routed trunks have not been reported yet.
+Each partition's tree below its root gate is built of BUFx12 in LVT, with
+leaf clusters of 12 sinks within 12 um. The top's trunks run from the north
+pins straight south on M7 with a repeater in every channel they cross, to a
+branch at the band's centre, and spines along the partitions' clock pins.
+The trunk nets are held to M5 and M6 in the partition and to M6 and M7 at
+the top by the global router's clock layer range. On the routed databases
+of runs 028 and 029 the partition has 1,986 um of trunk wire on its layers
+and 77.5 um off them, and the top 2,412 um on and 432.1 um off, in short
+jogs on M2 to M5 beside the buffers' pins (``make checks``). The rule is
+therefore not met at either level. Insertion delay at SS is 270 to 300 ps
+in the partition and reaches about 620 ps at the band's registers.

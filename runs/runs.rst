@@ -28,6 +28,7 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 025    2026-12-25  4c528bb  xpm_tracker    sign-off   +5.1    0.0      +7.3    0         0      3,867.6    36,111
 026    2026-12-25  4d6f9e4  xpm_tracker    sign-off   +1.0    0.0      +5.8    0         0      3,870.1    36,121
 028    2026-12-25  89bd461  xpm_partition  sign-off   +11.2   0.0      +6.4    0         0      7,182.3    60,840
+029    2026-12-25  270ba64  xpm_tracker    sign-off   -74.7   -1357.0  +3.9    0         0      7,055.5    61,000
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and

@@ -18,23 +18,23 @@ xpm_partition,setup_slack_ns,0.011243
 xpm_partition,synth_cells,52261
 xpm_partition,timed_endpoints,9024
 xpm_partition,wire_length_um,230509
-xpm_tracker,bench_idle_end_ns,1673.1
-xpm_tracker,bench_idle_start_ns,262.54
+xpm_tracker,bench_idle_end_ns,1674.98
+xpm_tracker,bench_idle_start_ns,264.422
 xpm_tracker,bench_io_latency_cycles,40
 xpm_tracker,bench_loop_latency_cycles,21
 xpm_tracker,bench_symbols_per_cycle,16
-xpm_tracker,bench_traffic_end_ns,1676.86
-xpm_tracker,bench_traffic_start_ns,262.54
-xpm_tracker,cell_area_um2,3665.43
-xpm_tracker,core_area_um2,109001
-xpm_tracker,die_area_um2,109323
-xpm_tracker,excepted_endpoints,600
+xpm_tracker,bench_traffic_end_ns,1678.74
+xpm_tracker,bench_traffic_start_ns,264.422
+xpm_tracker,cell_area_um2,6818.37
+xpm_tracker,core_area_um2,131094
+xpm_tracker,die_area_um2,131449
+xpm_tracker,excepted_endpoints,696
 xpm_tracker,exceptions,16
-xpm_tracker,hold_slack_ns,0.005638
+xpm_tracker,hold_slack_ns,0.003854
 xpm_tracker,max_delays_ns,0.941
 xpm_tracker,period_ns,0.941
-xpm_tracker,power_mw,169.149
-xpm_tracker,setup_slack_ns,0.00103
-xpm_tracker,synth_cells,25837
-xpm_tracker,timed_endpoints,10642
-xpm_tracker,wire_length_um,269004
+xpm_tracker,power_mw,8.95246
+xpm_tracker,setup_slack_ns,-0.074677
+xpm_tracker,synth_cells,49599
+xpm_tracker,timed_endpoints,17578
+xpm_tracker,wire_length_um,432500

@@ -554,19 +554,23 @@ and the channel width is 4.32 um. The outline is listed in the next table.
 =======================================================  =================
 Item                                                     Size (um)
 =======================================================  =================
-Die                                                      277.7 x 473.3
+Die                                                      289.1 x 473.3
 Partition, eight in one column                           269.1 x 48.06
 Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 45.63
-Every channel, west, east, between rows and at the ends   4.32
+West and east channels                                   9.99
+Channels between rows and at the ends                    4.32
 =======================================================  =================
 
-The die is 131,448 um2 and 1.70 times as tall as it is wide. The partition's
-outline solves the equation above with the band at its least height of
-20 um, while the band of the second freeze needs 45.63 um for the top's own
-cells, which makes the die taller than 1.6 times its width. Solving with the
-band's own height would give a partition about 8 um wider and 1.5 um lower
-and a die near 1.6; that rebuild has not been run. Every channel is at most
-10 um wide. The outline is fixed at RTL freeze.
+The partition's outline solves the equation above with the band at its
+least height of 20 um, while the band of the second freeze needs 45.63 um
+for the top's own cells. The die would then be 1.70 times as tall as it is
+wide, so the top's floorplan widens the west and east channels toward 1.6,
+up to the 10 um that a channel may have. The die is 136,816 um2 and 1.637
+times as tall as it is wide. The routed top of run 029 was built before the
+channels were widened (277.7 x 473.3 um, 131,448 um2). Solving the
+partition's outline with the band's own height would give a partition
+about 8 um wider and 1.5 um lower and a die near 1.6 with 4.32 um channels;
+that rebuild has not been run. The outline is fixed at RTL freeze.
 
 8.2 Partition placement
 -----------------------

@@ -36,11 +36,14 @@ The RTL is frozen again at commit 3d51400, the last commit that changed
 `rtl/`. The first freeze (commit 14016a0) had a decision-directed loop that
 diverged on any input with a common carrier phase (DR-10 in the design
 review), so the estimation path was changed (specification, carrier phase).
-At the 52% starting utilization of the partition, the floorplan of the
-second freeze gives a die of 277.722 um by 473.31 um, 131,448 um2, 1.70
-times as tall as it is wide (specification, floorplan). That is larger than
-the goal on `die_area_um2` (109,330 um2, the first freeze's outline), which
-is listed in `signoff/pending`.
+At the 52% starting utilization of the partition, the routed top of run
+029 is 277.722 um by 473.31 um, 131,448 um2, 1.70 times as tall as it is
+wide. The floorplan now widens the west and east channels to 9.99 um, which
+gives 289.062 um by 473.31 um, 136,816 um2 and an aspect of 1.637
+(specification, floorplan); that floorplan passes the floorplan check in CI
+and has not been routed. Both are larger than the goal on `die_area_um2`
+(109,330 um2, the first freeze's outline), which is listed in
+`signoff/pending`.
 
 The next table compares the targets of the specification with what was
 measured. Slack and power rest on the SRAM's typical-only view and are

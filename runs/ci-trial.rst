@@ -68,3 +68,28 @@ machine:
 
 A fourth run, on a fresh clone of commit c909b30 with the machine otherwise
 idle, passed the same ten steps in 19 minutes.
+
+On the second RTL freeze, a fresh clone of commit ed08955 passed ten of its
+eleven steps (the carrier-phase test is new) while a top route and a
+sign-off run shared the machine, and failed the floorplan check on the
+die's aspect of 1.704:
+
+.. code-block:: text
+
+   pass carrier-phase (17 s)
+   pass flow-partition (477 s)
+   pass place (1407 s)
+   FAIL floorplan (8 s)
+     FAIL xpm_tracker: die aspect 1.704, not 1.6
+   pass early-tracker (52 s)
+   pass function-xpm_tracker
+   pass function-xpm_partition
+   10 passed, 1 failed
+
+With the west and east channels widened (commit adab6d7), the same clone's
+placement and floorplan check read aspect 1.637. That placement also put an
+HB3xp67 port buffer on ``scan_enable``, which the check did not follow, and
+it was taught to (commit 820efb0), after which the check passed and its
+bad-input case still failed every target. A whole CI run of commit 2ab9c54
+on a fresh clone had passed its first six steps when this record was
+written; its later steps were not seen.

@@ -107,7 +107,9 @@ Closed:
 - Clock trees: leaf clusters of 12 within 12 um, trunks repeated in every
   channel; a project check (`make checks`) reads the slew at every clock-tree
   pin at each corner and mode and fails over 60 ps.
-- CI (`make ci`) passes on a fresh clone.
+- CI (`make ci`): each of its steps passed on a fresh clone of the second
+  freeze, the floorplan check after its fix; a whole run of the final
+  commit was not seen to its end (runs/ci-trial.rst).
 
 Open (the misses of sign-off and of the project's checks stand in
 `signoff/pending`):

@@ -144,7 +144,9 @@ partition's 0.53% the worst pin sees 1.22% of the 3% a rail.
 
 The ``levels`` failure is one of process: the partition's run 028 wrote to
 a folder outside ``build/signoff``, where the top's run looks for it. A run
-of ``signoff/xpm_partition.toml`` into that folder was started afterwards.
+of ``signoff/xpm_partition.toml`` into that folder afterwards gave
+``SIGNOFF PASS xpm_partition: 28 passed``, with the record of run 028
+compared and met.
 Not done in this run: a rebuild with the widened channels, an ECO on the
 routed top for the slew and setup misses, and ``make signoff`` from a clean
 checkout.

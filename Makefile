@@ -95,7 +95,13 @@ GLOBAL_PLACE_xpm_tracker    := flow/global_place_tracker.tcl
 PLACE_DENSITY_xpm_partition := 0.62
 PLACE_DENSITY_xpm_tracker   := 0.70
 
+# Booth multipliers at the top, whose turn products and angle steps are its
+# longest paths; the partition's multipliers keep the stock map.
+SYNTH_BOOTH_xpm_partition   := 0
+SYNTH_BOOTH_xpm_tracker     := 1
+
 level_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" \
+            SYNTH_BOOTH=$(SYNTH_BOOTH_$(1)) \
             BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
             MACRO_LIBS="$(MACRO_LIBS_$(1))" SDC_FUNC=constraints/$(1).func.sdc \
             SDC_SHIFT=constraints/$(1).shift.sdc PLACE_DENSITY=$(PLACE_DENSITY_$(1))
@@ -114,7 +120,8 @@ FORCE:
 $(BUILD)/%/stamps/synth: FORCE
 	@mkdir -p $(call LEVEL_DIRS,$*)
 	@flow/stamp.sh $@ $(RTL_$*) flow/synth.tcl $(SRAM_LIB) \
-	  -- $(VT_LIST) $(DONT_USE) $(BLACKBOXES_$*) $(CLOCK_PERIOD_PS) $(KEEP_SIZE)
+	  -- $(VT_LIST) $(DONT_USE) $(BLACKBOXES_$*) $(CLOCK_PERIOD_PS) $(KEEP_SIZE) \
+	  $(if $(filter 1,$(SYNTH_BOOTH_$*)),booth)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
 	@echo "synthesis of $*"

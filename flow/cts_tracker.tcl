@@ -62,7 +62,8 @@ proc clock_buffer {net loads x y name} {
 proc settle_clock_buffers {} {
   detailed_placement
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(dsp|hclk)_} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[regexp {^clk_(dsp|hclk)_} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]
+        || [lsearch -exact $::port_buffer_names [$inst getName]] >= 0} {
       $inst setPlacementStatus FIRM
     }
   }
@@ -145,6 +146,22 @@ foreach clock {dsp_clk hclk} {
   set port_x($clock) [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set port_y($clock) [um [$box yMin]]
   puts "cts: $clock root [get_full_name $port_buffer($clock)] at [format %.3f $port_x($clock)]"
+}
+
+# Each port buffer stands just inside the die below its pin, so that the
+# port's net is a stub. Placed where global placement left it, hclk's buffer
+# was reached by a net of 17 fF, into which repair then put a buffer whose
+# input read 87.5 ps at SS on the extracted top (run 029).
+set port_buffer_names {}
+set dbu [$block getDbUnitsPerMicron]
+foreach clock {dsp_clk hclk} {
+  set db_inst [sta::sta_to_db_inst $port_buffer($clock)]
+  set width [[$db_inst getMaster] getWidth]
+  set height [[$db_inst getMaster] getHeight]
+  $db_inst setPlacementStatus PLACED
+  $db_inst setLocation [expr {round($port_x($clock) * $dbu) - $width / 2}] \
+    [expr {round($port_y($clock) * $dbu) - 2 * $height}]
+  lappend port_buffer_names [$db_inst getName]
 }
 
 # ============================================================================
@@ -358,7 +375,13 @@ report_stage 5_1_cts_tree
 # ============================================================================
 read_built_tree_sdc
 
-repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -verbose
+# Setup is repaired with scan_enable at 0, as sign-off times mode func (see
+# the global-route stage), with 20 ps to spare for the extracted route, and
+# hold with scan_enable free.
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin 20 -verbose
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 

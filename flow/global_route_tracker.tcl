@@ -73,7 +73,14 @@ report_stage 5_2_grt_initial
 # the band's received-data registers, against Liberty's 320 ps, where this
 # stage had it under the limit. Slew and load are repaired with 20% to
 # spare.
+# The clock ports' nets are stubs to their port buffers and take no buffer.
+set port_nets {}
+foreach clock {dsp_clk hclk} {
+  lappend port_nets [get_nets [[[$block findBTerm $clock] getNet] getName]]
+}
+set_dont_touch $port_nets
 repair_design -slew_margin 20 -cap_margin 20
+unset_dont_touch $port_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_design.rpt
@@ -82,10 +89,12 @@ global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestio
 # shift), but the flow's SDC frees it, and its max-delay paths into the hclk
 # flops held the clock-tree stage's repair at -69 ps on 554 endpoints while
 # the band's own paths went unrepaired. Setup is repaired with scan_enable
-# at 0, and hold with it free.
+# at 0, and hold with it free. The band's paths lost 67 ps from this stage's
+# estimate to the extracted route in run 029, so setup keeps 20 ps here and
+# the routed database gets its own repair (ECO stage).
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_enable]
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 20 -verbose
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental

@@ -3,6 +3,9 @@
 # stamp.sh  Rewrite a stage stamp when its inputs' content changes
 # ============================================================================
 # Usage: stamp.sh STAMP FILE... [-- TEXT...]
+#
+# The digest covers each input's file name and content, not its folder, so
+# that a build folder moved or named by another path keeps its stamps.
 
 set -eu
 stamp=$1
@@ -14,7 +17,7 @@ digest=$(
       echo "stamp.sh: missing input $1" >&2
       exit 1
     fi
-    printf '%s ' "$1"
+    printf '%s ' "$(basename "$1")"
     sha256sum < "$1"
     shift
   done

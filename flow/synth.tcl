@@ -26,6 +26,11 @@ setattr -unset init
 
 hierarchy -check -top $top
 
+# Registers named *_copy_* are deliberate copies that cut a fan-out (the
+# matrix build's alpha and beta, one copy for each pair of turns). Synthesis
+# would merge equal registers back into one, so they are kept.
+setattr -set keep 1 w:*_copy_* %ci1:+\[Q\] w:* %d
+
 # Unpacked arrays are mapped to registers before synthesis, which would
 # otherwise merge an array's writes into one wide word named after element 0
 # (cosine_base[0][44]). Each element then keeps its RTL name
@@ -51,8 +56,16 @@ foreach module [tee -q -s result.string select -list-mod =A:blackbox] {
 }
 keep_hierarchy -min_cost $::env(KEEP_SIZE)
 
+# SYNTH_BOOTH = 1 maps the level's multipliers to radix-4 Booth encoding
+# with a carry-save tree, which is shallower than the array that the stock
+# map builds (the top's 11 x 11 turn products: 734 ps against 792 ps of
+# logic at SS before placement).
+set booth {}
+if {[info exists ::env(SYNTH_BOOTH)] && $::env(SYNTH_BOOTH)} {
+  set booth -booth
+}
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -run coarse:fine -noabc -extra-map $kogge_stone
+synth -top $top -flatten -run coarse:fine -noabc -extra-map $kogge_stone {*}$booth
 synth -top $top -run fine: -noabc -extra-map $kogge_stone
 
 chformal -remove

@@ -60,6 +60,22 @@ module xpm_matrix_build
   logic signed [PRODUCT_WIDTH-1:0] sine2_sine3;
   logic signed [PRODUCT_WIDTH-1:0] cosine2_sine3;
   logic signed [PRODUCT_WIDTH-1:0] sine2_cosine3;
+  // alpha and beta are registered once for each pair of turns (a and b,
+  // p and q, u and v), so that each copy drives two multipliers rather than
+  // six. The copies are equal; synthesis keeps them apart (registers named
+  // *_copy_*).
+  logic signed [COEFF_WIDTH-1:0]   alpha_real_copy_ab;
+  logic signed [COEFF_WIDTH-1:0]   alpha_imaginary_copy_ab;
+  logic signed [COEFF_WIDTH-1:0]   beta_real_copy_ab;
+  logic signed [COEFF_WIDTH-1:0]   beta_imaginary_copy_ab;
+  logic signed [COEFF_WIDTH-1:0]   alpha_real_copy_pq;
+  logic signed [COEFF_WIDTH-1:0]   alpha_imaginary_copy_pq;
+  logic signed [COEFF_WIDTH-1:0]   beta_real_copy_pq;
+  logic signed [COEFF_WIDTH-1:0]   beta_imaginary_copy_pq;
+  logic signed [COEFF_WIDTH-1:0]   alpha_real_copy_uv;
+  logic signed [COEFF_WIDTH-1:0]   alpha_imaginary_copy_uv;
+  logic signed [COEFF_WIDTH-1:0]   beta_real_copy_uv;
+  logic signed [COEFF_WIDTH-1:0]   beta_imaginary_copy_uv;
   logic signed [COEFF_WIDTH-1:0]   alpha_real;
   logic signed [COEFF_WIDTH-1:0]   alpha_imaginary;
   logic signed [COEFF_WIDTH-1:0]   beta_real;
@@ -84,11 +100,24 @@ module xpm_matrix_build
   assign sine2_cosine3   = PRODUCT_WIDTH'(sine2) * PRODUCT_WIDTH'(cosine3);
 
   // Negated before rounding, as rnd10 rounds half up
+  assign alpha_real      = COEFF_WIDTH'((cosine2_cosine3 + HALF) >>> 10);
+  assign alpha_imaginary = COEFF_WIDTH'((HALF - sine2_sine3) >>> 10);
+  assign beta_real       = COEFF_WIDTH'((HALF - cosine2_sine3) >>> 10);
+  assign beta_imaginary  = COEFF_WIDTH'((HALF - sine2_cosine3) >>> 10);
+
   always_ff @(posedge clk) begin
-    alpha_real                     <= COEFF_WIDTH'((cosine2_cosine3 + HALF) >>> 10);
-    alpha_imaginary                <= COEFF_WIDTH'((HALF - sine2_sine3) >>> 10);
-    beta_real                      <= COEFF_WIDTH'((HALF - cosine2_sine3) >>> 10);
-    beta_imaginary                 <= COEFF_WIDTH'((HALF - sine2_cosine3) >>> 10);
+    alpha_real_copy_ab             <= alpha_real;
+    alpha_imaginary_copy_ab        <= alpha_imaginary;
+    beta_real_copy_ab              <= beta_real;
+    beta_imaginary_copy_ab         <= beta_imaginary;
+    alpha_real_copy_pq             <= alpha_real;
+    alpha_imaginary_copy_pq        <= alpha_imaginary;
+    beta_real_copy_pq              <= beta_real;
+    beta_imaginary_copy_pq         <= beta_imaginary;
+    alpha_real_copy_uv             <= alpha_real;
+    alpha_imaginary_copy_uv        <= alpha_imaginary;
+    beta_real_copy_uv              <= beta_real;
+    beta_imaginary_copy_uv         <= beta_imaginary;
     cosine1_late                   <= cosine1;
     sine1_late                     <= sine1;
     negated_cosine1_late           <= negated_cosine1;
@@ -145,33 +174,33 @@ module xpm_matrix_build
   logic                            product_valid;
 
   always_ff @(posedge clk) begin
-    cosine_alpha_real      <= PRODUCT_WIDTH'(cosine1_late) * PRODUCT_WIDTH'(alpha_real);
-    sine_alpha_imaginary   <= PRODUCT_WIDTH'(sine1_late) * PRODUCT_WIDTH'(alpha_imaginary);
-    cosine_alpha_imaginary <= PRODUCT_WIDTH'(cosine1_late) * PRODUCT_WIDTH'(alpha_imaginary);
-    sine_alpha_real        <= PRODUCT_WIDTH'(sine1_late) * PRODUCT_WIDTH'(alpha_real);
-    cosine_beta_real       <= PRODUCT_WIDTH'(negated_cosine1_late) * PRODUCT_WIDTH'(beta_real);
-    sine_beta_imaginary    <= PRODUCT_WIDTH'(negated_sine1_late) * PRODUCT_WIDTH'(beta_imaginary);
-    cosine_beta_imaginary  <= PRODUCT_WIDTH'(negated_cosine1_late) * PRODUCT_WIDTH'(beta_imaginary);
-    sine_beta_real         <= PRODUCT_WIDTH'(negated_sine1_late) * PRODUCT_WIDTH'(beta_real);
+    cosine_alpha_real      <= PRODUCT_WIDTH'(cosine1_late) * PRODUCT_WIDTH'(alpha_real_copy_ab);
+    sine_alpha_imaginary   <= PRODUCT_WIDTH'(sine1_late) * PRODUCT_WIDTH'(alpha_imaginary_copy_ab);
+    cosine_alpha_imaginary <= PRODUCT_WIDTH'(cosine1_late) * PRODUCT_WIDTH'(alpha_imaginary_copy_ab);
+    sine_alpha_real        <= PRODUCT_WIDTH'(sine1_late) * PRODUCT_WIDTH'(alpha_real_copy_ab);
+    cosine_beta_real       <= PRODUCT_WIDTH'(negated_cosine1_late) * PRODUCT_WIDTH'(beta_real_copy_ab);
+    sine_beta_imaginary    <= PRODUCT_WIDTH'(negated_sine1_late) * PRODUCT_WIDTH'(beta_imaginary_copy_ab);
+    cosine_beta_imaginary  <= PRODUCT_WIDTH'(negated_cosine1_late) * PRODUCT_WIDTH'(beta_imaginary_copy_ab);
+    sine_beta_real         <= PRODUCT_WIDTH'(negated_sine1_late) * PRODUCT_WIDTH'(beta_real_copy_ab);
   end
 
   always_ff @(posedge clk) begin
-    p_cosine_real      <= PRODUCT_WIDTH'(cosine_sum_late) * PRODUCT_WIDTH'(alpha_real);
-    p_sine_imaginary   <= PRODUCT_WIDTH'(sine_sum_late) * PRODUCT_WIDTH'(alpha_imaginary);
-    p_cosine_imaginary <= PRODUCT_WIDTH'(cosine_sum_late) * PRODUCT_WIDTH'(alpha_imaginary);
-    p_sine_real        <= PRODUCT_WIDTH'(sine_sum_late) * PRODUCT_WIDTH'(alpha_real);
-    q_cosine_real      <= PRODUCT_WIDTH'(negated_cosine_difference_late) * PRODUCT_WIDTH'(beta_real);
-    q_sine_imaginary   <= PRODUCT_WIDTH'(negated_sine_difference_late) * PRODUCT_WIDTH'(beta_imaginary);
-    q_cosine_imaginary <= PRODUCT_WIDTH'(negated_cosine_difference_late) * PRODUCT_WIDTH'(beta_imaginary);
-    q_sine_real        <= PRODUCT_WIDTH'(negated_sine_difference_late) * PRODUCT_WIDTH'(beta_real);
-    u_cosine_real      <= PRODUCT_WIDTH'(cosine_difference_late) * PRODUCT_WIDTH'(alpha_real);
-    u_sine_imaginary   <= PRODUCT_WIDTH'(sine_difference_late) * PRODUCT_WIDTH'(alpha_imaginary);
-    u_cosine_imaginary <= PRODUCT_WIDTH'(cosine_difference_late) * PRODUCT_WIDTH'(alpha_imaginary);
-    u_sine_real        <= PRODUCT_WIDTH'(sine_difference_late) * PRODUCT_WIDTH'(alpha_real);
-    v_cosine_real      <= PRODUCT_WIDTH'(negated_cosine_sum_late) * PRODUCT_WIDTH'(beta_real);
-    v_sine_imaginary   <= PRODUCT_WIDTH'(negated_sine_sum_late) * PRODUCT_WIDTH'(beta_imaginary);
-    v_cosine_imaginary <= PRODUCT_WIDTH'(negated_cosine_sum_late) * PRODUCT_WIDTH'(beta_imaginary);
-    v_sine_real        <= PRODUCT_WIDTH'(negated_sine_sum_late) * PRODUCT_WIDTH'(beta_real);
+    p_cosine_real      <= PRODUCT_WIDTH'(cosine_sum_late) * PRODUCT_WIDTH'(alpha_real_copy_pq);
+    p_sine_imaginary   <= PRODUCT_WIDTH'(sine_sum_late) * PRODUCT_WIDTH'(alpha_imaginary_copy_pq);
+    p_cosine_imaginary <= PRODUCT_WIDTH'(cosine_sum_late) * PRODUCT_WIDTH'(alpha_imaginary_copy_pq);
+    p_sine_real        <= PRODUCT_WIDTH'(sine_sum_late) * PRODUCT_WIDTH'(alpha_real_copy_pq);
+    q_cosine_real      <= PRODUCT_WIDTH'(negated_cosine_difference_late) * PRODUCT_WIDTH'(beta_real_copy_pq);
+    q_sine_imaginary   <= PRODUCT_WIDTH'(negated_sine_difference_late) * PRODUCT_WIDTH'(beta_imaginary_copy_pq);
+    q_cosine_imaginary <= PRODUCT_WIDTH'(negated_cosine_difference_late) * PRODUCT_WIDTH'(beta_imaginary_copy_pq);
+    q_sine_real        <= PRODUCT_WIDTH'(negated_sine_difference_late) * PRODUCT_WIDTH'(beta_real_copy_pq);
+    u_cosine_real      <= PRODUCT_WIDTH'(cosine_difference_late) * PRODUCT_WIDTH'(alpha_real_copy_uv);
+    u_sine_imaginary   <= PRODUCT_WIDTH'(sine_difference_late) * PRODUCT_WIDTH'(alpha_imaginary_copy_uv);
+    u_cosine_imaginary <= PRODUCT_WIDTH'(cosine_difference_late) * PRODUCT_WIDTH'(alpha_imaginary_copy_uv);
+    u_sine_real        <= PRODUCT_WIDTH'(sine_difference_late) * PRODUCT_WIDTH'(alpha_real_copy_uv);
+    v_cosine_real      <= PRODUCT_WIDTH'(negated_cosine_sum_late) * PRODUCT_WIDTH'(beta_real_copy_uv);
+    v_sine_imaginary   <= PRODUCT_WIDTH'(negated_sine_sum_late) * PRODUCT_WIDTH'(beta_imaginary_copy_uv);
+    v_cosine_imaginary <= PRODUCT_WIDTH'(negated_cosine_sum_late) * PRODUCT_WIDTH'(beta_imaginary_copy_uv);
+    v_sine_real        <= PRODUCT_WIDTH'(negated_sine_sum_late) * PRODUCT_WIDTH'(beta_real_copy_uv);
   end
 
   always_ff @(posedge clk) begin

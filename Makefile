@@ -232,3 +232,4 @@ include flow/back_end_tracker.mk
 include flow/back_end.mk
 include flow/views.mk
 include flow/signoff.mk
+include flow/handoff.mk

@@ -6,60 +6,246 @@
 Integration Notes
 =================
 
-1 Deliverables
-==============
+1 Design
+========
 
-The block is delivered as the views in the next table. Each is built by
-``make`` from a clean checkout into ``build/``. Figures that rest on the
-SRAM's typical-only view are estimates.
+``xpm_tracker`` is one XPM polarization-scattering tracker of the 800G
+coherent receiver DSP, for one 17 GBd subcarrier between the slow MIMO
+equalizer and carrier-phase recovery. It takes 16 dual-polarization symbols
+in each ``dsp_clk`` cycle at 1.0625 GHz and returns them rotated by a
+unitary Jones matrix, without stalls. Eight hardened partitions
+(``xpm_partition``, ``u_partition_0`` to ``u_partition_7`` from north to
+south) of two lanes and one 64x64 SRAM each stand in one column. The band of
+shared logic lies between ``u_partition_3`` and ``u_partition_4``. The
+partitions north of the band are placed R0 and those south of it MX.
 
-=========================  ============================================================  ======================
-View                       File                                                          Make target
-=========================  ============================================================  ======================
-Partition GDS              ``build/xpm_partition/6_final.gds``                           ``gds-partition``
-Partition abstract         ``build/xpm_partition/views/final/xpm_partition.lef``          ``abstract-partition``
-Partition Liberty          ``build/xpm_partition/views/final/xpm_partition_*.lib``        ``abstract-partition``
-Partition netlist, SPEF    ``build/xpm_partition/6_final.v`` and ``6_final.spef``         ``final-partition``
-Top GDS                    ``build/xpm_tracker/6_final.gds``                             ``gds-top``
-Top netlist                ``build/xpm_tracker/6_final.v``                               ``final-top``
-Constraints                ``constraints/xpm_tracker.func.sdc`` and ``.shift.sdc``       committed
-=========================  ============================================================  ======================
+The top's outline is 289.062 um by 473.850 um and the partition's is
+269.082 um by 48.060 um. The abstract LEF of each level is the reference
+for both.
 
-The SRAM (``fakeregfile_64x64``) has no layout in the kit and stays a black
-box in every GDS.
+2 Hand-off views
+================
 
-2 Pins and orientation
-======================
+``make handoff`` builds the views of both levels from their final databases
+into ``build/handoff/LEVEL/``, where LEVEL is ``xpm_tracker`` or
+``xpm_partition``. The views are listed in the next table.
 
-Symbols enter on the west edge in lane order, lane 0 and bit 0 at the north
-end, and leave on the east edge in the same order. AHB-Lite, the sideband,
-both clocks, both resets and scan are on the north edge. The partitions
-north of the band are placed R0 and those south of it MX.
+===================  ===============================  ==================================================
+View                 File                             Content
+===================  ===============================  ==================================================
+GDS                  ``LEVEL.gds``                    final layout. The top's holds the partition's
+                                                      layout in each of its eight copies. The SRAM
+                                                      (``fakeregfile_64x64``) has no layout in the kit
+                                                      and stays a black box.
+Abstract LEF         ``LEVEL.lef``                    outline, signal and supply pins, obstructions
+Liberty, SS, TT, FF  ``LEVEL_slow.lib``,              one view a corner, written with that corner alone
+                     ``LEVEL_typical.lib``,           loaded, from the routed database and its SPEF, in
+                     ``LEVEL_fast.lib``               mode ``func`` without the port driver
+Netlist              ``LEVEL.v``                      final Verilog
+SPEF                 ``LEVEL.spef``                   one extraction corner, since ASAP7 has one rule
+                                                      set
+SDC                  ``LEVEL.func.sdc``,              one file for each mode
+                     ``LEVEL.shift.sdc``
+Pin order            ``LEVEL.pins``                   written by ``scripts/pin_order.tcl``
+===================  ===============================  ==================================================
 
-3 Clocks and resets
+The pin-order file has one line per signal pin, giving its edge, its index
+along the edge, its name, layer and the centre of its shape in um. West and
+east edges are counted from the north, north and south edges from the
+west. Supply pins are not listed. The script also checks the lane order of
+section 3 on the west and east edges and fails on any difference.
+
+The SRAM model has a typical view only, and its arcs carry a 10% derate at
+all corners. The SS and FF Liberty views, the top's timing and any power
+figure that includes the SRAMs are therefore estimates.
+
+3 Pins
+======
+
+The top's pins are placed as in the next table, at least 0.432 um apart and
+1 um clear of the corners. The south edge has no pins.
+
+======  ==========================================  ================================================  =====
+Edge    Ports                                       Order                                             Layer
+======  ==========================================  ================================================  =====
+West    ``sym_in_data[511:0]``                      64 bits beside each partition, bit 0 at the       M4
+                                                    north, so lane 0 is at the north end and lane 15
+                                                    at the south end
+West    ``sym_in_valid``, ``sym_in_start``          beside the band, between bits 255 and 256         M4
+East    ``sym_out_data[511:0]``                     as ``sym_in_data``                                M4
+East    ``sym_out_valid``, ``sym_out_start``        beside the band, between bits 255 and 256         M4
+North   ``dsp_clk``                                 within 2 um of the edge's centre                  M5
+North   ``hclk``, ``dsp_rst_n``, ``hresetn``,       set by the pin placer                             M5
+        AHB-Lite, ``sb_hold``, ``sb_clear``,
+        ``scan_enable``, ``scan_in``, ``scan_out``
+======  ==========================================  ================================================  =====
+
+Partition p owns ``sym_in_data[64*p +: 64]`` and the same bits of
+``sym_out_data``. The mirrored partitions' nets cross over in the top's west
+and east channels, so the top keeps the lane order at all partitions.
+
+The partition's pins are placed as in the next table. Its band side is the
+south edge of an R0 copy.
+
+======  ============================================  ==========================================  =====
+Edge    Ports                                         Position                                    Layer
+======  ============================================  ==========================================  =====
+West    ``sym_in_data[63:0]``, then ``sym_in_valid``  in that order from the north                M4
+        and ``sym_in_start``
+East    ``sym_out_data[63:0]``                        bit 0 at the north                          M4
+South   ``gradient_data``, ``gradient_valid``         2% to 30% of the width, in bit order        M5
+South   ``matrix_data``, ``matrix_valid``,            33% to 80% of the width                     M5
+        ``config_*``, ``dsp_clk``, ``dsp_reset``,
+        scan ports
+======  ============================================  ==========================================  =====
+
+4 Clocks and resets
 ===================
 
-``dsp_clk`` (941 ps) and ``hclk`` (2.5 ns) are asynchronous to each other.
-Both run at 100 MHz in mode ``shift``. Both resets are asynchronous,
-active low, and must last at least 64 ``dsp_clk`` and 16 ``hclk`` cycles
-with the clock running. ``hresetn`` must be released synchronously to
-``hclk``, as AHB-Lite requires.
+The two clocks are asynchronous to each other and are listed in the next
+table.
 
-4 Power
+===========  ==================  ==============  ===================================
+Clock        Mode ``func``       Mode ``shift``  Logic
+===========  ==================  ==============  ===================================
+``dsp_clk``  941 ps, 1.0625 GHz  10 ns           partitions and the band's data path
+``hclk``     2.5 ns, 400 MHz     10 ns           AHB-Lite slave and register file
+===========  ==================  ==============  ===================================
+
+The constraints carry 28 ps of setup and 8 ps of hold uncertainty on both
+clocks. The Liberty views give the arcs from the clock pin, with the
+block's insertion delay included.
+
+Both resets are active low and asserted asynchronously. Their minimum
+lengths are given in the next table.
+
+=============  ==================  ==============================================
+Reset          Minimum length      Release
+=============  ==================  ==============================================
+``dsp_rst_n``  64 ``dsp_clk``      at any time
+``hresetn``    16 ``hclk``         synchronous to ``hclk``, as AHB-Lite requires
+=============  ==================  ==============================================
+
+Each clock must run during its reset for at least the minimum length. The
+block then comes out of reset as follows (specification, section 6.3, and
+interface definition, section 3).
+
+1. The slave captures a transfer in the first ``hclk`` cycle after
+   ``hresetn`` rises and holds it with ``hreadyout`` low until the register
+   file is out of reset, at most 3 ``hclk`` cycles.
+2. After either reset the register file sends the whole configuration to
+   the ``dsp_clk`` side, which takes about 10 ``hclk`` cycles. A write to
+   ``CTRL``, ``STEP`` or ``SLICER`` in that time waits with ``hreadyout``
+   low.
+3. The data path leaves reset within 64 ``dsp_clk`` cycles after the later
+   of the two releases. Symbols presented before then are discarded and
+   leave with ``sym_out_valid`` low.
+4. Framing waits for the first ``sym_in_start``, and the angles are updated
+   from the blocks that complete while ``ENABLE`` is set.
+
+``dsp_rst_n`` alone keeps the registers. ``hresetn`` alone returns the
+registers to their reset values with tracking off and keeps the angles and
+the data path running.
+
+5 Port budgets
+==============
+
+The delays outside the block in mode ``func`` are given in the next table,
+in ps. They count from the mean clock arrival at the registers behind the
+ports, and the minimum delays are 0.
+
+==================================================  ===========  =====  ======
+Ports                                               Clock        Input  Output
+==================================================  ===========  =====  ======
+``sym_in_data``, ``sym_in_valid``,                  ``dsp_clk``  376
+``sym_in_start``
+``sym_out_data``, ``sym_out_valid``,                ``dsp_clk``         376
+``sym_out_start``
+``sb_hold``, ``sb_clear``                           ``dsp_clk``  470
+``hsel``, ``haddr``, ``htrans``, ``hwrite``,        ``hclk``     1,375
+``hsize``, ``hburst``, ``hprot``, ``hwdata``,
+``hready``
+``hreadyout``, ``hrdata``, ``hresp``                ``hclk``            1,375
+``scan_in[34:0]``, ``scan_out[34:0]``               ``dsp_clk``  470    470
+``scan_in[35]``, ``scan_out[35]``                   ``hclk``     470    470
+==================================================  ===========  =====  ======
+
+The scan ports are checked for hold only in mode ``func``. The resets enter
+synchronizers and are bounded to 941 ps from the pin, with no hold check.
+``scan_enable`` is static, low in mode ``func`` and high in mode ``shift``.
+In mode ``shift`` the data ports have 2,000 ps outside the block, input and
+output, against ``hclk`` for AHB-Lite and chain 35 and against ``dsp_clk``
+for the rest.
+
+The inputs are timed from a BUFx4_ASAP7_75t_R, and the outputs into 5 fF in
+mode ``func`` and 10 fF in mode ``shift``. The symbol and sideband inputs
+go straight to registers, and the symbol outputs leave registers.
+
+6 Power
 =======
 
-The supply pins of the top are vertical M9 straps of 0.98 um, with VDD and
-VSS alternating every 1.48 um. The integration grid is assumed to feed them
-at bump sites on M9 at a 50 um pitch, in the array of the specification's
-power section. Every fourth M7 track over the block is left free for the
-DSP's subcarrier buses, and M7 carries no supply strap of this block.
-The partitions' supply pins are their M6 straps, reached from M8 by stacked
-vias. Each SRAM is counted at 3 mW.
+The block's supply pins are ``VDD`` and ``VSS`` on M9. Its grid is drawn as
+in the next table.
 
-5 Timing at the boundary
-========================
+=====  ==========  ===============================================================
+Layer  Direction   Drawn
+=====  ==========  ===============================================================
+M9     vertical    supply pins over the full height, 0.98 um wide and 0.5 um apart,
+                   rails alternating, so each rail has a strap every 2.96 um
+M8     horizontal  0.48 um straps at least 0.04 um apart, rails alternating, each
+                   joined to M9 by two rows of nine V8 cuts at each crossing
+                   with a strap of its rail
+M7     none        pads of the M6 to M8 stacks only, on one track in eight
+M6     horizontal  partition supply pins and the band's straps, 0.288 um wide
+=====  ==========  ===============================================================
 
-The port budgets of the top are those of the specification (376 ps for
-symbols, 470 ps for the sideband and 1,375 ps for AHB-Lite on ``hclk``),
-counted from the mean clock arrival at the port registers. Every input is
-registered at the pin, and every symbol output leaves a register.
+The block assumes bump sites on M9 in one array centred on the die, with a
+column every 25 um and a row every 50 um. The columns alternate between
+``VDD`` and ``VSS``, beginning with ``VDD`` at the west, and each bump is a
+16 um pad, so each rail has a bump every 50 um in both directions. On the
+present outline this gives 11 columns and 10 rows, with 60 ``VDD`` and 50
+``VSS`` bumps (``scripts/bump_sources.py``).
+
+The static drop of 3% of 0.63 V per rail is shared as 1% in the partition
+and 2% in the top's grid, counted from the bumps. The drop above the bumps
+is not part of it. Each SRAM is counted at 3 mW.
+
+7 Reserved M7 tracks
+====================
+
+Every fourth M7 track is kept free over the whole die for the DSP's
+subcarrier buses. The reserved tracks run from the south to the north edge
+at x = 0.016 + 0.256 k um from the die's west edge, which is 1,130 of the
+4,517 M7 tracks on the present outline. The floorplan blocks them before
+the grid or any route uses M7 (``flow/floorplan_tracker.tcl``), and the
+block's M7 wires and stack pads stay off them. M6 carries the block's
+signals and M8 its grid, so a bus on a reserved track changes layer outside
+the block's outline.
+
+8 Neighbours
+============
+
+The equalizer drives ``sym_in_data`` with symbol s of a cycle, s = 0 first
+in time, in ``sym_in_data[32*s +: 32]``, in the byte order of the
+specification, section 2. Lane 0 is therefore at the north end of the west
+edge. It holds the symbol amplitude within about 15%, which the loop gain of
+the carrier-phase term assumes (specification, section 3.11). A block begins
+with ``sym_in_start`` and ``sym_in_valid`` both high, and a cycle with
+``sym_in_valid`` low inside a block drops that block.
+
+Carrier-phase recovery receives the rotated symbols in the same order, B +
+24 cycles later (28, 32 and 40 cycles for blocks of 4, 8 and 16).
+``sym_out_data`` is not defined while ``sym_out_valid`` is low. The output
+still carries the common carrier phase, the frequency offset and the phase
+noise of the input. It may also carry a static phase of a multiple of 90
+degrees between the polarizations, which carrier-phase recovery resolves
+together with its own quadrant ambiguity.
+
+``sb_hold`` and ``sb_clear`` come from the DSP's control on ``dsp_clk`` and
+act at fixed edges (specification, section 3.8). The AHB-Lite master makes
+32-bit transfers, since other sizes take an ERROR response, and ``hburst``
+and ``hprot`` are not read.
+In mode ``shift`` the tester drives both clocks at 100 MHz with
+``scan_enable`` high. Each scan stage inverts, so the pattern generator
+takes the inversion of each chain from the chain lengths that the flow
+reports.

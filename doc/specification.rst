@@ -276,6 +276,12 @@ differ from the cosine and the negated sine of φ by at most one in the last
 rounding. Three table evaluations therefore serve the six turns (θ1,
 θ1 + θ0 and θ1 − θ0) together with those of θ2 and θ3.
 
+α and β are registered at edge 16 in three equal copies, one for each pair
+of turns (a and b, p and q, u and v), so that each copy drives two
+multipliers rather than six. Synthesis keeps the copies apart (registers
+named ``*_copy_*``) and maps the top's multipliers to radix-4 Booth
+encoding.
+
 ``matrix_data`` carries {vi, vr, ui, ur, qi, qr, pi, pr, bi, br, ai, ar},
 12 bits each, with ar in bits [11:0].
 
@@ -539,35 +545,37 @@ partitions of 198 by 33.8 um. The first synthesis gave 44,207 instances and
 5,432 um2 of cells counted with their scan flip-flops. The carrier-phase
 loop of section 3.11 added the estimation matrix, the fourth-power detector
 and the frequency term, and the second RTL freeze synthesizes to 52,261
-instances and 6,403 um2 a partition, and to 6,383 um2 of the top's own
-cells. The outline was derived again from those areas.
+instances and 6,403 um2 a partition. The third freeze changed the band
+alone (section 3.10), whose own cells come to 6,427 um2 with scan. The
+outline was derived again from those areas.
 
 A partition's core area A is its cell area plus the SRAM (234 um2) over
 0.52, which is 12,764 um2. The die holds eight partitions, the band b and
 ten channels of width c in one column, and must be 1.6 times as tall as it
 is wide. With the partition width W close to the die width, this gives
-1.6 W^2 − (b + 6.8 c) W − 8 A = 0. The result is rounded up to whole rows of
-0.27 um and sites of 0.054 um, with one row and four sites of margin at the
-edges. The band holds the top's own cells at 52% across the partition width,
-and the channel width is 4.32 um. The outline is listed in the next table.
+1.6 W^2 − (b + 6.8 c) W − 8 A = 0, which the partition's outline solves with
+b = 20 um and c = 4.5 um. The result is rounded up to whole rows of 0.27 um
+and sites of 0.054 um, with one row and four sites of margin at the edges.
+The band holds the top's own cells at 52% across the partition width, and
+the channels between rows are 4.32 um. The outline is listed in the next
+table.
 
 =======================================================  =================
 Item                                                     Size (um)
 =======================================================  =================
-Die                                                      289.1 x 473.3
+Die                                                      289.062 x 473.85
 Partition, eight in one column                           269.1 x 48.06
-Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 45.63
+Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 46.17
 West and east channels                                   9.99
 Channels between rows and at the ends                    4.32
 =======================================================  =================
 
 The partition's outline solves the equation above with the band at its
-least height of 20 um, while the band of the second freeze needs 45.63 um
+least height of 20 um, while the band of the third freeze needs 46.17 um
 for the top's own cells. The die would then be 1.70 times as tall as it is
 wide, so the top's floorplan widens the west and east channels toward 1.6,
-up to the 10 um that a channel may have. The die is 136,816 um2 and 1.637
-times as tall as it is wide. The routed top of run 029 was built before the
-channels were widened (277.7 x 473.3 um, 131,448 um2). Solving the
+up to the 10 um that a channel may have. The die is 136,972 um2 and 1.639
+times as tall as it is wide. Solving the
 partition's outline with the band's own height would give a partition
 about 8 um wider and 1.5 um lower and a die near 1.6 with 4.32 um channels;
 that rebuild has not been run. The outline is fixed at RTL freeze.
@@ -588,14 +596,16 @@ of that side.
 8.3 Top level
 -------------
 
-The top places its port buffers in the west and east channels and its own
-logic in the band. Symbols enter on the west edge in lane order and leave on
+The top places its data port buffers in the west and east channels, the
+buffers of ``dsp_clk`` and ``hclk`` just inside the north edge below their
+pins, and its own logic in the band. Symbols enter on the west edge in lane order and leave on
 the east edge. AHB-Lite, sideband, clocks, resets and scan are on the north
 edge. ``sym_in_valid`` and ``sym_in_start`` enter the band at its west end
 and fan out along the west channel. The nets of the mirrored partitions
 cross over in the west and east channels (about 34 um for each partition).
 
-Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+Partitions route on M2 to M6 and the top on M2 to M7, with M1 left to the
+cells' pins and rails. M8 and M9 carry power.
 Every fourth M7 track over the block is reserved for the DSP's subcarrier
 buses and carries no wire of this block.
 
@@ -627,11 +637,12 @@ are bounded to one ``dsp_clk`` period (941 ps).
 ===============================
 
 At SS 100 C an SLVT inverter leaks about six times an LVT one and forty
-times an RVT one, so leakage sets most of the idle power. The flow maps with
-LVT first, which also gives the flip-flops and clock buffers, and uses SLVT
-only where timing needs it (at most 32% of cells). After routing, cells with
-slack are not moved to RVT in this revision, so leakage is that of the
-flow's LVT and SLVT mapping.
+times an RVT one, so leakage sets most of the idle power. Synthesis maps the
+logic onto LVT, RVT and SLVT cells together, and the flip-flops and clock
+buffers are LVT. At most 32% of the cells may be SLVT. After routing, the
+top's ECO stage moves SLVT cells whose paths keep setup slack back to LVT
+until the share is under 30.5%. No cell is moved to RVT in this revision,
+and the partition has no such stage.
 
 The idle ratio is the standard-cell power with ``sym_in_valid`` low, AHB-Lite
 idle and both clocks running, over the power of the sustained workload, both
@@ -653,8 +664,9 @@ and the columns alternate between ``VDD`` and ``VSS``, so each rail has a
 The top's grid on M8 and M9 is sized for the full load at SS. It was
 derived from the routed top of the first RTL freeze, which drew 169.1 mW on
 the workload, so each rail carried 268.5 mA at 0.63 V: 32.6 mA into each
-partition and 7.4 mA into the cells of the band and the channels. Each rail
-has 45 bumps, 5.97 mA a bump on average. The top's share of the static drop
+partition and 7.4 mA into the cells of the band and the channels. The die
+of the third freeze has 11 bump columns and 10 rows, so ``VDD`` has 60 bumps
+and ``VSS`` 50. The top's share of the static drop
 is 2% of 0.63 V, which is 12.6 mV. Resistances are those of the extraction
 rules that the static analysis uses, 0.38 ohm/sq on M6, 0.401 ohm/sq on M8
 and M9, 8.2 ohm a cut in V6 and V7 and 6.3 ohm a cut in V8.
@@ -662,15 +674,15 @@ and M9, 8.2 ohm a cut in V6 and V7 and 6.3 ohm a cut in V8.
 The static analysis draws each partition's current at one node on each of
 its supply pins, at the partition's centre, which is the centre line of the
 die. The current therefore crosses M8 from the bump columns to that line.
-The nearest column of each rail lies 12.5 um from it (``VDD`` to the west,
-``VSS`` to the east) and the next 37.5 um away on the other side, so the
-nearest column feeds three quarters of the load. That is 22 mA a bump, and
-0.55 mA for each micrometre of the partitions' height.
+A ``VSS`` column stands on the centre line, and the nearest ``VDD`` columns
+lie 25 um from it on either side, each feeding half of the load. That is
+0.35 mA for each micrometre of the partitions' height, and 13.4 mA a bump
+for ``VDD`` and 26.9 mA for ``VSS``.
 
-This lateral flow sets M8. Its drop is 0.55 mA/um times 12.5 um times the
-rail's sheet resistance across M8, so the 6 mV given to it allow at most
-0.87 ohm/sq, the partitions' M6 pins included. At 0.401 ohm/sq that takes
-41% of M8 for each rail. Straps of 0.48 um, the widest whose spacing stays
+This lateral flow sets M8. The ``VDD`` drop is 0.35 mA/um times 25 um times
+the rail's sheet resistance across M8, so the 7 mV given to it allow at most
+0.80 ohm/sq, the partitions' M6 pins included. At 0.401 ohm/sq that takes
+50% of M8 for each rail, against the 44% drawn. Straps of 0.48 um, the widest whose spacing stays
 at 0.04 um, lie 0.04 um apart with the rails alternating and give each rail
 44%. Every M6 pin of the partitions, the band and the channels lies under a
 strap of its own rail. The grid of the first freeze had one 0.288 um strap a
@@ -693,17 +705,17 @@ path takes at the worst partition pin.
 =====================  ==========================  =====================  =======================  =======  ========
 Part                   Drawn                       Resistance             Current                  Budget   Estimate
 =====================  ==========================  =====================  =======================  =======  ========
-M9, bump to M8         0.98 um, 0.5 um apart       1.21 ohm/sq            22 mA a bump             1.0 mV   0.7 mV
-M8, column to centre   0.48 um, 0.04 um apart      0.80 ohm/sq with pins  0.55 mA/um over 12.5 um  6.0 mV   5.5 mV
-V8 and M8 to the node  2 x 9 cuts, 0.114 um pitch  0.35 ohm an array      1.8 mA at the nearest    1.5 mV   1.2 mV
-Stacks and M6 pin      4 + 4 cuts, every 0.512 um  4.1 ohm a stack        4.1 mA a node            3.5 mV   3.1 mV
-Margin                                                                                             0.6 mV
-Total                                                                                              12.6 mV  10.5 mV
+M9, bump to M8         0.98 um, 0.5 um apart       1.21 ohm/sq            26.9 mA a bump           1.0 mV   0.9 mV
+M8, column to centre   0.48 um, 0.04 um apart      0.80 ohm/sq with pins  0.35 mA/um over 25 um    7.0 mV   7.0 mV
+V8 and M8 to the node  2 x 9 cuts, 0.114 um pitch  0.35 ohm an array      1.8 mA at the nearest    1.3 mV   1.2 mV
+Stacks and M6 pin      4 + 4 cuts, every 0.512 um  4.1 ohm a stack        4.1 mA a node            3.3 mV   3.1 mV
+Total                                                                                              12.6 mV  12.2 mV
 =====================  ==========================  =====================  =======================  =======  ========
 
-The estimate is 1.67% of the supply at the first freeze's load. The second
-freeze draws more, and its drop is stated in the README with the run that
-measured it.
+The estimate is 1.94% of the supply at the first freeze's load. It draws
+every partition's current at one node on the centre line, so it bounds the
+drop from above. The later freezes draw more, and their drop is stated in
+the README with the run that measured it.
 
 11 Manufacturability rules
 ==========================
@@ -757,7 +769,7 @@ Level              Ports               Clock        Flip-flops
 =================  ==================  ===========  =================================
 ``xpm_partition``  ``scan_in[3:0]``    ``dsp_clk``  537 or 538 each
 ``xpm_tracker``    ``scan_in[31:0]``   ``dsp_clk``  the partitions' chains, four each
-``xpm_tracker``    ``scan_in[34:32]``  ``dsp_clk``  983 or 984 each
+``xpm_tracker``    ``scan_in[34:32]``  ``dsp_clk``  1,015 or 1,016 each
 ``xpm_tracker``    ``scan_in[35]``     ``hclk``     254
 =================  ==================  ===========  =================================
 

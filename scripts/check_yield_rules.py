@@ -360,16 +360,22 @@ def m7_shapes(block, layer):
         if wire is not None:
             for shape in wire_shapes(wire):
                 if shape.isVia():
-                    via = shape.getTechVia()
-                    if via is not None and layer in (via.getTopLayer(), via.getBottomLayer()):
+                    via = shape.getTechVia() or shape.getVia()
+                    if via is None:
+                        fail(f"via of {net.getName()} with no definition")
+                    elif layer in (via.getTopLayer(), via.getBottomLayer()):
                         found.append(("signal via", net.getName(), extent(shape)))
                 elif shape.getTechLayer() == layer:
                     found.append(("signal", net.getName(), extent(shape)))
         for swire in net.getSWires():
             for box in swire.getWires():
                 if box.isVia():
-                    via = box.getTechVia()
-                    if via is not None and layer in (via.getTopLayer(), via.getBottomLayer()):
+                    # The grid's via arrays are generated vias of the block,
+                    # not vias of the technology.
+                    via = box.getTechVia() or box.getBlockVia()
+                    if via is None:
+                        fail(f"supply via of {net.getName()} with no definition")
+                    elif layer in (via.getTopLayer(), via.getBottomLayer()):
                         found.append(("supply via", net.getName(), extent(box)))
                 elif box.getTechLayer() == layer:
                     found.append(("supply", net.getName(), extent(box)))

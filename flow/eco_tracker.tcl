@@ -1,19 +1,37 @@
 # ============================================================================
-# eco_tracker.tcl  Threshold-voltage ECO on the routed top
+# eco_tracker.tcl  Electrical, setup and threshold-voltage ECO on the routed top
 # ============================================================================
-# Cells on setup paths that miss at SS with extracted parasitics move to the
-# SLVT flavour of the same cell. The flavours share their footprint and pin
-# shapes, so the routing stands and only the GDS changes. The swap stops
-# when setup is met, when a round finds no cell left to swap, or before the
-# SLVT share of the top's cells would pass its limit. Hold at FF is read
-# afterwards and the stage fails on a hold miss.
+# The routed top is timed with its own extracted parasitics, and mended in
+# four steps:
+#   1. slew and load repair (repair_design), which the global-route estimate
+#      left over Liberty's limits on long nets (run 029: 30 to 64 pins);
+#   2. setup at SS: cells on failing paths move to the SLVT flavour of the
+#      same cell, and repair_timing takes what is left;
+#   3. threshold-voltage recovery: SLVT cells with slack to spare move back
+#      to LVT until the share is under its target, which also pays for the
+#      swaps of step 2;
+#   4. hold at FF, repaired if missed.
+# A flavour swap keeps the footprint and pin shapes, so its routing stands.
+# Cells that are added or resized are legalized with every other cell
+# locked, and their nets are routed again incrementally. The stage fails on
+# any router violation, and on a setup or hold miss that remains.
 set design_input $::env(LEVEL_DIR)/5_3_route.odb
 set corners {slow fast}
 source flow/corners_tracker.tcl
+source flow/padding.tcl
 source flow/report_stage_tracker.tcl
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
-set slvt_limit 0.32
+set slvt_limit  0.32
+set slvt_target 0.305
+# Slack that a recovered cell's path must keep at SS (ps), or the worst
+# slack before the recovery where that is less
+set recovery_margin 8.0
+
+if {![grt::have_routes]} {
+  error "eco: $design_input holds no global route"
+}
 
 # Extraction drops the router's patches from the database it runs on, and
 # this stage writes its database, so the parasitics are extracted in a
@@ -31,71 +49,307 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 read_built_tree_sdc
+report_stage 5_4_eco_start
 
-# Sign-off times no scan-enable pin, so the swaps are chosen with
-# scan_enable at 0, and hold is read with it free again.
-set_case_analysis 0 [get_ports scan_enable]
+# ============================================================================
+# Cell bookkeeping
+# ============================================================================
+# Cells counted as the Vt-share check counts them: no taps, fill or decap.
+proc counted {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} { return 0 }
+  return [expr {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
 
 proc slvt_share {} {
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_* $name] || [string match FILLER* $name] || [string match TAP* $name]} continue
+    if {![counted $inst]} continue
     incr cells
-    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
   }
   return [expr {double($slvt) / $cells}]
 }
 
+proc base_name {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+# Database names escape the brackets of bus bits (sine\[3\]), which is also
+# the pattern that finds the cell; reports print them plain.
+proc odb_name {sta_name} {
+  return [string map {[ \\[ ] \\]} $sta_name]
+}
+
+proc sta_cell {name} {
+  set cell [get_cells $name]
+  if {[llength $cell] != 1} {
+    error "eco: no single cell named $name"
+  }
+  return $cell
+}
+
+# Masters before the ECO, so that added and resized cells can be told from
+# flavour swaps afterwards
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# ============================================================================
+# 1. Slew and load
+# ============================================================================
+# The clock ports' nets are stubs to their port buffers and take no buffer.
+set port_nets {}
+foreach clock {dsp_clk hclk} {
+  lappend port_nets [get_nets [[[$block findBTerm $clock] getNet] getName]]
+}
+set_dont_touch $port_nets
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+unset_dont_touch $port_nets
+
+# ============================================================================
+# 2. Setup at SS
+# ============================================================================
+# Sign-off times no scan-enable pin, so setup is mended with scan_enable at
+# 0, and hold is read with it free again.
+set_case_analysis 0 [get_ports scan_enable]
+
 # Instances on the failing setup paths at SS, read from the path report
-proc failing_instances {} {
+proc failing_instances {flavours} {
   set file [file join $::reports 5_4_eco_paths.rpt]
-  report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+  report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
     -slack_max 0 -format full > $file
+  set pattern {^\s+[0-9.-]+\s+[0-9.-]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+_ASAP7_75t_(?:FLAVOURS))\)}
+  set pattern [string map [list FLAVOURS $flavours] $pattern]
   set handle [open $file]
   set found [dict create]
   while {[gets $handle line] >= 0} {
-    if {[regexp {^\s+[0-9.-]+\s+[0-9.-]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+_ASAP7_75t_(L|R))\)} $line -> inst pin master]} {
-      dict set found $inst $master
+    if {[regexp $pattern $line -> inst pin master]} {
+      dict set found [odb_name $inst] $master
     }
   }
   close $handle
   return $found
 }
 
-# ============================================================================
-# Swap rounds
-# ============================================================================
 set swapped 0
 for {set round 1} {$round <= 8} {incr round} {
   set worst [sta::worst_slack -max]
-  puts [format "eco: round %d, worst setup %.1f ps, SLVT share %.1f%%" $round $worst [expr {100 * [slvt_share]}]]
+  puts [format "eco: setup round %d, worst setup %.1f ps, SLVT share %.2f%%" $round $worst [expr {100 * [slvt_share]}]]
   if {$worst >= 0} break
-  set candidates [failing_instances]
-  if {[dict size $candidates] == 0} {
-    puts "eco: no cell left to swap on the failing paths"
-    break
-  }
+  set candidates [failing_instances {L|R}]
   set done 0
   dict for {inst master} $candidates {
-    if {[slvt_share] >= $slvt_limit} break
-    regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target
+    set target [base_name $master]_ASAP7_75t_SL
     if {[[ord::get_db] findMaster $target] eq "NULL"} continue
-    replace_cell [get_cells [string map {[ \\[ ] \\]} $inst]] $target
+    replace_cell [sta_cell $inst] $target
     incr done
   }
   incr swapped $done
-  puts "eco: round $round swapped $done cells to SLVT"
+  puts "eco: setup round $round swapped $done cells to SLVT"
   if {$done == 0} break
 }
+if {[sta::worst_slack -max] < 0} {
+  puts [format "eco: %.1f ps left after the swaps, repair_timing takes it" [sta::worst_slack -max]]
+  repair_timing -setup -setup_margin 2 -verbose
+}
 
+# ============================================================================
+# 3. Threshold-voltage recovery
+# ============================================================================
+# SLVT cells are taken in order of the setup slack at their output, largest
+# first, and moved to LVT in batches. A batch that leaves setup under the
+# margin gives back the cells of its own on the failing paths, and the next
+# batch starts from cells with more slack.
+proc output_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [sta_cell $inst_name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# A cell's input load changes with its flavour, so a cell is taken only if
+# the drivers of its inputs have slack to spare as well.
+proc drivers_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [sta_cell $inst_name] -filter "direction == input"] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set slack [get_property $driver slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+      }
+    }
+  }
+  return $worst
+}
+
+set recovered 0
+set given_back 0
+set threshold 40.0
+set before [sta::worst_slack -max]
+if {$before >= 0} {
+  set floor [expr {max(0.0, min($recovery_margin, $before) - 0.5)}]
+} else {
+  set floor [expr {$before - 0.5}]
+}
+for {set round 1} {$round <= 12 && [slvt_share] > $slvt_target} {incr round} {
+  set total 0
+  set slvt {}
+  foreach inst [$block getInsts] {
+    if {![counted $inst]} continue
+    incr total
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master]} continue
+    if {[[ord::get_db] findMaster [base_name $master]_ASAP7_75t_L] eq "NULL"} continue
+    set slack [output_slack [$inst getName]]
+    if {$slack >= $threshold} { lappend slvt [list [$inst getName] $master $slack] }
+  }
+  set excess [expr {int(ceil(([slvt_share] - $slvt_target) * $total))}]
+  set batch {}
+  foreach entry [lsort -real -decreasing -index 2 $slvt] {
+    if {[llength $batch] > $excess + $excess / 4} break
+    if {[drivers_slack [lindex $entry 0]] >= $threshold / 2} { lappend batch $entry }
+  }
+  if {[llength $batch] == 0} {
+    puts [format "eco: recovery round %d finds no SLVT cell with %.0f ps to spare" $round $threshold]
+    break
+  }
+  set moved [dict create]
+  foreach entry $batch {
+    lassign $entry name master slack
+    replace_cell [sta_cell $name] [base_name $master]_ASAP7_75t_L
+    dict set moved $name $master
+  }
+  # Cells of this batch on failing paths go back, until the margin holds.
+  for {set back 0} {$back < 6 && [sta::worst_slack -max] < $floor} {incr back} {
+    set report [file join $::reports 5_4_eco_recovery.rpt]
+    report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $floor -format full > $report
+    set handle [open $report]
+    set returned 0
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s+[0-9.-]+\s+[0-9.-]+\s+[\^v]\s+(\S+)/\S+\s+\(\S+_ASAP7_75t_L\)} $line -> inst]
+          && [dict exists $moved [set inst [odb_name $inst]]]} {
+        replace_cell [sta_cell $inst] [dict get $moved $inst]
+        dict unset moved $inst
+        incr returned
+      }
+    }
+    close $handle
+    incr given_back $returned
+    if {$returned == 0} break
+  }
+  if {[sta::worst_slack -max] < $floor} {
+    dict for {name master} $moved { replace_cell [sta_cell $name] $master }
+    set moved [dict create]
+  }
+  incr recovered [dict size $moved]
+  puts [format "eco: recovery round %d (over %.0f ps): %d cells to LVT, share %.2f%%, worst setup %.1f ps" \
+    $round $threshold [dict size $moved] [expr {100 * [slvt_share]}] [sta::worst_slack -max]]
+  if {[dict size $moved] < [llength $batch] / 4} { set threshold [expr {$threshold * 1.5}] }
+}
 set worst_setup [sta::worst_slack -max]
 unset_case_analysis [get_ports scan_enable]
-puts [format "eco: %d cells swapped, worst setup %.1f ps, worst hold %.1f ps, SLVT share %.1f%%" \
-  $swapped $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
-report_stage 5_4_eco
+
+# ============================================================================
+# 4. Hold at FF
+# ============================================================================
 if {[sta::worst_slack -min] < 0} {
-  error "eco: the swaps leave a hold miss"
+  puts [format "eco: hold %.1f ps, repaired" [sta::worst_slack -min]]
+  repair_timing -hold -hold_margin 5 -verbose
 }
+
+# ============================================================================
+# Placement and routing of the changed cells
+# ============================================================================
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed $inst
+  } elseif {[base_name [dict get $masters_before $name]] ne [base_name $master]} {
+    lappend changed $inst
+  }
+}
+set removed 0
+set names [dict create]
+foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
+dict for {name master} $masters_before {
+  if {![dict exists $names $name]} { incr removed }
+}
+puts "eco: [llength $changed] cells added or resized, $removed removed, $swapped swapped to SLVT, $recovered recovered to LVT ($given_back given back)"
+
+if {[llength $changed] > 0 || $removed > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [dict size $nets] nets to route again, $destroyed wires removed"
+}
+global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+
+if {[llength $changed] > 0 || $removed > 0} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  detailed_route \
+    -output_drc           $reports/5_4_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose              1
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: $violations router violations"
+  if {$violations > 0} {
+    write_db $::env(LEVEL_DIR)/5_4_eco_failed.odb
+    error "eco: $violations router violations remain"
+  }
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+# Timing after the route is read from parasitics extracted again at the
+# finish stage; here it is the estimate with the changed nets.
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, SLVT share %.2f%%" \
+  $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
+report_stage 5_4_eco
+if {$worst_setup < 0} {
+  error [format "eco: setup misses by %.1f ps at SS after the ECO" [expr {-$worst_setup}]]
+}
+if {[sta::worst_slack -min] < 0} {
+  error "eco: hold misses after the ECO"
+}
+if {[slvt_share] > $slvt_limit} {
+  error [format "eco: SLVT share %.2f%% over %.0f%%" [expr {100 * [slvt_share]}] [expr {100 * $slvt_limit}]]
+}
+global_connect
 write_db $::env(LEVEL_DIR)/5_4_eco.odb

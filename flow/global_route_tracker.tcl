@@ -71,15 +71,16 @@ report_stage 5_2_grt_initial
 # ============================================================================
 # The extracted top read 354 ps of slew on the long scan_enable branch into
 # the band's received-data registers, against Liberty's 320 ps, where this
-# stage had it under the limit. Slew and load are repaired with 20% to
-# spare.
+# stage had it under the limit, and run 029 read 30 to 64 pins over it with
+# 20% to spare here. Slew and load are repaired with 30% to spare, and the
+# ECO stage repairs what the extracted route still shows.
 # The clock ports' nets are stubs to their port buffers and take no buffer.
 set port_nets {}
 foreach clock {dsp_clk hclk} {
   lappend port_nets [get_nets [[[$block findBTerm $clock] getNet] getName]]
 }
 set_dont_touch $port_nets
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 30
 unset_dont_touch $port_nets
 global_route -start_incremental
 detailed_placement

@@ -64,11 +64,14 @@ $(TRACKER)/5_3_route.odb: $(TRACKER)/stamps/route
 # ============================================================================
 # Threshold-voltage ECO on the routed database
 # ============================================================================
+# ECO_ROUTE = 0 gives a stage of flavour swaps alone, which needs no route.
+ECO_ROUTE ?= 1
+
 $(TRACKER)/stamps/eco: $(TRACKER)/5_3_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/eco_tracker.tcl $(TRACKER_BACK_END)
+	@flow/stamp.sh $@ $< flow/eco_tracker.tcl $(TRACKER_BACK_END) -- $(ECO_ROUTE)
 
 $(TRACKER)/5_4_eco.odb: $(TRACKER)/stamps/eco
-	$(call run_tracker_stage,$(OPENROAD) flow/eco_tracker.tcl,5_4_eco)
+	$(call run_tracker_stage,ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) flow/eco_tracker.tcl,5_4_eco)
 
 # ============================================================================
 # Fill, final database, DEF, netlist and parasitics

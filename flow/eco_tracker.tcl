@@ -23,6 +23,9 @@ source flow/report_stage_tracker.tcl
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
+# ECO_ROUTE = 0 keeps every footprint, so that the stage needs no routing:
+# steps 1, the repair of step 2 and step 4 are left out.
+set physical [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set slvt_limit  0.32
 set slvt_target 0.305
 # Slack that a recovered cell's path must keep at SS (ps), or the worst
@@ -110,7 +113,9 @@ foreach clock {dsp_clk hclk} {
   lappend port_nets [get_nets [[[$block findBTerm $clock] getNet] getName]]
 }
 set_dont_touch $port_nets
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {$physical} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 unset_dont_touch $port_nets
 
 # ============================================================================
@@ -155,7 +160,7 @@ for {set round 1} {$round <= 8} {incr round} {
   puts "eco: setup round $round swapped $done cells to SLVT"
   if {$done == 0} break
 }
-if {[sta::worst_slack -max] < 0} {
+if {$physical && [sta::worst_slack -max] < 0} {
   puts [format "eco: %.1f ps left after the swaps, repair_timing takes it" [sta::worst_slack -max]]
   repair_timing -setup -setup_margin 2 -verbose
 }
@@ -262,7 +267,7 @@ unset_case_analysis [get_ports scan_enable]
 # ============================================================================
 # 4. Hold at FF
 # ============================================================================
-if {[sta::worst_slack -min] < 0} {
+if {$physical && [sta::worst_slack -min] < 0} {
   puts [format "eco: hold %.1f ps, repaired" [sta::worst_slack -min]]
   repair_timing -hold -hold_margin 5 -verbose
 }
@@ -308,6 +313,43 @@ if {[llength $changed] > 0 || $removed > 0} {
       dict set nets [$net getName] $net
     }
   }
+  # The router found no access point on an untouched neighbour's pin
+  # (DRT-1231) while the neighbour kept its old wires, so the signal nets of
+  # every cell within 1 um of a changed cell are routed again too.
+  set dbu [$block getDbUnitsPerMicron]
+  set bucket [expr {10 * $dbu}]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend cells "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" $inst
+  }
+  set neighbours 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] / $bucket}]
+    set row [expr {[$box yMin] / $bucket}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+        if {![dict exists $cells $key]} continue
+        foreach other [dict get $cells $key] {
+          set near [$other getBBox]
+          if {[$near xMax] < [$box xMin] - $dbu || [$near xMin] > [$box xMax] + $dbu
+              || [$near yMax] < [$box yMin] - $dbu || [$near yMin] > [$box yMax] + $dbu} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {![dict exists $nets [$net getName]]} {
+              dict set nets [$net getName] $net
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $neighbours nets of neighbouring cells added"
   set destroyed 0
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -322,10 +364,55 @@ global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestio
 
 if {[llength $changed] > 0 || $removed > 0} {
   set_routing_layers -signal M2-M7 -clock M6-M7
-  detailed_route \
-    -output_drc           $reports/5_4_eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose              1
+
+  # Flavour swaps keep pin shapes, but the router computes pin access again
+  # for every master that a cell newly takes, and stopped on such a cell
+  # (DRT-1231, run 030). The swapped cells route as their old masters and
+  # take the new ones after the route.
+  set swaps [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [lsearch -exact $changed $inst] >= 0} continue
+    set before [dict get $masters_before $name]
+    set master [[$inst getMaster] getName]
+    if {$master ne $before} {
+      dict set swaps $name $master
+      $inst swapMaster [[ord::get_db] findMaster $before]
+    }
+  }
+  puts "eco: [dict size $swaps] swapped cells route as their old masters"
+
+  # A pin that still has no access point stops the router (DRT-1231). Its
+  # net loses its wires and the route is run again.
+  set log $::env(LEVEL_DIR)/logs/5_4_eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+      detailed_route \
+        -output_drc           $reports/5_4_eco_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose              1
+    } message]} break
+    set pin ""
+    if {[file exists $log]} {
+      set handle [open $log]
+      foreach line [split [read $handle] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+      }
+      close $handle
+    }
+    if {$pin eq "" || $attempt >= 4} {
+      error "eco: detailed route stopped: $message"
+    }
+    set term [$block findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getWire] eq "NULL"} {
+      error "eco: detailed route stopped on $pin, whose net has no wire to remove"
+    }
+    odb::dbWire_destroy [[$term getNet] getWire]
+    puts "eco: route attempt $attempt stopped on $pin, its net [[$term getNet] getName] is routed again"
+  }
+  dict for {name master} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
   set violations [drt::detailed_route_num_drvs]
   puts "eco: $violations router violations"
   if {$violations > 0} {
@@ -342,8 +429,11 @@ if {[llength $changed] > 0 || $removed > 0} {
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, SLVT share %.2f%%" \
   $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
 report_stage 5_4_eco
+# Without routing, a setup miss is reported and the database is written.
 if {$worst_setup < 0} {
-  error [format "eco: setup misses by %.1f ps at SS after the ECO" [expr {-$worst_setup}]]
+  set text [format "eco: setup misses by %.1f ps at SS after the ECO" [expr {-$worst_setup}]]
+  if {$physical} { error $text }
+  puts $text
 }
 if {[sta::worst_slack -min] < 0} {
   error "eco: hold misses after the ECO"

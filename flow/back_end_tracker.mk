@@ -65,7 +65,10 @@ $(TRACKER)/5_3_route.odb: $(TRACKER)/stamps/route
 # Threshold-voltage ECO on the routed database
 # ============================================================================
 # ECO_ROUTE = 0 gives a stage of flavour swaps alone, which needs no route.
-ECO_ROUTE ?= 1
+# With the route (ECO_ROUTE = 1), run 030's ECO stopped in detailed route on
+# a flop's scan-enable pin without an access point (DRT-1231), both with and
+# without its swapped cells, so the release flow runs the swaps alone.
+ECO_ROUTE ?= 0
 
 $(TRACKER)/stamps/eco: $(TRACKER)/5_3_route.odb FORCE
 	@flow/stamp.sh $@ $< flow/eco_tracker.tcl $(TRACKER_BACK_END) -- $(ECO_ROUTE)

@@ -102,7 +102,12 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# The incremental global route takes the wires off every net whose cells
+# changed master, flavour swaps included (run 030: 6,636 nets left open by
+# 3,008 swaps), so it runs only when cells are added or resized.
+if {$physical} {
+  global_route -start_incremental
+}
 
 # ============================================================================
 # 1. Slew and load
@@ -360,7 +365,9 @@ if {[llength $changed] > 0 || $removed > 0} {
   }
   puts "eco: [dict size $nets] nets to route again, $destroyed wires removed"
 }
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+if {$physical} {
+  global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+}
 
 if {[llength $changed] > 0 || $removed > 0} {
   set_routing_layers -signal M2-M7 -clock M6-M7
@@ -440,6 +447,16 @@ if {[sta::worst_slack -min] < 0} {
 }
 if {[slvt_share] > $slvt_limit} {
   error [format "eco: SLVT share %.2f%% over %.0f%%" [expr {100 * [slvt_share]}] [expr {100 * $slvt_limit}]]
+}
+# Every signal net with more than one pin keeps its wires.
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr open }
+}
+if {$open > 0} {
+  error "eco: $open signal nets have no wire"
 }
 global_connect
 write_db $::env(LEVEL_DIR)/5_4_eco.odb

@@ -139,7 +139,17 @@ in ``signoff/pending``:
 The ``levels`` check reads the partition's last whole run as one on older
 RTL, since the band's matrix build changed after it, although the
 partition's own sources did not. A whole run of the partition on the same
-GDS was started after this run (PARTITION_RESULT).
+GDS was run after this run, and the top's ``levels`` check alone then
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS xpm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  levels       1 of 1 items passed, 15 s          (signoff run signoff/xpm_tracker.toml --only levels)
+
+So the top's whole verdict with that partition run in place would read
+SIGNOFF OPEN on slack, electrical and goals, all listed in
+``signoff/pending``; that whole run was not repeated.
 
 The 44 endpoints that miss are the registers of β's real part at edge 16
 (-59.1 to -46.9 ps, the product of the cosine of angle 2 and the sine of

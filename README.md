@@ -24,13 +24,15 @@ partitions.*
 ## Status
 
 The design is not signed off. The partition passes its whole sign-off run
-(SIGNOFF PASS, run 028, commit 89bd461; its inputs have not changed
-since). The top was rebuilt on the third RTL freeze (run 030, commit
+(SIGNOFF PASS, run 028 at commit 89bd461, run again on the same GDS after
+run 030; its own sources have not changed since). The top was rebuilt on the third RTL freeze (run 030, commit
 04e86e0) and misses setup at SS by 59.1 ps on the band's matrix build,
 so its sign-off reads SIGNOFF FAIL (run 030): 25 checks pass, setup,
 one slew and the die-area goal are open, and the levels check failed
 because the partition's last whole run predated the change to the band's
-RTL (a new run of the partition was started after it). The misses stand in
+RTL. A whole run of the partition afterwards gave SIGNOFF PASS (28
+checks), and the top's levels check alone then passed; the top's whole run
+was not repeated. The misses stand in
 `signoff/pending`, and the table below gives the figures of runs 028 and
 030.
 

@@ -65,16 +65,24 @@ $(TRACKER)/5_3_route.odb: $(TRACKER)/stamps/route
 # Threshold-voltage ECO on the routed database
 # ============================================================================
 # ECO_ROUTE = 0 gives a stage of flavour swaps alone, which needs no route.
-# With the route (ECO_ROUTE = 1), run 030's ECO stopped in detailed route on
-# a flop's scan-enable pin without an access point (DRT-1231), both with and
-# without its swapped cells, so the release flow runs the swaps alone.
-ECO_ROUTE ?= 0
+# With the route (ECO_ROUTE = 1), the repair's session writes the placed
+# database and eco_route.sh routes it in sessions of their own, starting
+# again when the router stops on a pin without an access point (DRT-1231).
+ECO_ROUTE ?= 1
 
 $(TRACKER)/stamps/eco: $(TRACKER)/5_3_route.odb FORCE
 	@flow/stamp.sh $@ $< flow/eco_tracker.tcl $(TRACKER_BACK_END) -- $(ECO_ROUTE)
 
-$(TRACKER)/5_4_eco.odb: $(TRACKER)/stamps/eco
+$(TRACKER)/5_4_eco_place.odb: $(TRACKER)/stamps/eco
 	$(call run_tracker_stage,ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) flow/eco_tracker.tcl,5_4_eco)
+
+$(TRACKER)/stamps/eco_route: $(TRACKER)/5_4_eco_place.odb FORCE
+	@flow/stamp.sh $@ $< $(TRACKER)/5_4_eco_swaps.txt flow/eco_route.sh flow/eco_route_tracker.tcl \
+	  flow/corners_tracker.tcl $(TRACKER_VIEW_LIBS)
+
+$(TRACKER)/5_4_eco.odb: $(TRACKER)/stamps/eco_route
+	$(call run_tracker_stage,flow/eco_route.sh $(OPENROAD),5_4_eco_route)
+	@test -s $@
 
 # ============================================================================
 # Fill, final database, DEF, netlist and parasitics

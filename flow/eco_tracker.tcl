@@ -13,8 +13,9 @@
 #   4. hold at FF, repaired if missed.
 # A flavour swap keeps the footprint and pin shapes, so its routing stands.
 # Cells that are added or resized are legalized with every other cell
-# locked, and their nets are routed again incrementally. The stage fails on
-# any router violation, and on a setup or hold miss that remains.
+# locked, and their nets are globally routed again. The stage fails on a
+# setup or hold miss that remains, and writes 5_4_eco_place.odb, which
+# eco_route_tracker.tcl routes in a session of its own.
 set design_input $::env(LEVEL_DIR)/5_3_route.odb
 set corners {slow fast}
 source flow/corners_tracker.tcl
@@ -369,70 +370,11 @@ if {$physical} {
   global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
 }
 
-if {[llength $changed] > 0 || $removed > 0} {
-  set_routing_layers -signal M2-M7 -clock M6-M7
-
-  # Flavour swaps keep pin shapes, but the router computes pin access again
-  # for every master that a cell newly takes, and stopped on such a cell
-  # (DRT-1231, run 030). The swapped cells route as their old masters and
-  # take the new ones after the route.
-  set swaps [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [lsearch -exact $changed $inst] >= 0} continue
-    set before [dict get $masters_before $name]
-    set master [[$inst getMaster] getName]
-    if {$master ne $before} {
-      dict set swaps $name $master
-      $inst swapMaster [[ord::get_db] findMaster $before]
-    }
-  }
-  puts "eco: [dict size $swaps] swapped cells route as their old masters"
-
-  # A pin that still has no access point stops the router (DRT-1231). Its
-  # net loses its wires and the route is run again.
-  set log $::env(LEVEL_DIR)/logs/5_4_eco.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
-      detailed_route \
-        -output_drc           $reports/5_4_eco_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose              1
-    } message]} break
-    set pin ""
-    if {[file exists $log]} {
-      set handle [open $log]
-      foreach line [split [read $handle] \n] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-      }
-      close $handle
-    }
-    if {$pin eq "" || $attempt >= 4} {
-      error "eco: detailed route stopped: $message"
-    }
-    set term [$block findITerm $pin]
-    if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getWire] eq "NULL"} {
-      error "eco: detailed route stopped on $pin, whose net has no wire to remove"
-    }
-    odb::dbWire_destroy [[$term getNet] getWire]
-    puts "eco: route attempt $attempt stopped on $pin, its net [[$term getNet] getName] is routed again"
-  }
-  dict for {name master} $swaps {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  }
-  set violations [drt::detailed_route_num_drvs]
-  puts "eco: $violations router violations"
-  if {$violations > 0} {
-    write_db $::env(LEVEL_DIR)/5_4_eco_failed.odb
-    error "eco: $violations router violations remain"
-  }
-}
-
 # ============================================================================
-# Results
+# Results of the repair
 # ============================================================================
-# Timing after the route is read from parasitics extracted again at the
-# finish stage; here it is the estimate with the changed nets.
+# Timing here is the estimate with the changed nets; after the route it is
+# read from parasitics extracted again at the finish stage.
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, SLVT share %.2f%%" \
   $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
 report_stage 5_4_eco
@@ -448,15 +390,36 @@ if {[sta::worst_slack -min] < 0} {
 if {[slvt_share] > $slvt_limit} {
   error [format "eco: SLVT share %.2f%% over %.0f%%" [expr {100 * [slvt_share]}] [expr {100 * $slvt_limit}]]
 }
-# Every signal net with more than one pin keeps its wires.
-set open 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr open }
+
+# ============================================================================
+# Hand-over to the route session
+# ============================================================================
+# Detailed route runs in a session of its own (eco_route_tracker.tcl), which
+# flow/eco_route.sh starts again from this database when the router stops on
+# a pin without an access point (DRT-1231): a retry in the session that
+# stopped met the same pin again (run 030, three attempts).
+#
+# Flavour swaps keep pin shapes, but the router computes pin access again for
+# every master that a cell newly takes, and stopped on such a cell (DRT-1231,
+# run 030). When the route runs, the swapped cells route as their old masters
+# and take the new ones after it; the file lists them.
+set route [expr {[llength $changed] > 0 || $removed > 0}]
+set swaps [open $::env(LEVEL_DIR)/5_4_eco_swaps.txt w]
+puts $swaps "route $route"
+if {$route} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [lsearch -exact $changed $inst] >= 0} continue
+    set before [dict get $masters_before $name]
+    set master [[$inst getMaster] getName]
+    if {$master ne $before} {
+      puts $swaps [list swap $name $master]
+      $inst swapMaster [[ord::get_db] findMaster $before]
+      incr count
+    }
+  }
+  puts "eco: $count swapped cells route as their old masters"
 }
-if {$open > 0} {
-  error "eco: $open signal nets have no wire"
-}
-global_connect
-write_db $::env(LEVEL_DIR)/5_4_eco.odb
+close $swaps
+write_db $::env(LEVEL_DIR)/5_4_eco_place.odb

@@ -48,7 +48,10 @@ set die_height [expr {8 * $partition_height + $band_height + 10 * $channel_y}]
 # The partition's outline assumes the band at its least height. A taller
 # band leaves the die too tall for its width, so the west and east channels
 # widen toward the aspect ratio, up to the 10 um that a channel may have.
-set channel_x [expr {min(max(($die_height / $aspect - $partition_width) / 2, $channel), 10.0)}]
+# place_macro then snaps each partition to the routing tracks, by up to one
+# M4/M5 pitch (0.048 um; run 030 asked 9.990 um and got 10.03 west and
+# 9.95 east), so the channel asked stays that pitch under the limit.
+set channel_x [expr {min(max(($die_height / $aspect - $partition_width) / 2, $channel), 10.0 - 0.048)}]
 set channel_x [expr {floor($channel_x / $site_width) * $site_width}]
 set die_width [expr {$partition_width + 2 * $channel_x}]
 

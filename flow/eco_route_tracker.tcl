@@ -1,0 +1,78 @@
+# ============================================================================
+# eco_route_tracker.tcl  Detailed route of the top's ECO
+# ============================================================================
+# Reads the database that eco_tracker.tcl wrote, with the changed cells
+# placed and their nets globally routed. The nets of the pins listed in
+# 5_4_eco_reroute.txt, on which an earlier attempt found no access point
+# (DRT-1231), lose their wires and are routed again too. The swapped cells
+# route as their old masters and take their new ones afterwards. The stage
+# fails on a router violation and on a signal net left without wire.
+set design_input $::env(LEVEL_DIR)/5_4_eco_place.odb
+set corners {slow}
+source flow/corners_tracker.tcl
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+
+set route 0
+set swaps {}
+set handle [open $::env(LEVEL_DIR)/5_4_eco_swaps.txt]
+while {[gets $handle line] >= 0} {
+  switch -- [lindex $line 0] {
+    route   { set route [lindex $line 1] }
+    swap    { lappend swaps [lindex $line 1] [lindex $line 2] }
+    default { error "eco_route: unread line in 5_4_eco_swaps.txt: $line" }
+  }
+}
+close $handle
+
+if {$route} {
+  if {![grt::have_routes]} {
+    error "eco_route: $design_input holds no global route"
+  }
+  set reroute $::env(LEVEL_DIR)/5_4_eco_reroute.txt
+  if {[file exists $reroute]} {
+    set handle [open $reroute]
+    foreach pin [split [string trim [read $handle]] \n] {
+      if {$pin eq ""} continue
+      set term [$block findITerm $pin]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "eco_route: no net on pin $pin"
+      }
+      set net [$term getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco_route: net [$net getName] of $pin is routed again"
+      }
+    }
+    close $handle
+  }
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  detailed_route \
+    -output_drc           $reports/5_4_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose              1
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco_route: $violations router violations"
+  if {$violations > 0} {
+    write_db $::env(LEVEL_DIR)/5_4_eco_failed.odb
+    error "eco_route: $violations router violations remain"
+  }
+}
+
+foreach {name master} $swaps {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+puts "eco_route: [expr {[llength $swaps] / 2}] swapped cells take their new masters"
+
+# Every signal net with more than one pin keeps its wires.
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr open }
+}
+if {$open > 0} {
+  error "eco_route: $open signal nets have no wire"
+}
+global_connect
+write_db $::env(LEVEL_DIR)/5_4_eco.odb

@@ -4,21 +4,23 @@
 # ============================================================================
 # Usage: eco_route.sh OPENROAD-COMMAND...
 #
-# Runs flow/eco_route_tracker.tcl, each attempt in a fresh session from the
-# ECO's placed database. When an attempt stops on a pin without an access
-# point (DRT-1231), the pin joins 5_4_eco_reroute.txt, whose nets lose their
-# wires in the next attempt. Any other stop, a pin met twice, or a sixth
-# attempt fails the stage.
+# Runs flow/eco_route_tracker.tcl in a fresh session from the ECO's placed
+# database. The incremental route computes pin access only for the pins of
+# the nets that it routes; when it then rips up a routed net to mend a
+# violation and meets a pin of that net without an access point, it stops
+# (DRT-1231; run 030, on a scan flop's SE pin whose net the ECO had not
+# touched, twice in a row with that net unrouted too). The second attempt
+# therefore removes every wire and routes the whole top again along the
+# global route's guides (ECO_REROUTE_ALL=1). Any other stop, or a second
+# one, fails the stage.
 set -u
 dir=$LEVEL_DIR
-list=$dir/5_4_eco_reroute.txt
 rm -f "$dir/5_4_eco.odb"
-: > "$list"
-attempt=1
-while [ $attempt -le 6 ]; do
+for attempt in 1 2; do
   log=$dir/logs/5_4_eco_route_$attempt.log
-  echo "eco_route: attempt $attempt, log $log"
-  if "$@" flow/eco_route_tracker.tcl > "$log" 2>&1 && [ -f "$dir/5_4_eco.odb" ]; then
+  all=$((attempt - 1))
+  echo "eco_route: attempt $attempt (every wire removed: $all), log $log"
+  if ECO_REROUTE_ALL=$all "$@" flow/eco_route_tracker.tcl > "$log" 2>&1 && [ -f "$dir/5_4_eco.odb" ]; then
     grep -E '^eco_route:' "$log"
     exit 0
   fi
@@ -28,13 +30,7 @@ while [ $attempt -le 6 ]; do
     tail -n 5 "$log"
     exit 1
   fi
-  if grep -qxF "$pin" "$list"; then
-    echo "eco_route: attempt $attempt stopped on $pin again"
-    exit 1
-  fi
-  echo "eco_route: attempt $attempt stopped on $pin; its net is routed again"
-  printf '%s\n' "$pin" >> "$list"
-  attempt=$((attempt + 1))
+  echo "eco_route: attempt $attempt stopped on $pin without an access point"
 done
-echo "eco_route: six attempts stopped on DRT-1231"
+echo "eco_route: the route of every wire stopped on DRT-1231 too"
 exit 1

@@ -2,11 +2,11 @@
 # eco_route_tracker.tcl  Detailed route of the top's ECO
 # ============================================================================
 # Reads the database that eco_tracker.tcl wrote, with the changed cells
-# placed and their nets globally routed. The nets of the pins listed in
-# 5_4_eco_reroute.txt, on which an earlier attempt found no access point
-# (DRT-1231), lose their wires and are routed again too. The swapped cells
-# route as their old masters and take their new ones afterwards. The stage
-# fails on a router violation and on a signal net left without wire.
+# placed and their nets globally routed. With ECO_REROUTE_ALL = 1 every wire
+# is removed first and the whole top is routed again along the guides
+# (eco_route.sh says when). The swapped cells route as their old masters and
+# take their new ones afterwards. The stage fails on a router violation and
+# on a signal net left without wire.
 set design_input $::env(LEVEL_DIR)/5_4_eco_place.odb
 set corners {slow}
 source flow/corners_tracker.tcl
@@ -29,22 +29,14 @@ if {$route} {
   if {![grt::have_routes]} {
     error "eco_route: $design_input holds no global route"
   }
-  set reroute $::env(LEVEL_DIR)/5_4_eco_reroute.txt
-  if {[file exists $reroute]} {
-    set handle [open $reroute]
-    foreach pin [split [string trim [read $handle]] \n] {
-      if {$pin eq ""} continue
-      set term [$block findITerm $pin]
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        error "eco_route: no net on pin $pin"
-      }
-      set net [$term getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco_route: net [$net getName] of $pin is routed again"
-      }
+  if {$::env(ECO_REROUTE_ALL)} {
+    set removed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
-    close $handle
+    puts "eco_route: every wire removed ($removed nets); the route follows the guides"
   }
   set_routing_layers -signal M2-M7 -clock M6-M7
   detailed_route \

@@ -168,7 +168,7 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 # The repaired nets are timed on their global route until the finish stage
 # extracts them, and a route that stops on DRT-1231 is done again whole
-# (eco_route.sh), which moved slack by up to 7 ps elsewhere; setup keeps
+# (eco_route.sh), which changes the parasitics of every net; setup keeps
 # 10 ps for both.
 if {$physical && [sta::worst_slack -max] < 0} {
   puts [format "eco: %.1f ps left after the swaps, repair_timing takes it" [sta::worst_slack -max]]

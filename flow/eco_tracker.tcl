@@ -49,6 +49,14 @@ puts $script "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patter
 puts $script "write_spef $spef"
 close $script
 exec openroad -no_init -no_splash -exit $::env(LEVEL_DIR)/5_4_eco_extract.tcl > $::env(LEVEL_DIR)/logs/5_4_eco_extract.log 2>@1
+# The resizer times a net that it changes by the parasitic source of the
+# last estimate. With the extracted parasitics alone there is none, and it
+# fell back to wire-load models (EST-0027), which gave every repaired net
+# no wire: on run 030's routed database the ECO read +2.2 ps on its
+# estimate and -73.1 ps once routed again and extracted. The global route's
+# estimate is made first, so that changed nets are timed on their global
+# routes, and the extracted parasitics then stand for every other net.
+estimate_parasitics -global_routing
 foreach corner $corners {
   read_spef -corner $corner $spef
 }

@@ -53,10 +53,12 @@ exec openroad -no_init -no_splash -exit $::env(LEVEL_DIR)/5_4_eco_extract.tcl > 
 # last estimate. With the extracted parasitics alone there is none, and it
 # fell back to wire-load models (EST-0027), which gave every repaired net
 # no wire: on run 030's routed database the ECO read +2.2 ps on its
-# estimate and -73.1 ps once routed again and extracted. The global route's
-# estimate is made first, so that changed nets are timed on their global
-# routes, and the extracted parasitics then stand for every other net.
-estimate_parasitics -global_routing
+# estimate and -73.1 ps once routed again and extracted. The placement
+# estimate is made first, so that changed nets are timed on their Steiner
+# trees, and the extracted parasitics then stand for every other net. (The
+# global route's estimate stopped repair_design on a net whose stored route
+# reached 9 of its 10 pins, RSZ-0074, run 031.)
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $spef
 }

@@ -228,7 +228,6 @@ clean-top:
 	rm -rf $(TRACKER)
 include flow/checks.mk
 include flow/ci.mk
-include flow/back_end_tracker.mk
 include flow/back_end.mk
 include flow/views.mk
 include flow/signoff.mk

@@ -1,106 +1,215 @@
 # ============================================================================
-# back_end.mk  Partition clock tree, routing, GDS and views
+# back_end.mk  Clock tree, routing, ECO, fill, GDS and views of each level
 # ============================================================================
+# Both levels run the same stage scripts. What differs between them is set
+# here, per level, and reaches the scripts as environment variables; each
+# stage's stamp holds the settings, so that a changed setting redoes it.
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS       := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 FINAL_VIEWS    := $(PARTITION)/views/final
 VIEW_CORNERS   := slow typical fast
 
-BACK_END_TCL   := flow/corners.tcl flow/report_stage.tcl flow/flow_sdc.tcl \
-                  constraints/xpm_partition.func.sdc
-PARTITION_ENV   = $(call level_env,xpm_partition)
+# ============================================================================
+# Level settings
+# ============================================================================
+# Corners timed while the tree and global-route stages repair
+REPAIR_CORNERS_xpm_partition   := slow typical fast
+REPAIR_CORNERS_xpm_tracker     := slow fast
+# Tree builder: the stock builder with trunks apart from leaves in the
+# partition, hand-built trunks in the channels and balance to the
+# partitions at the top
+CLOCK_TREE_TCL_xpm_partition   := flow/clock_tree_partition.tcl
+CLOCK_TREE_TCL_xpm_tracker     := flow/clock_tree_tracker.tcl
+CLOCK_WIRE_LAYER_xpm_partition := M5
+CLOCK_WIRE_LAYER_xpm_tracker   := M6
+# Routing layers: the partition ends at M6, the top uses M7 with every
+# fourth track reserved, and M8 and M9 carry the supply alone.
+SIGNAL_LAYERS_xpm_partition    := M2-M6
+SIGNAL_LAYERS_xpm_tracker      := M2-M7
+CLOCK_LAYERS_xpm_partition     := M5-M6
+CLOCK_LAYERS_xpm_tracker       := M6-M7
+GRT_ADJUST_LAYERS_xpm_partition := M2-M6
+GRT_ADJUST_LAYERS_xpm_tracker  := M2-M5
+GRT_RESISTANCE_AWARE_xpm_partition := 1
+GRT_RESISTANCE_AWARE_xpm_tracker   := 0
+RESERVED_M7_xpm_partition      := 0
+RESERVED_M7_xpm_tracker        := 1
+# Repair margins (ps for setup and hold, percent for slew and load)
+CTS_SETUP_MARGIN_xpm_partition := 10
+CTS_SETUP_MARGIN_xpm_tracker   := 20
+CTS_HOLD_MARGIN_xpm_partition  := 10
+CTS_HOLD_MARGIN_xpm_tracker    := 10
+GRT_SETUP_MARGIN_xpm_partition := 5
+GRT_SETUP_MARGIN_xpm_tracker   := 20
+GRT_HOLD_MARGIN_xpm_partition  := 10
+GRT_HOLD_MARGIN_xpm_tracker    := 10
+GRT_SLEW_MARGIN_xpm_partition  := 0
+GRT_SLEW_MARGIN_xpm_tracker    := 30
+# Setup repaired with scan_enable at 0, apart from hold (repair.tcl)
+SETUP_SCAN_OFF_xpm_partition   := 0
+SETUP_SCAN_OFF_xpm_tracker     := 1
+# Clock ports whose nets are stubs to a port buffer
+CLOCK_PORT_STUBS_xpm_partition :=
+CLOCK_PORT_STUBS_xpm_tracker   := dsp_clk hclk
+# Tree cells fixed after the tree's repair
+FIX_CLOCK_CELLS_xpm_partition  := 0
+FIX_CLOCK_CELLS_xpm_tracker    := 1
+# The routed database that fill starts from: the top has an ECO stage.
+FINISH_INPUT_xpm_partition     := 5_3_route.odb
+FINISH_INPUT_xpm_tracker       := 5_4_eco.odb
+# Liberty read by every stage beyond the kit's: the SRAM's in the
+# partition, the partition's own view of each corner at the top.
+TRACKER_VIEWS                  := $(PARTITION_VIEW_DIR)
+BACK_END_LIBS_xpm_partition    := $(SRAM_LIB)
+BACK_END_LIBS_xpm_tracker      := $(foreach corner,slow typical fast,$(TRACKER_VIEWS)/xpm_partition_$(corner).lib)
+VIEWS_ENV_xpm_tracker          := PARTITION_VIEWS=$(TRACKER_VIEWS)
+# GDS: the partition's SRAM stays a black box; the top streams the
+# partitions from the partition's GDS once it exists. KLayout finds a
+# relative LEF path from the DEF's folder, and with the partition's LEF not
+# found it made a dummy of it and put the mirrored partitions out of place,
+# so the path is absolute.
+TRACKER_PARTITION_GDS          := $(wildcard $(PARTITION)/6_final.gds)
+GDS_LEFS_xpm_partition         := $(SRAM_LEF)
+GDS_LEFS_xpm_tracker           := $(SRAM_LEF) $(abspath $(PARTITION_VIEW_DIR)/xpm_partition.lef)
+GDS_FILES_xpm_partition        := $(CELL_GDS)
+GDS_FILES_xpm_tracker          := $(CELL_GDS) $(TRACKER_PARTITION_GDS)
+BLACK_BOXES_GDS_xpm_partition  := fakeregfile_64x64
+BLACK_BOXES_GDS_xpm_tracker    := fakeregfile_64x64 $(if $(TRACKER_PARTITION_GDS),,xpm_partition)
 
-# The kit's layouts of the cells in use. The SRAM has none and is streamed
-# as a black box.
-CELL_GDS       := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
-BLACK_BOX      := fakeregfile_64x64
+back_end_settings = REPAIR_CORNERS="$(REPAIR_CORNERS_$(1))" CLOCK_TREE_TCL=$(CLOCK_TREE_TCL_$(1)) \
+  CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER_$(1)) SIGNAL_LAYERS=$(SIGNAL_LAYERS_$(1)) \
+  CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) GRT_ADJUST_LAYERS=$(GRT_ADJUST_LAYERS_$(1)) \
+  GRT_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE_$(1)) RESERVED_M7=$(RESERVED_M7_$(1)) \
+  CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN_$(1)) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN_$(1)) \
+  GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN_$(1)) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN_$(1)) \
+  GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN_$(1)) SETUP_SCAN_OFF=$(SETUP_SCAN_OFF_$(1)) \
+  CLOCK_PORT_STUBS="$(CLOCK_PORT_STUBS_$(1))" FIX_CLOCK_CELLS=$(FIX_CLOCK_CELLS_$(1)) \
+  FINISH_INPUT=$(FINISH_INPUT_$(1))
+back_end_env = $(call level_env,$(1)) $(VIEWS_ENV_$(1)) $(call back_end_settings,$(1))
 
-# Runs one stage with its log, and appends its wall time in seconds to the
-# stage times of the partition.
-define run_stage
-	@echo "$(2) of xpm_partition"
+# Scripts and inputs that every stage after placement reads
+BACK_END_TCL   = flow/corners.tcl flow/report_stage.tcl flow/repair.tcl flow/flow_sdc.tcl \
+                 constraints/$(1).func.sdc $(BACK_END_LIBS_$(1))
+
+# Runs one stage of a level with its log, and appends its wall time in
+# seconds to the level's stage times: run_level_stage LEVEL,COMMAND,STAGE,
+# and run_stage COMMAND,STAGE in a pattern rule whose stem is the level.
+define run_level_stage
+	@echo "$(3) of $(1)"
 	@start=$$(date +%s); \
-	$(PARTITION_ENV) $(1) > $(PARTITION)/logs/$(2).log 2>&1; \
-	echo "$(2) $$(( $$(date +%s) - start ))" >> $(PARTITION)/reports/stage_times.txt
+	$(call back_end_env,$(1)) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1; \
+	echo "$(3) $$(( $$(date +%s) - start ))" >> $(BUILD)/$(1)/reports/stage_times.txt
 endef
+run_stage = $(call run_level_stage,$*,$(1),$(2))
 
 # ============================================================================
 # Clock tree
 # ============================================================================
-$(PARTITION)/stamps/cts: $(PARTITION)/4_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/cts.tcl flow/clock_trunks.tcl flow/padding.tcl $(BACK_END_TCL) \
-	  -- $(DONT_USE)
+$(BUILD)/%/stamps/cts: $(BUILD)/%/4_place.odb FORCE
+	@flow/stamp.sh $@ $< flow/cts.tcl $(CLOCK_TREE_TCL_$*) flow/clock_trunks.tcl flow/padding.tcl \
+	  $(call BACK_END_TCL,$*) -- $(DONT_USE) $(call back_end_settings,$*)
 
-$(PARTITION)/5_1_cts.odb: $(PARTITION)/stamps/cts
+$(BUILD)/%/5_1_cts.odb: $(BUILD)/%/stamps/cts
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,5_1_cts)
 
 # ============================================================================
 # Global route
 # ============================================================================
-$(PARTITION)/stamps/grt: $(PARTITION)/5_1_cts.odb FORCE
-	@flow/stamp.sh $@ $< flow/global_route.tcl flow/padding.tcl $(BACK_END_TCL) \
-	  -- $(DONT_USE)
+$(BUILD)/%/stamps/grt: $(BUILD)/%/5_1_cts.odb FORCE
+	@flow/stamp.sh $@ $< flow/global_route.tcl flow/padding.tcl $(call BACK_END_TCL,$*) \
+	  -- $(DONT_USE) $(call back_end_settings,$*)
 
-$(PARTITION)/5_2_grt.odb: $(PARTITION)/stamps/grt
+$(BUILD)/%/5_2_grt.odb: $(BUILD)/%/stamps/grt
 	$(call run_stage,$(OPENROAD) flow/global_route.tcl,5_2_grt)
 
 # ============================================================================
 # Detailed route
 # ============================================================================
-$(PARTITION)/stamps/route: $(PARTITION)/5_2_grt.odb FORCE
-	@flow/stamp.sh $@ $< flow/detail_route.tcl flow/corners.tcl
+$(BUILD)/%/stamps/route: $(BUILD)/%/5_2_grt.odb FORCE
+	@flow/stamp.sh $@ $< flow/detail_route.tcl flow/corners.tcl $(BACK_END_LIBS_$*) \
+	  -- $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*)
 
-$(PARTITION)/5_3_route.odb: $(PARTITION)/stamps/route
+$(BUILD)/%/5_3_route.odb: $(BUILD)/%/stamps/route
 	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_3_route)
+
+# ============================================================================
+# ECO on the routed database (top)
+# ============================================================================
+# ECO_ROUTE = 0 gives a stage of flavour swaps alone, which needs no route.
+# With the route (ECO_ROUTE = 1), the repair's session writes the placed
+# database and eco_route.sh routes it in sessions of their own, starting
+# again when the router stops on a pin without an access point (DRT-1231).
+ECO_ROUTE ?= 1
+
+$(TRACKER)/stamps/eco: $(TRACKER)/5_3_route.odb FORCE
+	@flow/stamp.sh $@ $< flow/eco_tracker.tcl $(call BACK_END_TCL,xpm_tracker) \
+	  -- $(ECO_ROUTE) $(call back_end_settings,xpm_tracker)
+
+$(TRACKER)/5_4_eco_place.odb: $(TRACKER)/stamps/eco
+	$(call run_level_stage,xpm_tracker,ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) flow/eco_tracker.tcl,5_4_eco)
+
+$(TRACKER)/stamps/eco_route: $(TRACKER)/5_4_eco_place.odb FORCE
+	@flow/stamp.sh $@ $< $(TRACKER)/5_4_eco_swaps.txt flow/eco_route.sh flow/eco_route_tracker.tcl \
+	  flow/corners.tcl $(BACK_END_LIBS_xpm_tracker) -- $(SIGNAL_LAYERS_xpm_tracker) $(CLOCK_LAYERS_xpm_tracker)
+
+$(TRACKER)/5_4_eco.odb: $(TRACKER)/stamps/eco_route
+	$(call run_level_stage,xpm_tracker,flow/eco_route.sh $(OPENROAD),5_4_eco_route)
+	@test -s $@
 
 # ============================================================================
 # Fill, final database, DEF, netlist and parasitics
 # ============================================================================
-$(PARTITION)/stamps/finish: $(PARTITION)/5_3_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/finish.tcl $(BACK_END_TCL)
+$(PARTITION)/stamps/finish: $(PARTITION)/$(FINISH_INPUT_xpm_partition)
+$(TRACKER)/stamps/finish: $(TRACKER)/$(FINISH_INPUT_xpm_tracker)
+$(BUILD)/%/stamps/finish: FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/$(FINISH_INPUT_$*) flow/finish.tcl $(call BACK_END_TCL,$*) \
+	  -- $(FINISH_INPUT_$*)
 
-$(PARTITION)/6_final.odb $(PARTITION)/6_final.def $(PARTITION)/6_final.v $(PARTITION)/6_final.spef &: \
-    $(PARTITION)/stamps/finish
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: \
+    $(BUILD)/%/stamps/finish
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,6_final)
 
 # ============================================================================
 # GDS
 # ============================================================================
-$(PARTITION)/stamps/gds: $(PARTITION)/6_final.def FORCE
-	@flow/stamp.sh $@ $< flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(CELL_GDS) \
-	  -- $(BLACK_BOX)
+$(BUILD)/%/stamps/gds: $(BUILD)/%/6_final.def FORCE
+	@flow/stamp.sh $@ $< flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(GDS_LEFS_$*) \
+	  $(GDS_FILES_$*) -- $(BLACK_BOXES_GDS_$*)
 
-$(PARTITION)/6_final.gds: $(PARTITION)/stamps/gds
-	$(call run_stage,$(PYTHON_KLAYOUT) flow/gds.py --def $(PARTITION)/6_final.def --top xpm_partition \
-	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) \
-	  --black-box '^$(BLACK_BOX)$$' --out $@,6_gds)
+$(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/gds
+	$(call run_stage,$(PYTHON_KLAYOUT) flow/gds.py --def $(BUILD)/$*/6_final.def --top $* \
+	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(GDS_LEFS_$*) \
+	  --gds $(GDS_FILES_$*) \
+	  --black-box '^($(subst $() ,|,$(strip $(BLACK_BOXES_GDS_$*))))$$' --out $@,6_gds)
 	@test -s $@
 
 # ============================================================================
-# Views for the top
+# Partition views for the top
 # ============================================================================
 $(PARTITION)/stamps/abstract: $(PARTITION)/6_final.odb $(PARTITION)/6_final.spef FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^) flow/abstract.tcl flow/corners.tcl constraints/xpm_partition.func.sdc
 
 $(FINAL_VIEWS)/xpm_partition.lef: $(PARTITION)/stamps/abstract
-	$(call run_stage,VIEW=lef $(OPENROAD) flow/abstract.tcl,7_abstract_lef)
+	$(call run_level_stage,xpm_partition,VIEW=lef $(OPENROAD) flow/abstract.tcl,7_abstract_lef)
 
 $(FINAL_VIEWS)/xpm_partition_%.lib: $(PARTITION)/stamps/abstract
-	$(call run_stage,VIEW=$* $(OPENROAD) flow/abstract.tcl,7_abstract_$*)
+	$(call run_level_stage,xpm_partition,VIEW=$* $(OPENROAD) flow/abstract.tcl,7_abstract_$*)
 
 # ============================================================================
 # Picture
 # ============================================================================
-$(PARTITION)/images/6_final.png: $(PARTITION)/6_final.odb flow/final_image.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(PARTITION) $(OPENROAD) -gui flow/final_image.tcl \
-	  > $(PARTITION)/logs/6_image.log 2>&1
+$(BUILD)/%/images/6_final.png: $(BUILD)/%/6_final.odb flow/final_image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(BUILD)/$* $(OPENROAD) -gui flow/final_image.tcl \
+	  > $(BUILD)/$*/logs/6_image.log 2>&1
 	@test -s $@
 
 # ============================================================================
 # Targets
 # ============================================================================
 .PHONY: cts-partition grt-partition route-partition final-partition gds-partition \
-        abstract-partition image-partition back-end-partition
+        abstract-partition image-partition back-end-partition \
+        cts-top grt-top route-top eco-top final-top gds-top image-top back-end-top
 
 cts-partition:      $(PARTITION)/5_1_cts.odb
 grt-partition:      $(PARTITION)/5_2_grt.odb
@@ -110,3 +219,12 @@ gds-partition:      $(PARTITION)/6_final.gds
 abstract-partition: $(FINAL_VIEWS)/xpm_partition.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/xpm_partition_$(corner).lib)
 image-partition:    $(PARTITION)/images/6_final.png
 back-end-partition: gds-partition abstract-partition image-partition
+
+cts-top:      $(TRACKER)/5_1_cts.odb
+grt-top:      $(TRACKER)/5_2_grt.odb
+route-top:    $(TRACKER)/5_3_route.odb
+eco-top:      $(TRACKER)/5_4_eco.odb
+final-top:    $(TRACKER)/6_final.odb
+gds-top:      $(TRACKER)/6_final.gds
+image-top:    $(TRACKER)/images/6_final.png
+back-end-top: gds-top image-top

@@ -1,114 +1,54 @@
 # ============================================================================
 # cts.tcl  Clock tree, repair after the tree, detailed placement
 # ============================================================================
+# Level settings (back_end.mk): REPAIR_CORNERS, CLOCK_WIRE_LAYER, the level's
+# tree builder (CLOCK_TREE_TCL), the repair margins (CTS_SETUP_MARGIN,
+# CTS_HOLD_MARGIN), SETUP_SCAN_OFF and FIX_CLOCK_CELLS.
 set design_input $::env(LEVEL_DIR)/4_place.odb
-set corners {slow typical fast}
+set corners $::env(REPAIR_CORNERS)
 source flow/corners.tcl
 source flow/flow_sdc.tcl
 source flow/padding.tcl
 source flow/report_stage.tcl
+source flow/repair.tcl
 set block [ord::get_db_block]
 
 # Scan flops stay free to resize, which the synthesis list forbids.
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 
 # The kit's clock wire estimate (51 ohm/um) is that of the lowest layers.
-# The trunks run on M5 and the leaves are short, so M5 stands for all.
-set_wire_rc -clock -layer M5
-
-# ============================================================================
-# SRAM clock pins
-# ============================================================================
-# The tree builder gives macro clock pins a tree of their own, which clocks
-# the SRAM well ahead of the flops around it. Its clock pins leave the gated
-# net here and join the nearest leaf of the register tree once it is built.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
-    lappend sram_clock_pins $iterm
-    puts "cts: [$iterm getName] leaves [[$iterm getNet] getName]"
-    $iterm disconnect
-  }
-}
-if {[llength $sram_clock_pins] != 2} {
-  error "cts: expected the SRAM's two clock pins, found [llength $sram_clock_pins]"
-}
+# The trunks run on the clock layers and the leaves are short, so the lower
+# clock layer stands for all: M5 in the partition, M6 at the top.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # ============================================================================
 # Tree
 # ============================================================================
-# One buffer size keeps the stages alike on the free and the gated branch.
-# Clusters of 20 sinks within 20 um left 85 leaf buffers, and the nets that
-# fed them spanned up to 87 um with 12 loads, which reached 69 ps at SS on
-# the extracted layout. Clusters of 12 within 12 um give smaller regions to
-# the last tree level, and every pin of the tree stays under 60 ps at SS.
-set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis \
-  -buf_list                     $clock_buffer \
-  -root_buf                     $clock_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size         12 \
-  -sink_clustering_max_diameter 12 \
-  -repair_clock_nets
-
-# ============================================================================
-# SRAM on the register tree
-# ============================================================================
-# Each SRAM clock pin loads a net like 50 flops do, so both pins get a leaf
-# buffer of their own beside them. It hangs on the net that feeds the
-# nearest leaf buffer, which keeps it at the leaves' depth and latency. The
-# two pins' 50 fF took a BUFx12 to 65 ps at SS, so this leaf is a BUFx16f.
-lassign [[lindex $sram_clock_pins 0] getAvgXY] found pin_x pin_y
-set nearest ""
-set nearest_distance 1e12
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL"} continue
-  set leaf 0
-  foreach load [[$output getNet] getITerms] {
-    if {[$load isClocked]} { set leaf 1 }
-  }
-  if {!$leaf} continue
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-  if {$distance < $nearest_distance} {
-    set nearest $inst
-    set nearest_distance $distance
-  }
-}
-
-set parent [[$nearest findITerm A] getNet]
-set load_pins {}
-foreach iterm $sram_clock_pins {
-  $iterm connect $parent
-  lappend load_pins [get_pins [$iterm getName]]
-}
-set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
-  -location [list [expr {$pin_x / double($dbu) + 2.0}] [expr {$pin_y / double($dbu)}]] \
-  -buffer_name clkbuf_sram -net_name clknet_sram
-puts "cts: SRAM clock pins on clkbuf_sram, fed from [$parent getName] beside [$nearest getName]"
-
-# ============================================================================
-# Trunks apart from leaves
-# ============================================================================
-source flow/clock_trunks.tcl
-split_clock_trunks $clock_buffer clkbuf_trunk_leaf
-
+source $::env(CLOCK_TREE_TCL)
 estimate_parasitics -placement
 report_stage 5_1_cts_tree
 
 # ============================================================================
 # Repair after the tree
 # ============================================================================
+# The top keeps 20 ps of setup for the extracted route (see the global-route
+# stage).
 read_built_tree_sdc
-
-repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -verbose
+repair_setup_hold $::env(CTS_SETUP_MARGIN) $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
+
+# With FIX_CLOCK_CELLS = 1 (top), every cell of the trees is fixed where it
+# stands. The global router routes again the nets of a cell that a later
+# legalization moves, and such rerouted trunk nets left the clock layers for
+# M4 along the band.
+if {$::env(FIX_CLOCK_CELLS)} {
+  foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[[$output getNet] getSigType] eq "CLOCK"} { $inst setPlacementStatus FIRM }
+  }
+}
 
 estimate_parasitics -placement
 report_stage 5_1_cts

@@ -1,6 +1,7 @@
 # ============================================================================
-# detail_route.tcl  Detailed route on M2 to M6
+# detail_route.tcl  Detailed route
 # ============================================================================
+# Level settings (back_end.mk): SIGNAL_LAYERS and CLOCK_LAYERS.
 set design_input $::env(LEVEL_DIR)/5_2_grt.odb
 set corners {slow}
 source flow/corners.tcl
@@ -10,7 +11,7 @@ if {![grt::have_routes]} {
   error "detail_route: $design_input holds no global route"
 }
 
-set_routing_layers -signal M2-M6 -clock M5-M6
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route \
   -output_drc           $reports/5_3_route_drc.rpt \
   -drc_report_iter_step 5 \
@@ -23,7 +24,7 @@ set violations [drt::detailed_route_num_drvs]
 set summary [open $reports/5_3_route_summary.txt w]
 puts $summary [format "%-28s %10d" router_violations $violations]
 close $summary
-report_wire_length -summary -detailed_route
+report_wire_length -summary -detailed_route > $reports/5_3_route_wire_length.rpt
 
 # A route with violations is kept for inspection under another name, so that
 # no later stage starts from it.

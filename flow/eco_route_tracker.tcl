@@ -9,7 +9,7 @@
 # fails on a router violation and on a signal net left without wire.
 set design_input $::env(LEVEL_DIR)/5_4_eco_place.odb
 set corners {slow}
-source flow/corners_tracker.tcl
+source flow/corners.tcl
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 

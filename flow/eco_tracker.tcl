@@ -18,9 +18,9 @@
 # eco_route_tracker.tcl routes in a session of its own.
 set design_input $::env(LEVEL_DIR)/5_3_route.odb
 set corners {slow fast}
-source flow/corners_tracker.tcl
+source flow/corners.tcl
 source flow/padding.tcl
-source flow/report_stage_tracker.tcl
+source flow/report_stage.tcl
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports

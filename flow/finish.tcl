@@ -1,7 +1,9 @@
 # ============================================================================
 # finish.tcl  Fill, final database, DEF, netlist and parasitics
 # ============================================================================
-set design_input $::env(LEVEL_DIR)/5_3_route.odb
+# Level setting (back_end.mk): FINISH_INPUT, the routed database (the
+# partition's detailed route, the top's ECO).
+set design_input $::env(LEVEL_DIR)/$::env(FINISH_INPUT)
 set corners {slow typical fast}
 source flow/corners.tcl
 source flow/report_stage.tcl
@@ -18,7 +20,8 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
 global_connect
 
-# Every site of every row is taken.
+# Every site of every row is taken. At the top the rows stop at the
+# partitions' halos.
 set dbu [$block getDbUnitsPerMicron]
 set row_area 0.0
 foreach row [$block getRows] {

@@ -59,14 +59,14 @@ HANDOFF_TRACKER_ENV     = $(call level_env,xpm_tracker) PARTITION_VIEWS=$(HANDOF
                           MACRO_LEFS="$(SRAM_LEF) $(HANDOFF_TRACKER_VIEWS)/xpm_partition.lef"
 
 $(HANDOFF)/xpm_tracker/xpm_tracker.lef: $(call handoff_final,xpm_tracker).odb $(HANDOFF_TRACKER_INPUTS) \
-    flow/handoff_abstract.tcl flow/corners_tracker.tcl
+    flow/handoff_abstract.tcl flow/corners.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_TRACKER_ENV) VIEW=lef HANDOFF_DB=$(call plain_path,$<) HANDOFF_OUT=$@ \
 	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_LOGS)/xpm_tracker_lef.log 2>&1
 	@test -s $@
 
 $(HANDOFF)/xpm_tracker/xpm_tracker_%.lib: $(call handoff_final,xpm_tracker).odb $(call handoff_final,xpm_tracker).spef \
-    $(HANDOFF_TRACKER_INPUTS) constraints/xpm_tracker.func.sdc flow/handoff_abstract.tcl flow/corners_tracker.tcl
+    $(HANDOFF_TRACKER_INPUTS) constraints/xpm_tracker.func.sdc flow/handoff_abstract.tcl flow/corners.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_TRACKER_ENV) VIEW=$* HANDOFF_DB=$(call plain_path,$<) HANDOFF_SPEF=$(call plain_path,$(word 2,$^)) HANDOFF_OUT=$@ \
 	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_LOGS)/xpm_tracker_$*.log 2>&1
@@ -84,7 +84,7 @@ $(HANDOFF)/xpm_partition/xpm_partition.%.sdc: $(call handoff_final,xpm_partition
 
 $(HANDOFF)/xpm_tracker/xpm_tracker.%.sdc: $(call handoff_final,xpm_tracker).odb \
     $(call handoff_final,xpm_tracker).spef $(HANDOFF_TRACKER_INPUTS) constraints/xpm_tracker.%.sdc \
-    flow/handoff_sdc.tcl flow/corners_tracker.tcl
+    flow/handoff_sdc.tcl flow/corners.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_TRACKER_ENV) MODE=$* HANDOFF_DB=$(call plain_path,$<) HANDOFF_SPEF=$(call plain_path,$(word 2,$^)) HANDOFF_OUT=$@ \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/xpm_tracker_$*_sdc.log 2>&1

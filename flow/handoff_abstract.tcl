@@ -12,13 +12,13 @@ set output $::env(HANDOFF_OUT)
 
 if {$view eq "lef"} {
   set corners {slow}
-  source flow/corners_tracker.tcl
+  source flow/corners.tcl
   # The top's abstract blocks only the metal that it draws, so that the
   # reserved M7 tracks stay open to the chip's router.
   write_abstract_lef $output
 } else {
   set corners [list $view]
-  source flow/corners_tracker.tcl
+  source flow/corners.tcl
   read_spef $::env(HANDOFF_SPEF)
 
   # The top's SDC drives every input from a buffer, whose delay

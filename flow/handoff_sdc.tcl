@@ -9,11 +9,7 @@
 set mode $::env(MODE)
 set design_input $::env(HANDOFF_DB)
 set corners {slow typical fast}
-if {$::env(DESIGN) eq "xpm_tracker"} {
-  source flow/corners_tracker.tcl
-} else {
-  source flow/corners.tcl
-}
+source flow/corners.tcl
 
 foreach corner $corners {
   read_spef -corner $corner $::env(HANDOFF_SPEF)

@@ -1,21 +1,11 @@
 # ============================================================================
-# cts_tracker.tcl  Top clock trees, balance to the partitions, repair
+# clock_tree_tracker.tcl  Top clock trees and their balance to the partitions
 # ============================================================================
-set design_input $::env(LEVEL_DIR)/4_place.odb
-set corners {slow fast}
-source flow/corners_tracker.tcl
-source flow/flow_sdc.tcl
-source flow/padding.tcl
-source flow/report_stage_tracker.tcl
-set block [ord::get_db_block]
-
-# Scan flops stay free to resize, which the synthesis list forbids.
-set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
-
-# Every net of the trees but the leaves runs on M6 and M7, whose resistance
-# is close to M6's.
-set_wire_rc -clock -layer M6
-
+# Sourced by cts.tcl at the top level (CLOCK_TREE_TCL), with the database,
+# the flow's SDC and the stage reports loaded. Builds the trunks of dsp_clk
+# and hclk by hand in the channels, the band's own trees, and pads each
+# branch until the partitions' registers and the band's are balanced; ends
+# with the new cells legalized.
 # The trunks, branches and padding are built here of BUFx16f, and the band's
 # own trees of BUFx12. The tree builder skips a net whose driver is one of
 # its own buffers, which the roots of the band's trees would otherwise be.
@@ -367,34 +357,3 @@ if {[partition_minus_band] > 0} {
 }
 
 detailed_placement
-estimate_parasitics -placement
-report_stage 5_1_cts_tree
-
-# ============================================================================
-# Repair after the tree
-# ============================================================================
-read_built_tree_sdc
-
-# Setup is repaired with scan_enable at 0, as sign-off times mode func (see
-# the global-route stage), with 20 ps to spare for the extracted route, and
-# hold with scan_enable free.
-set_case_analysis 0 [get_ports scan_enable]
-repair_timing -setup -setup_margin 20 -verbose
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-check_placement -verbose
-
-# Every cell of the trees is fixed where it stands. The global router
-# routes again the nets of a cell that a later legalization moves, and such
-# rerouted trunk nets left the clock layers for M4 along the band.
-foreach inst [$block getInsts] {
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
-  if {[[$output getNet] getSigType] eq "CLOCK"} { $inst setPlacementStatus FIRM }
-}
-
-estimate_parasitics -placement
-report_stage 5_1_cts
-global_connect
-write_db $::env(LEVEL_DIR)/5_1_cts.odb

@@ -106,6 +106,11 @@ Closed:
 - Hand-off views (`make handoff`) and pin orders, with the lane order
   checked (`make check-pin-order`); the views of run 030 were built from
   its final databases.
+- One set of back-end stage scripts for both levels, with the level's
+  differences as settings in `flow/back_end.mk` (run 032: the partition
+  rebuilt with them from run 028's placement gives the same DEF, netlist,
+  GDS and views byte for byte; the top's tree and global-route stages give
+  run 031's figures).
 
 Open (the misses of sign-off and of the project's checks stand in
 `signoff/pending`):
@@ -134,8 +139,8 @@ Open (the misses of sign-off and of the project's checks stand in
   at the top it holds the band's clock-gate enable at 1, which changes
   power and no output.
 - The design is 1.9 (partition) and 2.8 (top) times the size estimate.
-- The partition and top back-end scripts repeat each other in places, and
-  the band's framing repeats the partition's.
+- The band's framing repeats the partition's framing module; sharing one
+  module changes the RTL, which the third freeze does not allow.
 
 ## Building and testing
 

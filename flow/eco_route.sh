@@ -5,14 +5,13 @@
 # Usage: eco_route.sh OPENROAD-COMMAND...
 #
 # Runs flow/eco_route_tracker.tcl in a fresh session from the ECO's placed
-# database. The incremental route computes pin access only for the pins of
-# the nets that it routes; when it then rips up a routed net to mend a
-# violation and meets a pin of that net without an access point, it stops
-# (DRT-1231; run 030, on a scan flop's SE pin whose net the ECO had not
-# touched, twice in a row with that net unrouted too). The second attempt
-# therefore removes every wire and routes the whole top again along the
-# global route's guides (ECO_REROUTE_ALL=1). Any other stop, or a second
-# one, fails the stage.
+# database. The incremental route stopped on a pin without an access point
+# (DRT-1231) on run 030's database, on a scan flop's SE pin whose net the
+# ECO had not touched, although pin access had found a point for every pin;
+# the cause was not established, and a retry in the same session met the
+# same pin. The second attempt therefore removes every wire and routes the
+# whole top again along the global route's guides (ECO_REROUTE_ALL=1). Any
+# other stop, or a second one, fails the stage.
 set -u
 dir=$LEVEL_DIR
 rm -f "$dir/5_4_eco.odb"

@@ -563,10 +563,10 @@ table.
 =======================================================  =================
 Item                                                     Size (um)
 =======================================================  =================
-Die                                                      289.062 x 473.85
+Die                                                      288.954 x 473.85
 Partition, eight in one column                           269.1 x 48.06
 Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 46.17
-West and east channels                                   9.99
+West and east channels                                   9.936
 Channels between rows and at the ends                    4.32
 =======================================================  =================
 
@@ -574,8 +574,9 @@ The partition's outline solves the equation above with the band at its
 least height of 20 um, while the band of the third freeze needs 46.17 um
 for the top's own cells. The die would then be 1.70 times as tall as it is
 wide, so the top's floorplan widens the west and east channels toward 1.6,
-up to the 10 um that a channel may have. The die is 136,972 um2 and 1.639
-times as tall as it is wide. Solving the
+up to the 10 um that a channel may have, less one M4/M5 pitch (0.048 um),
+by which the macro placer may snap a partition toward the east. The die is
+136,921 um2 and 1.640 times as tall as it is wide. Solving the
 partition's outline with the band's own height would give a partition
 about 8 um wider and 1.5 um lower and a die near 1.6 with 4.32 um channels;
 that rebuild has not been run. The outline is fixed at RTL freeze.

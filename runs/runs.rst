@@ -30,6 +30,7 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 028    2026-12-25  89bd461  xpm_partition  sign-off   +11.2   0.0      +6.4    0         0      7,182.3    60,840
 029    2026-12-25  270ba64  xpm_tracker    sign-off   -74.7   -1357.0  +3.9    0         0      7,055.5    61,000
 030    2026-12-25  04e86e0  xpm_tracker    sign-off   -59.1   -528.5   +1.6    0         0      6,861.0    54,974
+031    2026-12-25  a535ab4  xpm_tracker    sign-off   -65.1   -1398.0  +4.5    0         0      6,849.2    54,919
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and

@@ -17,7 +17,7 @@ matrices and serves an AHB-Lite register slave. The top level is
 
 <img src="runs/xpm_tracker_routed.png" width="240" alt="xpm_tracker routed: eight partitions in one column around the band">
 
-*The routed top level (run 030): eight partitions in one column and the
+*The routed top level (run 031): eight partitions in one column and the
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
@@ -25,16 +25,22 @@ partitions.*
 
 The design is not signed off. The partition passes its whole sign-off run
 (SIGNOFF PASS, run 028 at commit 89bd461, run again on the same GDS after
-run 030; its own sources have not changed since). The top was rebuilt on the third RTL freeze (run 030, commit
-04e86e0) and misses setup at SS by 59.1 ps on the band's matrix build,
-so its sign-off reads SIGNOFF FAIL (run 030): 25 checks pass, setup,
-one slew and the die-area goal are open, and the levels check failed
-because the partition's last whole run predated the change to the band's
-RTL. A whole run of the partition afterwards gave SIGNOFF PASS (28
-checks), and the top's levels check alone then passed; the top's whole run
-was not repeated. The misses stand in
-`signoff/pending`, and the table below gives the figures of runs 028 and
-030.
+run 030; its own sources have not changed since). The top was rebuilt on
+the third RTL freeze with a routed ECO stage (run 031, flow of commit
+a535ab4) and misses setup at SS by 65.1 ps on the band's matrix build, so
+its sign-off reads SIGNOFF FAIL (run 031): 24 checks pass; setup, 31 to
+48 scan-enable pins over Liberty's slew limit and the die-area goal are
+open, and the levels check failed because that run, made in a second
+working copy of the same commit, found no sign-off run of the partition;
+with the partition's run of commit 89bd461 in place, the levels check
+alone then passed.
+The ECO stage repairs on the extracted route, but it times the nets that it
+changes on an estimate, and the estimate read +10.4 ps where the routed and
+extracted top reads -65.1 ps (runs/031-top-eco-route.rst). The misses
+stand in `signoff/pending`, and the table below gives the figures of runs
+028 and 031. The flow at the head of `main` differs from run 031's in
+its script structure alone (run 032: one set of stage scripts for both
+levels, which rebuilt the partition byte for byte).
 
 The RTL is frozen at commit 847ae49, the third freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
@@ -42,8 +48,8 @@ in the design review). The third registers α and β of the matrix build
 once for each pair of turns, so that each copy drives two multipliers
 rather than six (specification, matrix build), because the routed top of
 the second freeze spent 220 ps of its worst path in fan-out buffers. The
-partition's RTL did not change. The die is 289.062 um by 473.85 um,
-136,972 um2, 1.64 times as tall as it is wide, derived from the third
+partition's RTL did not change. The die is 288.954 um by 473.85 um,
+136,921 um2, 1.64 times as tall as it is wide, derived from the third
 freeze's synthesis at 52% starting utilization (specification, floorplan).
 That is larger than the goal on `die_area_um2` (109,330 um2, the first
 freeze's outline), which is listed in `signoff/pending`.
@@ -54,32 +60,32 @@ estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, runs 028, 030 |
+| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, runs 028, 031 |
 | Update loop latency | at most 24 cycles | 21 | bench, matched at the ports |
 | Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload` |
 | Common carrier phase, offset, phase noise | tracked | every 15 degrees at QPSK, 16-QAM, 64-QAM, 0.5 MHz, 100/30/10 kHz | `model/carrier_phase.py`, run 027 |
 | Partition size | about 27,000 instances | 52,261 synthesized, 60,840 placed | run 028 |
-| Top's own logic | about 17,000 instances | 51,649 synthesized, 54,974 placed | run 030 |
+| Top's own logic | about 17,000 instances | 51,649 synthesized, 54,919 placed | run 031 |
 | Partition setup and hold, SS/TT/FF | no negative slack | setup +11.2 ps at SS, hold +6.4 ps at FF | run 028 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup -59.1 ps at SS on 44 endpoints of the band (pending), hold +1.6 ps at FF | run 030 |
-| Flat timing across the hierarchy, both modes | no negative slack | setup -59.1 ps at SS in func (the top's own miss; boundary paths +33.0 ps), hold +1.6 ps at FF; shift passes | run 030 |
+| Top setup and hold, SS/TT/FF | no negative slack | setup -65.1 ps at SS on 39 endpoints of the band (pending), hold +4.5 ps | run 031 |
+| Flat timing across the hierarchy, both modes | no negative slack | setup -65.1 ps at SS in func (the top's own miss; boundary paths +2.9 ps), hold +6.1 ps at FF; shift passes | run 031 |
 | Partition static IR drop | at most 1% | 0.53% | run 028 |
-| Top static IR drop, at the bumps | at most 2% | 1.88% VDD and 1.23% VSS; 2.41% with the partition's 0.53%, against 3% a rail | run 030 |
+| Top static IR drop, at the bumps | at most 2% | 1.88% VDD and 1.23% VSS; 2.41% with the partition's 0.53%, against 3% a rail | run 031 (`--only power,ir`, 222.3 mW) |
 | SRAM power in sign-off | 3 mW each | 3.19 mW | run 028 |
 | Partition power | | 26.67 mW | run 028 |
 | Partition starting utilization | 52% | 52.0% | run 028 floorplan |
-| Channels | at most 10 um | 4.32 um between rows; west 10.03 um, east 9.95 um (the partitions were placed 0.04 um east of the 9.99 um asked; pending) | run 030 |
-| Die aspect ratio | about 1.6 | 1.639 | run 030 |
-| Die area | goal at most 109,330 um2 | 136,972 um2 | run 030 (pending) |
-| SLVT share of cells | at most 32% | 27.1% partition, 29.5% top, 27.3% in all | run 030 |
-| Idle over full-load power | at most 15% | 12.24% (24.53 over 200.50 mW, SS) | run 030 |
-| Clock-pin slew at TT | at most 60 ps | 23.6 ps partition, 48.6 ps at the top | runs 028, 030 |
-| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 65.4 ps at SS on 12 of 2,687 pins (pending); top 52.9 ps at SS, within the limit at every corner and mode | `make checks`, run 030 |
-| Clock trunks on M5-M6 (partition) | all trunk wire | 77.5 um off the layers (NOT MET) | run 030 |
-| Clock trunks on M6-M7 (top) | all trunk wire | 674.1 um off the layers (NOT MET) | run 030 |
-| Padding of cells with six or more signal pins | one site each side | met at both levels | run 030 |
-| Every fourth M7 track free | no shape | met: 1,130 of 4,517 tracks reserved, 0 of 200,550 M7 shapes on them, generated vias included | run 030 |
-| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, the longest 1,016 flops, all shifted | run 030 |
+| Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 031 |
+| Die aspect ratio | about 1.6 | 1.640 | run 031 |
+| Die area | goal at most 109,330 um2 | 136,921 um2 | run 031 (pending) |
+| SLVT share of cells | at most 32% | 27.1% partition, 28.8% top, 27.3% in all | run 031 |
+| Idle over full-load power | at most 15% | 12.22% (24.49 over 200.41 mW, SS) | run 031 |
+| Clock-pin slew at TT | at most 60 ps | 23.6 ps partition, 43.2 ps at the top (final stage report) | runs 028, 031 |
+| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 65.4 ps at SS on 12 of 2,687 pins (pending); top 57.0 ps at SS, within the limit at every corner and mode | `make checks`, run 031 |
+| Clock trunks on M5-M6 (partition) | all trunk wire | 77.5 um off the layers (NOT MET) | run 031 |
+| Clock trunks on M6-M7 (top) | all trunk wire | 841.8 um off the layers (NOT MET) | run 031 |
+| Padding of cells with six or more signal pins | one site each side | met at both levels | run 031 |
+| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 201,420 M7 shapes on them, generated vias included | run 031 |
+| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, the longest 1,016 flops, all shifted | run 031 |
 | Coverage | 90% lines and branches | partition 100% and 100%; top passed | runs 028, 030 |
 | Mutants | 85% of 30, 70% of 20 control | partition 100% and 95.0%; top passed, one survivor (the band's clock-gate enable held at 1) | runs 028, 030 |
 
@@ -101,11 +107,11 @@ Closed:
 - Clock trees: register clock pins within 60 ps at both levels; the clock
   port buffers stand at their pins.
 - The SLVT share at both levels, the top's by the ECO's recovery of SLVT
-  cells with slack to LVT (34.6% to 29.5%, run 030). The same project
-  check fails on the west channel's width (below).
+  cells with slack to LVT (37.4% to 28.8%, run 031), and the channels
+  within 10 um (9.936 um west and east, run 031).
 - Hand-off views (`make handoff`) and pin orders, with the lane order
   checked (`make check-pin-order`); the views of run 030 were built from
-  its final databases.
+  its final databases, and those of run 031 were not built.
 - One set of back-end stage scripts for both levels, with the level's
   differences as settings in `flow/back_end.mk` (run 032: the partition
   rebuilt with them from run 028's placement gives the same DEF, netlist,
@@ -114,25 +120,31 @@ Closed:
 
 Open (the misses of sign-off and of the project's checks stand in
 `signoff/pending`):
-- The top misses setup at SS by 59.1 ps (run 030). The band's paths read
-  74 ps worse on the extracted route than on the global-route estimate, so
-  repair ahead of routing does not close them. The ECO stage with repair
-  and an incremental route reached +2.2 ps on its estimate, but its
-  detailed route stopped on a pin without an access point (DRT-1231) in
-  three attempts, so the release flow runs its flavour swaps alone
-  (`ECO_ROUTE=0`), and 4 slew violations that its repair would buffer
-  remain. The record is runs/030-top-third-freeze.rst.
+- The top misses setup at SS by 65.1 ps (run 031; run 030 by 59.1). The
+  ECO stage repairs on the extracted route but times the nets that it
+  changes on an estimate: without one it fell back to wire-load models
+  (EST-0027), and with the placement estimate it read +10.4 ps where the
+  routed top reads -65.1 ps. Its incremental route stopped on a pin
+  without an access point (DRT-1231, cause not established), and the
+  second attempt routed the whole top again. The estimate has to be
+  calibrated to extraction, or the ECO repeated on extracted parasitics;
+  neither was run. The record is runs/031-top-eco-route.rst.
+- 31 to 48 scan-enable pins in `u_sine_cosine` exceed Liberty's 320 ps of
+  slew at every corner (run 031), on the branch that the ECO's whole
+  reroute laid again.
 - Flat timing fails with the top's own miss.
 - The clock trunks leave their layers in short jogs beside buffer pins at
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
-- The die is 136,972 um2 against the goal of 109,330 um2 set from the
-  first freeze, and its west channel reads 10.03 um against 10 um.
+- The die is 136,921 um2 against the goal of 109,330 um2 set from the
+  first freeze.
 - The project's clock-tree slew check finds 12 pins of the partition at
-  65.4 ps at SS (run 028); the register clock pins meet the limit.
-- `make signoff` has not been run end to end from a clean checkout, and CI
-  was not run on the commits of this revision (its steps were run one by
-  one: the top's function checks within sign-off, the floorplan check on
-  run 030's placement).
+  65.4 ps at SS (run 028); the register clock pins meet the limit. Trunk
+  nets at twice the width broke M5's rule of rectangles only (run 033).
+- `make signoff` has not been run end to end from a clean checkout, and
+  CI was not run on the commits of this revision before landing (the
+  floorplan check passed on run 031's placement, and the top's function
+  checks within its sign-off).
+- Release 1.0 has not been made.
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).
 - One mutant survives at each level and is argued equivalent at the ports:

@@ -2,9 +2,10 @@
 # eco_route_tracker.tcl  Detailed route of the top's ECO
 # ============================================================================
 # Reads the database that eco_tracker.tcl wrote, with the changed cells
-# placed and their nets globally routed. With ECO_REROUTE_ALL = 1 every wire
-# is removed first and the whole top is routed again along the guides
-# (eco_route.sh says when). The swapped cells route as their old masters and
+# placed and their nets globally routed. ECO_CLEAR_PINS names pins on which
+# an earlier attempt stopped, whose nets lose their wires first; with
+# ECO_REROUTE_ALL = 1 every wire is removed and the whole top is routed again
+# along the guides (eco_route.sh says when). The swapped cells route as their old masters and
 # take their new ones afterwards. The stage fails on a router violation and
 # on a signal net left without wire.
 set design_input $::env(LEVEL_DIR)/5_4_eco_place.odb
@@ -28,6 +29,27 @@ close $handle
 if {$route} {
   if {![grt::have_routes]} {
     error "eco_route: $design_input holds no global route"
+  }
+  # Pins on which an earlier attempt stopped with DRT-1231 (eco_route.sh):
+  # their nets lose their wires and are routed again along their guides.
+  set cleared 0
+  foreach pin [split [string trim $::env(ECO_CLEAR_PINS)]] {
+    if {$pin eq ""} continue
+    # The router names the pin as the database does, brackets escaped.
+    set plain $pin
+    if {![regexp {^(.*)/([^/]+)$} $plain -> inst_name pin_name]} {
+      error "eco_route: unread pin name $pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance $inst_name for pin $pin"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+      puts "eco_route: wires of [$net getName] removed (pin $plain)"
+    }
   }
   if {$::env(ECO_REROUTE_ALL)} {
     set removed 0

@@ -42,11 +42,21 @@ module xpm_angle_update
   logic signed [DELTA_WIDTH-1:0]          delta [ANGLES];
   logic                                   delta_valid;
 
+  // The steps are copied beside their multipliers on the band's clock, one
+  // edge after the configuration copy loads them. The configuration copy
+  // stands on the ungated clock across the band, and its step bits reached
+  // these products through 60 ps of fan-out buffers.
+  logic [ANGLES*STEP_WIDTH-1:0] step_local;
+
+  always_ff @(posedge clk) begin
+    step_local <= step;
+  end
+
   // delta = sat15(rnd9(mu G))
   always_comb begin
     for (int index = 0; index < ANGLES; index++) begin
       gradient[index] = total_gradient[TOTAL_GRADIENT_WIDTH*index +: TOTAL_GRADIENT_WIDTH];
-      product[index]  = PRODUCT_WIDTH'(signed'({1'b0, step[STEP_WIDTH*index +: STEP_WIDTH]})) * PRODUCT_WIDTH'(gradient[index]);
+      product[index]  = PRODUCT_WIDTH'(signed'({1'b0, step_local[STEP_WIDTH*index +: STEP_WIDTH]})) * PRODUCT_WIDTH'(gradient[index]);
       rounded[index]  = ROUNDED_WIDTH'((product[index] + PRODUCT_WIDTH'(256)) >>> 9);
     end
   end

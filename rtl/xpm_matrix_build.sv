@@ -53,7 +53,84 @@ module xpm_matrix_build
   assign {negated_sine_difference, negated_sine_sum, negated_sine1}       = negated_sine;
 
   // ==========================================================================
-  // Alpha and beta from angles 2 and 3, edge 16
+  // Alpha and beta from angles 2 and 3: partial products, edge 16
+  // ==========================================================================
+
+  // Each product of angles 2 and 3 is split by the second factor's bits
+  // 11:6 (signed) and 5:0 (unsigned): x y = 64 x y[11:6] + x y[5:0]. Both
+  // parts are exact and registered, so that no 12 x 12 product and its
+  // rounding stand in one cycle. Every part lies within +-2^16.
+  localparam int PART_WIDTH = 18;
+
+  logic signed [5:0]            cosine3_high;
+  logic signed [6:0]            cosine3_low;
+  logic signed [5:0]            sine3_high;
+  logic signed [6:0]            sine3_low;
+  logic signed [PART_WIDTH-1:0] cosine2_cosine3_high;
+  logic signed [PART_WIDTH-1:0] cosine2_cosine3_low;
+  logic signed [PART_WIDTH-1:0] sine2_sine3_high;
+  logic signed [PART_WIDTH-1:0] sine2_sine3_low;
+  logic signed [PART_WIDTH-1:0] cosine2_sine3_high;
+  logic signed [PART_WIDTH-1:0] cosine2_sine3_low;
+  logic signed [PART_WIDTH-1:0] sine2_cosine3_high;
+  logic signed [PART_WIDTH-1:0] sine2_cosine3_low;
+  logic                         part_valid;
+
+  assign cosine3_high = cosine3[COEFF_WIDTH-1:6];
+  assign cosine3_low  = {1'b0, cosine3[5:0]};
+  assign sine3_high   = sine3[COEFF_WIDTH-1:6];
+  assign sine3_low    = {1'b0, sine3[5:0]};
+
+  always_ff @(posedge clk) begin
+    cosine2_cosine3_high <= PART_WIDTH'(cosine2) * PART_WIDTH'(cosine3_high);
+    cosine2_cosine3_low  <= PART_WIDTH'(cosine2) * PART_WIDTH'(cosine3_low);
+    sine2_sine3_high     <= PART_WIDTH'(sine2) * PART_WIDTH'(sine3_high);
+    sine2_sine3_low      <= PART_WIDTH'(sine2) * PART_WIDTH'(sine3_low);
+    cosine2_sine3_high   <= PART_WIDTH'(cosine2) * PART_WIDTH'(sine3_high);
+    cosine2_sine3_low    <= PART_WIDTH'(cosine2) * PART_WIDTH'(sine3_low);
+    sine2_cosine3_high   <= PART_WIDTH'(sine2) * PART_WIDTH'(cosine3_high);
+    sine2_cosine3_low    <= PART_WIDTH'(sine2) * PART_WIDTH'(cosine3_low);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= valid;
+    end
+  end
+
+  // The half angles of the turns wait two edges for alpha and beta.
+  logic signed [COEFF_WIDTH-1:0] cosine1_early;
+  logic signed [COEFF_WIDTH-1:0] sine1_early;
+  logic signed [COEFF_WIDTH-1:0] negated_cosine1_early;
+  logic signed [COEFF_WIDTH-1:0] negated_sine1_early;
+  logic signed [COEFF_WIDTH-1:0] cosine_sum_early;
+  logic signed [COEFF_WIDTH-1:0] sine_sum_early;
+  logic signed [COEFF_WIDTH-1:0] negated_cosine_sum_early;
+  logic signed [COEFF_WIDTH-1:0] negated_sine_sum_early;
+  logic signed [COEFF_WIDTH-1:0] cosine_difference_early;
+  logic signed [COEFF_WIDTH-1:0] sine_difference_early;
+  logic signed [COEFF_WIDTH-1:0] negated_cosine_difference_early;
+  logic signed [COEFF_WIDTH-1:0] negated_sine_difference_early;
+
+  always_ff @(posedge clk) begin
+    cosine1_early                   <= cosine1;
+    sine1_early                     <= sine1;
+    negated_cosine1_early           <= negated_cosine1;
+    negated_sine1_early             <= negated_sine1;
+    cosine_sum_early                <= cosine_sum;
+    sine_sum_early                  <= sine_sum;
+    negated_cosine_sum_early        <= negated_cosine_sum;
+    negated_sine_sum_early          <= negated_sine_sum;
+    cosine_difference_early         <= cosine_difference;
+    sine_difference_early           <= sine_difference;
+    negated_cosine_difference_early <= negated_cosine_difference;
+    negated_sine_difference_early   <= negated_sine_difference;
+  end
+
+  // ==========================================================================
+  // Alpha and beta, edge 17
   // ==========================================================================
 
   logic signed [PRODUCT_WIDTH-1:0] cosine2_cosine3;
@@ -94,10 +171,10 @@ module xpm_matrix_build
   logic signed [COEFF_WIDTH-1:0]   negated_sine_difference_late;
   logic                            alpha_valid;
 
-  assign cosine2_cosine3 = PRODUCT_WIDTH'(cosine2) * PRODUCT_WIDTH'(cosine3);
-  assign sine2_sine3     = PRODUCT_WIDTH'(sine2) * PRODUCT_WIDTH'(sine3);
-  assign cosine2_sine3   = PRODUCT_WIDTH'(cosine2) * PRODUCT_WIDTH'(sine3);
-  assign sine2_cosine3   = PRODUCT_WIDTH'(sine2) * PRODUCT_WIDTH'(cosine3);
+  assign cosine2_cosine3 = (PRODUCT_WIDTH'(cosine2_cosine3_high) <<< 6) + PRODUCT_WIDTH'(cosine2_cosine3_low);
+  assign sine2_sine3     = (PRODUCT_WIDTH'(sine2_sine3_high) <<< 6) + PRODUCT_WIDTH'(sine2_sine3_low);
+  assign cosine2_sine3   = (PRODUCT_WIDTH'(cosine2_sine3_high) <<< 6) + PRODUCT_WIDTH'(cosine2_sine3_low);
+  assign sine2_cosine3   = (PRODUCT_WIDTH'(sine2_cosine3_high) <<< 6) + PRODUCT_WIDTH'(sine2_cosine3_low);
 
   // Negated before rounding, as rnd10 rounds half up
   assign alpha_real      = COEFF_WIDTH'((cosine2_cosine3 + HALF) >>> 10);
@@ -118,30 +195,30 @@ module xpm_matrix_build
     alpha_imaginary_copy_uv        <= alpha_imaginary;
     beta_real_copy_uv              <= beta_real;
     beta_imaginary_copy_uv         <= beta_imaginary;
-    cosine1_late                   <= cosine1;
-    sine1_late                     <= sine1;
-    negated_cosine1_late           <= negated_cosine1;
-    negated_sine1_late             <= negated_sine1;
-    cosine_sum_late                <= cosine_sum;
-    sine_sum_late                  <= sine_sum;
-    negated_cosine_sum_late        <= negated_cosine_sum;
-    negated_sine_sum_late          <= negated_sine_sum;
-    cosine_difference_late         <= cosine_difference;
-    sine_difference_late           <= sine_difference;
-    negated_cosine_difference_late <= negated_cosine_difference;
-    negated_sine_difference_late   <= negated_sine_difference;
+    cosine1_late                   <= cosine1_early;
+    sine1_late                     <= sine1_early;
+    negated_cosine1_late           <= negated_cosine1_early;
+    negated_sine1_late             <= negated_sine1_early;
+    cosine_sum_late                <= cosine_sum_early;
+    sine_sum_late                  <= sine_sum_early;
+    negated_cosine_sum_late        <= negated_cosine_sum_early;
+    negated_sine_sum_late          <= negated_sine_sum_early;
+    cosine_difference_late         <= cosine_difference_early;
+    sine_difference_late           <= sine_difference_early;
+    negated_cosine_difference_late <= negated_cosine_difference_early;
+    negated_sine_difference_late   <= negated_sine_difference_early;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       alpha_valid <= 1'b0;
     end else begin
-      alpha_valid <= valid;
+      alpha_valid <= part_valid;
     end
   end
 
   // ==========================================================================
-  // Turn products, edge 17
+  // Turn products, edge 18
   // ==========================================================================
 
   // a = T(theta1, alpha), b = T(-theta1, beta)
@@ -212,7 +289,7 @@ module xpm_matrix_build
   end
 
   // ==========================================================================
-  // Rounded a, b, p, q, u and v, edge 18
+  // Rounded a, b, p, q, u and v into the broadcast register, edge 19
   // ==========================================================================
 
   logic signed [SUM_WIDTH-1:0]   a_real_sum;
@@ -227,19 +304,6 @@ module xpm_matrix_build
   logic signed [SUM_WIDTH-1:0]   u_imaginary_sum;
   logic signed [SUM_WIDTH-1:0]   v_real_sum;
   logic signed [SUM_WIDTH-1:0]   v_imaginary_sum;
-  logic signed [COEFF_WIDTH-1:0] a_real;
-  logic signed [COEFF_WIDTH-1:0] a_imaginary;
-  logic signed [COEFF_WIDTH-1:0] b_real;
-  logic signed [COEFF_WIDTH-1:0] b_imaginary;
-  logic signed [COEFF_WIDTH-1:0] p_real;
-  logic signed [COEFF_WIDTH-1:0] p_imaginary;
-  logic signed [COEFF_WIDTH-1:0] q_real;
-  logic signed [COEFF_WIDTH-1:0] q_imaginary;
-  logic signed [COEFF_WIDTH-1:0] u_real;
-  logic signed [COEFF_WIDTH-1:0] u_imaginary;
-  logic signed [COEFF_WIDTH-1:0] v_real;
-  logic signed [COEFF_WIDTH-1:0] v_imaginary;
-  logic                          matrix_ready;
 
   assign a_real_sum      = SUM_WIDTH'(cosine_alpha_real) + SUM_WIDTH'(sine_alpha_imaginary) + SUM_WIDTH'(HALF);
   assign a_imaginary_sum = SUM_WIDTH'(cosine_alpha_imaginary) - SUM_WIDTH'(sine_alpha_real) + SUM_WIDTH'(HALF);
@@ -255,42 +319,19 @@ module xpm_matrix_build
   assign v_imaginary_sum = SUM_WIDTH'(v_cosine_imaginary) - SUM_WIDTH'(v_sine_real) + SUM_WIDTH'(HALF);
 
   always_ff @(posedge clk) begin
-    a_real      <= COEFF_WIDTH'(a_real_sum >>> 10);
-    a_imaginary <= COEFF_WIDTH'(a_imaginary_sum >>> 10);
-    b_real      <= COEFF_WIDTH'(b_real_sum >>> 10);
-    b_imaginary <= COEFF_WIDTH'(b_imaginary_sum >>> 10);
-    p_real      <= COEFF_WIDTH'(p_real_sum >>> 10);
-    p_imaginary <= COEFF_WIDTH'(p_imaginary_sum >>> 10);
-    q_real      <= COEFF_WIDTH'(q_real_sum >>> 10);
-    q_imaginary <= COEFF_WIDTH'(q_imaginary_sum >>> 10);
-    u_real      <= COEFF_WIDTH'(u_real_sum >>> 10);
-    u_imaginary <= COEFF_WIDTH'(u_imaginary_sum >>> 10);
-    v_real      <= COEFF_WIDTH'(v_real_sum >>> 10);
-    v_imaginary <= COEFF_WIDTH'(v_imaginary_sum >>> 10);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      matrix_ready <= 1'b0;
-    end else begin
-      matrix_ready <= product_valid;
-    end
-  end
-
-  // ==========================================================================
-  // Broadcast register, edge 19
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    matrix_data <= {v_imaginary, v_real, u_imaginary, u_real, q_imaginary, q_real, p_imaginary, p_real,
-                    b_imaginary, b_real, a_imaginary, a_real};
+    matrix_data <= {COEFF_WIDTH'(v_imaginary_sum >>> 10), COEFF_WIDTH'(v_real_sum >>> 10),
+                    COEFF_WIDTH'(u_imaginary_sum >>> 10), COEFF_WIDTH'(u_real_sum >>> 10),
+                    COEFF_WIDTH'(q_imaginary_sum >>> 10), COEFF_WIDTH'(q_real_sum >>> 10),
+                    COEFF_WIDTH'(p_imaginary_sum >>> 10), COEFF_WIDTH'(p_real_sum >>> 10),
+                    COEFF_WIDTH'(b_imaginary_sum >>> 10), COEFF_WIDTH'(b_real_sum >>> 10),
+                    COEFF_WIDTH'(a_imaginary_sum >>> 10), COEFF_WIDTH'(a_real_sum >>> 10)};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       matrix_valid <= 1'b0;
     end else begin
-      matrix_valid <= matrix_ready;
+      matrix_valid <= product_valid;
     end
   end
 

@@ -123,7 +123,8 @@ A write of 1 to ``CLEAR`` clears the angles once, when its bundle is loaded.
 A ``CLEAR`` and an ``sb_clear`` that meet have the same effect as either
 alone.
 
-The ``dsp_clk`` side applies a bundle in one edge. A changed
+The ``dsp_clk`` side applies a bundle in one edge; the steps reach the
+angle update's products one edge later (specification, section 3.8). A changed
 ``BLOCK_LENGTH`` restarts framing and the output delay line (specification,
 section 5). An unchanged ``BLOCK_LENGTH`` disturbs no symbol.
 

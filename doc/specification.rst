@@ -241,6 +241,11 @@ edge u reaches both coefficient copies of every partition at edge u + 9. A
 ``CLEAR`` written over AHB-Lite takes effect at an edge that depends on the
 phase of the two clocks.
 
+The angle update takes the steps μ0 to μ3 from a copy of its own, which
+loads from the configuration copy at every edge of the band's clock and
+stands beside the multipliers. A new step therefore reaches the products
+of edge 11 one edge after its bundle is applied.
+
 3.9 Sine and cosine
 -------------------
 
@@ -276,11 +281,17 @@ differ from the cosine and the negated sine of φ by at most one in the last
 rounding. Three table evaluations therefore serve the six turns (θ1,
 θ1 + θ0 and θ1 − θ0) together with those of θ2 and θ3.
 
-α and β are registered at edge 16 in three equal copies, one for each pair
-of turns (a and b, p and q, u and v), so that each copy drives two
-multipliers rather than six. Synthesis keeps the copies apart (registers
-named ``*_copy_*``) and maps the top's multipliers to radix-4 Booth
-encoding.
+The products of angles 2 and 3 take two edges. At edge 16 each is
+registered as two exact parts, split by the second factor's bits: for
+x y, the parts x y[11:6] (signed) and x y[5:0] (unsigned), each within
+±2^16. At edge 17 the sum 64 x y[11:6] + x y[5:0] is rounded, and α and β
+are registered in three equal copies, one for each pair of turns (a and b,
+p and q, u and v), so that each copy drives two multipliers rather than
+six. The turn products are registered at edge 18, and their sums are
+rounded straight into the broadcast register at edge 19. The split changes
+no value, since every part is exact. Synthesis keeps the copies apart
+(registers named ``*_copy_*``) and maps the top's multipliers to radix-4
+Booth encoding.
 
 ``matrix_data`` carries {vi, vr, ui, ur, qi, qr, pi, pr, bi, br, ai, ar},
 12 bits each, with ar in bits [11:0].
@@ -392,8 +403,9 @@ Edges    Unit                    Registered result
 11, 12   angle update            Δk, then θk, f and the sums θ1 ± θ0
 13–15    sine and cosine         fold and table, interpolation, unfold, for
                                  five half angles
-16–18    matrix build            α and β, products, rounded a, b, p, q, u, v
-19       band broadcast          ``matrix_data``, ``matrix_valid``
+16–18    matrix build            parts of α and β, α and β, turn products
+19       band broadcast          rounded a, b, p, q, u, v as ``matrix_data``,
+                                 ``matrix_valid``
 20       partition receive       matrices
 21       coefficient registers   (a, b) at the output rotation, (p, q, u, v)
                                  at the estimation rotation
@@ -545,9 +557,9 @@ partitions of 198 by 33.8 um. The first synthesis gave 44,207 instances and
 5,432 um2 of cells counted with their scan flip-flops. The carrier-phase
 loop of section 3.11 added the estimation matrix, the fourth-power detector
 and the frequency term, and the second RTL freeze synthesizes to 52,261
-instances and 6,403 um2 a partition. The third freeze changed the band
-alone (section 3.10), whose own cells come to 6,427 um2 with scan. The
-outline was derived again from those areas.
+instances and 6,403 um2 a partition. The third and fourth freezes changed the band
+alone (sections 3.8 and 3.10), whose own cells come to 6,539 um2 with scan
+at the fourth. The outline was derived again from those areas.
 
 A partition's core area A is its cell area plus the SRAM (234 um2) over
 0.52, which is 12,764 um2. The die holds eight partitions, the band b and
@@ -563,20 +575,20 @@ table.
 =======================================================  =================
 Item                                                     Size (um)
 =======================================================  =================
-Die                                                      288.954 x 473.85
+Die                                                      288.954 x 474.66
 Partition, eight in one column                           269.1 x 48.06
-Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 46.17
+Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 46.98
 West and east channels                                   9.936
 Channels between rows and at the ends                    4.32
 =======================================================  =================
 
 The partition's outline solves the equation above with the band at its
-least height of 20 um, while the band of the third freeze needs 46.17 um
+least height of 20 um, while the band of the fourth freeze needs 46.98 um
 for the top's own cells. The die would then be 1.70 times as tall as it is
 wide, so the top's floorplan widens the west and east channels toward 1.6,
 up to the 10 um that a channel may have, less one M4/M5 pitch (0.048 um),
 by which the macro placer may snap a partition toward the east. The die is
-136,921 um2 and 1.640 times as tall as it is wide. Solving the
+137,155 um2 and 1.643 times as tall as it is wide. Solving the
 partition's outline with the band's own height would give a partition
 about 8 um wider and 1.5 um lower and a die near 1.6 with 4.32 um channels;
 that rebuild has not been run. The outline is fixed at RTL freeze.

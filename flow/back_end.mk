@@ -46,6 +46,10 @@ GRT_HOLD_MARGIN_xpm_partition  := 10
 GRT_HOLD_MARGIN_xpm_tracker    := 10
 GRT_SLEW_MARGIN_xpm_partition  := 0
 GRT_SLEW_MARGIN_xpm_tracker    := 30
+# Rounds of setup and hold repair at global route, each legalized and
+# routed again before the next (global_route.tcl)
+GRT_ROUNDS_xpm_partition       := 1
+GRT_ROUNDS_xpm_tracker         := 2
 # Setup repaired with scan_enable at 0, apart from hold (repair.tcl)
 SETUP_SCAN_OFF_xpm_partition   := 0
 SETUP_SCAN_OFF_xpm_tracker     := 1
@@ -118,10 +122,10 @@ $(BUILD)/%/5_1_cts.odb: $(BUILD)/%/stamps/cts
 # ============================================================================
 $(BUILD)/%/stamps/grt: $(BUILD)/%/5_1_cts.odb FORCE
 	@flow/stamp.sh $@ $< flow/global_route.tcl flow/padding.tcl $(call BACK_END_TCL,$*) \
-	  -- $(DONT_USE) $(call back_end_settings,$*)
+	  -- $(DONT_USE) $(call back_end_settings,$*) GRT_ROUNDS=$(GRT_ROUNDS_$*)
 
 $(BUILD)/%/5_2_grt.odb: $(BUILD)/%/stamps/grt
-	$(call run_stage,$(OPENROAD) flow/global_route.tcl,5_2_grt)
+	$(call run_stage,GRT_ROUNDS=$(GRT_ROUNDS_$*) $(OPENROAD) flow/global_route.tcl,5_2_grt)
 
 # ============================================================================
 # Detailed route

@@ -103,11 +103,35 @@ global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestio
 # Top: the band's paths lost 67 ps from this stage's estimate to the
 # extracted route in run 029, so setup keeps 20 ps here and the routed
 # database gets its own repair (ECO stage).
-estimate_parasitics -global_routing
-repair_setup_hold $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_timing.rpt
+# Top: in run 031 the one round ended at +2.2 ps on its estimate, and
+# legalizing its 2,843 changed cells moved some by up to 23.3 um; the same
+# database, estimated again on its global route, read -96.9 ps, and -85.4 ps
+# once routed and extracted. Each further round (GRT_ROUNDS) times every
+# net on the routes that the round before it left. The make rule sets
+# GRT_ROUNDS for each level; a session started without it (run 034's, whose
+# make had read the rules before the setting existed) takes the top's 2.
+if {![info exists ::env(GRT_ROUNDS)]} {
+  set ::env(GRT_ROUNDS) 2
+}
+for {set round 1} {$round <= $::env(GRT_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  if {$round > 1} {
+    set_case_analysis 0 [get_ports scan_enable]
+    puts [format "global_route: %.1f ps before round %d" [sta::worst_slack -max] $round]
+    unset_case_analysis [get_ports scan_enable]
+  }
+  repair_setup_hold $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  set suffix [expr {$round > 1 ? "_$round" : ""}]
+  global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestion_timing$suffix.rpt
+}
+if {$::env(GRT_ROUNDS) > 1} {
+  estimate_parasitics -global_routing
+  set_case_analysis 0 [get_ports scan_enable]
+  puts [format "global_route: %.1f ps after round %d" [sta::worst_slack -max] $::env(GRT_ROUNDS)]
+  unset_case_analysis [get_ports scan_enable]
+}
 check_placement -verbose
 
 # ============================================================================

@@ -544,6 +544,9 @@ module xpm_tracker_tb;
   localparam int HCLK_RESET_CYCLES = 16;
   localparam int SETTLE_CYCLES     = 150;
   localparam int RELEASE_CYCLES    = 66;
+  // dsp_clk cycles after a release of dsp_rst_n alone in which no resent
+  // bundle can have been loaded (two hclk periods, less the first cycle)
+  localparam int RESEND_CYCLES     = 4;
 
   // Asserted a quarter cycle after the call, away from the clock edge that
   // the caller has just waited for
@@ -608,6 +611,9 @@ module xpm_tracker_tb;
   int           check_latency   = 40;
   longint       check_from      = 0;
   longint       discard_from    = 0;
+  // Symbols from discard_from up to discarded_until must be discarded
+  longint       discarded_until = 0;
+  longint       first_taken     = -1;
   logic [47:0]  check_matrices [MATRICES];
   int           matrix_count    = 1;
   int           matrix_index    = 0;
@@ -683,6 +689,12 @@ module xpm_tracker_tb;
     // leave unchanged when they leave
     source = dsp_cycle - check_latency;
     slot = int'(source % HISTORY);
+    if (sym_out_valid === 1'b1 && first_taken < 0 && source >= discard_from) first_taken = source - discard_from;
+    if (sym_out_valid === 1'b1 && source >= discard_from && source < discarded_until && history_valid[slot]) begin
+      check(1'b0, $sformatf("cycle %0d: symbols sent %0d cycles into the stream left, before the bundle resent after dsp_rst_n can have been loaded",
+                            dsp_cycle, source - discard_from));
+      return;
+    end
     expect_valid = source >= check_from && history_valid[slot];
     if (sym_out_valid === 1'b1 && source >= discard_from && source < check_from && history_valid[slot])
       expect_valid = 1'b1;
@@ -914,6 +926,8 @@ module xpm_tracker_tb;
     check_latency     = latency;
     check_from        = dsp_cycle;
     discard_from      = dsp_cycle;
+    discarded_until   = 0;
+    first_taken       = -1;
     check_matrices[0] = matrix;
     matrix_count      = 1;
     matrix_index      = 0;
@@ -1509,6 +1523,23 @@ module xpm_tracker_tb;
     end_stream();
     expect_register(STATUS, 32'h0, "traffic from the release of dsp_rst_n");
     expect_angles('0, "traffic from the release of dsp_rst_n");
+
+    // The same without a write: the register file sends the bundle only
+    // once it has seen the release through its two-stage synchronizer, and
+    // the request crosses back through two more stages, so no bundle can be
+    // loaded in the first two hclk periods after the release (5.3 dsp_clk
+    // periods at the specified ratio). The data path is still in reset then
+    // and discards the symbols of those cycles.
+    dsp_cycles(SETTLE_CYCLES / 2);
+    dsp_reset_pulse(DSP_RESET_CYCLES);
+    start_stream(28, IDENTITY, 4);
+    check_from      = discard_from + 64;
+    discarded_until = discard_from + RESEND_CYCLES;
+    dsp_cycles(200);
+    end_stream();
+    check(first_taken >= RESEND_CYCLES,
+          $sformatf("dsp_rst_n without a write: first symbols taken %0d cycles into the stream", first_taken));
+    $display("dsp_rst_n without a write: first symbols taken %0d cycles after the stream started", first_taken);
 
     // Resets from idle, with every root gate closed and J away from I. The
     // gated flip-flops must still see the reset, and the traffic after it

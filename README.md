@@ -42,17 +42,24 @@ stand in `signoff/pending`, and the table below gives the figures of runs
 its script structure alone (run 032: one set of stage scripts for both
 levels, which rebuilt the partition byte for byte).
 
-The RTL is frozen at commit 847ae49, the third freeze. The second freeze
+The RTL is frozen at commit dcc6538, the fourth freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
-in the design review). The third registers α and β of the matrix build
-once for each pair of turns, so that each copy drives two multipliers
-rather than six (specification, matrix build), because the routed top of
-the second freeze spent 220 ps of its worst path in fan-out buffers. The
-partition's RTL did not change. The die is 288.954 um by 473.85 um,
-136,921 um2, 1.64 times as tall as it is wide, derived from the third
-freeze's synthesis at 52% starting utilization (specification, floorplan).
-That is larger than the goal on `die_area_um2` (109,330 um2, the first
-freeze's outline), which is listed in `signoff/pending`.
+in the design review). The third (commit 847ae49) registers α and β of the
+matrix build once for each pair of turns, so that each copy drives two
+multipliers rather than six, because the routed top of the second freeze
+spent 220 ps of its worst path in fan-out buffers. The fourth spreads the
+products of α and β over two edges as exact parts and rounds the turn sums
+straight into the broadcast register, and copies the angle update's steps
+beside their multipliers (specification, sections 3.8 and 3.10), because
+the routed top of the third freeze missed setup at SS by 65.1 ps on a
+12 x 12 product with its rounding in one cycle and by 63.1 ps on a step
+that crossed the band from the ungated clock (run 031). The loop latency
+stays 21 cycles, the partition's RTL did not change, and the bench passes
+unchanged. The die is 288.954 um by 474.66 um, 137,155 um2, 1.64 times as
+tall as it is wide, derived from the fourth freeze's synthesis at 52%
+starting utilization (specification, floorplan). That is larger than the
+goal on `die_area_um2` (109,330 um2, the first freeze's outline), which is
+listed in `signoff/pending`.
 
 The next table compares the targets of the specification with what was
 measured. Slack and power rest on the SRAM's typical-only view and are

@@ -104,9 +104,9 @@ global_route -end_incremental -congestion_report_file $reports/5_2_grt_congestio
 # extracted route in run 029, so setup keeps 20 ps here and the routed
 # database gets its own repair (ECO stage).
 # Top: in run 031 the one round ended at +2.2 ps on its estimate, and
-# legalizing its 2,843 changed cells moved some by up to 23.3 um; the same
-# database, estimated again on its global route, read -96.9 ps, and -85.4 ps
-# once routed and extracted. Each further round (GRT_ROUNDS) times every
+# legalizing its 2,843 changed cells moved some by up to 23.3 um; its routed
+# database, timed on the stored global route, read -96.9 ps, and -85.4 ps
+# extracted. Each further round (GRT_ROUNDS) times every
 # net on the routes that the round before it left. The make rule sets
 # GRT_ROUNDS for each level; a session started without it (run 034's, whose
 # make had read the rules before the setting existed) takes the top's 2.

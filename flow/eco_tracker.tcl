@@ -129,8 +129,17 @@ foreach clock {dsp_clk hclk} {
   lappend port_nets [get_nets [[[$block findBTerm $clock] getNet] getName]]
 }
 set_dont_touch $port_nets
+# The routed and extracted top of run 031 read 307 ps at scan-enable pins
+# where the placement estimate of the same nets read 202 ps: 62 SE pins of
+# flip-flops in a cluster of 12 by 32 um are routed with more resistance
+# than their Steiner tree has. With the signal wires' resistance raised by
+# half over the platform's (setRC.tcl: 0.0323 kohm/um), the estimate read
+# 286 ps there. The nets that this repair makes are estimated so, and
+# repaired with 20% to spare; the platform's values then stand again.
 if {$physical} {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set_wire_rc -signal -resistance [expr {1.5 * 3.23151E-02}] -capacitance 1.73323E-01
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  source $::env(PLATFORM_DIR)/setRC.tcl
 }
 unset_dont_touch $port_nets
 

@@ -212,7 +212,11 @@ symbols of a complete block and sends its 16-bit partial gradient.
 ----------------
 
 For each angle k (0 to 3) the band adds the eight partial gradients to Gk
-and computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. The angle
+and computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. It forms
+μk Gk as μk Nk + μk Sk, with Nk and Sk the sums of the four north and the
+four south partitions (18 bits each), so that the two products are
+registered at edge 10 and added, rounded and saturated at edge 11; the sum
+is exact, so Δk is the same. The angle
 then becomes θk − Δk modulo 2^16. The common phase also follows the carrier
 frequency. In the same update θ0 gains floor(f / 256), with f as it stood
 before the update, and f becomes sat24(f − 16 Δ0). Because f counts angle
@@ -244,7 +248,7 @@ phase of the two clocks.
 The angle update takes the steps μ0 to μ3 from a copy of its own, which
 loads from the configuration copy at every edge of the band's clock and
 stands beside the multipliers. A new step therefore reaches the products
-of edge 11 one edge after its bundle is applied.
+of edge 10 one edge after its bundle is applied.
 
 3.9 Sine and cosine
 -------------------
@@ -399,8 +403,10 @@ Edges    Unit                    Registered result
 6        block accumulator       block sums
 7        partition output        ``gradient_data``, ``gradient_valid``
 8        band receive            one register per partition
-9, 10    reduction               partial sums, then G0 to G3
-11, 12   angle update            Δk, then θk, f and the sums θ1 ± θ0
+9        reduction               sums Nk and Sk of the north and the south
+                                 partitions
+10–12    angle update            μk Nk and μk Sk, then Δk, then θk, f and the
+                                 sums θ1 ± θ0
 13–15    sine and cosine         fold and table, interpolation, unfold, for
                                  five half angles
 16–18    matrix build            parts of α and β, α and β, turn products

@@ -4,18 +4,22 @@
 
 module xpm_gradient_reduction
   import xpm_pkg::*;
-(
+#(
+  // The sums of the four north and the four south partitions
+  localparam int HALF_GRADIENT_WIDTH = TOTAL_GRADIENT_WIDTH - 1
+) (
   input  logic                                   clk,
   input  logic                                   reset,
 
   input  logic [PARTITIONS*ANGLES*GW-1:0]        gradient_data,
   input  logic [PARTITIONS-1:0]                  gradient_valid,
 
-  output logic [ANGLES*TOTAL_GRADIENT_WIDTH-1:0] total_gradient,
-  output logic                                   total_valid
+  output logic [ANGLES*HALF_GRADIENT_WIDTH-1:0]  north_sum,
+  output logic [ANGLES*HALF_GRADIENT_WIDTH-1:0]  south_sum,
+  output logic                                   sum_valid
 );
 
-  localparam int HALF_WIDTH = GW + 2;
+  localparam int HALF_WIDTH = HALF_GRADIENT_WIDTH;
 
   // ==========================================================================
   // Receive registers, edge 8
@@ -40,10 +44,9 @@ module xpm_gradient_reduction
   // Partial sums of the north and south partitions, edge 9
   // ==========================================================================
 
+  // The sums go to the angle update, which scales each by its step at
+  // edge 10 and adds the two products at edge 11.
   logic signed [GW-1:0]         partial [PARTITIONS][ANGLES];
-  logic signed [HALF_WIDTH-1:0] north_sum [ANGLES];
-  logic signed [HALF_WIDTH-1:0] south_sum [ANGLES];
-  logic                         sum_valid;
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
@@ -55,10 +58,10 @@ module xpm_gradient_reduction
 
   always_ff @(posedge clk) begin
     for (int angle = 0; angle < ANGLES; angle++) begin
-      north_sum[angle] <= HALF_WIDTH'(partial[0][angle]) + HALF_WIDTH'(partial[1][angle])
-                        + HALF_WIDTH'(partial[2][angle]) + HALF_WIDTH'(partial[3][angle]);
-      south_sum[angle] <= HALF_WIDTH'(partial[4][angle]) + HALF_WIDTH'(partial[5][angle])
-                        + HALF_WIDTH'(partial[6][angle]) + HALF_WIDTH'(partial[7][angle]);
+      north_sum[HALF_WIDTH*angle +: HALF_WIDTH] <= HALF_WIDTH'(partial[0][angle]) + HALF_WIDTH'(partial[1][angle])
+                                                 + HALF_WIDTH'(partial[2][angle]) + HALF_WIDTH'(partial[3][angle]);
+      south_sum[HALF_WIDTH*angle +: HALF_WIDTH] <= HALF_WIDTH'(partial[4][angle]) + HALF_WIDTH'(partial[5][angle])
+                                                 + HALF_WIDTH'(partial[6][angle]) + HALF_WIDTH'(partial[7][angle]);
     end
   end
 
@@ -67,25 +70,6 @@ module xpm_gradient_reduction
       sum_valid <= 1'b0;
     end else begin
       sum_valid <= &received_valid;
-    end
-  end
-
-  // ==========================================================================
-  // Total gradient, edge 10
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    for (int angle = 0; angle < ANGLES; angle++) begin
-      total_gradient[TOTAL_GRADIENT_WIDTH*angle +: TOTAL_GRADIENT_WIDTH] <= TOTAL_GRADIENT_WIDTH'(north_sum[angle])
-                                                                          + TOTAL_GRADIENT_WIDTH'(south_sum[angle]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      total_valid <= 1'b0;
-    end else begin
-      total_valid <= sum_valid;
     end
   end
 

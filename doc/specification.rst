@@ -563,9 +563,9 @@ partitions of 198 by 33.8 um. The first synthesis gave 44,207 instances and
 5,432 um2 of cells counted with their scan flip-flops. The carrier-phase
 loop of section 3.11 added the estimation matrix, the fourth-power detector
 and the frequency term, and the second RTL freeze synthesizes to 52,261
-instances and 6,403 um2 a partition. The third and fourth freezes changed the band
-alone (sections 3.8 and 3.10), whose own cells come to 6,539 um2 with scan
-at the fourth. The outline was derived again from those areas.
+instances and 6,403 um2 a partition. The third to fifth freezes changed the band
+alone (sections 3.8 and 3.10), whose own cells come to 6,894 um2 with scan
+at the fifth. The outline was derived again from those areas.
 
 A partition's core area A is its cell area plus the SRAM (234 um2) over
 0.52, which is 12,764 um2. The die holds eight partitions, the band b and
@@ -581,20 +581,20 @@ table.
 =======================================================  =================
 Item                                                     Size (um)
 =======================================================  =================
-Die                                                      288.954 x 474.66
+Die                                                      288.954 x 477.09
 Partition, eight in one column                           269.1 x 48.06
-Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 46.98
+Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 49.41
 West and east channels                                   9.936
 Channels between rows and at the ends                    4.32
 =======================================================  =================
 
 The partition's outline solves the equation above with the band at its
-least height of 20 um, while the band of the fourth freeze needs 46.98 um
+least height of 20 um, while the band of the fifth freeze needs 49.41 um
 for the top's own cells. The die would then be 1.70 times as tall as it is
 wide, so the top's floorplan widens the west and east channels toward 1.6,
 up to the 10 um that a channel may have, less one M4/M5 pitch (0.048 um),
 by which the macro placer may snap a partition toward the east. The die is
-137,155 um2 and 1.643 times as tall as it is wide. Solving the
+137,857 um2 and 1.651 times as tall as it is wide. Solving the
 partition's outline with the band's own height would give a partition
 about 8 um wider and 1.5 um lower and a die near 1.6 with 4.32 um channels;
 that rebuild has not been run. The outline is fixed at RTL freeze.

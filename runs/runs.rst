@@ -31,6 +31,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 029    2026-12-25  270ba64  xpm_tracker    sign-off   -74.7   -1357.0  +3.9    0         0      7,055.5    61,000
 030    2026-12-25  04e86e0  xpm_tracker    sign-off   -59.1   -528.5   +1.6    0         0      6,861.0    54,974
 031    2026-12-25  a535ab4  xpm_tracker    sign-off   -65.1   -1398.0  +4.5    0         0      6,849.2    54,919
+034    2026-12-26  96b2be2  xpm_tracker    global     -53.0   -1754.8  +10.0   0         not    7,202.2    63,902
+035    2026-12-26  0ae046c  xpm_tracker    global     -22.0   -150.2   +10.0   0         not    7,539.1    66,631
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -38,4 +40,6 @@ floorplan checks, 020 the manufacturability report of the routed partition,
 021 the whole sign-off of the partition, whose hold column is at FF, and
 022 the top's detailed route, whose timing was not read. From run 023 on,
 the hold column is at FF, and the top's figures are those of its final
-database after the ECO stage.
+database after the ECO stage. Runs 034 and 035 give the top's global route
+with ``scan_enable`` at 0, their cell area and instances as the stage
+reports them (partition instances counted).

@@ -42,24 +42,29 @@ stand in `signoff/pending`, and the table below gives the figures of runs
 its script structure alone (run 032: one set of stage scripts for both
 levels, which rebuilt the partition byte for byte).
 
-The RTL is frozen at commit dcc6538, the fourth freeze. The second freeze
+The RTL is frozen at commit 43547f8, the fifth freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
 in the design review). The third (commit 847ae49) registers α and β of the
 matrix build once for each pair of turns, so that each copy drives two
 multipliers rather than six, because the routed top of the second freeze
-spent 220 ps of its worst path in fan-out buffers. The fourth spreads the
-products of α and β over two edges as exact parts and rounds the turn sums
-straight into the broadcast register, and copies the angle update's steps
-beside their multipliers (specification, sections 3.8 and 3.10), because
-the routed top of the third freeze missed setup at SS by 65.1 ps on a
-12 x 12 product with its rounding in one cycle and by 63.1 ps on a step
-that crossed the band from the ungated clock (run 031). The loop latency
-stays 21 cycles, the partition's RTL did not change, and the bench passes
-unchanged. The die is 288.954 um by 474.66 um, 137,155 um2, 1.64 times as
-tall as it is wide, derived from the fourth freeze's synthesis at 52%
-starting utilization (specification, floorplan). That is larger than the
-goal on `die_area_um2` (109,330 um2, the first freeze's outline), which is
-listed in `signoff/pending`.
+spent 220 ps of its worst path in fan-out buffers. The fourth (commit
+dcc6538) spreads the products of α and β over two edges as exact parts,
+rounds the turn sums straight into the broadcast register, and copies the
+angle update's steps beside their multipliers, because the routed top of
+the third freeze missed setup at SS by 65.1 ps on a 12 x 12 product with
+its rounding in one cycle and by 63.1 ps on a step that crossed the band
+from the ungated clock (run 031). The fifth scales the north and south
+gradient sums by their steps at edge 10 and adds, rounds and saturates
+them at edge 11 (specification, sections 3.8 and 3.10), because the fourth
+freeze's global route still missed by 53.0 ps on the product of a step and
+the total gradient with its rounding and saturation in one cycle (run
+034). Every change keeps each value and the loop latency of 21 cycles, the
+partition's RTL did not change, and the bench passes unchanged. The die is
+288.954 um by 477.09 um, 137,857 um2, 1.65 times as tall as it is wide,
+derived from the fifth freeze's synthesis at 52% starting utilization
+(specification, floorplan). That is larger than the goal on
+`die_area_um2` (109,330 um2, the first freeze's outline), which is listed
+in `signoff/pending`.
 
 The next table compares the targets of the specification with what was
 measured. Slack and power rest on the SRAM's typical-only view and are

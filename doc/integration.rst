@@ -19,7 +19,7 @@ south) of two lanes and one 64x64 SRAM each stand in one column. The band of
 shared logic lies between ``u_partition_3`` and ``u_partition_4``. The
 partitions north of the band are placed R0 and those south of it MX.
 
-The top's outline is 288.954 um by 477.090 um and the partition's is
+The top's outline is 288.954 um by 473.040 um and the partition's is
 269.082 um by 48.060 um. The abstract LEF of each level is the reference
 for both.
 

@@ -212,11 +212,9 @@ symbols of a complete block and sends its 16-bit partial gradient.
 ----------------
 
 For each angle k (0 to 3) the band adds the eight partial gradients to Gk
-and computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. It forms
-μk Gk as μk Nk + μk Sk, with Nk and Sk the sums of the four north and the
-four south partitions (18 bits each), so that the two products are
-registered at edge 10 and added, rounded and saturated at edge 11; the sum
-is exact, so Δk is the same. The angle
+and computes Δk = sat15(rnd9(μk Gk)), a value in [−16384, 16383]. The eight
+partial gradients are added in one edge (edge 9), the product μk Gk is
+registered at edge 10, and it is rounded and saturated at edge 11. The angle
 then becomes θk − Δk modulo 2^16. The common phase also follows the carrier
 frequency. In the same update θ0 gains floor(f / 256), with f as it stood
 before the update, and f becomes sat24(f − 16 Δ0). Because f counts angle
@@ -403,10 +401,9 @@ Edges    Unit                    Registered result
 6        block accumulator       block sums
 7        partition output        ``gradient_data``, ``gradient_valid``
 8        band receive            one register per partition
-9        reduction               sums Nk and Sk of the north and the south
-                                 partitions
-10–12    angle update            μk Nk and μk Sk, then Δk, then θk, f and the
-                                 sums θ1 ± θ0
+9        reduction               G0 to G3
+10–12    angle update            μk Gk, then Δk, then θk, f and the sums
+                                 θ1 ± θ0
 13–15    sine and cosine         fold and table, interpolation, unfold, for
                                  five half angles
 16–18    matrix build            parts of α and β, α and β, turn products
@@ -563,9 +560,9 @@ partitions of 198 by 33.8 um. The first synthesis gave 44,207 instances and
 5,432 um2 of cells counted with their scan flip-flops. The carrier-phase
 loop of section 3.11 added the estimation matrix, the fourth-power detector
 and the frequency term, and the second RTL freeze synthesizes to 52,261
-instances and 6,403 um2 a partition. The third to fifth freezes changed the band
-alone (sections 3.8 and 3.10), whose own cells come to 6,894 um2 with scan
-at the fifth. The outline was derived again from those areas.
+instances and 6,403 um2 a partition. The third to sixth freezes changed the band
+alone (sections 3.8 and 3.10), whose own cells come to 6,328 um2 with scan
+at the sixth. The outline was derived again from those areas.
 
 A partition's core area A is its cell area plus the SRAM (234 um2) over
 0.52, which is 12,764 um2. The die holds eight partitions, the band b and
@@ -581,20 +578,20 @@ table.
 =======================================================  =================
 Item                                                     Size (um)
 =======================================================  =================
-Die                                                      288.954 x 477.09
+Die                                                      288.954 x 473.04
 Partition, eight in one column                           269.1 x 48.06
-Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 49.41
+Band, between ``u_partition_3`` and ``u_partition_4``    269.1 x 45.36
 West and east channels                                   9.936
 Channels between rows and at the ends                    4.32
 =======================================================  =================
 
 The partition's outline solves the equation above with the band at its
-least height of 20 um, while the band of the fifth freeze needs 49.41 um
+least height of 20 um, while the band of the sixth freeze needs 45.36 um
 for the top's own cells. The die would then be 1.70 times as tall as it is
 wide, so the top's floorplan widens the west and east channels toward 1.6,
 up to the 10 um that a channel may have, less one M4/M5 pitch (0.048 um),
 by which the macro placer may snap a partition toward the east. The die is
-137,857 um2 and 1.651 times as tall as it is wide. Solving the
+136,687 um2 and 1.637 times as tall as it is wide. Solving the
 partition's outline with the band's own height would give a partition
 about 8 um wider and 1.5 um lower and a die near 1.6 with 4.32 um channels;
 that rebuild has not been run. The outline is fixed at RTL freeze.

@@ -4,16 +4,12 @@
 
 module xpm_angle_update
   import xpm_pkg::*;
-#(
-  // The sums of the four north and the four south partitions
-  localparam int HALF_GRADIENT_WIDTH = TOTAL_GRADIENT_WIDTH - 1
-) (
+(
   input  logic                                   clk,
   input  logic                                   reset,
 
-  input  logic [ANGLES*HALF_GRADIENT_WIDTH-1:0]  north_sum,
-  input  logic [ANGLES*HALF_GRADIENT_WIDTH-1:0]  south_sum,
-  input  logic                                   sum_valid,
+  input  logic [ANGLES*TOTAL_GRADIENT_WIDTH-1:0] total_gradient,
+  input  logic                                   total_valid,
   input  logic [ANGLES*STEP_WIDTH-1:0]           step,
   input  logic                                   enable,
   input  logic                                   hold,
@@ -37,14 +33,12 @@ module xpm_angle_update
   localparam logic signed [FREQUENCY_WIDTH-1:0] FREQUENCY_MIN = {1'b1, {(FREQUENCY_WIDTH-1){1'b0}}};
 
   // ==========================================================================
-  // Scaled halves, edge 10, and scaled step, edge 11
+  // Scaled gradient, edge 10, and scaled step, edge 11
   // ==========================================================================
 
-  // delta = sat15(rnd9(mu G)) with G = N + S, the sums of the north and south
-  // partitions. mu N and mu S are registered at edge 10 and added at edge 11,
-  // which gives mu G exactly, so that no product, rounding and saturation
-  // share a cycle.
-  localparam int HALF_PRODUCT_WIDTH = STEP_WIDTH + HALF_GRADIENT_WIDTH;
+  // delta = sat15(rnd9(mu G)). The product is registered at edge 10 and
+  // rounded and saturated at edge 11, so that no product shares a cycle
+  // with its rounding and saturation.
 
   // The steps are copied beside their multipliers on the band's clock, one
   // edge after the configuration copy loads them. The configuration copy
@@ -56,16 +50,16 @@ module xpm_angle_update
     step_local <= step;
   end
 
-  logic signed [HALF_PRODUCT_WIDTH-1:0] north_product [ANGLES];
-  logic signed [HALF_PRODUCT_WIDTH-1:0] south_product [ANGLES];
-  logic                                 product_valid;
+  logic signed [PRODUCT_WIDTH-1:0]        product [ANGLES];
+  logic                                   product_valid;
+  logic signed [ROUNDED_WIDTH-1:0]        rounded [ANGLES];
+  logic signed [DELTA_WIDTH-1:0]          delta [ANGLES];
+  logic                                   delta_valid;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < ANGLES; index++) begin
-      north_product[index] <= HALF_PRODUCT_WIDTH'(signed'({1'b0, step_local[STEP_WIDTH*index +: STEP_WIDTH]}))
-                            * HALF_PRODUCT_WIDTH'(signed'(north_sum[HALF_GRADIENT_WIDTH*index +: HALF_GRADIENT_WIDTH]));
-      south_product[index] <= HALF_PRODUCT_WIDTH'(signed'({1'b0, step_local[STEP_WIDTH*index +: STEP_WIDTH]}))
-                            * HALF_PRODUCT_WIDTH'(signed'(south_sum[HALF_GRADIENT_WIDTH*index +: HALF_GRADIENT_WIDTH]));
+      product[index] <= PRODUCT_WIDTH'(signed'({1'b0, step_local[STEP_WIDTH*index +: STEP_WIDTH]}))
+                      * PRODUCT_WIDTH'(signed'(total_gradient[TOTAL_GRADIENT_WIDTH*index +: TOTAL_GRADIENT_WIDTH]));
     end
   end
 
@@ -73,18 +67,12 @@ module xpm_angle_update
     if (reset) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= sum_valid;
+      product_valid <= total_valid;
     end
   end
 
-  logic signed [PRODUCT_WIDTH-1:0] product [ANGLES];
-  logic signed [ROUNDED_WIDTH-1:0] rounded [ANGLES];
-  logic signed [DELTA_WIDTH-1:0]   delta [ANGLES];
-  logic                            delta_valid;
-
   always_comb begin
     for (int index = 0; index < ANGLES; index++) begin
-      product[index] = PRODUCT_WIDTH'(north_product[index]) + PRODUCT_WIDTH'(south_product[index]);
       rounded[index] = ROUNDED_WIDTH'((product[index] + PRODUCT_WIDTH'(256)) >>> 9);
     end
   end

@@ -4,22 +4,16 @@
 
 module xpm_gradient_reduction
   import xpm_pkg::*;
-#(
-  // The sums of the four north and the four south partitions
-  localparam int HALF_GRADIENT_WIDTH = TOTAL_GRADIENT_WIDTH - 1
-) (
+(
   input  logic                                   clk,
   input  logic                                   reset,
 
   input  logic [PARTITIONS*ANGLES*GW-1:0]        gradient_data,
   input  logic [PARTITIONS-1:0]                  gradient_valid,
 
-  output logic [ANGLES*HALF_GRADIENT_WIDTH-1:0]  north_sum,
-  output logic [ANGLES*HALF_GRADIENT_WIDTH-1:0]  south_sum,
-  output logic                                   sum_valid
+  output logic [ANGLES*TOTAL_GRADIENT_WIDTH-1:0] total_gradient,
+  output logic                                   total_valid
 );
-
-  localparam int HALF_WIDTH = HALF_GRADIENT_WIDTH;
 
   // ==========================================================================
   // Receive registers, edge 8
@@ -41,12 +35,13 @@ module xpm_gradient_reduction
   end
 
   // ==========================================================================
-  // Partial sums of the north and south partitions, edge 9
+  // Total gradient, edge 9
   // ==========================================================================
 
-  // The sums go to the angle update, which scales each by its step at
-  // edge 10 and adds the two products at edge 11.
-  logic signed [GW-1:0]         partial [PARTITIONS][ANGLES];
+  // The eight partial gradients are added in one edge, so that the angle
+  // update can scale the total at edge 10 and round and saturate it at
+  // edge 11.
+  logic signed [GW-1:0] partial [PARTITIONS][ANGLES];
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
@@ -58,18 +53,19 @@ module xpm_gradient_reduction
 
   always_ff @(posedge clk) begin
     for (int angle = 0; angle < ANGLES; angle++) begin
-      north_sum[HALF_WIDTH*angle +: HALF_WIDTH] <= HALF_WIDTH'(partial[0][angle]) + HALF_WIDTH'(partial[1][angle])
-                                                 + HALF_WIDTH'(partial[2][angle]) + HALF_WIDTH'(partial[3][angle]);
-      south_sum[HALF_WIDTH*angle +: HALF_WIDTH] <= HALF_WIDTH'(partial[4][angle]) + HALF_WIDTH'(partial[5][angle])
-                                                 + HALF_WIDTH'(partial[6][angle]) + HALF_WIDTH'(partial[7][angle]);
+      total_gradient[TOTAL_GRADIENT_WIDTH*angle +: TOTAL_GRADIENT_WIDTH] <=
+          TOTAL_GRADIENT_WIDTH'(partial[0][angle]) + TOTAL_GRADIENT_WIDTH'(partial[1][angle])
+        + TOTAL_GRADIENT_WIDTH'(partial[2][angle]) + TOTAL_GRADIENT_WIDTH'(partial[3][angle])
+        + TOTAL_GRADIENT_WIDTH'(partial[4][angle]) + TOTAL_GRADIENT_WIDTH'(partial[5][angle])
+        + TOTAL_GRADIENT_WIDTH'(partial[6][angle]) + TOTAL_GRADIENT_WIDTH'(partial[7][angle]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sum_valid <= 1'b0;
+      total_valid <= 1'b0;
     end else begin
-      sum_valid <= &received_valid;
+      total_valid <= &received_valid;
     end
   end
 

@@ -349,9 +349,8 @@ module xpm_tracker
   localparam int HALF_ANGLES    = 5;
   localparam int NEGATED_ANGLES = 3;
 
-  logic [ANGLES*(TOTAL_GRADIENT_WIDTH-1)-1:0] north_sum;
-  logic [ANGLES*(TOTAL_GRADIENT_WIDTH-1)-1:0] south_sum;
-  logic                                   sum_valid;
+  logic [ANGLES*TOTAL_GRADIENT_WIDTH-1:0] total_gradient;
+  logic                                   total_valid;
   logic [ANGLES*ANGLE_WIDTH-1:0]          angle;
   logic [2*ANGLE_WIDTH-1:0]               angle_sum;
   logic [COUNT_WIDTH-1:0]                 update_count;
@@ -370,17 +369,15 @@ module xpm_tracker
     .reset          (band_reset),
     .gradient_data  (gradient_data),
     .gradient_valid (gradient_valid),
-    .north_sum      (north_sum),
-    .south_sum      (south_sum),
-    .sum_valid      (sum_valid)
+    .total_gradient (total_gradient),
+    .total_valid    (total_valid)
   );
 
   xpm_angle_update u_angle_update (
     .clk                 (band_clk),
     .reset               (band_reset),
-    .north_sum           (north_sum),
-    .south_sum           (south_sum),
-    .sum_valid           (sum_valid),
+    .total_gradient      (total_gradient),
+    .total_valid         (total_valid),
     .step                (step),
     .enable              (enable),
     .hold                (band_hold),

@@ -25,24 +25,27 @@ partitions.*
 
 The design is not signed off. The partition passes its whole sign-off run
 (SIGNOFF PASS, run 028 at commit 89bd461, run again on the same GDS after
-run 030; its own sources have not changed since). The top was rebuilt on
-the third RTL freeze with a routed ECO stage (run 031, flow of commit
-a535ab4) and misses setup at SS by 65.1 ps on the band's matrix build, so
-its sign-off reads SIGNOFF FAIL (run 031): 24 checks pass; setup, 31 to
-48 scan-enable pins over Liberty's slew limit and the die-area goal are
-open, and the levels check failed because that run, made in a second
-working copy of the same commit, found no sign-off run of the partition;
-with the partition's run of commit 89bd461 in place, the levels check
-alone then passed.
-The ECO stage repairs on the extracted route, but it times the nets that it
-changes on an estimate, and the estimate read +10.4 ps where the routed and
-extracted top reads -65.1 ps (runs/031-top-eco-route.rst). The misses
-stand in `signoff/pending`, and the table below gives the figures of runs
-028 and 031. The flow at the head of `main` differs from run 031's in
-its script structure alone (run 032: one set of stage scripts for both
-levels, which rebuilt the partition byte for byte).
+run 030; its own sources have not changed since). The top's last sign-off
+is that of run 031 (third RTL freeze, flow of commit a535ab4): SIGNOFF
+FAIL, 24 checks pass; setup at SS (-65.1 ps), 31 to 48 scan-enable pins
+over Liberty's slew limit and the die-area goal are open, and the levels
+check failed because that run, made in a second working copy, found no
+sign-off run of the partition (with the partition's run in place the
+levels check alone then passed). Its misses were traced to two band
+stages with a product and its rounding in one cycle, to a global-route
+stage whose repair was lost when its cells were legalized, and to
+scan-enable nets whose routed slew is half again their estimate
+(runs/034-top-fourth-freeze.rst). The fourth, fifth and sixth RTL
+freezes pipelined those stages without changing the loop latency, the
+global-route stage now repairs twice, and the ECO estimates its new nets
+more pessimistically; the fifth freeze's global route reads -22.0 ps on
+10 endpoints of the matrix build, against -53.0 ps for the fourth and
+-96.9 ps for the third's routed database (runs 034, 035). No top of the
+sixth freeze has been routed or signed off. The misses stand in
+`signoff/pending`, and the table below gives the figures of runs 028 and
+031 unless it says otherwise.
 
-The RTL is frozen at commit 43547f8, the fifth freeze. The second freeze
+The RTL is frozen at commit 7a5066f, the sixth freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
 in the design review). The third (commit 847ae49) registers α and β of the
 matrix build once for each pair of turns, so that each copy drives two
@@ -53,18 +56,20 @@ rounds the turn sums straight into the broadcast register, and copies the
 angle update's steps beside their multipliers, because the routed top of
 the third freeze missed setup at SS by 65.1 ps on a 12 x 12 product with
 its rounding in one cycle and by 63.1 ps on a step that crossed the band
-from the ungated clock (run 031). The fifth scales the north and south
-gradient sums by their steps at edge 10 and adds, rounds and saturates
-them at edge 11 (specification, sections 3.8 and 3.10), because the fourth
-freeze's global route still missed by 53.0 ps on the product of a step and
-the total gradient with its rounding and saturation in one cycle (run
-034). Every change keeps each value and the loop latency of 21 cycles, the
-partition's RTL did not change, and the bench passes unchanged. The die is
-288.954 um by 477.09 um, 137,857 um2, 1.65 times as tall as it is wide,
-derived from the fifth freeze's synthesis at 52% starting utilization
-(specification, floorplan). That is larger than the goal on
-`die_area_um2` (109,330 um2, the first freeze's outline), which is listed
-in `signoff/pending`.
+from the ungated clock (run 031). The fifth (commit 43547f8) and the sixth
+take the product of each step and its total gradient out of the cycle of
+its rounding and saturation, because the fourth freeze's global route
+still missed by 53.0 ps there (run 034): the fifth by two products of the
+north and south sums at edge 10, which brought the global route to
+-22.0 ps (run 035) but a die aspect of 1.651, the sixth by adding all
+eight partial gradients at edge 9 and registering one product at edge 10
+(specification, sections 3.8 and 3.10). Every change keeps each value and
+the loop latency of 21 cycles, the partition's RTL did not change, and the
+bench passes unchanged. The die is 288.954 um by 473.04 um, 136,687 um2,
+1.64 times as tall as it is wide, derived from the sixth freeze's
+synthesis at 52% starting utilization (specification, floorplan). That is
+larger than the goal on `die_area_um2` (109,330 um2, the first freeze's
+outline), which is listed in `signoff/pending`.
 
 The next table compares the targets of the specification with what was
 measured. Slack and power rest on the SRAM's typical-only view and are
@@ -77,9 +82,9 @@ estimates.
 | Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload` |
 | Common carrier phase, offset, phase noise | tracked | every 15 degrees at QPSK, 16-QAM, 64-QAM, 0.5 MHz, 100/30/10 kHz | `model/carrier_phase.py`, run 027 |
 | Partition size | about 27,000 instances | 52,261 synthesized, 60,840 placed | run 028 |
-| Top's own logic | about 17,000 instances | 51,649 synthesized, 54,919 placed | run 031 |
+| Top's own logic | about 17,000 instances | 50,481 synthesized (sixth freeze); 54,919 placed in run 031 (third freeze) | synthesis beside run 035; run 031 |
 | Partition setup and hold, SS/TT/FF | no negative slack | setup +11.2 ps at SS, hold +6.4 ps at FF | run 028 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup -65.1 ps at SS on 39 endpoints of the band (pending), hold +4.5 ps | run 031 |
+| Top setup and hold, SS/TT/FF | no negative slack | setup -65.1 ps at SS on 39 endpoints of the band (pending), hold +4.5 ps (third freeze); fifth freeze at global route -22.0 ps on 10 endpoints | runs 031, 035 |
 | Flat timing across the hierarchy, both modes | no negative slack | setup -65.1 ps at SS in func (the top's own miss; boundary paths +2.9 ps), hold +6.1 ps at FF; shift passes | run 031 |
 | Partition static IR drop | at most 1% | 0.53% | run 028 |
 | Top static IR drop, at the bumps | at most 2% | 1.88% VDD and 1.23% VSS; 2.41% with the partition's 0.53%, against 3% a rail | run 031 (`--only power,ir`, 222.3 mW) |
@@ -87,8 +92,8 @@ estimates.
 | Partition power | | 26.67 mW | run 028 |
 | Partition starting utilization | 52% | 52.0% | run 028 floorplan |
 | Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 031 |
-| Die aspect ratio | about 1.6 | 1.640 | run 031 |
-| Die area | goal at most 109,330 um2 | 136,921 um2 | run 031 (pending) |
+| Die aspect ratio | about 1.6 | 1.637 | sixth freeze's floorplan |
+| Die area | goal at most 109,330 um2 | 136,687 um2 | sixth freeze's floorplan (pending) |
 | SLVT share of cells | at most 32% | 27.1% partition, 28.8% top, 27.3% in all | run 031 |
 | Idle over full-load power | at most 15% | 12.22% (24.49 over 200.41 mW, SS) | run 031 |
 | Clock-pin slew at TT | at most 60 ps | 23.6 ps partition, 43.2 ps at the top (final stage report) | runs 028, 031 |
@@ -98,8 +103,8 @@ estimates.
 | Padding of cells with six or more signal pins | one site each side | met at both levels | run 031 |
 | Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 201,420 M7 shapes on them, generated vias included | run 031 |
 | Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, the longest 1,016 flops, all shifted | run 031 |
-| Coverage | 90% lines and branches | partition 100% and 100%; top passed | runs 028, 030 |
-| Mutants | 85% of 30, 70% of 20 control | partition 100% and 95.0%; top passed, one survivor (the band's clock-gate enable held at 1) | runs 028, 030 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 028; sixth freeze, `signoff run --only lock,coverage,mutants` |
+| Mutants | 85% of 30, 70% of 20 control | partition 100% and 95.0%; top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | run 028; sixth freeze, as above |
 
 ## What is closed and what is open
 
@@ -111,8 +116,12 @@ Closed:
   every 15 degrees of common phase and every 30 degrees between the
   polarizations, at each constellation, with 0.5 MHz of offset and phase
   noise (run 027).
-- Full-size RTL of both levels, frozen at commit 847ae49. The bench passes
-  at both levels, coverage and mutants pass.
+- Full-size RTL of both levels, frozen at commit 7a5066f (sixth freeze).
+  The bench passes at both levels, coverage and mutants pass. A control
+  mutant that the fourth freeze's draw brought (the configuration
+  request's synchronizer reset to 1) survived until the bench checked
+  that the symbols of the first four cycles after a release of
+  `dsp_rst_n` alone are discarded (interface, after release).
 - The partition: rebuilt to GDS and views, whole sign-off PASS (run 028).
 - The top's grid sized from the full-load current, within the IR limit at
   both levels.
@@ -132,22 +141,27 @@ Closed:
 
 Open (the misses of sign-off and of the project's checks stand in
 `signoff/pending`):
-- The top misses setup at SS by 65.1 ps (run 031; run 030 by 59.1). The
-  ECO stage repairs on the extracted route but times the nets that it
-  changes on an estimate: without one it fell back to wire-load models
-  (EST-0027), and with the placement estimate it read +10.4 ps where the
-  routed top reads -65.1 ps. Its incremental route stopped on a pin
-  without an access point (DRT-1231, cause not established), and the
-  second attempt routed the whole top again. The estimate has to be
-  calibrated to extraction, or the ECO repeated on extracted parasitics;
-  neither was run. The record is runs/031-top-eco-route.rst.
+- The top misses setup at SS by 65.1 ps in its last sign-off (run 031,
+  third freeze). The causes found since (runs/034-top-fourth-freeze.rst):
+  two band stages with a product and its rounding in one cycle, pipelined
+  by the fourth to sixth freezes; the global-route stage's repair, lost
+  when its cells were legalized and routed again (-96.9 ps on run 031's
+  routed database against +2.2 ps at the repair's end), now repeated on
+  the routes that the first round leaves; the ECO's incremental route,
+  which stopped on DRT-1231, now tried again with the stopped pins' nets
+  cleared before the whole top is routed again. The fifth freeze's global
+  route reads -22.0 ps on 10 endpoints of the matrix build's turn
+  products (run 035, route in progress at this revision); the sixth
+  freeze has been placed only.
 - 31 to 48 scan-enable pins in `u_sine_cosine` exceed Liberty's 320 ps of
-  slew at every corner (run 031), on the branch that the ECO's whole
-  reroute laid again.
+  slew at every corner (run 031): a cluster of 61 SE pins whose routed
+  slew was half again its estimate. The ECO now estimates the nets it
+  makes with the wires' resistance raised by half and keeps 20% of the
+  limit; this has not been run to the end.
 - Flat timing fails with the top's own miss.
 - The clock trunks leave their layers in short jogs beside buffer pins at
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
-- The die is 136,921 um2 against the goal of 109,330 um2 set from the
+- The die is 136,687 um2 against the goal of 109,330 um2 set from the
   first freeze.
 - The project's clock-tree slew check finds 12 pins of the partition at
   65.4 ps at SS (run 028); the register clock pins meet the limit. Trunk
@@ -164,7 +178,8 @@ Open (the misses of sign-off and of the project's checks stand in
   power and no output.
 - The design is 1.9 (partition) and 2.8 (top) times the size estimate.
 - The band's framing repeats the partition's framing module; sharing one
-  module changes the RTL, which the third freeze does not allow.
+  module would change the RTL, and the freezes of this revision changed it
+  for timing alone.
 
 ## Building and testing
 

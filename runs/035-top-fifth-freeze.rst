@@ -44,3 +44,18 @@ Global route (6 threads)   1,009 s          no overflow; first round +2.2 ps
                                             to the turn products of a and b
                                             (edge 18)
 =========================  ===============  ====================================
+
+The fifth freeze's band needs 6,893.6 um2 of cells, and its die an aspect
+of 1.651, over the floorplan check's 1.6 ± 0.05. The sixth freeze (commit
+7a5066f) does the same split with four multipliers in place of eight: the
+reduction adds all eight partial gradients at edge 9 and the angle update
+registers μk Gk at edge 10, so that only the rounding and saturation stand
+at edge 11. Its synthesis gives 50,489 instances and 6,080.9 um2 (band
+45.36 um for 6,328.3 um2 with scan, die 288.954 x 473.04 um, aspect
+1.637), and the bench, coverage (99.46% and 99.35%) and mutants (29 of 30,
+20 of 20) pass. The matrix build, where the fifth freeze's global route
+still misses, is the same in both.
+
+The detailed route of this run was stopped at 05:58 in its second
+iteration, 24,507 violations after the first (31 minutes), to give the
+machine to the sixth freeze's run (run 036).

@@ -1,0 +1,29 @@
+.. ============================================================================
+.. 036-top-sixth-freeze.rst  Top on the sixth RTL freeze
+.. ============================================================================
+
+Run 036: top on the sixth RTL freeze
+====================================
+
+The sixth freeze (commit 7a5066f) is the RTL of ``main``. The top was
+synthesized and placed on the flow of commit 7a5066f with run 028's
+partition, in a build folder of its own, at 4 threads beside run 035's
+detailed route; the clock trees and later stages run at 8 threads from
+the head of ``main``.
+
+=========================  ===============  ====================================
+Stage                      Time             Result
+=========================  ===============  ====================================
+Synthesis                                   50,489 instances, 6,080.9 um2
+Floorplan                                   die 288.954 x 473.04 um
+                                            (136,687 um2, aspect 1.637), band
+                                            45.36 um for 6,328.3 um2 of cells
+Placement (4 threads)                       +8.2 ps at SS (ideal clocks; run
+                                            035: +4.7, run 034: -19.5)
+=========================  ===============  ====================================
+
+On this placement the project's floorplan check passes (aspect 1.637,
+channels up to 4.36 um, pins, lane order, layers, 1,129 reserved M7
+tracks, scan flops and chains), and so does the top's early sign-off
+(``signoff run --early``: constrained, exceptions, sdc and the rest of
+its five checks).

@@ -167,9 +167,10 @@ Open (the misses of sign-off and of the project's checks stand in
   65.4 ps at SS (run 028); the register clock pins meet the limit. Trunk
   nets at twice the width broke M5's rule of rectangles only (run 033).
 - `make signoff` has not been run end to end from a clean checkout, and
-  CI was not run on the commits of this revision before landing (the
-  floorplan check passed on run 031's placement, and the top's function
-  checks within its sign-off).
+  CI was not run on the commits of this revision before landing. On the
+  sixth freeze's placement the floorplan check and the top's early
+  sign-off pass, and its bench, coverage and mutants pass (run 036). CI
+  took 40 minutes on its last trial, against an aim of 20.
 - Release 1.0 has not been made.
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).

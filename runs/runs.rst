@@ -32,7 +32,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 030    2026-12-25  04e86e0  xpm_tracker    sign-off   -59.1   -528.5   +1.6    0         0      6,861.0    54,974
 031    2026-12-25  a535ab4  xpm_tracker    sign-off   -65.1   -1398.0  +4.5    0         0      6,849.2    54,919
 034    2026-12-26  96b2be2  xpm_tracker    global     -53.0   -1754.8  +10.0   0         not    7,202.2    63,902
-035    2026-12-26  0ae046c  xpm_tracker    global     -22.0   -150.2   +10.0   0         not    7,539.1    66,631
+035    2026-12-26  43547f8  xpm_tracker    global     -22.0   -150.2   +10.0   0         not    7,539.1    66,631
+036    2026-12-26  7a5066f  xpm_tracker    placement  +8.2    0.0      +41.0   not run   not    6,807.7    60,800
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and

@@ -20,6 +20,13 @@ Floorplan                                   die 288.954 x 473.04 um
                                             45.36 um for 6,328.3 um2 of cells
 Placement (4 threads)                       +8.2 ps at SS (ideal clocks; run
                                             035: +4.7, run 034: -19.5)
+Clock trees                2,671 s          20 endpoints to repair (run 035:
+                                            118, run 034: 84); +20.2 ps
+Global route               running          first round +20.1 ps on its
+                                            estimate, +6.8 ps legalized and
+                                            routed again (run 035: -25.4, run
+                                            034: -63.5); the second round was
+                                            running at this record's commit
 =========================  ===============  ====================================
 
 On this placement the project's floorplan check passes (aspect 1.637,

@@ -34,6 +34,7 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 034    2026-12-26  96b2be2  xpm_tracker    global     -53.0   -1754.8  +10.0   0         not    7,202.2    63,902
 035    2026-12-26  43547f8  xpm_tracker    global     -22.0   -150.2   +10.0   0         not    7,539.1    66,631
 036    2026-12-26  7a5066f  xpm_tracker    placement  +8.2    0.0      +41.0   not run   not    6,807.7    60,800
+036    2026-12-26  7a5066f  xpm_tracker    global     +3.9    0.0      +10.0   0         not    6,954.3    61,682
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and

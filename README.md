@@ -41,9 +41,9 @@ global-route stage now repairs twice, and the ECO estimates its new nets
 more pessimistically; the fifth freeze's global route reads -22.0 ps on
 10 endpoints of the matrix build, against -53.0 ps for the fourth and
 -96.9 ps for the third's routed database (runs 034, 035). The sixth
-freeze's global route read +6.8 ps after its first round had been
-legalized and routed again (run 036, at this revision still in its second
-round); no top of the sixth freeze has been routed or signed off. The misses stand in
+freeze's global route meets setup at SS on its estimate, +3.9 ps after
+its second round (run 036, in detailed route at this revision); no top of
+the sixth freeze has been routed or signed off. The misses stand in
 `signoff/pending`, and the table below gives the figures of runs 028 and
 031 unless it says otherwise.
 
@@ -153,8 +153,8 @@ Open (the misses of sign-off and of the project's checks stand in
   which stopped on DRT-1231, now tried again with the stopped pins' nets
   cleared before the whole top is routed again. The fifth freeze's global
   route reads -22.0 ps on 10 endpoints of the matrix build's turn
-  products (run 035, stopped in detailed route); the sixth freeze's read
-  +6.8 ps after its first round (run 036, in progress at this revision).
+  products (run 035, stopped in detailed route); the sixth freeze's reads
+  +3.9 ps (run 036, in detailed route at this revision).
 - 31 to 48 scan-enable pins in `u_sine_cosine` exceed Liberty's 320 ps of
   slew at every corner (run 031): a cluster of 61 SE pins whose routed
   slew was half again its estimate. The ECO now estimates the nets it

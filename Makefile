@@ -100,6 +100,11 @@ PLACE_DENSITY_xpm_tracker   := 0.70
 SYNTH_BOOTH_xpm_partition   := 0
 SYNTH_BOOTH_xpm_tracker     := 1
 
+# Thread counts are pinned per stage so that a rebuild repeats a run exactly:
+# the top's floorplan and placement run at four threads, as run 036 did.
+PLACE_THREADS_xpm_partition := $(THREADS)
+PLACE_THREADS_xpm_tracker   := 4
+
 level_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" \
             SYNTH_BOOTH=$(SYNTH_BOOTH_$(1)) \
             BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
@@ -134,14 +139,14 @@ $(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v FORCE
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
 	@echo "floorplan of $*"
-	$(call level_env,$*) $(OPENROAD) $(word 1,$(FLOORPLAN_$*)) > $(BUILD)/$*/logs/2_floorplan.log 2>&1
+	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) $(OPENROAD) $(word 1,$(FLOORPLAN_$*)) > $(BUILD)/$*/logs/2_floorplan.log 2>&1
 
 $(BUILD)/%/stamps/pdn: $(BUILD)/%/2_floorplan.odb FORCE
 	@flow/stamp.sh $@ $< $(PDN_$*) $(COMMON_TCL)
 
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
 	@echo "power grid of $*"
-	$(call level_env,$*) $(OPENROAD) $(PDN_$*) > $(BUILD)/$*/logs/3_pdn.log 2>&1
+	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) $(OPENROAD) $(PDN_$*) > $(BUILD)/$*/logs/3_pdn.log 2>&1
 
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/3_pdn.odb FORCE
 	@flow/stamp.sh $@ $< $(GLOBAL_PLACE_$*) flow/scan_stitch.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
@@ -149,14 +154,14 @@ $(BUILD)/%/stamps/global_place: $(BUILD)/%/3_pdn.odb FORCE
 
 $(BUILD)/%/4_1_global_place.odb: $(BUILD)/%/stamps/global_place
 	@echo "global placement of $*"
-	$(call level_env,$*) $(OPENROAD) $(GLOBAL_PLACE_$*) > $(BUILD)/$*/logs/4_1_global_place.log 2>&1
+	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) $(OPENROAD) $(GLOBAL_PLACE_$*) > $(BUILD)/$*/logs/4_1_global_place.log 2>&1
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/4_1_global_place.odb FORCE
 	@flow/stamp.sh $@ $< flow/place.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place
 	@echo "repair and detailed placement of $*"
-	$(call level_env,$*) $(OPENROAD) flow/place.tcl > $(BUILD)/$*/logs/4_2_place.log 2>&1
+	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) $(OPENROAD) flow/place.tcl > $(BUILD)/$*/logs/4_2_place.log 2>&1
 
 $(BUILD)/%/stamps/timing: $(BUILD)/%/4_place.odb FORCE
 	@flow/stamp.sh $@ $< flow/report_place.tcl flow/flow_sdc.tcl $(COMMON_TCL) constraints/$*.func.sdc

@@ -223,8 +223,11 @@ ci-flow: $(PARTITION)/4_1_global_place.odb
 	$(call level_env,xpm_partition) STAGE_DB=$< $(OPENROAD) scripts/check_flow.tcl \
 	  2>&1 | tee $(PARTITION)/logs/ci_flow.log
 
-check-floorplan: $(PARTITION)/4_place.odb $(TRACKER)/4_place.odb
-	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+# TRACKER_PLACED names the top's placed stage that the check reads: CI stops
+# the top at global placement, which holds its scan chains and port buffers.
+TRACKER_PLACED ?= 4_place
+check-floorplan: $(PARTITION)/4_place.odb $(TRACKER)/$(TRACKER_PLACED).odb
+	BUILD=$(BUILD) TRACKER_PLACED=$(TRACKER_PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
 clean-partition:
 	rm -rf $(PARTITION)

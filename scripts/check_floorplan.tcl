@@ -29,12 +29,15 @@ proc open_db {path} {
   odb::read_db $db $path
   return [[$db getChip] getBlock]
 }
-foreach {level stage} {
-  xpm_partition 2_floorplan xpm_partition 4_place
-  xpm_tracker   2_floorplan xpm_tracker   4_place
-} {
-  set blocks($level,$stage) [open_db $build/$level/$stage.odb]
+# The top's placed stage is 4_place unless TRACKER_PLACED names another
+# (CI reads its global placement); it is keyed as 4_place below.
+set tracker_placed [expr {[info exists ::env(TRACKER_PLACED)] ? $::env(TRACKER_PLACED) : "4_place"}]
+foreach {level stage file} [list \
+  xpm_partition 2_floorplan 2_floorplan xpm_partition 4_place 4_place \
+  xpm_tracker   2_floorplan 2_floorplan xpm_tracker   4_place $tracker_placed] {
+  set blocks($level,$stage) [open_db $build/$level/$file.odb]
 }
+puts "xpm_tracker placed stage: $tracker_placed"
 if {[llength $failures]} {
   puts "CHECK FLOORPLAN FAIL ([llength $failures])"
   exit 1

@@ -56,16 +56,32 @@ vectors_current() {
 }
 step vectors-current vectors_current
 
+# The top's synthesis needs nothing of the partition: it runs beside the
+# partition's flow.
+( make synth-top > "$out/synth-top.log" 2>&1
+  echo $? > "$out/synth-top.rc" ) &
+synth_job=$!
+
 # Flow of the partition through global placement, with its checks
 step flow-partition make ci-flow THREADS=8
 step early-partition signoff run signoff/xpm_partition.toml --early build/xpm_partition/4_1_global_place.odb \
   --out "$out/early-xpm_partition"
 
-# Both levels placed, the top on the partition's interim views from its
-# placed database, then the floorplan and scan targets and the top's constraints
-step place make place THREADS=8 TOP_VIEWS=interim
-step floorplan make check-floorplan TOP_VIEWS=interim
-step early-tracker signoff run signoff/xpm_tracker.toml --early build/xpm_tracker/4_place.odb \
+wait "$synth_job"
+synth_top() {
+  cat "$out/synth-top.log"
+  [ "$(cat "$out/synth-top.rc" 2>/dev/null)" = "0" ]
+}
+step synth-top synth_top
+
+# The partition placed and its interim views written; the top on those
+# views through global placement (which stitches its scan chains), at eight
+# threads here; then the floorplan and scan targets and the top's constraints
+# on that global placement. The release flow places the top at four threads
+# and checks its detailed placement.
+step place make views-partition global-place-top THREADS=8 PLACE_THREADS_xpm_tracker=8 TOP_VIEWS=interim
+step floorplan make check-floorplan TOP_VIEWS=interim TRACKER_PLACED=4_1_global_place
+step early-tracker signoff run signoff/xpm_tracker.toml --early build/xpm_tracker/4_1_global_place.odb \
   --out "$out/early-xpm_tracker"
 
 # Function checks

@@ -93,3 +93,32 @@ it was taught to (commit 820efb0), after which the check passed and its
 bad-input case still failed every target. A whole CI run of commit 2ab9c54
 on a fresh clone had passed its first six steps when this record was
 written; its later steps were not seen.
+
+The CI runs that the repository's host made on landing took 35 to 40
+minutes, most of it in the placement of both levels. From commit e30c8e3
+the top's synthesis runs beside the partition's flow, and CI stops the top
+at global placement (at eight threads), where its scan chains are stitched
+and its port buffers stand: the floorplan check reads that database
+(``TRACKER_PLACED=4_1_global_place``) and the top's early sign-off judges
+its constraints and taps. On run 036's global placement the check passed
+every target and the early sign-off passed its five checks. A fresh clone
+of commit e30c8e3, run with ``nice -n 19`` while a top's detailed route and
+a partition's rebuild held the machine's cores (load about 30 on 15
+cores), passed all twelve steps in 54 minutes; that time measures the
+crowded machine, not the aim of 20 minutes:
+
+.. code-block:: text
+
+   pass signoff-views (58 s)
+   pass model-selftest (99 s)
+   pass carrier-phase (144 s)
+   pass vectors-current (9 s)
+   pass flow-partition (862 s)
+   pass early-partition (43 s)
+   pass synth-top (0 s)
+   pass place (1889 s)
+   pass floorplan (42 s)
+   pass early-tracker (98 s)
+   pass function-xpm_tracker
+   pass function-xpm_partition
+   12 passed, 0 failed

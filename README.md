@@ -193,7 +193,7 @@ found through `FLOW_HOME` and `PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks at both levels, model, carrier-phase test and vectors, the partition flow through global placement, both levels placed with the floorplan and early constraint checks |
+| `make ci` | the test command: function checks at both levels, model, carrier-phase test and vectors, the partition flow through global placement with the top's synthesis beside it, the partition placed and the top through global placement, with the floorplan and early constraint checks |
 | `make place` | synthesis, floorplan, power grid and placement of both levels |
 | `make back-end-partition` | clock tree, routing, fill, GDS and views of the partition |
 | `make back-end-top` | the same for the top, on the partition's final views (`TOP_VIEWS=interim` takes the placed partition's) |

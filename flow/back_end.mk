@@ -59,6 +59,11 @@ CLOCK_PORT_STUBS_xpm_tracker   := dsp_clk hclk
 # Tree cells fixed after the tree's repair
 FIX_CLOCK_CELLS_xpm_partition  := 0
 FIX_CLOCK_CELLS_xpm_tracker    := 1
+# Top: a session after global route that cuts the grid's M5 straps back
+# from the partitions' M5 pins (flow/grid_pin_access.tcl); the partition
+# has none.
+GRT_POST_TCL_xpm_partition     :=
+GRT_POST_TCL_xpm_tracker       := flow/grid_pin_access.tcl
 # The routed database that fill starts from: the top has an ECO stage.
 FINISH_INPUT_xpm_partition     := 5_3_route.odb
 FINISH_INPUT_xpm_tracker       := 5_4_eco.odb
@@ -121,11 +126,18 @@ $(BUILD)/%/5_1_cts.odb: $(BUILD)/%/stamps/cts
 # Global route
 # ============================================================================
 $(BUILD)/%/stamps/grt: $(BUILD)/%/5_1_cts.odb FORCE
-	@flow/stamp.sh $@ $< flow/global_route.tcl flow/padding.tcl $(call BACK_END_TCL,$*) \
+	@flow/stamp.sh $@ $< flow/global_route.tcl flow/padding.tcl $(GRT_POST_TCL_$*) $(call BACK_END_TCL,$*) \
 	  -- $(DONT_USE) $(call back_end_settings,$*) GRT_ROUNDS=$(GRT_ROUNDS_$*)
 
 $(BUILD)/%/5_2_grt.odb: $(BUILD)/%/stamps/grt
 	$(call run_stage,GRT_ROUNDS=$(GRT_ROUNDS_$*) $(OPENROAD) flow/global_route.tcl,5_2_grt)
+
+# The top's supply straps are cut back from the partitions' M5 pins in a
+# session of its own on the global-routed database (flow/grid_pin_access.tcl).
+$(TRACKER)/5_2_grt.odb: $(TRACKER)/stamps/grt
+	$(call run_level_stage,xpm_tracker,GRT_ROUNDS=$(GRT_ROUNDS_xpm_tracker) $(OPENROAD) flow/global_route.tcl,5_2_grt)
+	$(call run_level_stage,xpm_tracker,$(OPENROAD) $(GRT_POST_TCL_xpm_tracker),5_2_grt_pin_access)
+	@grep '^grid_pin_access:' $(TRACKER)/logs/5_2_grt_pin_access.log
 
 # ============================================================================
 # Detailed route

@@ -669,6 +669,13 @@ The static IR-drop limit of 3% per rail is shared out as 1% in the partition
 and 2% at the top, with 3 mW assumed for each SRAM. Partitions carry M1 and
 M2 rails, M5 and M6 straps, dense M5 straps over each SRAM's supply stripes,
 and supply pins on M6. The band and the channels carry the same lower grid.
+Its M5 straps keep a 5.4 um pitch from the die's origin, while the
+partitions stand 9.936 um from it, so some straps fall on the track of a
+partition's M5 signal pin. After global routing, every top strap within
+0.15 um of such a pin's track is cut back to end 0.6 um from the
+partition's edge, with the via stacks in the cut part; rails and M6 straps
+stay, and each cut strap keeps its other connections
+(``flow/grid_pin_access.tcl``).
 The top is fed at bump sites on M9 at a 50 um pitch. The sites form one
 array centred on the die, with a column every 25 um and a row every 50 um,
 and the columns alternate between ``VDD`` and ``VSS``, so each rail has a

@@ -38,4 +38,46 @@ tracks, scan flops and chains), and so does the top's early sign-off
 (``signoff run --early``: constrained, exceptions, sdc and the rest of
 its five checks).
 
-The detailed route started at 06:59; its result is not in this record.
+First detailed route
+--------------------
+
+The detailed route started at 06:59 and was continued from the global
+route's database in the next session (8 threads, beside a rebuild of
+both levels from a clean clone). Its violations after each iteration:
+
+.. code-block:: text
+
+   40805 15383 14130 3323 1486 887 671 425 387 311 157 80 46 45 45 45
+
+It was stopped after 110 minutes, at 45 violations in the stubborn-tiles
+iterations. The router's report of its fifteenth iteration holds two
+groups:
+
+* 32 in one spot of ``u_matrix_build`` (x 216.9 to 218.3 um, y 248.5 to
+  250.2 um): shorts and end-of-line spacing on M2 to M4 between its own
+  nets, the kind that the iterations had been clearing;
+* 13 that stood unchanged from the fifth iteration on: M5 spacing and
+  end-of-line spacing between ``VSS`` and ten of ``u_partition_1``'s M5
+  pins (``gradient_data[64]``, ``matrix_data[72]``,
+  ``config_slicer_scale[5]`` and others), all at y = 368.127 um.
+
+The second group is the grid's. ``u_partition_1``'s south edge is at
+y = 368.304 um, and its pins there are 24 nm wide on M5. The channel below
+it carries the band's lower grid, whose M5 straps keep a 5.4 um pitch from
+the die's origin while the partitions stand 9.936 um from it, so a ``VSS``
+strap (x 43.656 to 43.776 um) runs on the track of ``gradient_data[64]``
+(x 43.728 to 43.752 um) up to its M6 strap, which ends 0.177 um below the
+pin. A pin inside a hardened partition can only be reached along its own
+track from outside the edge, and that track was taken. Run 031's top,
+on the same grid script, routed clean; its die was 0.81 um taller, so its
+partitions stood otherwise against the M6 straps, but its strap ends were
+not measured.
+
+Fix (commit 42a9d2b): after the global route, a session of its own
+(``flow/grid_pin_access.tcl``) cuts every top M5 strap that comes within
+0.15 um of a partition's M5 pin track back to 0.6 um from the partition's
+edge, and removes the via stacks in the cut part. On run 036's global
+route it found 1,872 such pins, cut 152 straps and removed 646 stack
+shapes; the ``VSS`` strap above now ends at y = 367.704 um. The global
+route stage was run again with it, and the detailed route started again
+from there.

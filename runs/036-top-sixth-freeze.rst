@@ -81,3 +81,45 @@ route it found 1,872 such pins, cut 152 straps and removed 646 stack
 shapes; the ``VSS`` strap above now ends at y = 367.704 um. The global
 route stage was run again with it, and the detailed route started again
 from there.
+
+Second detailed route and ECO
+-----------------------------
+
+With the strap cut, the global-route stage ran again (634 s, the same
+repair and +3.9 ps) and the detailed route started from it. Its
+violations after each iteration:
+
+.. code-block:: text
+
+   40897 15359 14180 3622 1780 1059 811 595 363 297 192 157 120 91 63
+   55 19 19 9 9 8 8 0
+
+It ended with 0 violations after 8,182 s, at 8 threads beside run 037.
+The last hot spots were in ``u_matrix_build`` (x 155 to 160 um, y 220 to
+230 um: M2 to M4 between its own nets and M3 spacing to the band's
+supply via pads), which the router cleared.
+
+The ECO stage (324 s) timed the routed top on its own extracted
+parasitics:
+
+.. code-block:: text
+
+   eco: setup round 1, worst setup 7.9 ps, SLVT share 33.50%
+   eco: recovery round 1 (over 40 ps): 2011 cells to LVT, share 29.75%, worst setup 7.9 ps
+   eco: 18 cells added or resized, 0 removed, 0 swapped to SLVT, 2011 recovered to LVT (0 given back)
+   eco: 276 nets to route again, 261 wires removed
+   eco: worst setup 7.9 ps, worst hold 4.3 ps, SLVT share 29.75%
+
+Setup at SS is timed with ``scan_enable`` at 0, as sign-off times mode
+``func``; hold is at FF. The slew repair found 18 violations and inserted
+15 buffers and resized 3 cells. These are the flow's figures before the
+ECO's own route, not sign-off's. The stage summary's ``wns_slow_ps`` of
+-522.2 ps is that of paths from the ``scan_enable`` port, which the flow
+times as a data input so that its nets are repaired, and which sign-off
+holds constant in each mode.
+
+The ECO's detailed route of the changed nets started at 12:07. Its first
+iteration ended with 12,548 violations, far more than 276 nets explain;
+why was not established before this record was written, and the route had
+not ended.
+

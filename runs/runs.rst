@@ -35,6 +35,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 035    2026-12-26  43547f8  xpm_tracker    global     -22.0   -150.2   +10.0   0         not    7,539.1    66,631
 036    2026-12-26  7a5066f  xpm_tracker    placement  +8.2    0.0      +41.0   not run   not    6,807.7    60,800
 036    2026-12-26  7a5066f  xpm_tracker    global     +3.9    0.0      +10.0   0         not    6,954.3    61,682
+036    2026-12-26  42a9d2b  xpm_tracker    routed     +7.9    0.0      +4.3    0         0      not        not
+037    2026-12-26  47ed0af  xpm_partition  sign-off   +11.2   0.0      +6.4    0         0      7,182.3    60,840
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -44,4 +46,9 @@ floorplan checks, 020 the manufacturability report of the routed partition,
 the hold column is at FF, and the top's figures are those of its final
 database after the ECO stage. Runs 034 and 035 give the top's global route
 with ``scan_enable`` at 0, their cell area and instances as the stage
-reports them (partition instances counted).
+reports them (partition instances counted). Run 036's routed row gives
+the ECO stage's timing of the routed and extracted top before its own
+route (``scan_enable`` at 0, hold at FF); its area and instances were not
+read from a final database. Run 037 rebuilt both levels from a clean
+clone (runs/037-clean-signoff.rst); its top repeated run 036's databases
+byte for byte and is not listed again.

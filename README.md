@@ -24,28 +24,37 @@ partitions.*
 ## Status
 
 The design is not signed off. The partition passes its whole sign-off run
-(SIGNOFF PASS, run 028 at commit 89bd461, run again on the same GDS after
-run 030; its own sources have not changed since). The top's last sign-off
-is that of run 031 (third RTL freeze, flow of commit a535ab4): SIGNOFF
-FAIL, 24 checks pass; setup at SS (-65.1 ps), 31 to 48 scan-enable pins
-over Liberty's slew limit and the die-area goal are open, and the levels
-check failed because that run, made in a second working copy, found no
-sign-off run of the partition (with the partition's run in place the
-levels check alone then passed). Its misses were traced to two band
-stages with a product and its rounding in one cycle, to a global-route
-stage whose repair was lost when its cells were legalized, and to
-scan-enable nets whose routed slew is half again their estimate
-(runs/034-top-fourth-freeze.rst). The fourth, fifth and sixth RTL
-freezes pipelined those stages without changing the loop latency, the
-global-route stage now repairs twice, and the ECO estimates its new nets
-more pessimistically; the fifth freeze's global route reads -22.0 ps on
-10 endpoints of the matrix build, against -53.0 ps for the fourth and
--96.9 ps for the third's routed database (runs 034, 035). The sixth
-freeze's global route meets setup at SS on its estimate, +3.9 ps after
-its second round (run 036, in detailed route at this revision); no top of
-the sixth freeze has been routed or signed off. The misses stand in
-`signoff/pending`, and the table below gives the figures of runs 028 and
-031 unless it says otherwise.
+(SIGNOFF PASS, 28 checks), in run 028 at commit 89bd461 and again in run
+037, which rebuilt it from a clean clone and gave the same final DEF and
+views byte for byte. The top's last sign-off is that of run 031 (third RTL
+freeze, flow of commit a535ab4): SIGNOFF FAIL, 24 checks pass; setup at SS
+(-65.1 ps), 31 to 48 scan-enable pins over Liberty's slew limit and the
+die-area goal are open, and its levels check found no sign-off run of the
+partition. Those misses were traced to two band stages with a product and
+its rounding in one cycle, to a global-route stage whose repair was lost
+when its cells were legalized, and to scan-enable nets whose routed slew
+is half again their estimate (runs/034-top-fourth-freeze.rst).
+
+The sixth freeze's top (run 036, flow of commit 42a9d2b) has been routed
+but not signed off. Its global route meets setup at SS on its estimate
+(+3.9 ps). Its first detailed route kept 13 violations where the band's
+M5 supply straps end on partition pins' tracks 0.177 um outside
+`u_partition_1`; after global route the flow now cuts such straps back
+from the partitions' M5 pins (152 straps), and the detailed route then
+ended with 0 violations. On the routed and extracted top, the ECO stage
+read setup +7.9 ps at SS with `scan_enable` at 0 and hold +4.3 ps at FF
+(its own timing, not sign-off's), repaired 18 slew violations with 15
+buffers and 3 resized cells, and moved 2,011 SLVT cells with slack to LVT
+(SLVT share 33.50% to 29.75%) without changing its worst setup. The ECO's
+detailed route of the 276 changed nets had not ended at this revision, so
+no final database, sign-off verdict or project check of the sixth freeze
+exists. Run 037, `make signoff` from a clean clone, repeated run 028's
+partition and run 036's top byte for byte through the clock trees and the
+same router violations to 0 through the detailed route; it was continued
+with the remaining targets of `make signoff` after the strap cut was added
+(runs/037-clean-signoff.rst), and had reached the ECO stage at this
+revision. The misses stand in `signoff/pending`, and the table below gives
+the figures of runs 028 and 031 unless it says otherwise.
 
 The RTL is frozen at commit 7a5066f, the sixth freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
@@ -86,7 +95,7 @@ estimates.
 | Partition size | about 27,000 instances | 52,261 synthesized, 60,840 placed | run 028 |
 | Top's own logic | about 17,000 instances | 50,481 synthesized (sixth freeze); 54,919 placed in run 031 (third freeze) | synthesis beside run 035; run 031 |
 | Partition setup and hold, SS/TT/FF | no negative slack | setup +11.2 ps at SS, hold +6.4 ps at FF | run 028 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup -65.1 ps at SS on 39 endpoints of the band (pending), hold +4.5 ps (third freeze); fifth freeze at global route -22.0 ps on 10 endpoints | runs 031, 035 |
+| Top setup and hold, SS/TT/FF | no negative slack | sign-off: setup -65.1 ps at SS on 39 endpoints of the band (pending), hold +4.5 ps (third freeze); sixth freeze routed and extracted, the ECO stage's own timing before its route: setup +7.9 ps at SS, hold +4.3 ps at FF (not signed off) | runs 031, 036 |
 | Flat timing across the hierarchy, both modes | no negative slack | setup -65.1 ps at SS in func (the top's own miss; boundary paths +2.9 ps), hold +6.1 ps at FF; shift passes | run 031 |
 | Partition static IR drop | at most 1% | 0.53% | run 028 |
 | Top static IR drop, at the bumps | at most 2% | 1.88% VDD and 1.23% VSS; 2.41% with the partition's 0.53%, against 3% a rail | run 031 (`--only power,ir`, 222.3 mW) |
@@ -96,7 +105,7 @@ estimates.
 | Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 031 |
 | Die aspect ratio | about 1.6 | 1.637 | sixth freeze's floorplan |
 | Die area | goal at most 109,330 um2 | 136,687 um2 | sixth freeze's floorplan (pending) |
-| SLVT share of cells | at most 32% | 27.1% partition, 28.8% top, 27.3% in all | run 031 |
+| SLVT share of cells | at most 32% | 27.1% partition, 28.8% top, 27.3% in all; sixth freeze's top 29.75% after the ECO's recovery (its own count) | runs 031, 036 |
 | Idle over full-load power | at most 15% | 12.22% (24.49 over 200.41 mW, SS) | run 031 |
 | Clock-pin slew at TT | at most 60 ps | 23.6 ps partition, 43.2 ps at the top (final stage report) | runs 028, 031 |
 | Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 65.4 ps at SS on 12 of 2,687 pins (pending); top 57.0 ps at SS, within the limit at every corner and mode | `make checks`, run 031 |
@@ -124,7 +133,9 @@ Closed:
   request's synchronizer reset to 1) survived until the bench checked
   that the symbols of the first four cycles after a release of
   `dsp_rst_n` alone are discarded (interface, after release).
-- The partition: rebuilt to GDS and views, whole sign-off PASS (run 028).
+- The partition: rebuilt to GDS and views, whole sign-off PASS (run 028),
+  and rebuilt from a clean clone byte for byte, sign-off PASS again (run
+  037).
 - The top's grid sized from the full-load current, within the IR limit at
   both levels.
 - Clock trees: register clock pins within 60 ps at both levels; the clock
@@ -154,12 +165,16 @@ Open (the misses of sign-off and of the project's checks stand in
   cleared before the whole top is routed again. The fifth freeze's global
   route reads -22.0 ps on 10 endpoints of the matrix build's turn
   products (run 035, stopped in detailed route); the sixth freeze's reads
-  +3.9 ps (run 036, in detailed route at this revision).
+  +3.9 ps (run 036), and its routed and extracted top +7.9 ps on the ECO
+  stage's own timing. Its ECO route and sign-off had not ended at this
+  revision.
 - 31 to 48 scan-enable pins in `u_sine_cosine` exceed Liberty's 320 ps of
   slew at every corner (run 031): a cluster of 61 SE pins whose routed
   slew was half again its estimate. The ECO now estimates the nets it
   makes with the wires' resistance raised by half and keeps 20% of the
-  limit; this has not been run to the end.
+  limit. On run 036's routed top it found 18 slew violations and mended
+  them with 15 buffers and 3 resized cells; the routed result is not yet
+  extracted.
 - Flat timing fails with the top's own miss.
 - The clock trunks leave their layers in short jogs beside buffer pins at
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
@@ -168,11 +183,14 @@ Open (the misses of sign-off and of the project's checks stand in
 - The project's clock-tree slew check finds 12 pins of the partition at
   65.4 ps at SS (run 028); the register clock pins meet the limit. Trunk
   nets at twice the width broke M5's rule of rectangles only (run 033).
-- `make signoff` has not been run end to end from a clean checkout, and
-  CI was not run on the commits of this revision before landing. On the
-  sixth freeze's placement the floorplan check and the top's early
-  sign-off pass, and its bench, coverage and mutants pass (run 036). CI
-  took 40 minutes on its last trial, against an aim of 20.
+- `make signoff` from a clean clone (run 037) had rebuilt the partition
+  (sign-off PASS) and routed the top when this revision was written; it
+  was interrupted once after the top's clock trees to take the strap cut,
+  and continued with the remaining targets of `make signoff`. It has not
+  yet given the top's verdict. CI now stops the top at global placement
+  and synthesizes it beside the partition's flow; a trial of commit
+  e30c8e3 passed its 12 steps in 54 minutes on a crowded machine (niced
+  beside two flow runs), which does not measure the aim of 20 minutes.
 - Release 1.0 has not been made.
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).

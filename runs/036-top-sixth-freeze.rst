@@ -118,8 +118,24 @@ ECO's own route, not sign-off's. The stage summary's ``wns_slow_ps`` of
 times as a data input so that its nets are repaired, and which sign-off
 holds constant in each mode.
 
-The ECO's detailed route of the changed nets started at 12:07. Its first
-iteration ended with 12,548 violations, far more than 276 nets explain;
-why was not established before this record was written, and the route had
-not ended.
+The ECO's detailed route of the changed nets (``flow/eco_route.sh``)
+started at 12:07. Its first attempt ran track assignment again and ended
+its first iteration with 12,548 violations and its second with 2,779, far
+more than 276 nets explain (run 031's first attempt read 20,162 and 1,981);
+in its third iteration it stopped, 41 minutes in, on a pin without an access
+point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sine_cosine/sine_base\[3\]\[9\]$_DFF_P_/D does not have access point
+
+That flop (SDFHx1 in LVT at x 100.602 um, y 234.36 um) was not changed by
+the ECO: the 23 cells within 3 um of it across and one row above or below
+stand in the ECO's placed database with the masters and places that they
+have in the routed one. Why the router finds no access point was not
+established. The script's second attempt, with that
+pin's net cleared, started at 12:49 and was ended by the session's stop;
+the third would route the whole top again. The ECO's databases
+(``5_4_eco_place.odb`` and its swap list) are kept, so the stage restarts
+at its route.
 

@@ -83,7 +83,10 @@ larger than the goal on `die_area_um2` (109,330 um2, the first freeze's
 outline), which is listed in `signoff/pending`.
 
 The next table compares the targets of the specification with what was
-measured. Slack and power rest on the SRAM's typical-only view and are
+measured. Its runs come from these commits: run 028 from 89bd461, run 031
+from a535ab4, run 035 from 43547f8, run 036 from 7a5066f (through
+placement) and 42a9d2b (from global route on), run 037 from 47ed0af
+(the partition) (runs/runs.rst). Slack and power rest on the SRAM's typical-only view and are
 estimates.
 
 | Target | Limit | Measured | Source |

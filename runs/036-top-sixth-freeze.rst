@@ -134,7 +134,8 @@ the ECO: the 23 cells within 3 um of it across and one row above or below
 stand in the ECO's placed database with the masters and places that they
 have in the routed one. Why the router finds no access point was not
 established. The script's second attempt, with that
-pin's net cleared, started at 12:49 and was ended by the session's stop;
+pin's net cleared, started at 12:49, read 12,532 violations after its
+first iteration and was ended by the session's stop;
 the third would route the whole top again. The ECO's databases
 (``5_4_eco_place.odb`` and its swap list) are kept, so the stage restarts
 at its route.

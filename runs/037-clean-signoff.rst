@@ -58,5 +58,6 @@ violations fell through the same 23 iterations to 0 (8,185 s).
 
 The run was not whole: ``make signoff`` was interrupted once, and its
 later stages ran on the flow of commit 42a9d2b. At this record's commit
-it was in the ECO stage; its sign-off of the top and the project's checks
-had not run.
+it was in the ECO stage, whose first route attempt read 12,548 violations
+after its first iteration, as run 036's did; its sign-off of the top and
+the project's checks had not run, and the session's stop ended it.

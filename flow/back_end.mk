@@ -154,8 +154,8 @@ $(BUILD)/%/5_3_route.odb: $(BUILD)/%/stamps/route
 # ============================================================================
 # ECO_ROUTE = 0 gives a stage of flavour swaps alone, which needs no route.
 # With the route (ECO_ROUTE = 1), the repair's session writes the placed
-# database and eco_route.sh routes it in sessions of their own, starting
-# again when the router stops on a pin without an access point (DRT-1231).
+# database and eco_route.sh routes the whole top again in a session of its
+# own (why not incrementally: its header).
 ECO_ROUTE ?= 1
 
 $(TRACKER)/stamps/eco: $(TRACKER)/5_3_route.odb FORCE

@@ -2,10 +2,11 @@
 # eco_route_tracker.tcl  Detailed route of the top's ECO
 # ============================================================================
 # Reads the database that eco_tracker.tcl wrote, with the changed cells
-# placed and their nets globally routed. ECO_CLEAR_PINS names pins on which
-# an earlier attempt stopped, whose nets lose their wires first; with
-# ECO_REROUTE_ALL = 1 every wire is removed and the whole top is routed again
-# along the guides (eco_route.sh says when). The swapped cells route as their old masters and
+# placed and their nets globally routed. With ECO_REROUTE_ALL = 1, as
+# eco_route.sh runs it, every wire is removed and the whole top is routed
+# again along the guides; with 0 the route is incremental, and
+# ECO_CLEAR_PINS may name pins whose nets lose their wires first (a manual
+# retry after DRT-1231). The swapped cells route as their old masters and
 # take their new ones afterwards. The stage fails on a router violation and
 # on a signal net left without wire.
 set design_input $::env(LEVEL_DIR)/5_4_eco_place.odb

@@ -186,9 +186,8 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$done == 0} break
 }
 # The repaired nets are timed on their global route until the finish stage
-# extracts them, and a route that stops on DRT-1231 is done again whole
-# (eco_route.sh), which changes the parasitics of every net; setup keeps
-# 10 ps for both.
+# extracts them, and the ECO's route is done whole (eco_route.sh), which
+# changes the parasitics of every net; setup keeps 10 ps for both.
 if {$physical && [sta::worst_slack -max] < 0} {
   puts [format "eco: %.1f ps left after the swaps, repair_timing takes it" [sta::worst_slack -max]]
   repair_timing -setup -setup_margin 10 -verbose
@@ -417,10 +416,10 @@ if {[slvt_share] > $slvt_limit} {
 # ============================================================================
 # Hand-over to the route session
 # ============================================================================
-# Detailed route runs in a session of its own (eco_route_tracker.tcl), which
-# flow/eco_route.sh starts again from this database when the router stops on
-# a pin without an access point (DRT-1231): a retry in the session that
-# stopped met the same pin again (run 030, three attempts).
+# Detailed route runs in a session of its own (eco_route_tracker.tcl, started
+# by flow/eco_route.sh), which removes every wire and routes the whole top
+# again: incremental routes stopped on a pin without an access point
+# (DRT-1231) on runs 030, 031 and 036 (eco_route.sh's header).
 #
 # Flavour swaps keep pin shapes, but the router computes pin access again for
 # every master that a cell newly takes, and stopped on such a cell (DRT-1231,

@@ -2,9 +2,11 @@
 # handoff.mk  Views of both levels for integration
 # ============================================================================
 # Each level's views go to build/handoff/LEVEL and are built from its final
-# files alone. A final file is named as FOLDER/./FILE, a spelling that no
-# stage rule has, so that a hand-off never starts the flow. Do not shorten
-# these paths. A missing final file stops a product not yet built, while a
+# files alone. A final file is named by its absolute path, which no stage
+# rule matches (their targets start with the build folder's relative name),
+# so that a hand-off never starts the flow. Do not make these paths
+# relative: the stage rules' patterns (build/%/6_final.odb and the like)
+# would then take them. A missing final file stops a product not yet built, while a
 # built one stands, since the Makefile marks every file secondary.
 HANDOFF                     := $(BUILD)/handoff
 HANDOFF_LOGS                := $(HANDOFF)/logs
@@ -14,10 +16,9 @@ HANDOFF_PARTITION_VIEWS     ?= $(FINAL_VIEWS)
 HANDOFF_TRACKER_VIEWS       ?= $(PARTITION_VIEW_DIR)
 HANDOFF_MODES               := func shift
 
-handoff_final = $(HANDOFF_FINAL_$(1))/./6_final
+handoff_final = $(abspath $(HANDOFF_FINAL_$(1)))/6_final
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
                   .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) .pins)
-plain_path    = $(subst /./,/,$(1))
 
 # ============================================================================
 # Copies of the final files
@@ -47,28 +48,28 @@ $(addprefix $(HANDOFF)/xpm_tracker/xpm_tracker.,$(HANDOFF_COPIED)): \
 HANDOFF_PARTITION_NAMES := xpm_partition.lef $(foreach corner,$(VIEW_CORNERS),xpm_partition_$(corner).lib)
 
 $(addprefix $(HANDOFF)/xpm_partition/,$(HANDOFF_PARTITION_NAMES)): \
-    $(HANDOFF)/xpm_partition/%: $(HANDOFF_PARTITION_VIEWS)/./% $(call handoff_final,xpm_partition).odb
+    $(HANDOFF)/xpm_partition/%: $(abspath $(HANDOFF_PARTITION_VIEWS))/% $(call handoff_final,xpm_partition).odb
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The top's are written by flow/handoff_abstract.tcl on the partition's
 # views that the top was built on.
-HANDOFF_TRACKER_INPUTS := $(HANDOFF_TRACKER_VIEWS)/./xpm_partition.lef \
-                          $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TRACKER_VIEWS)/./xpm_partition_$(corner).lib)
+HANDOFF_TRACKER_INPUTS := $(abspath $(HANDOFF_TRACKER_VIEWS))/xpm_partition.lef \
+                          $(foreach corner,$(VIEW_CORNERS),$(abspath $(HANDOFF_TRACKER_VIEWS))/xpm_partition_$(corner).lib)
 HANDOFF_TRACKER_ENV     = $(call level_env,xpm_tracker) PARTITION_VIEWS=$(HANDOFF_TRACKER_VIEWS) \
                           MACRO_LEFS="$(SRAM_LEF) $(HANDOFF_TRACKER_VIEWS)/xpm_partition.lef"
 
 $(HANDOFF)/xpm_tracker/xpm_tracker.lef: $(call handoff_final,xpm_tracker).odb $(HANDOFF_TRACKER_INPUTS) \
     flow/handoff_abstract.tcl flow/corners.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_TRACKER_ENV) VIEW=lef HANDOFF_DB=$(call plain_path,$<) HANDOFF_OUT=$@ \
+	$(HANDOFF_TRACKER_ENV) VIEW=lef HANDOFF_DB=$< HANDOFF_OUT=$@ \
 	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_LOGS)/xpm_tracker_lef.log 2>&1
 	@test -s $@
 
 $(HANDOFF)/xpm_tracker/xpm_tracker_%.lib: $(call handoff_final,xpm_tracker).odb $(call handoff_final,xpm_tracker).spef \
     $(HANDOFF_TRACKER_INPUTS) constraints/xpm_tracker.func.sdc flow/handoff_abstract.tcl flow/corners.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_TRACKER_ENV) VIEW=$* HANDOFF_DB=$(call plain_path,$<) HANDOFF_SPEF=$(call plain_path,$(word 2,$^)) HANDOFF_OUT=$@ \
+	$(HANDOFF_TRACKER_ENV) VIEW=$* HANDOFF_DB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_OUT=$@ \
 	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_LOGS)/xpm_tracker_$*.log 2>&1
 	@test -s $@
 
@@ -78,7 +79,7 @@ $(HANDOFF)/xpm_tracker/xpm_tracker_%.lib: $(call handoff_final,xpm_tracker).odb 
 $(HANDOFF)/xpm_partition/xpm_partition.%.sdc: $(call handoff_final,xpm_partition).odb \
     $(call handoff_final,xpm_partition).spef constraints/xpm_partition.%.sdc flow/handoff_sdc.tcl flow/corners.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(call level_env,xpm_partition) MODE=$* HANDOFF_DB=$(call plain_path,$<) HANDOFF_SPEF=$(call plain_path,$(word 2,$^)) HANDOFF_OUT=$@ \
+	$(call level_env,xpm_partition) MODE=$* HANDOFF_DB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_OUT=$@ \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/xpm_partition_$*_sdc.log 2>&1
 	@test -s $@
 
@@ -86,7 +87,7 @@ $(HANDOFF)/xpm_tracker/xpm_tracker.%.sdc: $(call handoff_final,xpm_tracker).odb 
     $(call handoff_final,xpm_tracker).spef $(HANDOFF_TRACKER_INPUTS) constraints/xpm_tracker.%.sdc \
     flow/handoff_sdc.tcl flow/corners.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(HANDOFF_TRACKER_ENV) MODE=$* HANDOFF_DB=$(call plain_path,$<) HANDOFF_SPEF=$(call plain_path,$(word 2,$^)) HANDOFF_OUT=$@ \
+	$(HANDOFF_TRACKER_ENV) MODE=$* HANDOFF_DB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_OUT=$@ \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/xpm_tracker_$*_sdc.log 2>&1
 	@test -s $@
 
@@ -96,11 +97,11 @@ $(HANDOFF)/xpm_tracker/xpm_tracker.%.sdc: $(call handoff_final,xpm_tracker).odb 
 # The pin list is kept only when its lane order passes.
 $(HANDOFF)/xpm_partition/xpm_partition.pins: $(call handoff_final,xpm_partition).odb scripts/pin_order.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	PIN_DB=$(call plain_path,$<) PIN_FILE=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(HANDOFF_LOGS)/xpm_partition_pins.log
+	PIN_DB=$< PIN_FILE=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(HANDOFF_LOGS)/xpm_partition_pins.log
 
 $(HANDOFF)/xpm_tracker/xpm_tracker.pins: $(call handoff_final,xpm_tracker).odb scripts/pin_order.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	PIN_DB=$(call plain_path,$<) PIN_FILE=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(HANDOFF_LOGS)/xpm_tracker_pins.log
+	PIN_DB=$< PIN_FILE=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(HANDOFF_LOGS)/xpm_tracker_pins.log
 
 # ============================================================================
 # Notes

@@ -27,26 +27,45 @@ step() {
   fi
 }
 
-# The function checks start in the background, because the flow needs no
-# result of theirs and they use other cores.
+# A step in the background: its log and exit code go to build/ci, and
+# collect counts it once it has ended.
+background() {
+  local name=$1
+  shift
+  ( local start=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    local rc=$?
+    echo $((SECONDS - start)) > "$out/$name.seconds"
+    echo $rc > "$out/$name.rc" ) &
+}
+collect() {
+  local name=$1
+  if [ "$(cat "$out/$name.rc" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "pass $name ($(cat "$out/$name.seconds") s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL $name, last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# Run-time views that sign-off reads (the function checks read the SRAM's
+# sign-off Liberty view)
+step signoff-views make signoff-views
+
+# The function checks, the model's tests and the top's synthesis need no
+# result of the partition's flow: they run beside it, on other cores.
 signoff_function() {
   local level=$1
   local checks=$2
   signoff run "signoff/$level.toml" --only "$checks" --out "$out/function-$level"
 }
-( signoff_function xpm_tracker lock,design,bench,coverage,mutants > "$out/function-xpm_tracker.log" 2>&1
-  echo $? > "$out/function-xpm_tracker.rc" ) &
-tracker_job=$!
-( signoff_function xpm_partition lock,design,bench,mutants > "$out/function-xpm_partition.log" 2>&1
-  echo $? > "$out/function-xpm_partition.rc" ) &
-partition_job=$!
-
-# Run-time views that sign-off reads
-step signoff-views make signoff-views
+background function-xpm_tracker signoff_function xpm_tracker lock,design,bench,coverage,mutants
+background function-xpm_partition signoff_function xpm_partition lock,design,bench,mutants
 
 # Model and committed vectors
-step model-selftest python3 model/xpm_model.py --selftest
-step carrier-phase python3 model/carrier_phase.py
 vectors_current() {
   python3 model/generate_cases.py --output "$out/cases" || return 1
   local case
@@ -54,25 +73,19 @@ vectors_current() {
     diff -r "$case" "tests/cases/$(basename "$case")" || return 1
   done
 }
-step vectors-current vectors_current
-
-# The top's synthesis needs nothing of the partition: it runs beside the
-# partition's flow.
-( make synth-top > "$out/synth-top.log" 2>&1
-  echo $? > "$out/synth-top.rc" ) &
-synth_job=$!
+background model-selftest python3 model/xpm_model.py --selftest
+background carrier-phase python3 model/carrier_phase.py
+background vectors-current vectors_current
+background synth-top make synth-top
 
 # Flow of the partition through global placement, with its checks
 step flow-partition make ci-flow THREADS=8
 step early-partition signoff run signoff/xpm_partition.toml --early build/xpm_partition/4_1_global_place.odb \
   --out "$out/early-xpm_partition"
 
-wait "$synth_job"
-synth_top() {
-  cat "$out/synth-top.log"
-  [ "$(cat "$out/synth-top.rc" 2>/dev/null)" = "0" ]
-}
-step synth-top synth_top
+# The top's synthesis has to have ended before the top is placed.
+while [ ! -f "$out/synth-top.rc" ]; do sleep 5; done
+collect synth-top
 
 # The partition placed and its interim views written; the top on those
 # views through global placement (which stitches its scan chains), at eight
@@ -84,18 +97,10 @@ step floorplan make check-floorplan TOP_VIEWS=interim TRACKER_PLACED=4_1_global_
 step early-tracker signoff run signoff/xpm_tracker.toml --early build/xpm_tracker/4_1_global_place.odb \
   --out "$out/early-xpm_tracker"
 
-# Function checks
-wait "$tracker_job" "$partition_job"
-for level in xpm_tracker xpm_partition; do
-  if [ "$(cat "$out/function-$level.rc" 2>/dev/null)" = "0" ]; then
-    passed=$((passed + 1))
-    echo "pass function-$level"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("function-$level")
-    echo "FAIL function-$level, last lines of $out/function-$level.log:"
-    tail -n 25 "$out/function-$level.log" | sed 's/^/  /'
-  fi
+# Steps in the background
+wait
+for name in model-selftest carrier-phase vectors-current function-xpm_tracker function-xpm_partition; do
+  collect "$name"
 done
 
 if [ "$failed" -gt 0 ]; then

@@ -66,8 +66,12 @@ RTL_xpm_tracker    := $(if $(TRACKER_JSON),$(call json_files,$(TRACKER_JSON)),$(
 # The partition's views come in two sets: interim ones from its placed
 # database, which let the top be placed early (CI), and final ones from its
 # routed and extracted database. TOP_VIEWS chooses the set the top is built
-# on; a release build uses the final set.
+# on; a release build uses the final set. INTERIM_FROM names the partition's
+# stage that the interim views are written from: CI takes its global
+# placement, so that the top is placed while the partition's detailed
+# placement runs.
 TOP_VIEWS          ?= final
+INTERIM_FROM       ?= 4_place
 view_files          = $(1)/xpm_partition.lef $(1)/xpm_partition_slow.lib \
                       $(1)/xpm_partition_typical.lib $(1)/xpm_partition_fast.lib
 INTERIM_VIEW_DIR   := $(PARTITION)/views
@@ -180,16 +184,16 @@ $(BUILD)/%/images/4_place.png: $(BUILD)/%/stamps/timing flow/image.tcl
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-$(PARTITION)/stamps/views: $(PARTITION)/4_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/views.tcl $(COMMON_TCL) constraints/xpm_partition.func.sdc
+$(PARTITION)/stamps/views: $(PARTITION)/$(INTERIM_FROM).odb FORCE
+	@flow/stamp.sh $@ $< flow/views.tcl $(COMMON_TCL) constraints/xpm_partition.func.sdc -- $(INTERIM_FROM)
 
 $(INTERIM_VIEWS) &: $(PARTITION)/stamps/views
 	@echo "abstract and timing views of xpm_partition"
-	$(call level_env,xpm_partition) VIEW_CORNER=slow LIB_FILES="$(SLOW_LIBS)" \
+	$(call level_env,xpm_partition) VIEW_INPUT=$(INTERIM_FROM) VIEW_CORNER=slow LIB_FILES="$(SLOW_LIBS)" \
 	  $(OPENROAD) flow/views.tcl > $(PARTITION)/logs/5_views_slow.log 2>&1
-	$(call level_env,xpm_partition) VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIBS)" \
+	$(call level_env,xpm_partition) VIEW_INPUT=$(INTERIM_FROM) VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIBS)" \
 	  $(OPENROAD) flow/views.tcl > $(PARTITION)/logs/5_views_typical.log 2>&1
-	$(call level_env,xpm_partition) VIEW_CORNER=fast LIB_FILES="$(FAST_LIBS)" \
+	$(call level_env,xpm_partition) VIEW_INPUT=$(INTERIM_FROM) VIEW_CORNER=fast LIB_FILES="$(FAST_LIBS)" \
 	  $(OPENROAD) flow/views.tcl > $(PARTITION)/logs/5_views_fast.log 2>&1
 
 # ============================================================================

@@ -1,7 +1,10 @@
 # ============================================================================
 # views.tcl  Partition abstract and one corner's timing view
 # ============================================================================
-set design_input $::env(LEVEL_DIR)/4_place.odb
+# The interim views come from the placed partition, or from the stage that
+# VIEW_INPUT names (CI takes the global placement).
+set view_input [expr {[info exists ::env(VIEW_INPUT)] ? $::env(VIEW_INPUT) : "4_place"}]
+set design_input $::env(LEVEL_DIR)/$view_input.odb
 source flow/load.tcl
 
 # The view is written from the SDC without its port driver, whose delay

@@ -80,26 +80,29 @@ background synth-top make synth-top
 
 # Flow of the partition through global placement, with its checks
 step flow-partition make ci-flow THREADS=8
-step early-partition signoff run signoff/xpm_partition.toml --early build/xpm_partition/4_1_global_place.odb \
+background early-partition signoff run signoff/xpm_partition.toml --early build/xpm_partition/4_1_global_place.odb \
   --out "$out/early-xpm_partition"
 
 # The top's synthesis has to have ended before the top is placed.
 while [ ! -f "$out/synth-top.rc" ]; do sleep 5; done
 collect synth-top
 
-# The partition placed and its interim views written; the top on those
-# views through global placement (which stitches its scan chains), at eight
-# threads here; then the floorplan and scan targets and the top's constraints
-# on that global placement. The release flow places the top at four threads
-# and checks its detailed placement.
-step place make views-partition global-place-top THREADS=8 PLACE_THREADS_xpm_tracker=8 TOP_VIEWS=interim
-step floorplan make check-floorplan TOP_VIEWS=interim TRACKER_PLACED=4_1_global_place
+# The partition's interim views written from its global placement, and the
+# top on those views through global placement (which stitches its scan
+# chains), at eight threads, while the partition's detailed placement runs
+# beside it; then the floorplan and scan targets of both placements and the
+# top's constraints on its global placement. The release flow builds the
+# top on the routed partition's views, places it at four threads and
+# checks its detailed placement.
+place_args="THREADS=8 PLACE_THREADS_xpm_tracker=8 TOP_VIEWS=interim INTERIM_FROM=4_1_global_place"
+step place make -j2 build/xpm_partition/4_place.odb global-place-top $place_args
+step floorplan make check-floorplan $place_args TRACKER_PLACED=4_1_global_place
 step early-tracker signoff run signoff/xpm_tracker.toml --early build/xpm_tracker/4_1_global_place.odb \
   --out "$out/early-xpm_tracker"
 
 # Steps in the background
 wait
-for name in model-selftest carrier-phase vectors-current function-xpm_tracker function-xpm_partition; do
+for name in early-partition model-selftest carrier-phase vectors-current function-xpm_tracker function-xpm_partition; do
   collect "$name"
 done
 

@@ -122,3 +122,33 @@ crowded machine, not the aim of 20 minutes:
    pass function-xpm_tracker
    pass function-xpm_partition
    12 passed, 0 failed
+
+Commit 5d2955c moved the model's tests and the vector check into the
+background beside the partition's flow, and wrote the SRAM's sign-off
+view before the function checks that read it. Commit 89815fa writes the
+partition's interim views from its global placement in CI
+(``INTERIM_FROM=4_1_global_place``), so that the top's floorplan, grid and
+global placement run beside the partition's detailed placement
+(``make -j2``), and runs the partition's early sign-off in the
+background. A fresh clone of commit 89815fa, run by ``.ci/run`` with an
+empty ``HOME`` and ``nice -n 19`` while a top's detailed route held eight
+of the machine's 15 cores, passed all twelve steps in 1,430 s (24
+minutes); a clone of 5d2955c beside the same route took 1,935 s. Neither
+measures an idle machine:
+
+.. code-block:: text
+
+   pass signoff-views (0 s)
+   pass flow-partition (472 s)
+   pass synth-top (165 s)
+   pass place (897 s)
+   pass floorplan (15 s)
+   pass early-tracker (45 s)
+   pass early-partition (45 s)
+   pass model-selftest (3 s)
+   pass carrier-phase (17 s)
+   pass vectors-current (4 s)
+   pass function-xpm_tracker (249 s)
+   pass function-xpm_partition (161 s)
+   12 passed, 0 failed
+   rc=0 seconds=1430

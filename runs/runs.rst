@@ -37,6 +37,7 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 036    2026-12-26  7a5066f  xpm_tracker    global     +3.9    0.0      +10.0   0         not    6,954.3    61,682
 036    2026-12-26  42a9d2b  xpm_tracker    routed     +7.9    0.0      +4.3    0         0      not        not
 037    2026-12-26  47ed0af  xpm_partition  sign-off   +11.2   0.0      +6.4    0         0      7,182.3    60,840
+037    2026-12-26  d8af868  xpm_tracker    sign-off   +0.4    0.0      +4.1    0         0      6,720.6    53,561
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -51,4 +52,6 @@ the ECO stage's timing of the routed and extracted top before its own
 route (``scan_enable`` at 0, hold at FF); its area and instances were not
 read from a final database. Run 037 rebuilt both levels from a clean
 clone (runs/037-clean-signoff.rst); its top repeated run 036's databases
-byte for byte and is not listed again.
+byte for byte through the detailed route, and its row gives the sign-off
+of its final database, whose ECO route (commit d8af868) laid the whole top
+again; the stages before it ran at commits 47ed0af and 42a9d2b.

@@ -59,6 +59,17 @@ The SRAM model has a typical view only, and its arcs carry a 10% derate at
 all corners. The SS and FF Liberty views, the top's timing and any power
 figure that includes the SRAMs are therefore estimates.
 
+The Liberty views' input constraints are scalar: each was computed at one
+input slew, and the views carry no slew limit on their input pins. The
+partition was signed off with its inputs driven by a BUFx4 (RVT) cell, so
+a user of the partition's views must keep the slew at its input pins near
+that cell's; a slower input makes the partition's first stage slower than
+its view says, and neither timing nor a slew check on the view shows it.
+Release 1.0's own top does not meet this at every partition input (510 ps
+of slew at ``u_partition_0/sym_in_valid`` at TT; flat timing misses by
+50.9 ps at SS, run 037). The top's view carries the same kind of scalar
+constraints for its own inputs, whose budgets are given in section 5.
+
 3 Pins
 ======
 

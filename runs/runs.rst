@@ -54,4 +54,6 @@ read from a final database. Run 037 rebuilt both levels from a clean
 clone (runs/037-clean-signoff.rst); its top repeated run 036's databases
 byte for byte through the detailed route, and its row gives the sign-off
 of its final database, whose ECO route (commit d8af868) laid the whole top
-again; the stages before it ran at commits 47ed0af and 42a9d2b.
+again; the stages before it ran at commits 47ed0af and 42a9d2b. Run 038 is
+release 1.0 (runs/038-release-1.0.rst): the record and release sign-off
+runs on run 037's databases.

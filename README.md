@@ -23,7 +23,7 @@ partitions.*
 
 ## Release 1.0
 
-Release 1.0 is commit @RELEASE@ (run 037, runs/038-release-1.0.rst). The
+Release 1.0 is commit 6cfd92c (run 037, runs/038-release-1.0.rst). The
 design is **not signed off**: the partition passes its sign-off and its
 release bars (SIGNOFF PASS), and the top does not, with the items below
 open. Its figures come from run 037, `make signoff` from a clean clone,
@@ -39,8 +39,8 @@ databases (`make handoff`).
 | `signoff/xpm_partition.toml` | `make signoff-partition` | SIGNOFF PASS, 28 checks |
 | `signoff/xpm_partition.toml` | `--release` | SIGNOFF PASS, 28 checks |
 | `signoff/xpm_tracker.toml` | `make signoff-top` | SIGNOFF FAIL, 26 checks pass; failed slack (a stale pending row, since removed) and record (figures moved since run 031, since recorded); open electrical, goals |
-| `signoff/xpm_tracker.toml` | `--record` | @RECORD@ |
-| `signoff/xpm_tracker.toml` | `--release` | @RELEASE_TOP@ |
+| `signoff/xpm_tracker.toml` | `--record` | SIGNOFF OPEN, 27 checks pass; open electrical, goals |
+| `signoff/xpm_tracker.toml` | `--release` | SIGNOFF FAIL, 28 checks pass (record among them); failed electrical, goals (the release bars fail every open item) |
 
 ## Status
 

@@ -152,16 +152,19 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
 	@echo "power grid of $*"
 	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) $(OPENROAD) $(PDN_$*) > $(BUILD)/$*/logs/3_pdn.log 2>&1
 
+# Placement times its paths through the macros' Liberty views, which the
+# floorplan's database does not hold, so its stages hash them too.
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/3_pdn.odb FORCE
 	@flow/stamp.sh $@ $< $(GLOBAL_PLACE_$*) flow/scan_stitch.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
-	  -- $(PLACE_DENSITY_$*)
+	  $(MACRO_LIBS_$*) -- $(PLACE_DENSITY_$*)
 
 $(BUILD)/%/4_1_global_place.odb: $(BUILD)/%/stamps/global_place
 	@echo "global placement of $*"
 	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) $(OPENROAD) $(GLOBAL_PLACE_$*) > $(BUILD)/$*/logs/4_1_global_place.log 2>&1
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/4_1_global_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/place.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc
+	@flow/stamp.sh $@ $< flow/place.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
+	  $(MACRO_LIBS_$*)
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place
 	@echo "repair and detailed placement of $*"

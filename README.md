@@ -177,9 +177,12 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
   top's flow takes about 5.5 hours (two detailed routes of about 2.3
   hours each, the second after the ECO), and run 037 was continued over
   three flow commits.
-- The top's placement stages do not hash the partition's Liberty views
-  (only the floorplan stage does), so a change of those views alone,
-  with the same abstract, does not place the top again.
+- Until commit 8482344 (release 1.0 included), the placement stages did
+  not hash the macros' Liberty views (only the floorplan stage did), so a
+  change of the partition's views alone, with the same abstract, did not
+  place the top again; the next commit hashes them, which makes an
+  existing build folder place both levels again. Run 037 built the top
+  on the final views from its floorplan on, so its figures stand.
 - CI: its last trial took 24 minutes beside a top route (commit 89815fa,
   runs/ci-trial.rst), against an aim of 20; an idle machine was not
   measured.

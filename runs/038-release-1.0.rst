@@ -6,7 +6,7 @@ Run 038: release 1.0
 ====================
 
 Release 1.0 is commit 6cfd92c. Its design, flow and sign-off record are
-those that run 037 built and judged; later commits change documents only.
+those that run 037 built and judged; the commits after it up to 8482344 change documents only.
 The design is not signed off: the top stays open on the items below.
 
 What was run

@@ -152,3 +152,28 @@ measures an idle machine:
    pass function-xpm_partition (161 s)
    12 passed, 0 failed
    rc=0 seconds=1430
+
+A fresh clone of commit 7032bda, run by ``.ci/run`` with an empty ``HOME``
+on the machine with nothing else running (15 cores), passed all twelve
+steps in 1,268 s (21 minutes), against the aim of 20:
+
+.. code-block:: text
+
+   pass signoff-views (0 s)
+   pass flow-partition (425 s)
+   pass synth-top (148 s)
+   pass place (779 s)
+   pass floorplan (15 s)
+   pass early-tracker (48 s)
+   pass early-partition (36 s)
+   pass model-selftest (3 s)
+   pass carrier-phase (18 s)
+   pass vectors-current (4 s)
+   pass function-xpm_tracker (228 s)
+   pass function-xpm_partition (139 s)
+   12 passed, 0 failed
+   rc=0 seconds=1268
+
+The partition's flow through global placement and the ``place`` step
+(the top's floorplan, grid and global placement beside the partition's
+detailed placement) make up 1,204 s of it.

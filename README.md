@@ -183,9 +183,9 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
   place the top again; the next commit hashes them, which makes an
   existing build folder place both levels again. Run 037 built the top
   on the final views from its floorplan on, so its figures stand.
-- CI: its last trial took 24 minutes beside a top route (commit 89815fa,
-  runs/ci-trial.rst), against an aim of 20; an idle machine was not
-  measured.
+- CI: a fresh clone of commit 7032bda passed its twelve steps in 21
+  minutes on an idle machine (runs/ci-trial.rst), against an aim of 20;
+  the partition's flow and the top's placement take 20 of them.
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).
 - One mutant survives at each level and is argued equivalent at the

@@ -109,11 +109,21 @@ SYNTH_BOOTH_xpm_tracker     := 1
 PLACE_THREADS_xpm_partition := $(THREADS)
 PLACE_THREADS_xpm_tracker   := 4
 
+# Fanout limit of the flow's repair (none where 0), not of sign-off. The
+# top's scan-enable nets reached 40 to 76 flops each over up to 30 x 25 um,
+# and on run 037's routed top they arrived at 320 to 352 ps, over Liberty's
+# 320 ps, where the driver's own output slew was 20 to 37 ps: the routed
+# wire of such a net, not its driver, makes the slew. The partition's nets
+# stay within the limits without it.
+MAX_FANOUT_xpm_partition    := 0
+MAX_FANOUT_xpm_tracker      := 24
+
 level_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" \
             SYNTH_BOOTH=$(SYNTH_BOOTH_$(1)) \
             BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
             MACRO_LIBS="$(MACRO_LIBS_$(1))" SDC_FUNC=constraints/$(1).func.sdc \
-            SDC_SHIFT=constraints/$(1).shift.sdc PLACE_DENSITY=$(PLACE_DENSITY_$(1))
+            SDC_SHIFT=constraints/$(1).shift.sdc PLACE_DENSITY=$(PLACE_DENSITY_$(1)) \
+            MAX_FANOUT=$(MAX_FANOUT_$(1))
 
 COMMON_TCL   := flow/load.tcl
 LEVEL_DIRS    = $(addprefix $(BUILD)/$(1)/,logs reports stamps views images)
@@ -156,7 +166,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
 # floorplan's database does not hold, so its stages hash them too.
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/3_pdn.odb FORCE
 	@flow/stamp.sh $@ $< $(GLOBAL_PLACE_$*) flow/scan_stitch.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
-	  $(MACRO_LIBS_$*) -- $(PLACE_DENSITY_$*)
+	  $(MACRO_LIBS_$*) -- $(PLACE_DENSITY_$*) $(MAX_FANOUT_$*)
 
 $(BUILD)/%/4_1_global_place.odb: $(BUILD)/%/stamps/global_place
 	@echo "global placement of $*"
@@ -164,14 +174,15 @@ $(BUILD)/%/4_1_global_place.odb: $(BUILD)/%/stamps/global_place
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/4_1_global_place.odb FORCE
 	@flow/stamp.sh $@ $< flow/place.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
-	  $(MACRO_LIBS_$*)
+	  $(MACRO_LIBS_$*) -- $(MAX_FANOUT_$*)
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place
 	@echo "repair and detailed placement of $*"
 	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) $(OPENROAD) flow/place.tcl > $(BUILD)/$*/logs/4_2_place.log 2>&1
 
 $(BUILD)/%/stamps/timing: $(BUILD)/%/4_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/report_place.tcl flow/flow_sdc.tcl $(COMMON_TCL) constraints/$*.func.sdc
+	@flow/stamp.sh $@ $< flow/report_place.tcl flow/flow_sdc.tcl $(COMMON_TCL) constraints/$*.func.sdc \
+	  -- $(MAX_FANOUT_$*)
 
 $(BUILD)/%/reports/4_place_timing.rpt: $(BUILD)/%/stamps/timing
 	@echo "timing at placement of $*"
@@ -188,7 +199,7 @@ $(BUILD)/%/images/4_place.png: $(BUILD)/%/stamps/timing flow/image.tcl
 # Partition views for the top
 # ----------------------------------------------------------------------------
 $(PARTITION)/stamps/views: $(PARTITION)/$(INTERIM_FROM).odb FORCE
-	@flow/stamp.sh $@ $< flow/views.tcl $(COMMON_TCL) constraints/xpm_partition.func.sdc -- $(INTERIM_FROM)
+	@flow/stamp.sh $@ $< flow/views.tcl flow/view_inputs.tcl $(COMMON_TCL) constraints/xpm_partition.func.sdc -- $(INTERIM_FROM)
 
 $(INTERIM_VIEWS) &: $(PARTITION)/stamps/views
 	@echo "abstract and timing views of xpm_partition"

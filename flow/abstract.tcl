@@ -23,7 +23,7 @@ if {$view eq "lef"} {
   set ::timing_model_view 1
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
-
-  write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) \
-    $views/$::env(DESIGN)_$view.lib
+  # Setup at the inputs' slew limit, hold at an ideal edge (view_inputs.tcl)
+  source flow/view_inputs.tcl
+  view_write_model $::env(DESIGN)_$view $::env(DESIGN) $views/$::env(DESIGN)_$view.lib
 }

@@ -94,7 +94,7 @@ back_end_settings = REPAIR_CORNERS="$(REPAIR_CORNERS_$(1))" CLOCK_TREE_TCL=$(CLO
   GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN_$(1)) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN_$(1)) \
   GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN_$(1)) SETUP_SCAN_OFF=$(SETUP_SCAN_OFF_$(1)) \
   CLOCK_PORT_STUBS="$(CLOCK_PORT_STUBS_$(1))" FIX_CLOCK_CELLS=$(FIX_CLOCK_CELLS_$(1)) \
-  FINISH_INPUT=$(FINISH_INPUT_$(1))
+  FINISH_INPUT=$(FINISH_INPUT_$(1)) MAX_FANOUT=$(MAX_FANOUT_$(1))
 back_end_env = $(call level_env,$(1)) $(VIEWS_ENV_$(1)) $(call back_end_settings,$(1))
 
 # Scripts and inputs that every stage after placement reads
@@ -204,7 +204,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/gds
 # Partition views for the top
 # ============================================================================
 $(PARTITION)/stamps/abstract: $(PARTITION)/6_final.odb $(PARTITION)/6_final.spef FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^) flow/abstract.tcl flow/corners.tcl constraints/xpm_partition.func.sdc
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) flow/abstract.tcl flow/view_inputs.tcl flow/corners.tcl constraints/xpm_partition.func.sdc
 
 $(FINAL_VIEWS)/xpm_partition.lef: $(PARTITION)/stamps/abstract
 	$(call run_level_stage,xpm_partition,VIEW=lef $(OPENROAD) flow/abstract.tcl,7_abstract_lef)

@@ -84,3 +84,30 @@ puts "cts: SRAM clock pins on clkbuf_sram, fed from [$parent getName] beside [$n
 # ============================================================================
 source flow/clock_trunks.tcl
 split_clock_trunks $clock_buffer clkbuf_trunk_leaf
+
+# ============================================================================
+# Trunk drivers
+# ============================================================================
+# On run 028's extracted layout the free branch's one trunk level, a BUFx12
+# feeding 14 leaf buffers over 58 x 26 um, left its own output at 49.2 ps
+# and the farthest leaf's input at 65.4 ps at SS (12 pins over 60 ps); the
+# wire adds 16 ps, the driver the rest. Every tree buffer that feeds more
+# than 8 other tree buffers is therefore the kit's strongest buffer, a
+# BUFx24 of the same flavour; the tree keeps its shape and levels.
+set trunk_buffer BUFx24_ASAP7_75t_L
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set buffers 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [clock_trunk_is_buffer $load]} { incr buffers }
+  }
+  if {$buffers > 8} {
+    replace_cell [get_cells [$inst getName]] $trunk_buffer
+    incr upsized
+    puts "cts: [$inst getName] feeds $buffers tree buffers and becomes $trunk_buffer"
+  }
+}
+puts "cts: $upsized trunk drivers upsized"

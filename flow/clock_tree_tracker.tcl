@@ -220,6 +220,16 @@ if {[llength $gates] != 1} {
   error "cts: expected the band's root gate alone, found [llength $gates] clock gates"
 }
 set gate [lindex $gates 0]
+# The RTL instantiates an ICGx2 (RVT). On run 037's extracted layout its
+# output reached 71.4 ps at SS and the input of the band's first tree
+# buffer 72.3 ps, over 60 ps; the same gate at x4 read 41.5 ps there on the
+# same wires. The gate is the band's root driver and takes the x4 size of
+# its flavour; its function and pins are the same.
+set gate_cell ICGx4_ASAP7_75t_R
+if {[get_property $gate ref_name] ne $gate_cell} {
+  puts "cts: band root gate [get_full_name $gate] from [get_property $gate ref_name] to $gate_cell"
+  replace_cell $gate $gate_cell
+}
 set gate_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
 set free_pins {}
 foreach pin [net_loads $centre_net] {

@@ -3,8 +3,10 @@
 # ============================================================================
 # The routed top is timed with its own extracted parasitics, and mended in
 # four steps:
-#   1. slew and load repair (repair_design), which the global-route estimate
-#      left over Liberty's limits on long nets (run 029: 30 to 64 pins);
+#   1. slew: the drivers of pins over their limit on the extracted route
+#      take the SLVT flavour of their cell, and slew and load repair
+#      (repair_design) takes what remains (run 029: 30 to 64 pins over
+#      Liberty's limits that the global-route estimate had left);
 #   2. setup at SS: cells on failing paths move to the SLVT flavour of the
 #      same cell, and repair_timing takes what is left;
 #   3. threshold-voltage recovery: SLVT cells with slack to spare move back
@@ -136,7 +138,61 @@ set_dont_touch $port_nets
 # half over the platform's (setRC.tcl: 0.0323 kohm/um), the estimate read
 # 286 ps there. The nets that this repair makes are estimated so, and
 # repaired with 20% to spare; the platform's values then stand again.
-if {$physical} {
+#
+# A whole reroute lays new routes that the repair did not see (run 037: 19
+# to 33 pins over 320 ps after it, where the repair had mended the first
+# route's 18), so pins over their limit on the extracted route are first
+# mended without moving a wire: the net's driver takes the SLVT flavour of
+# its cell, whose footprint and pins are the same. Only pins that remain
+# over go to the repair, which adds cells and needs the route again.
+proc slew_violators {} {
+  set file [file join $::reports 5_4_eco_slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set pins {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: unread line in $file: $line"
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+set slew_cells [dict create]
+proc swap_slew_drivers {} {
+  set done 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "eco: no single pin or port named $name"
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regexp {_ASAP7_75t_(L|R)$} $master]} continue
+        set target [base_name $master]_ASAP7_75t_SL
+        if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+        replace_cell $cell $target
+        dict set ::slew_cells [odb_name [get_full_name $cell]] $target
+        incr done
+      }
+    }
+  }
+  return $done
+}
+
+set slew_before [llength [slew_violators]]
+set slew_swapped [swap_slew_drivers]
+set slew_after [llength [slew_violators]]
+puts "eco: slew: $slew_before pins over their limit on the route, $slew_swapped drivers to SLVT, $slew_after pins over after"
+if {$physical && $slew_after > 0} {
   set_wire_rc -signal -resistance [expr {1.5 * 3.23151E-02}] -capacitance 1.73323E-01
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -242,6 +298,8 @@ for {set round 1} {$round <= 12 && [slvt_share] > $slvt_target} {incr round} {
     set master [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_SL $master]} continue
     if {[[ord::get_db] findMaster [base_name $master]_ASAP7_75t_L] eq "NULL"} continue
+    # Drivers swapped for slew in step 1 keep SLVT.
+    if {[dict exists $slew_cells [$inst getName]]} continue
     set slack [output_slack [$inst getName]]
     if {$slack >= $threshold} { lappend slvt [list [$inst getName] $master $slack] }
   }
@@ -291,6 +349,7 @@ for {set round 1} {$round <= 12 && [slvt_share] > $slvt_target} {incr round} {
 }
 set worst_setup [sta::worst_slack -max]
 unset_case_analysis [get_ports scan_enable]
+set slew_left [llength [slew_violators]]
 
 # ============================================================================
 # 4. Hold at FF
@@ -397,8 +456,8 @@ if {$physical} {
 # ============================================================================
 # Timing here is the estimate with the changed nets; after the route it is
 # read from parasitics extracted again at the finish stage.
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, SLVT share %.2f%%" \
-  $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}]]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, SLVT share %.2f%%, %d pins over their slew limit" \
+  $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}] $slew_left]
 report_stage 5_4_eco
 # Without routing, a setup miss is reported and the database is written.
 if {$worst_setup < 0} {

@@ -37,6 +37,7 @@ if {$view eq "lef"} {
   set ::clock_tree_built 1
   read_sdc $sdc
   file delete $sdc
-
-  write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $output
+  # Setup at the inputs' slew limit, hold at an ideal edge (view_inputs.tcl)
+  source flow/view_inputs.tcl
+  view_write_model $::env(DESIGN)_$view $::env(DESIGN) $output
 }

@@ -19,5 +19,6 @@ set corner $::env(VIEW_CORNER)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/xpm_partition.lef
 }
-write_timing_model -library_name xpm_partition_$corner -cell_name xpm_partition \
-  $views/xpm_partition_$corner.lib
+# Setup at the inputs' slew limit, hold at an ideal edge (view_inputs.tcl)
+source flow/view_inputs.tcl
+view_write_model xpm_partition_$corner xpm_partition $views/xpm_partition_$corner.lib

@@ -59,16 +59,21 @@ The SRAM model has a typical view only, and its arcs carry a 10% derate at
 all corners. The SS and FF Liberty views, the top's timing and any power
 figure that includes the SRAMs are therefore estimates.
 
-The Liberty views' input constraints are scalar: each was computed at one
-input slew, and the views carry no slew limit on their input pins. The
-partition was signed off with its inputs driven by a BUFx4 (RVT) cell, so
-a user of the partition's views must keep the slew at its input pins near
-that cell's; a slower input makes the partition's first stage slower than
-its view says, and neither timing nor a slew check on the view shows it.
-Release 1.0's own top does not meet this at every partition input (510 ps
-of slew at ``u_partition_0/sym_in_valid`` at TT; flat timing misses by
-50.9 ps at SS, run 037). The top's view carries the same kind of scalar
-constraints for its own inputs, whose budgets are given in section 5.
+The Liberty views' input constraints are scalar, and each view states the
+input slew over which they hold. Every data and control input pin carries
+``max_transition : 150``; the view's setup constraints are computed with the
+input edge at 150 ps and its hold constraints with an ideal edge, so that
+both are on the safe side for any slew from 0 to 150 ps (at SS the
+partition's ``sym_in_valid`` of run 037 needs 37.6 ps more setup at 150 ps than at an
+ideal edge, and 37.7 ps less hold). A user of a view must keep every such
+pin at or under 150 ps; the limit is in the view, so the user's repair and
+slew checks see it. Clock pins carry no such limit and are timed with an
+ideal edge; the clock-slew limit of the specification's clocking section
+governs them. Release 1.0's views carried no limit and were computed at an
+ideal edge, and its top delivered up to 510 ps at a partition pin (flat
+timing missed by 50.9 ps at SS, run 037); the views are written by
+``flow/view_inputs.tcl`` from the next build on. The top's view carries the
+same limit on its own inputs, whose budgets are given in section 5.
 
 3 Pins
 ======

@@ -56,6 +56,11 @@ SETUP_SCAN_OFF_xpm_tracker     := 1
 # Clock ports whose nets are stubs to a port buffer
 CLOCK_PORT_STUBS_xpm_partition :=
 CLOCK_PORT_STUBS_xpm_tracker   := dsp_clk hclk
+# Threads of the detailed route where they differ from THREADS: the top's
+# route took 2.3 hours at eight (run 037) and runs at twelve, pinned so that
+# it repeats.
+ROUTE_THREADS_xpm_partition    :=
+ROUTE_THREADS_xpm_tracker      := 12
 # Tree cells fixed after the tree's repair
 FIX_CLOCK_CELLS_xpm_partition  := 0
 FIX_CLOCK_CELLS_xpm_tracker    := 1
@@ -144,10 +149,10 @@ $(TRACKER)/5_2_grt.odb: $(TRACKER)/stamps/grt
 # ============================================================================
 $(BUILD)/%/stamps/route: $(BUILD)/%/5_2_grt.odb FORCE
 	@flow/stamp.sh $@ $< flow/detail_route.tcl flow/corners.tcl $(BACK_END_LIBS_$*) \
-	  -- $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*)
+	  -- $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*) $(ROUTE_THREADS_$*)
 
 $(BUILD)/%/5_3_route.odb: $(BUILD)/%/stamps/route
-	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_3_route)
+	$(call run_stage,THREADS=$(or $(ROUTE_THREADS_$*),$(THREADS)) $(OPENROAD) flow/detail_route.tcl,5_3_route)
 
 # ============================================================================
 # ECO on the routed database (top)
@@ -167,10 +172,11 @@ $(TRACKER)/5_4_eco_place.odb: $(TRACKER)/stamps/eco
 
 $(TRACKER)/stamps/eco_route: $(TRACKER)/5_4_eco_place.odb FORCE
 	@flow/stamp.sh $@ $< $(TRACKER)/5_4_eco_swaps.txt flow/eco_route.sh flow/eco_route_tracker.tcl \
-	  flow/corners.tcl $(BACK_END_LIBS_xpm_tracker) -- $(SIGNAL_LAYERS_xpm_tracker) $(CLOCK_LAYERS_xpm_tracker)
+	  flow/corners.tcl $(BACK_END_LIBS_xpm_tracker) -- $(SIGNAL_LAYERS_xpm_tracker) $(CLOCK_LAYERS_xpm_tracker) \
+	  $(ROUTE_THREADS_xpm_tracker)
 
 $(TRACKER)/5_4_eco.odb: $(TRACKER)/stamps/eco_route
-	$(call run_level_stage,xpm_tracker,flow/eco_route.sh $(OPENROAD),5_4_eco_route)
+	$(call run_level_stage,xpm_tracker,THREADS=$(ROUTE_THREADS_xpm_tracker) flow/eco_route.sh $(OPENROAD),5_4_eco_route)
 	@test -s $@
 
 # ============================================================================

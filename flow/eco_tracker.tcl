@@ -179,8 +179,13 @@ proc swap_slew_drivers {} {
         if {![regexp {_ASAP7_75t_(L|R)$} $master]} continue
         set target [base_name $master]_ASAP7_75t_SL
         if {[[ord::get_db] findMaster $target] eq "NULL"} continue
-        replace_cell $cell $target
-        dict set ::slew_cells [odb_name [get_full_name $cell]] $target
+        # The master is swapped in the database: replace_cell marked the
+        # net's parasitics for a new estimate, and the repair that follows
+        # then stopped on an inconsistent parasitics state (EST-0104). The
+        # routed wire and its extracted parasitics stay as they are.
+        set inst [[ord::get_db_block] findInst [odb_name [get_full_name $cell]]]
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        dict set ::slew_cells [$inst getName] $target
         incr done
       }
     }
@@ -188,11 +193,22 @@ proc swap_slew_drivers {} {
   return $done
 }
 
+# A cell swap left the estimator in a state that the repair after it
+# refused (EST-0104, inconsistent parasitics state), so the parasitics are
+# made again as at the start of the stage before a repair runs.
+proc reset_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::spef
+  }
+}
+
 set slew_before [llength [slew_violators]]
 set slew_swapped [swap_slew_drivers]
 set slew_after [llength [slew_violators]]
 puts "eco: slew: $slew_before pins over their limit on the route, $slew_swapped drivers to SLVT, $slew_after pins over after"
 if {$physical && $slew_after > 0} {
+  if {$slew_swapped > 0} { reset_parasitics }
   set_wire_rc -signal -resistance [expr {1.5 * 3.23151E-02}] -capacitance 1.73323E-01
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -246,6 +262,7 @@ for {set round 1} {$round <= 8} {incr round} {
 # changes the parasitics of every net; setup keeps 10 ps for both.
 if {$physical && [sta::worst_slack -max] < 0} {
   puts [format "eco: %.1f ps left after the swaps, repair_timing takes it" [sta::worst_slack -max]]
+  reset_parasitics
   repair_timing -setup -setup_margin 10 -verbose
 }
 
@@ -356,6 +373,7 @@ set slew_left [llength [slew_violators]]
 # ============================================================================
 if {$physical && [sta::worst_slack -min] < 0} {
   puts [format "eco: hold %.1f ps, repaired" [sta::worst_slack -min]]
+  reset_parasitics
   repair_timing -hold -hold_margin 5 -verbose
 }
 

@@ -473,6 +473,11 @@ scan         100 MHz       both clock ports in mode ``shift``
 synchronizers and the SRAM are instantiated only through the wrappers
 ``xpm_clock_gate``, ``xpm_sync`` and ``xpm_sram_64x64``.
 
+Every pin of a clock tree must see at most 60 ps of slew at every corner.
+The band's root gate, an ICGx2 in the RTL, is sized to ICGx4 when the tree
+is built, and in the partition each tree buffer that feeds more than eight
+other tree buffers is a BUFx24.
+
 6.2 Crossings
 -------------
 
@@ -649,6 +654,11 @@ carries 10%. Timing is closed at SS 0.63 V 100 C for setup and hold, and at
 FF for hold. Paths between the two clocks, and from the asynchronous reset,
 are bounded to one ``dsp_clk`` period (941 ps).
 
+Every data and control input of a level's Liberty view has a 150 ps slew
+limit. The view's setup constraints are computed with the input edge at
+150 ps and its hold constraints with an ideal edge, so both hold for any
+slew up to the limit. The top keeps every partition input within it.
+
 10 Power and threshold voltages
 ===============================
 
@@ -656,8 +666,10 @@ At SS 100 C an SLVT inverter leaks about six times an LVT one and forty
 times an RVT one, so leakage sets most of the idle power. Synthesis maps the
 logic onto LVT, RVT and SLVT cells together, and the flip-flops and clock
 buffers are LVT. At most 32% of the cells may be SLVT. After routing, the
-top's ECO stage moves SLVT cells whose paths keep setup slack back to LVT
-until the share is under 30.5%. No cell is moved to RVT in this revision,
+top's ECO stage gives the driver of every pin over its slew limit the SLVT
+flavour of its cell, which keeps the routed wires, and then moves other SLVT
+cells whose paths keep setup slack back to LVT until the share is under
+30.5%. No cell is moved to RVT in this revision,
 and the partition has no such stage.
 
 The idle ratio is the standard-cell power with ``sym_in_valid`` low, AHB-Lite
@@ -777,7 +789,10 @@ drive, which has only an inverted output like the flip-flop it replaces.
 Each partition has four chains, and the band has three on ``dsp_clk`` and one
 on ``hclk``. No chain crosses a clock domain or a partition boundary, so no
 lockup latch is needed. During shift ``scan_enable`` opens every clock gate
-through its test enable.
+through its test enable. At the top, no net of the ``scan_enable`` tree
+drives more than 24 loads, because nets of 40 to 76 scan flip-flops arrived
+at up to 352 ps once routed (run 037), over the 320 ps limit of the
+cells' Liberty views, although their drivers switched in under 40 ps.
 
 The chains are stitched by location after global placement. The flip-flops
 of a domain are split by x into as many strips as the domain has chains, with

@@ -1,23 +1,12 @@
 # ============================================================================
 # view_inputs.tcl  Liberty view of a level with its inputs' slew stated
 # ============================================================================
-# write_timing_model gives every input a scalar setup and hold constraint,
-# computed at the slew that the SDC sets on the port. Written from an SDC
-# without a driver, the constraints were those of an ideal input edge, and
-# the view stated no slew limit, so a parent that delivered 510 ps at a pin
-# (run 037, u_partition_0/sym_in_valid) met the view's setup while the
-# flattened hierarchy missed it by 50.9 ps at SS.
-#
-# view_write_model therefore writes the model twice in the caller's session:
-# once with every data and control input at view_input_slew, whose setup
-# constraints stand (a slower edge needs more setup time), and once with an
-# ideal edge, whose hold constraints stand (a sharper edge needs more hold
-# time; at SS sym_in_valid's hold reads 139.0 ps with the ideal edge and
-# 101.3 ps at 150 ps). Each such input pin then states view_input_slew as its
-# max_transition, so that the parent's repair and electrical check keep every
-# pin within the range over which both constraints hold. Clock inputs keep
-# their ideal edge: the parent's clock tree and its clock-slew check govern
-# them. The view holds no combinational arc; the merge fails if one appears.
+# write_timing_model gives each input one scalar setup and hold constraint,
+# computed at the slew the SDC sets on the port. Setup is taken with the
+# input edge at view_input_slew and hold with an ideal edge, so both are safe
+# for any slew up to that limit, which each data and control input states
+# as its max_transition. Without it the top delivered 510 ps at a partition
+# pin whose view met setup while flat timing missed by 50.9 ps (run 037).
 set view_input_slew 150.0
 
 # Names of the ports that are clock sources

@@ -109,13 +109,12 @@ SYNTH_BOOTH_xpm_tracker     := 1
 PLACE_THREADS_xpm_partition := $(THREADS)
 PLACE_THREADS_xpm_tracker   := 4
 
-# Fanout limit of the flow's repair (none where 0), not of sign-off. The
-# top's scan-enable nets reached 40 to 76 flops each over up to 30 x 25 um,
-# and on run 037's routed top they arrived at 320 to 352 ps, over Liberty's
-# 320 ps, where the driver's own output slew was 20 to 37 ps: the routed
-# wire of such a net, not its driver, makes the slew. The partition's nets
-# stay within the limits without it.
-MAX_FANOUT_xpm_partition    := 0
+# Fanout limit of the flow's repair (none where 0), not of sign-off. Without
+# it the scan-enable nets reached 40 to 105 flops each, and once routed they
+# arrived at up to 352 ps (top, run 037) and 401 ps (partition, run 039),
+# over Liberty's 320 ps, where their drivers switched in under 40 ps; the
+# routed wire of such a net makes the slew.
+MAX_FANOUT_xpm_partition    := 24
 MAX_FANOUT_xpm_tracker      := 24
 
 level_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" \

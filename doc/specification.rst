@@ -789,10 +789,11 @@ drive, which has only an inverted output like the flip-flop it replaces.
 Each partition has four chains, and the band has three on ``dsp_clk`` and one
 on ``hclk``. No chain crosses a clock domain or a partition boundary, so no
 lockup latch is needed. During shift ``scan_enable`` opens every clock gate
-through its test enable. At the top, no net of the ``scan_enable`` tree
-drives more than 24 loads, because nets of 40 to 76 scan flip-flops arrived
-at up to 352 ps once routed (run 037), over the 320 ps limit of the
-cells' Liberty views, although their drivers switched in under 40 ps.
+through its test enable. No net of the ``scan_enable`` tree drives more
+than 24 loads at either level, because nets of 40 to 105 scan flip-flops
+arrived at up to 401 ps once routed (runs 037 and 039), over the 320 ps
+limit of the cells' Liberty views, although their drivers switched in under
+40 ps.
 
 The chains are stitched by location after global placement. The flip-flops
 of a domain are split by x into as many strips as the domain has chains, with

@@ -117,7 +117,7 @@ foreach inst [$block getInsts] {
 
 # The incremental global route takes the wires off every net whose cells
 # changed master, flavour swaps included (run 030: 6,636 nets left open by
-# 3,008 swaps), so it runs only when cells are added or resized.
+# 3,008 swaps), so it is closed only when cells are added or resized.
 if {$physical} {
   global_route -start_incremental
 }
@@ -465,7 +465,10 @@ if {[llength $changed] > 0 || $removed > 0} {
   }
   puts "eco: [dict size $nets] nets to route again, $destroyed wires removed"
 }
-if {$physical} {
+# With flavour swaps alone the incremental route is left open: closing it
+# routes again every net of a swapped cell and takes off its detailed wires
+# (run 039: 4,358 nets left without wire by 1,957 swaps).
+if {$physical && ([llength $changed] > 0 || $removed > 0)} {
   global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
 }
 

@@ -63,17 +63,20 @@ The Liberty views' input constraints are scalar, and each view states the
 input slew over which they hold. Every data and control input pin carries
 ``max_transition : 150``; the view's setup constraints are computed with the
 input edge at 150 ps and its hold constraints with an ideal edge, so that
-both are on the safe side for any slew from 0 to 150 ps (at SS the
-partition's ``sym_in_valid`` of run 037 needs 37.6 ps more setup at 150 ps than at an
-ideal edge, and 37.7 ps less hold). A user of a view must keep every such
+both are on the safe side for any slew from 0 to 150 ps (at SS run 037's
+partition needs 37.6 ps more setup at ``sym_in_valid`` at 150 ps than at
+an ideal edge, and 37.7 ps less hold). A user of a view must keep every such
 pin at or under 150 ps; the limit is in the view, so the user's repair and
 slew checks see it. Clock pins carry no such limit and are timed with an
 ideal edge; the clock-slew limit of the specification's clocking section
 governs them. Release 1.0's views carried no limit and were computed at an
 ideal edge, and its top delivered up to 510 ps at a partition pin (flat
-timing missed by 50.9 ps at SS, run 037); the views are written by
-``flow/view_inputs.tcl`` from the next build on. The top's view carries the
-same limit on its own inputs, whose budgets are given in section 5.
+timing missed by 50.9 ps at SS, run 037). The views of run 039 on are
+written by ``flow/view_inputs.tcl``, and that run's top keeps every
+partition input within 150 ps (flat timing passes). The top's hand-off
+view is written the same way and carries the same limit on its own
+inputs, whose budgets are given in section 5; ``make handoff`` has not
+yet run on run 039's databases.
 
 3 Pins
 ======

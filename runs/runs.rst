@@ -38,6 +38,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 036    2026-12-26  42a9d2b  xpm_tracker    routed     +7.9    0.0      +4.3    0         0      not        not
 037    2026-12-26  47ed0af  xpm_partition  sign-off   +11.2   0.0      +6.4    0         0      7,182.3    60,840
 037    2026-12-26  d8af868  xpm_tracker    sign-off   +0.4    0.0      +4.1    0         0      6,720.6    53,561
+039    2026-12-26  2000dfd  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
+039    2026-12-27  9f1e829  xpm_tracker    sign-off   +10.3   0.0      +1.1    0         0      6,849.2    54,995
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -56,4 +58,7 @@ byte for byte through the detailed route, and its row gives the sign-off
 of its final database, whose ECO route (commit d8af868) laid the whole top
 again; the stages before it ran at commits 47ed0af and 42a9d2b. Run 038 is
 release 1.0 (runs/038-release-1.0.rst): the record and release sign-off
-runs on run 037's databases.
+runs on run 037's databases. Run 039 rebuilt both levels from a fresh
+clone on the flow of commits 2000dfd (partition) and 9f1e829 (top), with
+the stages after each correction redone by their stamps
+(runs/039-slew-limits.rst); its rows give each level's sign-off.

@@ -17,7 +17,7 @@ matrices and serves an AHB-Lite register slave. The top level is
 
 <img src="runs/xpm_tracker_routed.png" width="240" alt="xpm_tracker routed: eight partitions in one column around the band">
 
-*The routed top level (run 037): eight partitions in one column and the
+*The routed top level (run 039): eight partitions in one column and the
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
@@ -25,14 +25,15 @@ partitions.*
 
 Release 1.0 is commit 6cfd92c (run 037, runs/038-release-1.0.rst). The
 design is **not signed off**: the partition passes its sign-off and its
-release bars (SIGNOFF PASS), and the top does not, with the items below
-open. Its figures come from run 037, `make signoff` from a clean clone,
+release bars (SIGNOFF PASS), and the top does not, with slew and the
+die-area goal open. Its figures come from run 037, `make signoff` from a clean clone,
 which was not whole: it was interrupted once and continued on later
 flows (partition and the top's stages through placement and clock trees
 at commit 47ed0af, global and detailed route at 42a9d2b, ECO route,
 finish and GDS at d8af868, hand-off views at 3dd59a5;
 runs/037-clean-signoff.rst). The hand-off views were built from its final
-databases (`make handoff`).
+databases (`make handoff`). The release predates run 039, whose figures
+the rest of this file gives.
 
 | Configuration | Run | Verdict |
 |---|---|---|
@@ -44,25 +45,31 @@ databases (`make handoff`).
 
 ## Status
 
-The partition (run 028, rebuilt byte for byte in run 037) passes its
-whole sign-off. The sixth freeze's top (run 037) meets setup and hold at
-every corner and mode in sign-off (+0.4 ps at SS, hold +4.1 ps at FF),
-IR drop, DRC, LVS, clocks, levels, coverage and mutants, and stays open
-on three items, each in `signoff/pending` with its cause:
-- electrical: 19 to 33 pins over Liberty's 320 ps of slew. The ECO stage
-  repairs the first detailed route and then routes the whole top again,
-  so the route signed off is not the one repaired; one repeater input
-  reads 532 ps where the new global route sent its net 330 um round the
-  east channel on M2 and M3.
+Run 039 (runs/039-slew-limits.rst) rebuilt both levels from a fresh clone
+with an empty `build/` on the flow of commit 9f1e829, which gives the
+partition's views a 150 ps input slew limit, limits the repair's fanout
+to 24, strengthens the clock drivers that missed 60 ps, and lets the
+top's ECO mend slew without a new route. The partition passes its whole
+sign-off (SIGNOFF PASS). The top passes every sign-off check but one goal
+(SIGNOFF OPEN: goals, the die area): timing at every corner and mode,
+slew and load, IR drop, DRC, LVS, clocks and the rest. Flat timing across
+the hierarchy passes in both modes at SS and FF. Still open, each in
+`signoff/pending` with its cause:
 - the die-area goal: 136,687 um2 against 109,330 um2, the first freeze's
   outline.
-- the project's checks: flat timing misses by 50.9 ps at SS on the
-  `sym_in_valid` boundary path into `u_partition_0`, which the top's
-  sign-off passes because the partition's Liberty view has a scalar setup
-  constraint and no slew limit on that pin, where 510 ps of slew arrives; the clock-tree
-  slew check finds 12 partition pins at 65.4 ps and 2 top pins at 72.3 ps
-  at SS (the band's root clock gate); the clock trunks leave their layers
-  for 77.5 um (partition) and 336.8 um (top).
+- clock-tree slew at the top: 2 of 4,206 tree pins at 60.1 and 60.6 ps at
+  SS, inside the band's gated tree (TT and FF pass, the partition passes).
+- clock trunks: 132.5 um (partition) and 411.7 um (top) of trunk wire off
+  their layers, in short jogs beside buffer pins.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| `signoff/xpm_partition.toml` | `make signoff-partition`, run 039 | SIGNOFF PASS, 28 checks |
+| `signoff/xpm_partition.toml` | `--record`, run 039 | SIGNOFF PASS, 27 checks (record recorded) |
+| `signoff/xpm_tracker.toml` | `--record`, run 039 | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+
+The design is therefore **not signed off** on the die-area goal, and the
+project's clock-slew and trunk checks fail on the items above.
 
 The RTL is frozen at commit 7a5066f, the sixth freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
@@ -82,42 +89,43 @@ the sixth freeze's synthesis at 52% starting utilization (specification,
 floorplan).
 
 The next table compares the targets of the specification with what was
-measured. Run 028 comes from commit 89bd461; run 037 from the commits
-named above; run 027 from the model at its commit (runs/runs.rst). Slack
-and power rest on the SRAM's typical-only view and are estimates.
+measured. Run 039's figures come from the flow of commit 9f1e829 (the
+partition's stages ran on commit 2000dfd, whose partition flow is the
+same); run 027 from the model at its commit (runs/runs.rst). Slack and
+power rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, run 037 at both levels |
-| Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 037 |
-| Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 037 |
+| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, run 039 at both levels |
+| Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 039 |
+| Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 039 |
 | Common carrier phase, offset, phase noise | tracked | every 15 degrees at QPSK, 16-QAM, 64-QAM, 0.5 MHz, 100/30/10 kHz | `model/carrier_phase.py`, run 027 |
-| Partition size | about 27,000 instances | 52,261 synthesized, 60,840 placed | runs 028, 037 |
-| Top's own logic | about 17,000 instances | 50,478 synthesized, 53,561 placed | run 037 |
-| Partition setup and hold, SS/TT/FF | no negative slack | setup +11.2 ps at SS, hold +6.4 ps at FF | runs 028, 037 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup +0.4 ps at SS, +163.5 ps at TT, +218.8 ps at FF; hold +4.1 ps at FF; mode shift +159.0 ps at SS | run 037 |
-| Flat timing across the hierarchy, both modes | no negative slack | func at SS: setup -50.9 ps on the `sym_in_valid` boundary path (pending), hold +24.1 ps; func at FF +137.7 ps, hold +4.1 ps; shift passes | run 037, `make checks` |
-| Slew on every pin | Liberty's 320 ps | 19 pins over at SS, worst 532.0 ps (pending) | run 037 |
-| Partition static IR drop | at most 1% | 0.53% | run 028 |
-| Top static IR drop, at the bumps | at most 2% | 1.88% VDD (11.9 mV), 1.23% VSS; 2.41% with the partition's 0.53%, against 3% a rail | run 037 |
-| SRAM power in sign-off | 3 mW each | 3.19 mW | run 028 |
-| Partition power | | 26.67 mW | runs 028, 037 |
-| Top power, with the partitions | | 222.2 mW | run 037 |
-| Partition starting utilization | 52% | 52.0% | run 028 floorplan |
-| Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 037 |
-| Die aspect ratio | about 1.6 | 1.637 | run 037 |
-| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 037 |
-| SLVT share of cells | at most 32% | 27.1% partition, 29.7% top | run 037, `make checks` |
-| Idle over full-load power | at most 15% | 12.15% (24.343 over 200.386 mW, SS) | run 037, `make checks` |
-| Clock-pin slew at TT | at most 60 ps | 23.6 ps partition (final stage report), 41.0 ps at the top's registers (sign-off) | runs 028, 037 |
-| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 65.4 ps at SS on 12 of 2,687 pins; top 72.3 ps at SS on 2 of 4,200 (pending); TT and FF pass | run 037, `make checks` |
-| Clock trunks on M5-M6 (partition) | all trunk wire | 77.5 um off the layers, 1,986.0 um on (NOT MET) | run 037, `make checks` |
-| Clock trunks on M6-M7 (top) | all trunk wire | 336.8 um off the layers, 2,816.7 um on (NOT MET) | run 037, `make checks` |
-| Padding of cells with six or more signal pins | one site each side | met at both levels | run 037 |
-| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 208,138 M7 shapes on them | run 037 |
-| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 037, `make checks` |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 037 |
-| Mutants | 85% of 30, 70% of 20 control | partition 100% and 95.0%; top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | runs 028, 037 |
+| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | run 039 |
+| Top's own logic | about 17,000 instances | 50,478 synthesized, 54,995 placed | run 039 |
+| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | run 039 |
+| Top setup and hold, SS/TT/FF | no negative slack | setup +10.3 ps at SS, +193.4 ps at TT, +261.3 ps at FF; hold +1.1 ps at FF; mode shift +111.7 ps at SS | run 039 |
+| Flat timing across the hierarchy, both modes | no negative slack | func at SS: boundary setup +72.3 ps, hold +17.0 ps; func at FF: hold +0.7 ps; shift passes at SS and FF | run 039, `make checks` |
+| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | run 039 |
+| Partition static IR drop | at most 1% | 0.39% | run 039 |
+| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.23% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 039 |
+| SRAM power in sign-off | 3 mW each | 3.19 mW | run 039 |
+| Partition power | | 26.76 mW | run 039 |
+| Top power, with the partitions | | 223.1 mW | run 039 |
+| Partition starting utilization | 52% | 52.0% | run 028 floorplan (the same floorplan since) |
+| Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 039 |
+| Die aspect ratio | about 1.6 | 1.637 | run 039 |
+| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 039 |
+| SLVT share of cells | at most 32% | 26.5% partition, 29.8% top | run 039, `make checks` |
+| Idle over full-load power | at most 15% | 12.04% | run 039, `make checks` |
+| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 45.4 ps at the top's registers (sign-off) | run 039 |
+| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 60.6 ps at SS on 2 of 4,206 pins (pending), 54.8 ps at TT, 52.6 ps at FF | run 039, `make checks` |
+| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | run 039, `make checks` |
+| Clock trunks on M6-M7 (top) | all trunk wire | 411.7 um off the layers, 3,096.3 um on (NOT MET) | run 039, `make checks` |
+| Padding of cells with six or more signal pins | one site each side | met at both levels | run 039 |
+| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,768 M7 shapes on them | run 039 |
+| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 039, `make checks` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 039 |
+| Mutants | 85% of 30, 70% of 20 control | partition 100% and 95.0%; top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | run 039 |
 
 ## What is closed and what is open
 
@@ -132,60 +140,44 @@ Closed:
   noise (run 027).
 - Full-size RTL of both levels, frozen at commit 7a5066f (sixth freeze).
   The bench passes at both levels, coverage and mutants pass.
-- The partition: GDS and views, whole sign-off PASS (run 028), rebuilt
-  from a clean clone byte for byte with sign-off PASS and release PASS
-  (run 037).
-- The top's timing in sign-off: setup and hold positive at SS, TT and FF
-  in both modes (run 037), after the fourth to sixth freezes and the
-  flow's repair at global route.
+- The partition: GDS and views, whole sign-off PASS (run 039), with views
+  that state a 150 ps input slew limit and are timed at it.
+- The top's sign-off checks, all but the die-area goal (run 039): timing
+  positive at SS, TT and FF in both modes, slew (0 pins over, after 19 to
+  33 in run 037), DRC, LVS, IR, clocks.
+- Flat timing across the hierarchy in both modes at SS and FF (run 039),
+  after the 50.9 ps miss of run 037.
+- The partition's clock-tree slew (58.8 ps at SS, after 65.4 ps).
 - The top's grid sized from the full-load current, within the IR limit
-  at both levels; the top's supply straps cut back from the partitions'
-  M5 pins, which let the top route with 0 violations.
-- Clock trees: register clock pins within 60 ps at both levels; the clock
-  port buffers stand at their pins.
-- The SLVT share at both levels, the top's by the ECO's recovery of 2,011
+  at both levels.
+- The SLVT share at both levels, the top's by the ECO's recovery of 1,946
   SLVT cells with slack to LVT.
-- Hand-off views (`make handoff`) of run 037 and pin orders, with the
-  lane order checked (`make check-pin-order`, PIN ORDER CHECK PASS).
+- Hand-off views (`make handoff`) and pin orders of run 037 (release
+  1.0); the views' input slew limit applies from run 039 on.
 - One set of back-end stage scripts for both levels, with the level's
   differences as settings in `flow/back_end.mk` (run 032).
 
 Open (in `signoff/pending` where sign-off or a project check reads it):
-- Slew (sign-off electrical): the route that is signed off is not the
-  one the ECO repaired (runs/037-clean-signoff.rst). The next step is a
-  repair on the final route whose route keeps the other wires, or a
-  global route that keeps channel-to-channel hops over the partitions on
-  M7.
-- Flat timing: the `sym_in_valid` and `sym_in_start` boundary paths into
-  the partitions miss by up to 50.9 ps at SS flat, while the top's
-  sign-off with the partition's Liberty view passes them. The view gives
-  these pins a scalar setup constraint, written at one input slew, and no
-  slew limit, while the top's net of five loads into the partitions'
-  pins arrives with 510 ps of slew at `u_partition_0/sym_in_valid` at TT (sign-off's
-  report); neither the top's timing nor its slew check sees that. The
-  fix is a slew limit on the partitions' input pins at the top (or views
-  with slew-indexed constraints) and a repeater for each partition.
-- Clock-tree slew: 12 partition pins at 65.4 ps and 2 top pins at
-  72.3 ps at SS (the band's root clock gate, an RVT ICGx2, and the buffer
-  it drives). Trunk nets at twice the width broke M5's rule of rectangles
-  only (run 033).
-- Clock trunks leave their layers in short jogs beside buffer pins at
-  both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
 - The die is 136,687 um2 against the goal of 109,330 um2 set from the
   first freeze.
-- `make signoff` has not run whole from a clean clone on one commit: the
-  top's flow takes about 5.5 hours (two detailed routes of about 2.3
-  hours each, the second after the ECO), and run 037 was continued over
-  three flow commits.
-- Until commit 8482344 (release 1.0 included), the placement stages did
-  not hash the macros' Liberty views (only the floorplan stage did), so a
-  change of the partition's views alone, with the same abstract, did not
-  place the top again; the next commit hashes them, which makes an
-  existing build folder place both levels again. Run 037 built the top
-  on the final views from its floorplan on, so its figures stand.
+- Clock-tree slew at the top: 2 pins at 60.1 and 60.6 ps at SS inside the
+  band's gated tree, built by the stock tree builder from BUFx12 cells.
+- Clock trunks leave their layers in short jogs beside buffer pins at
+  both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
+- Run 039 is not one uninterrupted `make signoff`: its stages were run
+  by `make back-end-partition`, `make back-end-top`, the sign-off runs and
+  `make checks`, and the flow was corrected four times while it ran
+  (commits 109b50f, 2000dfd, 82d17d0, 9f1e829), each time redoing only
+  the stages whose inputs changed (runs/039-slew-limits.rst). A
+  `make signoff` on the final commit reuses those stages by their stamps.
+- The M8 strap ends are drawn out over their end stacks on the routed
+  database (`flow/grid_edge.tcl`), where the power-grid stage should draw
+  them so; the grid stage is unchanged so that run 039's stages stand.
+- Hand-off views and the release bars were not run again on run 039.
 - CI: a fresh clone of commit 7032bda passed its twelve steps in 21
-  minutes on an idle machine (runs/ci-trial.rst), against an aim of 20;
-  the partition's flow and the top's placement take 20 of them.
+  minutes on an idle machine (runs/ci-trial.rst), against an aim of 20.
+  A fresh clone of commit 9f1e829 passed them in 2,146 s beside the
+  top's sign-off run, so its time is not that of an idle machine.
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).
 - One mutant survives at each level and is argued equivalent at the

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 Run 039: slew limits on the partition's inputs, stronger clock drivers
-=====================================================================
+======================================================================
 
 Run 037 left three misses whose causes were read on its own databases.
 Run 039 rebuilt both levels from a fresh clone with an empty ``build/``,

@@ -171,7 +171,7 @@ $(TRACKER)/5_4_eco_place.odb: $(TRACKER)/stamps/eco
 	$(call run_level_stage,xpm_tracker,ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) flow/eco_tracker.tcl,5_4_eco)
 
 $(TRACKER)/stamps/eco_route: $(TRACKER)/5_4_eco_place.odb FORCE
-	@flow/stamp.sh $@ $< $(TRACKER)/5_4_eco_swaps.txt flow/eco_route.sh flow/eco_route_tracker.tcl flow/grid_edge.tcl \
+	@flow/stamp.sh $@ $< $(TRACKER)/5_4_eco_swaps.txt flow/eco_route.sh flow/eco_route_tracker.tcl \
 	  flow/corners.tcl $(BACK_END_LIBS_xpm_tracker) -- $(SIGNAL_LAYERS_xpm_tracker) $(CLOCK_LAYERS_xpm_tracker) \
 	  $(ROUTE_THREADS_xpm_tracker)
 

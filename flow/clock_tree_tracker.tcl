@@ -7,7 +7,7 @@
 # branch until the partitions' registers and the band's are balanced; ends
 # with the new cells legalized.
 # The trunks, branches and padding are built here of BUFx16f, and the band's
-# own trees of BUFx12. The tree builder skips a net whose driver is one of
+# own trees of BUFx12, their upper levels of BUFx24. The tree builder skips a net whose driver is one of
 # its own buffers, which the roots of the band's trees would otherwise be.
 set clock_cell BUFx16f_ASAP7_75t_L
 set tree_cell  BUFx12_ASAP7_75t_L
@@ -285,6 +285,43 @@ clock_tree_synthesis \
 # every net above the leaves routes on the clock layers.
 source flow/clock_trunks.tcl
 split_clock_trunks $tree_cell clk_band_leaf
+
+# The band's upper tree levels span the band: a BUFx12 there drives two to
+# four buffers over 77 to 109 um of wire (half-perimeter of the net). On
+# run 039's extracted layout two such nets left the next level's inputs at
+# 60.6 and 60.1 ps at SS, over 60 ps; the last level above the leaves was
+# within 51 ps. Every tree buffer whose loads include a buffer that itself
+# feeds buffers is therefore a BUFx24 of the same flavour; the last level
+# above the leaves keeps its BUFx12, whose small input keeps the long nets
+# above it light. Resized so on run 039's extracted layout (17 buffers),
+# the worst clock pin read 58.1 ps at SS. Upsizing every level instead,
+# the last level's larger inputs loaded those nets and the worst read
+# 63.4 ps.
+proc feeds_tree_buffer {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [clock_trunk_is_buffer $load]} { return 1 }
+  }
+  return 0
+}
+set upper_cell BUFx24_ASAP7_75t_L
+set upper {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [clock_trunk_is_buffer $load] && [feeds_tree_buffer [$load getInst]]} {
+      lappend upper [$inst getName]
+      break
+    }
+  }
+}
+foreach name $upper {
+  replace_cell [get_cells $name] $upper_cell
+}
+puts "cts: [llength $upper] upper band tree buffers to $upper_cell"
 
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -89,9 +89,5 @@ foreach net [$block getNets] {
 if {$open > 0} {
   error "eco_route: $open signal nets have no wire"
 }
-# M8 strap ends over their stacks
-source flow/grid_edge.tcl
-extend_straps_over_stacks
-
 global_connect
 write_db $::env(LEVEL_DIR)/5_4_eco.odb

@@ -205,6 +205,11 @@ puts "pdn: [llength $covers] M8 straps over M6 shapes and [llength $fills] betwe
 # so that no landing pad touches a reserved track and M7 carries no strap.
 # Each is a column of V6 and V7 cuts across the M6 shape at the deck's cut
 # pitch, whose pad fills the shape's height.
+# A stack stands only where its V7 pad lies within the M8 strap, which ends
+# with the M9 pattern. The first M7 track of the stacks lies at 1.168 um
+# and the straps begin at 1.167 um, so the pad of a stack there reached
+# 26 nm past the strap's end and left a sliver of M8 below the kit's
+# minimum length (24 markers of M8.L.1 in sign-off's DRC of run 039).
 set m7_tracks [[$block findTrackGrid [$tech findLayer M7]] getGridX]
 set stack_tracks {}
 for {set index 2} {$index < [llength $m7_tracks]} {incr index 8} {
@@ -222,8 +227,10 @@ foreach cover $covers {
   set v7 [via_array stack_v7_$rows M8_M7 {M7 V7 M8} $stack_cut $rows 1 $stack_pitch \
     [list 0 $enclosure] [list $enclosure 0]]
   set y [expr {($y1 + $y2) / 2}]
+  set pad_half [expr {$stack_cut / 2 + $enclosure}]
   foreach x $stack_tracks {
     if {$x < $x1 + $edge_margin || $x > $x2 - $edge_margin} continue
+    if {$x - $pad_half < $m9_left || $x + $pad_half > $m9_right} continue
     odb::dbSBox_create [dict get $swires $name] $v6 $x $y STRIPE
     odb::dbSBox_create [dict get $swires $name] $v7 $x $y STRIPE
     dict incr stacks $name

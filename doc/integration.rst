@@ -73,10 +73,19 @@ governs them. Release 1.0's views carried no limit and were computed at an
 ideal edge, and its top delivered up to 510 ps at a partition pin (flat
 timing missed by 50.9 ps at SS, run 037). The views of run 039 on are
 written by ``flow/view_inputs.tcl``, and that run's top keeps every
-partition input within 150 ps (flat timing passes). The top's hand-off
-view is written the same way and carries the same limit on its own
-inputs, whose budgets are given in section 5; ``make handoff`` has not
-yet run on run 039's databases.
+partition input within 150 ps (flat setup passes in runs 039 and 040).
+The top's hand-off view is written the same way and carries the same
+limit on its own inputs, whose budgets are given in section 5; the
+hand-off views of release 1.1 come from run 040's databases.
+
+A view's clock-to-output arcs can state more delay than the netlist's
+early path: at FF the partition's fast view gives 212.8 ps from
+``dsp_clk`` to ``gradient_data[35]`` at 3.1 fF before any derate, where
+the netlist's early path has 191.8 ps, and the flat analysis of run 040
+misses hold by 2.7 ps on that output where the top timed with the view
+reads +17.0 ps. The views carry no derate of their own; the user's early
+derate applies to them. A user timing hold with these views must allow
+that margin on paths from the views' outputs, or time hold flat.
 
 3 Pins
 ======

@@ -476,7 +476,10 @@ synchronizers and the SRAM are instantiated only through the wrappers
 Every pin of a clock tree must see at most 60 ps of slew at every corner.
 The band's root gate, an ICGx2 in the RTL, is sized to ICGx4 when the tree
 is built, and in the partition each tree buffer that feeds more than eight
-other tree buffers is a BUFx24.
+other tree buffers is a BUFx24. In the band's trees, whose upper levels
+span the band over nets of up to about 110 um, each tree buffer that feeds
+a buffer of a lower trunk level is a BUFx24; the last level above the
+leaves and the leaves stay BUFx12.
 
 6.2 Crossings
 -------------
@@ -732,7 +735,10 @@ rows of nine V8 cuts at a 0.114 um pitch. A stack from M6 to M8 stands on
 every eighth M7 track (0.512 um apart), two tracks from the reserved ones,
 with four V6 and four V7 cuts at a 0.078 um pitch across the 0.288 um pin.
 Its M7 pad is 0.032 um by 0.288 um, so M7 carries no strap and no shape on
-a reserved track.
+a reserved track. A stack stands only where its V7 pad lies within the M8
+strap above it, which ends with the M9 pattern; at the strap ends a pad
+reaching past the strap would leave a sliver of M8 shorter than the kit's
+minimum length.
 
 The following table gives the drawn grid and the drop that each part of the
 path takes at the worst partition pin.

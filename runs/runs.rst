@@ -40,6 +40,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 037    2026-12-26  d8af868  xpm_tracker    sign-off   +0.4    0.0      +4.1    0         0      6,720.6    53,561
 039    2026-12-26  2000dfd  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
 039    2026-12-27  9f1e829  xpm_tracker    sign-off   +10.3   0.0      +1.1    0         0      6,849.2    54,995
+040    2026-12-27  e2d482e  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
+040    2026-12-27  e2d482e  xpm_tracker    sign-off   +1.2    0.0      +4.2    0         0      6,857.9    55,064
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -61,4 +63,8 @@ release 1.0 (runs/038-release-1.0.rst): the record and release sign-off
 runs on run 037's databases. Run 039 rebuilt both levels from a fresh
 clone on the flow of commits 2000dfd (partition) and 9f1e829 (top), with
 the stages after each correction redone by their stamps
-(runs/039-slew-limits.rst); its rows give each level's sign-off.
+(runs/039-slew-limits.rst); its rows give each level's sign-off. Run 040
+is one uninterrupted ``make signoff`` from a fresh clone of commit e2d482e
+with an empty ``build/`` (runs/040-clean-signoff.rst); its rows give each
+level's sign-off. Run 041 is release 1.1 (runs/041-release-1.1.rst):
+the hand-off views and the release sign-off runs on run 040's databases.

@@ -17,9 +17,27 @@ matrices and serves an AHB-Lite register slave. The top level is
 
 <img src="runs/xpm_tracker_routed.png" width="240" alt="xpm_tracker routed: eight partitions in one column around the band">
 
-*The routed top level (run 039): eight partitions in one column and the
+*The routed top level (run 040): eight partitions in one column and the
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
+
+## Release 1.1
+
+Release 1.1 is the commit that adds runs/041-release-1.1.rst: the design
+and flow of commit e2d482e, which run 040 built with one uninterrupted
+`make signoff` from an empty `build/`, with that run's sign-off record.
+The design is **not signed off**: the partition passes its sign-off and
+its release bars (SIGNOFF PASS), and the top does not, with the die-area
+goal open; the project's flat-timing and clock-trunk checks fail (see
+Status). The hand-off views were built from run 040's final databases
+(`make handoff`), and the pin orders pass their lane check.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 040 | SIGNOFF PASS, 27 checks (record recorded) |
+| `signoff/xpm_partition.toml` | `--release`, run 041 | SIGNOFF PASS, 28 checks |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 040 | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_tracker.toml` | `--release`, run 041 | SIGNOFF FAIL, 29 checks pass (record among them); failed goals (die area; the release bars fail every open item) |
 
 ## Release 1.0
 
@@ -32,8 +50,7 @@ flows (partition and the top's stages through placement and clock trees
 at commit 47ed0af, global and detailed route at 42a9d2b, ECO route,
 finish and GDS at d8af868, hand-off views at 3dd59a5;
 runs/037-clean-signoff.rst). The hand-off views were built from its final
-databases (`make handoff`). The release predates run 039, whose figures
-the rest of this file gives.
+databases (`make handoff`). Release 1.1 replaces it.
 
 | Configuration | Run | Verdict |
 |---|---|---|
@@ -45,31 +62,32 @@ the rest of this file gives.
 
 ## Status
 
-Run 039 (runs/039-slew-limits.rst) rebuilt both levels from a fresh clone
-with an empty `build/` on the flow of commit 9f1e829, which gives the
-partition's views a 150 ps input slew limit, limits the repair's fanout
-to 24, strengthens the clock drivers that missed 60 ps, and lets the
-top's ECO mend slew without a new route. The partition passes its whole
-sign-off (SIGNOFF PASS). The top passes every sign-off check but one goal
-(SIGNOFF OPEN: goals, the die area): timing at every corner and mode,
-slew and load, IR drop, DRC, LVS, clocks and the rest. Flat timing across
-the hierarchy passes in both modes at SS and FF. Still open, each in
-`signoff/pending` with its cause:
+Run 040 (runs/040-clean-signoff.rst) is one uninterrupted
+`make signoff` on a fresh clone of commit e2d482e with an empty `build/`:
+both levels rebuilt to GDS, both sign-off runs (with `--record`) and the
+project's checks, in 4 h 25 min, with no stop and no correction. The
+partition passes its whole sign-off (SIGNOFF PASS). The top passes every
+sign-off check but one goal (SIGNOFF OPEN: goals, the die area): timing
+at every corner and mode, slew and load, IR drop, DRC, LVS, clocks and
+the rest. The project's clock-tree slew check now passes at both levels.
+Still open, each in `signoff/pending` with its cause:
 - the die-area goal: 136,687 um2 against 109,330 um2, the first freeze's
   outline.
-- clock-tree slew at the top: 2 of 4,206 tree pins at 60.1 and 60.6 ps at
-  SS, inside the band's gated tree (TT and FF pass, the partition passes).
-- clock trunks: 132.5 um (partition) and 411.7 um (top) of trunk wire off
+- flat timing across the hierarchy misses hold at FF in mode func by
+  2.7 ps, on paths from `u_partition_4`'s gradient registers into the
+  band, where the partition's fast view states 21 ps more clock-to-output
+  delay than its netlist has, for a reason not yet found (setup at SS and
+  FF and mode shift pass).
+- clock trunks: 132.5 um (partition) and 423.8 um (top) of trunk wire off
   their layers, in short jogs beside buffer pins.
 
 | Configuration | Run | Verdict |
 |---|---|---|
-| `signoff/xpm_partition.toml` | `make signoff-partition`, run 039 | SIGNOFF PASS, 28 checks |
-| `signoff/xpm_partition.toml` | `--record`, run 039 | SIGNOFF PASS, 27 checks (record recorded) |
-| `signoff/xpm_tracker.toml` | `--record`, run 039 | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 040 | SIGNOFF PASS, 27 checks (record recorded) |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 040 | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
 
 The design is therefore **not signed off** on the die-area goal, and the
-project's clock-slew and trunk checks fail on the items above.
+project's flat-timing and trunk checks fail on the items above.
 
 The RTL is frozen at commit 7a5066f, the sixth freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
@@ -89,43 +107,42 @@ the sixth freeze's synthesis at 52% starting utilization (specification,
 floorplan).
 
 The next table compares the targets of the specification with what was
-measured. Run 039's figures come from the flow of commit 9f1e829 (the
-partition's stages ran on commit 2000dfd, whose partition flow is the
-same); run 027 from the model at its commit (runs/runs.rst). Slack and
+measured. Run 040's figures come from commit e2d482e; run 027 from the
+model at its commit (runs/runs.rst). Slack and
 power rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, run 039 at both levels |
-| Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 039 |
-| Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 039 |
+| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, run 040 at both levels |
+| Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 040 |
+| Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 040 |
 | Common carrier phase, offset, phase noise | tracked | every 15 degrees at QPSK, 16-QAM, 64-QAM, 0.5 MHz, 100/30/10 kHz | `model/carrier_phase.py`, run 027 |
-| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | run 039 |
-| Top's own logic | about 17,000 instances | 50,478 synthesized, 54,995 placed | run 039 |
-| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | run 039 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup +10.3 ps at SS, +193.4 ps at TT, +261.3 ps at FF; hold +1.1 ps at FF; mode shift +111.7 ps at SS | run 039 |
-| Flat timing across the hierarchy, both modes | no negative slack | func at SS: boundary setup +72.3 ps, hold +17.0 ps; func at FF: hold +0.7 ps; shift passes at SS and FF | run 039, `make checks` |
-| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | run 039 |
-| Partition static IR drop | at most 1% | 0.39% | run 039 |
-| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.23% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 039 |
-| SRAM power in sign-off | 3 mW each | 3.19 mW | run 039 |
-| Partition power | | 26.76 mW | run 039 |
-| Top power, with the partitions | | 223.1 mW | run 039 |
+| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | run 040 |
+| Top's own logic | about 17,000 instances | 50,478 synthesized, 55,064 placed | run 040 |
+| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | run 040 |
+| Top setup and hold, SS/TT/FF | no negative slack | setup +1.2 ps at SS, +189.6 ps at TT, +256.1 ps at FF; hold +4.2 ps at FF; mode shift +115.3 ps at SS | run 040 |
+| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +1.2 ps, boundary setup +70.9 ps, hold +17.0 ps; func at FF: hold -2.7 ps at the boundary (pending); shift passes at SS and FF | run 040, `make checks` |
+| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | run 040 |
+| Partition static IR drop | at most 1% | 0.39% | run 040 |
+| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.24% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 040 |
+| SRAM power in sign-off | 3 mW each | 3.19 mW | run 040 |
+| Partition power | | 26.76 mW | run 040 |
+| Top power, with the partitions | | 223.2 mW | run 040 |
 | Partition starting utilization | 52% | 52.0% | run 028 floorplan (the same floorplan since) |
-| Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 039 |
-| Die aspect ratio | about 1.6 | 1.637 | run 039 |
-| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 039 |
-| SLVT share of cells | at most 32% | 26.5% partition, 29.8% top | run 039, `make checks` |
-| Idle over full-load power | at most 15% | 12.04% | run 039, `make checks` |
-| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 45.4 ps at the top's registers (sign-off) | run 039 |
-| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 60.6 ps at SS on 2 of 4,206 pins (pending), 54.8 ps at TT, 52.6 ps at FF | run 039, `make checks` |
-| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | run 039, `make checks` |
-| Clock trunks on M6-M7 (top) | all trunk wire | 411.7 um off the layers, 3,096.3 um on (NOT MET) | run 039, `make checks` |
-| Padding of cells with six or more signal pins | one site each side | met at both levels | run 039 |
-| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,768 M7 shapes on them | run 039 |
-| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 039, `make checks` |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 039 |
-| Mutants | 85% of 30, 70% of 20 control | partition 100% and 95.0%; top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | run 039 |
+| Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 040 |
+| Die aspect ratio | about 1.6 | 1.637 | run 040 |
+| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 040 |
+| SLVT share of cells | at most 32% | 26.5% partition, 29.8% top | run 040, `make checks` |
+| Idle over full-load power | at most 15% | 12.04% | run 040, `make checks` |
+| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 45.7 ps at the top's registers (sign-off) | run 040 |
+| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.6 ps at SS, 54.7 ps at TT, 53.7 ps at FF | run 040, `make checks` |
+| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | run 040, `make checks` |
+| Clock trunks on M6-M7 (top) | all trunk wire | 423.8 um off the layers, 3,091.0 um on (NOT MET) | run 040, `make checks` |
+| Padding of cells with six or more signal pins | one site each side | met at both levels | run 040 |
+| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,728 M7 shapes on them | run 040 |
+| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 040, `make checks` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 040 |
+| Mutants | 85% of 30, 70% of 20 control | partition 100% and 95.0%; top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | run 040 |
 
 ## What is closed and what is open
 
@@ -140,44 +157,46 @@ Closed:
   noise (run 027).
 - Full-size RTL of both levels, frozen at commit 7a5066f (sixth freeze).
   The bench passes at both levels, coverage and mutants pass.
-- The partition: GDS and views, whole sign-off PASS (run 039), with views
-  that state a 150 ps input slew limit and are timed at it.
-- The top's sign-off checks, all but the die-area goal (run 039): timing
-  positive at SS, TT and FF in both modes, slew (0 pins over, after 19 to
-  33 in run 037), DRC, LVS, IR, clocks.
-- Flat timing across the hierarchy in both modes at SS and FF (run 039),
-  after the 50.9 ps miss of run 037.
-- The partition's clock-tree slew (58.8 ps at SS, after 65.4 ps).
+- The partition: GDS and views, whole sign-off PASS (runs 039 and 040),
+  with views that state a 150 ps input slew limit and are timed at it.
+- The top's sign-off checks, all but the die-area goal (run 040): timing
+  positive at SS, TT and FF in both modes, slew (0 pins over), DRC, LVS,
+  IR, clocks.
+- One uninterrupted `make signoff` from an empty `build/` (run 040,
+  commit e2d482e, 4 h 25 min).
+- Clock-tree slew at both levels, every corner and mode (run 040: top
+  58.6 ps at SS after 60.6 ps in run 039, with the band tree's upper
+  levels at BUFx24; partition 58.8 ps).
 - The top's grid sized from the full-load current, within the IR limit
-  at both levels.
-- The SLVT share at both levels, the top's by the ECO's recovery of 1,946
-  SLVT cells with slack to LVT.
-- Hand-off views (`make handoff`) and pin orders of run 037 (release
-  1.0); the views' input slew limit applies from run 039 on.
+  at both levels; the grid stage itself keeps every stack under its M8
+  strap (run 040).
+- The SLVT share at both levels, the top's by the ECO's recovery of 1,839
+  SLVT cells with slack to LVT (run 040).
+- Hand-off views (`make handoff`) and pin orders, built from run 040's
+  final databases.
 - One set of back-end stage scripts for both levels, with the level's
   differences as settings in `flow/back_end.mk` (run 032).
 
 Open (in `signoff/pending` where sign-off or a project check reads it):
 - The die is 136,687 um2 against the goal of 109,330 um2 set from the
   first freeze.
-- Clock-tree slew at the top: 2 pins at 60.1 and 60.6 ps at SS inside the
-  band's gated tree, built by the stock tree builder from BUFx12 cells.
+- Flat timing misses hold at FF in mode func by 2.7 ps on five paths
+  from `u_partition_4`'s gradient registers into the band's reduction
+  registers (run 040; run 039 passed at +0.7 ps). The partition's fast
+  view states 202.0 ps from its clock pin to `gradient_data[35]`, where
+  its netlist has 182.2 ps on the early path, so the top's own sign-off
+  and its hold repair read the path at +17.0 ps. The view writer applies
+  no derate; the 21 ps that the view adds before any derate are not yet
+  traced to their source
+  (runs/040-clean-signoff.rst).
 - Clock trunks leave their layers in short jogs beside buffer pins at
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
-- Run 039 is not one uninterrupted `make signoff`: its stages were run
-  by `make back-end-partition`, `make back-end-top`, the sign-off runs and
-  `make checks`, and the flow was corrected four times while it ran
-  (commits 109b50f, 2000dfd, 82d17d0, 9f1e829), each time redoing only
-  the stages whose inputs changed (runs/039-slew-limits.rst). A
-  `make signoff` on the final commit reuses those stages by their stamps.
-- The M8 strap ends are drawn out over their end stacks on the routed
-  database (`flow/grid_edge.tcl`), where the power-grid stage should draw
-  them so; the grid stage is unchanged so that run 039's stages stand.
-- Hand-off views and the release bars were not run again on run 039.
-- CI: a fresh clone of commit 7032bda passed its twelve steps in 21
-  minutes on an idle machine (runs/ci-trial.rst), against an aim of 20.
-  A fresh clone of commit 9f1e829 passed them in 2,146 s beside the
-  top's sign-off run, so its time is not that of an idle machine.
+- The top's worst setup at SS is +1.2 ps (run 040), positive with little
+  margin.
+- CI takes longer than the aim of 20 minutes: a fresh clone of commit
+  7032bda passed its twelve steps in 21 minutes on an idle machine
+  (runs/ci-trial.rst), and the CI run of commit 053a7e4 passed in
+  1,772 s.
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).
 - One mutant survives at each level and is argued equivalent at the
@@ -204,7 +223,7 @@ found through `FLOW_HOME` and `PDK_ROOT`.
 | `make checks` | the project's checks beside sign-off, on the final databases |
 | `make handoff` | each level's GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and pin list, into `build/handoff/LEVEL/` |
 | `make check-pin-order` | the lane order of both final databases, and its bad case |
-| `make signoff` | every level rebuilt to GDS where its inputs changed, both sign-off runs and the project's checks |
+| `make signoff` | every level rebuilt to GDS where its inputs changed, both sign-off runs and the project's checks; the partition's sign-off runs beside the top's back end and the checks beside the top's sign-off; `SIGNOFF_FLAGS=--record` records the figures |
 | `python3 model/carrier_phase.py` | the loop through common phase, frequency offset and phase noise, every constellation |
 | `python3 model/generate_cases.py` | regenerates the vectors in `tests/cases` |
 | `signoff run signoff/xpm_tracker.toml` | the whole sign-off of the top level |

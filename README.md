@@ -23,7 +23,7 @@ partitions.*
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds runs/041-release-1.1.rst: the design
+Release 1.1 is commit 20e399c (runs/041-release-1.1.rst): the design
 and flow of commit e2d482e, which run 040 built with one uninterrupted
 `make signoff` from an empty `build/`, with that run's sign-off record.
 The design is **not signed off**: the partition passes its sign-off and

@@ -7,11 +7,11 @@ Run 041: release 1.1
 
 Release 1.1 is commit 20e399c, which adds this record. Its design and flow
 are those of commit e2d482e, which run 040 built and judged with one
-uninterrupted ``make signoff`` from an empty ``build/`` (runs/040-clean-
-signoff.rst); the release commit adds the sign-off record of run 040
-(``runs/signoff.csv``), the pending rows and the documents. It replaces
-release 1.0 (runs/038-release-1.0.rst). The design is not signed off: the
-top stays open on the items below.
+uninterrupted ``make signoff`` from an empty ``build/``
+(runs/040-clean-signoff.rst); the release commit adds the sign-off record
+of run 040 (``runs/signoff.csv``), the pending rows and the documents. It
+replaces release 1.0 (runs/038-release-1.0.rst). The design is not signed
+off: the top stays open on the items below.
 
 What was run
 ------------

@@ -78,14 +78,14 @@ The top's hand-off view is written the same way and carries the same
 limit on its own inputs, whose budgets are given in section 5; the
 hand-off views of release 1.1 come from run 040's databases.
 
-A view's clock-to-output arcs can state more delay than the netlist's
-early path: at FF the partition's fast view gives 212.8 ps from
-``dsp_clk`` to ``gradient_data[35]`` at 3.1 fF before any derate, where
-the netlist's early path has 191.8 ps, and the flat analysis of run 040
-misses hold by 2.7 ps on that output where the top timed with the view
-reads +17.0 ps. The views carry no derate of their own; the user's early
-derate applies to them. A user timing hold with these views must allow
-that margin on paths from the views' outputs, or time hold flat.
+The views carry no derate of their own: the user's early and late
+derates apply to their arcs. Run 040's flat analysis of the whole
+hierarchy, which misses hold at FF by 2.7 ps on ``u_partition_4``'s
+``gradient_data`` outputs where the top timed with the views reads
++17.0 ps, under-counts the wire of nets across the partition's boundary,
+since the project's flat check does not yet add up both extractions of
+such a net. Hold on the views' outputs therefore has no flat confirmation
+in release 1.1.
 
 3 Pins
 ======

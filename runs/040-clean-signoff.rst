@@ -130,18 +130,28 @@ report clocked the same two registers at 334.0 and 376.3 ps at FF, so run
 040's band register is clocked 7.0 ps later against the partition's. The
 band tree's upper levels changed to BUFx24, and the padding that balances
 the band against the partitions is set at SS by the clock-tree stage, so
-the balance at FF moved. The difference is in the view, and its source is
-not yet found. The view's arc for ``gradient_data[35]`` reads 212.8 ps at
-the pin's 3.1 fF, which the top's early derate of 0.95 makes 202.0 ps. The
-netlist's early path is 182.2 ps with the same derate, 182.2 / 0.95 =
-191.8 ps without it, so the view states 21 ps more than the netlist before
-any derate. The view writer applies no derate: a fast view written from
-run 040's partition with every derate at 2.0 has the same arcs to the last
-digit. The partition alone at FF, with its own SDC, reads 229.8 ps late
-and 198.6 ps early from its clock port to that output. The fix belongs in
-the views, which serve the top's hold, and the top is then rebuilt from
-its clock tree; neither was done in this run. The item is listed in
-``signoff/pending``.
+the balance at FF moved. Two measurements after the run point at the check
+as much as at the view. First, the flat check does not add up the two
+extractions of a boundary net. It annotates
+``u_partition_4/gradient_data[35]`` with 1.72 fF of wire (2.60 to 2.94 fF
+in all), while the partition's own extraction gives that port net about
+4.9 fF of wire inside the partition (6.08 fF at the inverter's output,
+with 0.72 fF set outside) and the top's about 2.5 fF outside it (3.1 fF at
+the partition's pin with the flip-flop's input). The flat analysis
+therefore drives the partition's INVx1 in 11.2 ps, where the partition
+alone, with less load, takes 19.8 ps early and without derate; on nets
+across the boundary the flat check reads the wire as faster than it is,
+which is pessimistic for hold and optimistic for setup. Second, the view
+applies no derate of its own: a fast view written from run 040's partition
+with every derate at 2.0 has the same arcs to the last digit, so its 212.8
+ps at 3.1 fF is an underated figure, which the top's early derate of 0.95
+makes 202.0 ps.
+
+The flat miss of 2.7 ps is therefore not established as a miss of the
+design. The check must stitch each boundary net's two extractions, be
+seen to fail on a bad input, and judge the paths again; none of that was
+done in this run. The item is listed in ``signoff/pending``, and the
+weakness of the flat check is listed in the README.
 
 Not done in this run
 --------------------

@@ -45,7 +45,8 @@ release run took 16 min 36 s, the top's 42 min.
 The project's checks on the same databases (run 040) pass the clock-tree
 slew, Vt shares, idle ratio (12.04%), scan shift and four-state checks,
 and fail flat timing (hold at FF, -2.7 ps on five paths from
-``u_partition_4`` into the band) and the clock-trunk rule.
+``u_partition_4`` into the band, read by a check that under-counts the
+wire of nets across the partition's boundary) and the clock-trunk rule.
 
 Hand-off
 --------
@@ -56,8 +57,5 @@ SDC of modes ``func`` and ``shift`` and pin list, from the final
 databases of run 040; the products stay out of git (README, building).
 The top's GDS is 252 MB with the partition's layout in each copy; the
 SRAM is a black box in both GDS files. The Liberty views are built on a
-typical-only SRAM model and are estimates where they include it. The
-partition's fast view states 21 ps more from ``dsp_clk`` to
-``gradient_data[35]`` than the netlist's early path before any derate
-(runs/040-clean-signoff.rst); its other arcs were not compared one by
-one, and a user timing hold with the views must allow such a margin.
+typical-only SRAM model and are estimates where they include it. Their
+arcs carry no derate of their own; the user's derates apply to them.

@@ -79,13 +79,14 @@ limit on its own inputs, whose budgets are given in section 5; the
 hand-off views of release 1.1 come from run 040's databases.
 
 The views carry no derate of their own: the user's early and late
-derates apply to their arcs. Run 040's flat analysis of the whole
-hierarchy, which misses hold at FF by 2.7 ps on ``u_partition_4``'s
-``gradient_data`` outputs where the top timed with the views reads
-+17.0 ps, under-counts the wire of nets across the partition's boundary,
-since the project's flat check does not yet add up both extractions of
-such a net. Hold on the views' outputs therefore has no flat confirmation
-in release 1.1.
+derates apply to their arcs. Their clock-to-output arcs can state more
+delay than the netlist has: at FF, in the session that writes it, the
+partition's STA reads 199.2 ps on the early path from ``dsp_clk`` to
+``gradient_data[35]`` with 5 fF on the port, and the view states about
+217 ps. Run 040's flat analysis of the whole hierarchy misses hold at FF
+by 2.7 ps on that output where the top timed with the views reads
++17.0 ps. A user timing hold with these views must allow about 20 ps on
+paths from the views' outputs, or time hold flat.
 
 3 Pins
 ======

@@ -58,5 +58,5 @@ own registers as 565.2 ps at SS and their skew as 65.0 ps. The flat
 analysis of ``make checks`` reads the partitions' registers through their
 netlists: at FF one of ``u_partition_4``'s output registers is clocked at
 333.8 ps and the band register it feeds at 383.3 ps, and that path misses
-hold by 2.7 ps in a check that under-counts the wire of nets across the
-partition's boundary (runs/040-clean-signoff.rst).
+hold by 2.7 ps, where the partition's view states about 20 ps more
+clock-to-output delay than its netlist has (runs/040-clean-signoff.rst).

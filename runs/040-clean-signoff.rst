@@ -130,28 +130,35 @@ report clocked the same two registers at 334.0 and 376.3 ps at FF, so run
 040's band register is clocked 7.0 ps later against the partition's. The
 band tree's upper levels changed to BUFx24, and the padding that balances
 the band against the partitions is set at SS by the clock-tree stage, so
-the balance at FF moved. Two measurements after the run point at the check
-as much as at the view. First, the flat check does not add up the two
-extractions of a boundary net. It annotates
-``u_partition_4/gradient_data[35]`` with 1.72 fF of wire (2.60 to 2.94 fF
-in all), while the partition's own extraction gives that port net about
-4.9 fF of wire inside the partition (6.08 fF at the inverter's output,
-with 0.72 fF set outside) and the top's about 2.5 fF outside it (3.1 fF at
-the partition's pin with the flip-flop's input). The flat analysis
-therefore drives the partition's INVx1 in 11.2 ps, where the partition
-alone, with less load, takes 19.8 ps early and without derate; on nets
-across the boundary the flat check reads the wire as faster than it is,
-which is pessimistic for hold and optimistic for setup. Second, the view
-applies no derate of its own: a fast view written from run 040's partition
-with every derate at 2.0 has the same arcs to the last digit, so its 212.8
-ps at 3.1 fF is an underated figure, which the top's early derate of 0.95
-makes 202.0 ps.
+the balance at FF moved. The view's excess is not yet explained:
 
-The flat miss of 2.7 ps is therefore not established as a miss of the
-design. The check must stitch each boundary net's two extractions, be
-seen to fail on a bad input, and judge the paths again; none of that was
-done in this run. The item is listed in ``signoff/pending``, and the
-weakness of the flat check is listed in the README.
+- The view writer applies no derate: a fast view written from run 040's
+  partition with every derate at 2.0 has the same arcs to the last digit,
+  so its 212.8 ps at the pin's 3.1 fF is an underated figure, which the
+  top's early derate of 0.95 makes 202.0 ps; the netlist's early path is
+  182.2 ps with that derate, 182.2 / 0.95 = 191.8 ps without it.
+- In the view-writing session itself (fast corner, the partition's
+  extraction, no derate, the SDC's 5 fF on the port), the STA reads
+  208.6 ps on the late path (rising output) and 199.2 ps on the early one
+  (falling output) from ``dsp_clk`` to ``gradient_data[35]``; the written
+  view states about 219 and 217 ps at that load, 10 to 18 ps more.
+- The flat check reads both extractions of the boundary net: it
+  annotates ``u_partition_4/gradient_data[35]`` with 1.72 fF of wire,
+  where the partition's SPEF gives that port net 0.72 fF and the top's
+  its outer part 1.23 fF, coupling included.
+
+The views are therefore optimistic for hold on this output by up to
+about 20 ps, and the top, timed with them, could not see the miss. Not
+yet tried: the clock port's slew when the arcs are characterized, and the
+port's own capacitance, which the view lists on the pin (1.29 fF) and
+which may also sit in the arc. The fix belongs in the views; the top is
+then rebuilt from its clock tree. Neither was done in this run. The item
+is listed in ``signoff/pending``.
+
+A first reading after the run, committed in 66e2429, took the flat check
+for the cause: it compared the flat net's 1.72 fF with a partition-alone
+load that included the SDC's 5 fF port load. The SPEF files show the sum
+above, so that reading was wrong and is withdrawn here.
 
 Not done in this run
 --------------------

@@ -45,8 +45,8 @@ release run took 16 min 36 s, the top's 42 min.
 The project's checks on the same databases (run 040) pass the clock-tree
 slew, Vt shares, idle ratio (12.04%), scan shift and four-state checks,
 and fail flat timing (hold at FF, -2.7 ps on five paths from
-``u_partition_4`` into the band, read by a check that under-counts the
-wire of nets across the partition's boundary) and the clock-trunk rule.
+``u_partition_4`` into the band, where the partition's fast view is
+optimistic for hold by up to about 20 ps) and the clock-trunk rule.
 
 Hand-off
 --------
@@ -58,4 +58,8 @@ databases of run 040; the products stay out of git (README, building).
 The top's GDS is 252 MB with the partition's layout in each copy; the
 SRAM is a black box in both GDS files. The Liberty views are built on a
 typical-only SRAM model and are estimates where they include it. Their
-arcs carry no derate of their own; the user's derates apply to them.
+arcs carry no derate of their own; the user's derates apply to them. The
+partition's fast view states about 217 ps from ``dsp_clk`` to
+``gradient_data[35]`` where its own session's early path reads 199.2 ps
+(runs/040-clean-signoff.rst); a user timing hold with the views must
+allow about 20 ps on their outputs.

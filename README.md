@@ -75,9 +75,9 @@ Still open, each in `signoff/pending` with its cause:
   outline.
 - flat timing across the hierarchy misses hold at FF in mode func by
   2.7 ps, on paths from `u_partition_4`'s gradient registers into the
-  band (setup at SS and FF and mode shift pass); the flat check itself
-  under-counts the wire of nets that cross the partition's boundary, so
-  the miss is not established as the design's.
+  band (setup at SS and FF and mode shift pass); the partition's fast
+  view states up to about 20 ps more clock-to-output delay there than
+  its netlist has, so the top's own timing did not see it.
 - clock trunks: 132.5 um (partition) and 423.8 um (top) of trunk wire off
   their layers, in short jogs beside buffer pins.
 
@@ -183,14 +183,11 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
 - Flat timing misses hold at FF in mode func by 2.7 ps on five paths
   from `u_partition_4`'s gradient registers into the band's reduction
   registers (run 040; run 039 passed at +0.7 ps), where the top's own
-  sign-off, timing the partition by its view, reads +17.0 ps. The miss is
-  not established as the design's: the flat check does not add up the
-  two extractions of a net that crosses the partition's boundary (it
-  annotates `u_partition_4/gradient_data[35]` with 1.72 fF of wire, where
-  the partition's extraction has about 4.9 fF inside and the top's about
-  2.5 fF outside), so it reads such nets as faster than they are, which
-  is pessimistic for hold and optimistic for setup. This is a weakness of
-  the project's flat-timing check, not yet mended
+  sign-off, timing the partition by its view, reads +17.0 ps. The
+  partition's views are optimistic for hold there: in the session that
+  writes the fast view, the STA reads 199.2 ps on the early path from
+  `dsp_clk` to `gradient_data[35]`, and the view states about 217 ps at
+  the same load. The cause in the view writer is not found
   (runs/040-clean-signoff.rst).
 - Clock trunks leave their layers in short jogs beside buffer pins at
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.

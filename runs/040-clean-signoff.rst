@@ -148,10 +148,13 @@ the balance at FF moved. The view's excess is not yet explained:
   its outer part 1.23 fF, coupling included.
 
 The views are therefore optimistic for hold on this output by up to
-about 20 ps, and the top, timed with them, could not see the miss. Not
-yet tried: the clock port's slew when the arcs are characterized, and the
-port's own capacitance, which the view lists on the pin (1.29 fF) and
-which may also sit in the arc. The fix belongs in the views; the top is
+about 20 ps, and the top, timed with them, could not see the miss. The
+clock port's slew is not the cause: the arcs are characterized at 0 ps
+there (a view written with 0 ps set on every input has the same arcs; with
+30 ps on ``dsp_clk`` they grow by 6 ps). Not yet tried: the port's own
+capacitance, which the view lists on the pin (1.29 fF) and which may also
+sit in the arc, and the SDC's 5 fF load on every output while the arcs
+are swept. The fix belongs in the views; the top is
 then rebuilt from its clock tree. Neither was done in this run. The item
 is listed in ``signoff/pending``.
 

@@ -30,7 +30,8 @@ The design is **not signed off**: the partition passes its sign-off and
 its release bars (SIGNOFF PASS), and the top does not, with the die-area
 goal open; the project's flat-timing and clock-trunk checks fail (see
 Status). The hand-off views were built from run 040's final databases
-(`make handoff`), and the pin orders pass their lane check.
+(`make handoff`), and the pin orders pass their lane check. The commits
+after it change documents only.
 
 | Configuration | Run | Verdict |
 |---|---|---|

@@ -88,7 +88,9 @@ MACRO_LEFS_xpm_tracker   := $(SRAM_LEF) $(PARTITION_VIEW_DIR)/xpm_partition.lef
 MACRO_LIBS_xpm_tracker   := $(SRAM_LIB) $(PARTITION_VIEW_DIR)/xpm_partition_slow.lib
 
 FLOORPLAN_xpm_partition  := flow/floorplan_partition.tcl flow/outline.tcl flow/cell_area.tcl flow/scan_replace.tcl
-FLOORPLAN_xpm_tracker    := flow/floorplan_tracker.tcl flow/cell_area.tcl flow/scan_replace.tcl $(PARTITION_VIEWS)
+# The top's floorplan reads the partition's LEF and slow view (MACRO_LEFS,
+# MACRO_LIBS), which its stamp hashes; the other views only order it.
+FLOORPLAN_xpm_tracker    := flow/floorplan_tracker.tcl flow/cell_area.tcl flow/scan_replace.tcl
 PDN_xpm_partition        := flow/pdn_partition.tcl
 PDN_xpm_tracker          := flow/pdn_tracker.tcl
 # The band holds the top's own cells at the partitions' 52%. With padding

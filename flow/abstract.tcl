@@ -26,4 +26,11 @@ if {$view eq "lef"} {
   # Setup at the inputs' slew limit, hold at an ideal edge (view_inputs.tcl)
   source flow/view_inputs.tcl
   view_write_model $::env(DESIGN)_$view $::env(DESIGN) $views/$::env(DESIGN)_$view.lib
+  # The hold corner's clock-to-output arcs from the early paths
+  # (view_outputs.tcl); the slow and typical views keep the writer's arcs,
+  # which are late and count the SDC's output load in as well.
+  if {$view eq "fast"} {
+    source flow/view_outputs.tcl
+    view_early_outputs $views/$::env(DESIGN)_$view.lib $::env(LEVEL_DIR)/6_final.spef dsp_clk
+  }
 }

@@ -210,7 +210,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/gds
 # Partition views for the top
 # ============================================================================
 $(PARTITION)/stamps/abstract: $(PARTITION)/6_final.odb $(PARTITION)/6_final.spef FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^) flow/abstract.tcl flow/view_inputs.tcl flow/corners.tcl constraints/xpm_partition.func.sdc
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) flow/abstract.tcl flow/view_inputs.tcl flow/view_outputs.tcl flow/corners.tcl constraints/xpm_partition.func.sdc
 
 $(FINAL_VIEWS)/xpm_partition.lef: $(PARTITION)/stamps/abstract
 	$(call run_level_stage,xpm_partition,VIEW=lef $(OPENROAD) flow/abstract.tcl,7_abstract_lef)

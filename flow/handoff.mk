@@ -67,7 +67,7 @@ $(HANDOFF)/xpm_tracker/xpm_tracker.lef: $(call handoff_final,xpm_tracker).odb $(
 	@test -s $@
 
 $(HANDOFF)/xpm_tracker/xpm_tracker_%.lib: $(call handoff_final,xpm_tracker).odb $(call handoff_final,xpm_tracker).spef \
-    $(HANDOFF_TRACKER_INPUTS) constraints/xpm_tracker.func.sdc flow/handoff_abstract.tcl flow/view_inputs.tcl flow/corners.tcl
+    $(HANDOFF_TRACKER_INPUTS) constraints/xpm_tracker.func.sdc flow/handoff_abstract.tcl flow/view_inputs.tcl flow/view_outputs.tcl flow/corners.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_TRACKER_ENV) VIEW=$* HANDOFF_DB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_OUT=$@ \
 	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_LOGS)/xpm_tracker_$*.log 2>&1

@@ -40,4 +40,10 @@ if {$view eq "lef"} {
   # Setup at the inputs' slew limit, hold at an ideal edge (view_inputs.tcl)
   source flow/view_inputs.tcl
   view_write_model $::env(DESIGN)_$view $::env(DESIGN) $output
+  # The hold corner's clock-to-output arcs from the early paths
+  # (view_outputs.tcl), as in the partition's views.
+  if {$view eq "fast"} {
+    source flow/view_outputs.tcl
+    view_early_outputs $output $::env(HANDOFF_SPEF) {dsp_clk hclk}
+  }
 }

@@ -200,7 +200,7 @@ Port                       Dir    Width   Function
 ``sym_in_valid``           in     1       as at the top
 ``sym_in_start``           in     1       as at the top
 ``sym_out_data``           out    64      rotated lanes 2p and 2p+1
-``gradient_data``          out    64      {g0, g3, g2, g1}, 16 bits each, g1 in [15:0]
+``gradient_data``          out    64      {g0, g3, g2, g1}, 16 bits each, g1 in [15:0]; changes only with ``gradient_valid``
 ``gradient_valid``         out    1       one cycle for each complete block
 ``matrix_data``            in     144     {vi, vr, ui, ur, qi, qr, pi, pr, bi, br, ai, ar}, 12 bits each, ar in [11:0]
 ``matrix_valid``           in     1       one cycle for each new matrix

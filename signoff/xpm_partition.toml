@@ -78,3 +78,16 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, and scan_enable stays low in mode func"
+
+# ============================================================================
+# Bench of the partition alone
+# ============================================================================
+# The tracker's bench sees a partition's gradient_data only through the
+# band, which reads it with gradient_valid alone; this bench checks at the
+# partition's ports that the port changes only with gradient_valid and that
+# each complete block gives one pulse (interface definition, ports of
+# xpm_partition). It runs each block length in turn.
+[[extra_bench]]
+top      = "xpm_partition_tb"
+files    = ["rtl/models/fakeregfile_64x64.sv", "tb/xpm_partition_tb.sv"]
+plusargs = ["+seed=1"]

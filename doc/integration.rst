@@ -78,15 +78,23 @@ The top's hand-off view is written the same way and carries the same
 limit on its own inputs, whose budgets are given in section 5; the
 hand-off views of release 1.1 come from run 040's databases.
 
-The views carry no derate of their own: the user's early and late
-derates apply to their arcs. Their clock-to-output arcs can state more
-delay than the netlist has: at FF, in the session that writes it, the
-partition's STA reads 199.2 ps on the early path from ``dsp_clk`` to
-``gradient_data[35]`` with 5 fF on the port, and the view states about
-217 ps. Run 040's flat analysis of the whole hierarchy misses hold at FF
-by 2.7 ps on that output where the top timed with the views reads
-+17.0 ps. A user timing hold with these views must allow about 20 ps on
-paths from the views' outputs, or time hold flat.
+The views carry no derate of their own: the user's early and late derates
+apply to their arcs. Their clock-to-output arcs differ by corner. The fast
+views (the partition's and the top's hand-off view) state the early path
+from the clock pin to each output, swept over the table's loads with each
+entry's load, less the pin's stated capacitance, on the port
+(``flow/view_outputs.tcl``), so they serve hold at FF: the partition's fast
+view now states 191.1 ps from ``dsp_clk`` to ``gradient_data[35]`` at 3.1
+fF, where the flat analysis of run 040 read 182.2 ps on that path with the
+early derate of 0.95, 191.8 ps underated. The slow and typical views keep
+the arcs of the timing-model writer, which takes the late path and counts
+the SDC's 5 fF output load into every entry on top of the table's own load:
+at SS the slow view states about 374 ps for that output at 3.0 fF, where the
+partition's late path with the same load reads 341.3 ps, so setup from the
+views' outputs is timed with about 33 ps of extra delay there (read on that
+output alone). Before commit 24dbf2e the fast views were written the same
+way and stated about 21 ps more than the early path (212.8 ps at 3.1 fF),
+which hid a flat hold miss of 2.7 ps at FF in run 040.
 
 3 Pins
 ======

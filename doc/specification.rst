@@ -662,6 +662,15 @@ limit. The view's setup constraints are computed with the input edge at
 150 ps and its hold constraints with an ideal edge, so both hold for any
 slew up to the limit. The top keeps every partition input within it.
 
+A view's clock-to-output arcs depend on its corner. The fast view, by which
+hold is closed at FF, states the early path from the clock pin to each
+output, underated, swept over the table's loads with each entry's load, less
+the capacitance that the view states on the pin, on the port. The slow and
+typical views keep the timing-model writer's arcs: the late path, with the
+constraints' 5 fF output load counted into every entry on top of the
+table's own, so setup from a partition's outputs is timed with extra delay
+(about 33 ps at SS on ``gradient_data[35]``; Integration Notes, section 2).
+
 10 Power and threshold voltages
 ===============================
 

@@ -78,32 +78,24 @@ background carrier-phase python3 model/carrier_phase.py
 background vectors-current vectors_current
 background synth-top make synth-top
 
-# The partition's synthesis, floorplan and power grid
-step grid-partition make build/xpm_partition/3_pdn.odb THREADS=8
+# Flow of the partition through global placement, with its checks
+step flow-partition make ci-flow THREADS=8
+background early-partition signoff run signoff/xpm_partition.toml --early build/xpm_partition/4_1_global_place.odb \
+  --out "$out/early-xpm_partition"
 
 # The top's synthesis has to have ended before the top is placed.
 while [ ! -f "$out/synth-top.rc" ]; do sleep 5; done
 collect synth-top
 
-# The partition's interim views written from its power grid (its pins and
-# supply pins are placed there), and the top on those views through global
-# placement (which stitches its scan chains) at eight threads, beside the
-# partition's global and detailed placement; then the floorplan and scan
-# targets of both placements and the top's constraints on its global
-# placement. The release flow builds the top on the routed partition's
-# views, places it at four threads and checks its detailed placement.
-place_args="THREADS=8 PLACE_THREADS_xpm_tracker=8 TOP_VIEWS=interim INTERIM_FROM=3_pdn"
-background place-top make global-place-top $place_args
-
-# The partition through global placement, with its checks, and its
-# detailed placement
-step flow-partition make ci-flow THREADS=8
-background early-partition signoff run signoff/xpm_partition.toml --early build/xpm_partition/4_1_global_place.odb \
-  --out "$out/early-xpm_partition"
-step place-partition make build/xpm_partition/4_place.odb THREADS=8
-
-while [ ! -f "$out/place-top.rc" ]; do sleep 5; done
-collect place-top
+# The partition's interim views written from its global placement, and the
+# top on those views through global placement (which stitches its scan
+# chains), at eight threads, while the partition's detailed placement runs
+# beside it; then the floorplan and scan targets of both placements and the
+# top's constraints on its global placement. The release flow builds the
+# top on the routed partition's views, places it at four threads and
+# checks its detailed placement.
+place_args="THREADS=8 PLACE_THREADS_xpm_tracker=8 TOP_VIEWS=interim INTERIM_FROM=4_1_global_place"
+step place make -j2 build/xpm_partition/4_place.odb global-place-top $place_args
 step floorplan make check-floorplan $place_args TRACKER_PLACED=4_1_global_place
 step early-tracker signoff run signoff/xpm_tracker.toml --early build/xpm_tracker/4_1_global_place.odb \
   --out "$out/early-xpm_tracker"

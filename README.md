@@ -217,7 +217,7 @@ found through `FLOW_HOME` and `PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks at both levels, model, carrier-phase test and vectors, and the top's synthesis, beside the partition's flow through its power grid; then the top through global placement on interim partition views from that grid, beside the partition's global and detailed placement, with the floorplan and early constraint checks |
+| `make ci` | the test command: function checks at both levels, model, carrier-phase test and vectors, and the top's synthesis, beside the partition's flow through global placement; then the top through global placement on interim partition views from that placement, beside the partition's detailed placement, with the floorplan and early constraint checks |
 | `make place` | synthesis, floorplan, power grid and placement of both levels |
 | `make back-end-partition` | clock tree, routing, fill, GDS and views of the partition |
 | `make back-end-top` | the same for the top, on the partition's final views (`TOP_VIEWS=interim` takes the placed partition's) |

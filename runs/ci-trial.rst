@@ -177,3 +177,27 @@ steps in 1,268 s (21 minutes), against the aim of 20:
 The partition's flow through global placement and the ``place`` step
 (the top's floorplan, grid and global placement beside the partition's
 detailed placement) make up 1,204 s of it.
+
+Top placed on views of the unplaced partition (withdrawn)
+---------------------------------------------------------
+
+Commit 62baa32 wrote the interim partition views from the partition's
+power grid (``INTERIM_FROM=3_pdn``) so that the top's floorplan, grid and
+global placement could run beside the partition's global and detailed
+placement, about four minutes earlier. A fresh clone of commit 49659f2,
+run by ``.ci/run`` niced beside the top's detailed route of run 042,
+passed the partition's steps (grid 303 s, global placement with its check
+362 s, detailed placement 271 s) and the top's synthesis, but the top's
+global placement ended with exit 1 in the repair of its first
+timing-driven pass. Run again by itself (niced, beside the route), it
+stopped at the same place, with
+this last line in its log:
+
+.. code-block:: text
+
+   [CRITICAL RSZ-2008] buffering pin input58/Y: wire step options empty
+
+Views written from the unplaced partition state a max clock tree path of
+2,991 ps (no tree, every cell at its initial place). Commit d6ff41f
+reverts the change; CI takes the views from the partition's global
+placement again.

@@ -76,7 +76,8 @@ written by ``flow/view_inputs.tcl``, and that run's top keeps every
 partition input within 150 ps (flat setup passes in runs 039 and 040).
 The top's hand-off view is written the same way and carries the same
 limit on its own inputs, whose budgets are given in section 5; the
-hand-off views of release 1.1 come from run 040's databases.
+hand-off views of release 1.1 come from run 040's databases, and those
+built from run 042's (not a release) have the fast views described next.
 
 The views carry no derate of their own: the user's early and late derates
 apply to their arcs. Their clock-to-output arcs differ by corner. The fast

@@ -42,6 +42,7 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 039    2026-12-27  9f1e829  xpm_tracker    sign-off   +10.3   0.0      +1.1    0         0      6,849.2    54,995
 040    2026-12-27  e2d482e  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
 040    2026-12-27  e2d482e  xpm_tracker    sign-off   +1.2    0.0      +4.2    0         0      6,857.9    55,064
+042    2026-12-27  24dbf2e  xpm_tracker    sign-off   +10.9   0.0      +2.5    0         0      6,869.5    55,225
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -67,4 +68,10 @@ the stages after each correction redone by their stamps
 is one uninterrupted ``make signoff`` from a fresh clone of commit e2d482e
 with an empty ``build/`` (runs/040-clean-signoff.rst); its rows give each
 level's sign-off. Run 041 is release 1.1 (runs/041-release-1.1.rst):
-the hand-off views and the release sign-off runs on run 040's databases.
+the hand-off views and the release sign-off runs on run 040's databases. Run 042 (runs/042-fast-view.rst) is
+``make signoff`` on a clone of commit 24dbf2e started from a copy of run
+040's build folder: the partition's stages and the top's floorplan, grid
+and placement were kept by their stamps, and the top was rebuilt from its
+clock tree on the partition's new fast view; the partition's sign-off
+in it gave run 040's figures (the same databases, SIGNOFF PASS), so its
+row is not repeated.

@@ -181,5 +181,14 @@ Other checks after the run
   done in 985 s, ``PIN ORDER PASS``. The top's fast hand-off view took its
   clock-to-output arcs from the early paths: 1,168 tables of 584 outputs.
 - The partition's sign-off was run again (``make signoff-partition
-  SIGNOFF_FLAGS=--record``) on commit 1003844, which adds the partition's
-  own bench; see the README's status for its verdict.
+  SIGNOFF_FLAGS=--record``, 947 s) on run 042's databases at commit
+  1003844, which adds the partition's own bench (``tb/xpm_partition_tb.sv``,
+  an extra bench). Its figures are unchanged, and control mutant 97
+  (``block_complete`` stuck at 1 as the condition that loads
+  ``gradient_data``) is now caught by that bench:
+
+  .. code-block:: text
+
+     PASS  mutants      2 of 2 items passed, 462 s
+             note: control: 95.0% by the design's own bench alone, which is what binds at a release
+     SIGNOFF PASS xpm_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -17,7 +17,7 @@ matrices and serves an AHB-Lite register slave. The top level is
 
 <img src="runs/xpm_tracker_routed.png" width="240" alt="xpm_tracker routed: eight partitions in one column around the band">
 
-*The routed top level (run 040): eight partitions in one column and the
+*The routed top level (run 042): eight partitions in one column and the
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
@@ -31,7 +31,9 @@ its release bars (SIGNOFF PASS), and the top does not, with the die-area
 goal open; the project's flat-timing and clock-trunk checks fail (see
 Status). The hand-off views were built from run 040's final databases
 (`make handoff`), and the pin orders pass their lane check. The commits
-after it change documents only.
+after it change the partition's fast view, the top's fast hand-off view
+and the partition's bench (see Status); release 1.1's files do not have
+them.
 
 | Configuration | Run | Verdict |
 |---|---|---|
@@ -63,29 +65,43 @@ databases (`make handoff`). Release 1.1 replaces it.
 
 ## Status
 
-Run 040 (runs/040-clean-signoff.rst) is one uninterrupted
-`make signoff` on a fresh clone of commit e2d482e with an empty `build/`:
-both levels rebuilt to GDS, both sign-off runs (with `--record`) and the
-project's checks, in 4 h 25 min, with no stop and no correction. The
-partition passes its whole sign-off (SIGNOFF PASS). The top passes every
-sign-off check but one goal (SIGNOFF OPEN: goals, the die area): timing
-at every corner and mode, slew and load, IR drop, DRC, LVS, clocks and
-the rest. The project's clock-tree slew check now passes at both levels.
+Run 042 (runs/042-fast-view.rst) is `make signoff SIGNOFF_FLAGS=--record`
+on a clone of commit 24dbf2e, started from a copy of run 040's build
+folder: by their stamps the partition's stages and the top's floorplan,
+grid and placement were kept (the top's floorplan came out byte for byte
+run 040's), the partition's views were written again, and the top was
+rebuilt from its clock tree on the new fast view, then signed off with
+the project's checks, in 3 h 15 min. It is not a run from an empty
+`build/`; run 040 (commit e2d482e) is the last such run. The partition
+passes its whole sign-off (SIGNOFF PASS). The top passes every sign-off
+check but one goal (SIGNOFF OPEN: goals, the die area): timing at every
+corner and mode, slew and load, IR drop, DRC, LVS, clocks and the rest.
+
+Fixed since run 040: the partition's fast view stated about 21 ps more
+clock-to-output delay than the netlist's early path, because the
+timing-model writer takes the late path and counts the constraints' 5 fF
+output load into every entry; so the top, timed with it, could not see a
+flat hold miss of 2.7 ps on `u_partition_4`'s gradient outputs. The fast
+views now take these arcs from the early paths (`flow/view_outputs.tcl`),
+the top's hold repair saw the paths, and flat boundary hold at FF is
++13.9 ps. The partition has a bench of its own, which catches the one
+control mutant that the tracker's bench could not reach.
+
 Still open, each in `signoff/pending` with its cause:
 - the die-area goal: 136,687 um2 against 109,330 um2, the first freeze's
   outline.
 - flat timing across the hierarchy misses hold at FF in mode func by
-  2.7 ps, on paths from `u_partition_4`'s gradient registers into the
-  band (setup at SS and FF and mode shift pass); the partition's fast
-  view states up to about 20 ps more clock-to-output delay there than
-  its netlist has, so the top's own timing did not see it.
-- clock trunks: 132.5 um (partition) and 423.8 um (top) of trunk wire off
+  0.5 ps on one path in the top alone, from the port `sym_in_valid` to
+  `band_valid`, which the top's sign-off reads at +2.5 ps: the port's
+  budget is stated from the mean clock arrival of the level's registers,
+  which moves by 3.0 ps between the analysis by views and the flat one.
+- clock trunks: 132.5 um (partition) and 427.8 um (top) of trunk wire off
   their layers, in short jogs beside buffer pins.
 
 | Configuration | Run | Verdict |
 |---|---|---|
-| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 040 | SIGNOFF PASS, 27 checks (record recorded) |
-| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 040 | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_partition.toml` | `--record`, on run 042's databases at commit 1003844 (with the partition's own bench) | SIGNOFF PASS, 27 checks (figures recorded) |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 042 (commit 24dbf2e) | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
 
 The design is therefore **not signed off** on the die-area goal, and the
 project's flat-timing and trunk checks fail on the items above.
@@ -108,42 +124,43 @@ the sixth freeze's synthesis at 52% starting utilization (specification,
 floorplan).
 
 The next table compares the targets of the specification with what was
-measured. Run 040's figures come from commit e2d482e; run 027 from the
-model at its commit (runs/runs.rst). Slack and
+measured. Run 042's figures come from commit 24dbf2e (the partition's
+databases are those of run 040, commit e2d482e, kept by their stamps);
+run 027 from the model at its commit (runs/runs.rst). Slack and
 power rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, run 040 at both levels |
-| Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 040 |
-| Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 040 |
+| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, run 042 at both levels |
+| Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 042 |
+| Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 042 |
 | Common carrier phase, offset, phase noise | tracked | every 15 degrees at QPSK, 16-QAM, 64-QAM, 0.5 MHz, 100/30/10 kHz | `model/carrier_phase.py`, run 027 |
-| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | run 040 |
-| Top's own logic | about 17,000 instances | 50,478 synthesized, 55,064 placed | run 040 |
-| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | run 040 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup +1.2 ps at SS, +189.6 ps at TT, +256.1 ps at FF; hold +4.2 ps at FF; mode shift +115.3 ps at SS | run 040 |
-| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +1.2 ps, boundary setup +70.9 ps, hold +17.0 ps; func at FF: hold -2.7 ps at the boundary (pending); shift passes at SS and FF | run 040, `make checks` |
-| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | run 040 |
-| Partition static IR drop | at most 1% | 0.39% | run 040 |
-| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.24% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 040 |
-| SRAM power in sign-off | 3 mW each | 3.19 mW | run 040 |
-| Partition power | | 26.76 mW | run 040 |
-| Top power, with the partitions | | 223.2 mW | run 040 |
+| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | run 042 |
+| Top's own logic | about 17,000 instances | 50,478 synthesized, 55,225 placed | run 042 |
+| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | run 042 |
+| Top setup and hold, SS/TT/FF | no negative slack | setup +10.9 ps at SS, +188.3 ps at TT, +255.4 ps at FF; hold +2.5 ps at FF; mode shift +114.9 ps at SS | run 042 |
+| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +10.9 ps, boundary setup +68.4 ps, hold +17.0 ps; func at FF: hold -0.5 ps on one path in the top (pending), boundary hold +13.9 ps; shift passes at SS and FF | run 042, `make checks` |
+| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | run 042 |
+| Partition static IR drop | at most 1% | 0.39% | run 042 |
+| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.24% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 042 |
+| SRAM power in sign-off | 3 mW each | 3.19 mW | run 042 |
+| Partition power | | 26.76 mW | run 042 |
+| Top power, with the partitions | | 223.2 mW | run 042 |
 | Partition starting utilization | 52% | 52.0% | run 028 floorplan (the same floorplan since) |
-| Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 040 |
-| Die aspect ratio | about 1.6 | 1.637 | run 040 |
-| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 040 |
-| SLVT share of cells | at most 32% | 26.5% partition, 29.8% top | run 040, `make checks` |
-| Idle over full-load power | at most 15% | 12.04% | run 040, `make checks` |
-| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 45.7 ps at the top's registers (sign-off) | run 040 |
-| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.6 ps at SS, 54.7 ps at TT, 53.7 ps at FF | run 040, `make checks` |
-| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | run 040, `make checks` |
-| Clock trunks on M6-M7 (top) | all trunk wire | 423.8 um off the layers, 3,091.0 um on (NOT MET) | run 040, `make checks` |
-| Padding of cells with six or more signal pins | one site each side | met at both levels | run 040 |
-| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,728 M7 shapes on them | run 040 |
-| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 040, `make checks` |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 040 |
-| Mutants | 85% of 30, 70% of 20 control | partition 100% and 95.0%; top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | run 040 |
+| Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 042 |
+| Die aspect ratio | about 1.6 | 1.637 | run 042 |
+| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 042 |
+| SLVT share of cells | at most 32% | 26.5% partition, 29.9% top | run 042, `make checks` |
+| Idle over full-load power | at most 15% | 12.04% | run 042, `make checks` |
+| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 44.7 ps at the top's registers (sign-off) | run 042 |
+| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.6 ps at SS, 54.7 ps at TT, 53.7 ps at FF | run 042, `make checks` |
+| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | run 042, `make checks` |
+| Clock trunks on M6-M7 (top) | all trunk wire | 427.8 um off the layers, 3,088.1 um on (NOT MET) | run 042, `make checks` |
+| Padding of cells with six or more signal pins | one site each side | met at both levels | run 042 |
+| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,676 M7 shapes on them | run 042 |
+| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 042, `make checks` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 042 |
+| Mutants | 85% of 30, 70% of 20 control | partition 100% and 100% with its own bench (95.0% by the tracker's bench alone, which binds at a release); top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | partition: sign-off on commit 1003844; top: run 042 |
 
 ## What is closed and what is open
 
@@ -158,51 +175,62 @@ Closed:
   noise (run 027).
 - Full-size RTL of both levels, frozen at commit 7a5066f (sixth freeze).
   The bench passes at both levels, coverage and mutants pass.
-- The partition: GDS and views, whole sign-off PASS (runs 039 and 040),
-  with views that state a 150 ps input slew limit and are timed at it.
-- The top's sign-off checks, all but the die-area goal (run 040): timing
-  positive at SS, TT and FF in both modes, slew (0 pins over), DRC, LVS,
-  IR, clocks.
+- The partition: GDS and views, whole sign-off PASS (runs 039, 040 and
+  042), with views that state a 150 ps input slew limit and are timed at
+  it, and fast views whose clock-to-output arcs are the netlist's early
+  paths (run 042).
+- The top's sign-off checks, all but the die-area goal (run 042): timing
+  positive at SS, TT and FF in both modes (setup +10.9 ps at SS), slew
+  (0 pins over), DRC, LVS, IR, clocks.
+- Flat hold on the partitions' outputs: the gradient paths that missed by
+  2.7 ps in run 040 pass, boundary hold at FF +13.9 ps (run 042).
 - One uninterrupted `make signoff` from an empty `build/` (run 040,
   commit e2d482e, 4 h 25 min).
-- Clock-tree slew at both levels, every corner and mode (run 040: top
-  58.6 ps at SS after 60.6 ps in run 039, with the band tree's upper
-  levels at BUFx24; partition 58.8 ps).
+- Clock-tree slew at both levels, every corner and mode (runs 040 and
+  042: top 58.6 ps at SS after 60.6 ps in run 039, with the band tree's
+  upper levels at BUFx24; partition 58.8 ps).
 - The top's grid sized from the full-load current, within the IR limit
   at both levels; the grid stage itself keeps every stack under its M8
-  strap (run 040).
-- The SLVT share at both levels, the top's by the ECO's recovery of 1,839
-  SLVT cells with slack to LVT (run 040).
-- Hand-off views (`make handoff`) and pin orders, built from run 040's
-  final databases.
+  strap (runs 040 and 042).
+- The SLVT share at both levels, the top's by the ECO's recovery of 1,783
+  SLVT cells with slack to LVT (run 042).
+- Hand-off views (`make handoff`) and pin orders, built from run 042's
+  final databases (release 1.1's came from run 040's).
 - One set of back-end stage scripts for both levels, with the level's
   differences as settings in `flow/back_end.mk` (run 032).
 
 Open (in `signoff/pending` where sign-off or a project check reads it):
 - The die is 136,687 um2 against the goal of 109,330 um2 set from the
   first freeze.
-- Flat timing misses hold at FF in mode func by 2.7 ps on five paths
-  from `u_partition_4`'s gradient registers into the band's reduction
-  registers (run 040; run 039 passed at +0.7 ps), where the top's own
-  sign-off, timing the partition by its view, reads +17.0 ps. The
-  partition's views are optimistic for hold there: in the session that
-  writes the fast view, the STA reads 199.2 ps on the early path from
-  `dsp_clk` to `gradient_data[35]`, and the view states about 217 ps at
-  the same load. The cause in the view writer is not found
-  (runs/040-clean-signoff.rst).
+- Flat timing misses hold at FF in mode func by 0.5 ps on one path in
+  the top alone, the port `sym_in_valid` to `band_valid` (run 042), which
+  the top's sign-off reads at +2.5 ps: the port's budget is stated from
+  the mean clock arrival of the level's registers, 339.5 ps at FF with
+  the partitions seen through their views and 336.5 ps flat. The ECO
+  repairs hold only below zero; the fix is a hold margin on the port
+  inputs from the clock-tree stage on (runs/042-fast-view.rst).
+- The slow and typical views keep the timing-model writer's late arcs,
+  with the constraints' 5 fF output load counted in: setup from the
+  partitions' outputs is timed with extra delay (about 33 ps at SS on
+  `gradient_data[35]`). This is on the safe side, but it costs margin.
 - Clock trunks leave their layers in short jogs beside buffer pins at
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
-- The top's worst setup at SS is +1.2 ps (run 040), positive with little
-  margin.
+- The top's worst setup at SS is +10.9 ps (run 042; +1.2 ps in run
+  040).
 - CI takes longer than the aim of 20 minutes: a fresh clone of commit
   7032bda passed its twelve steps in 21 minutes on an idle machine
-  (runs/ci-trial.rst), and the CI run of commit 053a7e4 passed in
-  1,772 s.
+  (runs/ci-trial.rst), and the CI runs of the last landings passed in
+  1,772 s and 1,874 s. Placing the top on views of the unplaced
+  partition, to start it earlier, stopped its global placement
+  (RSZ-2008) and was withdrawn (runs/ci-trial.rst).
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).
-- One mutant survives at each level and is argued equivalent at the
-  ports: at the top it holds the band's clock-gate enable at 1, which
-  changes power and no output.
+- One mutant survives at the top: it holds the band's clock-gate enable
+  at 1, which changes power and, by argument, no output (sign-off's proof
+  did not decide it). The partition's survivor, which loads
+  `gradient_data` in every cycle, is caught by the partition's own bench
+  (`tb/xpm_partition_tb.sv`); an extra bench does not count at a
+  release, where the partition's control mutants read 95.0%.
 - The design is 1.9 (partition) and 3.0 (top) times the size estimate.
 - The band's framing repeats the partition's framing module; sharing one
   module would change the RTL, and the freezes of this revision changed
@@ -238,7 +266,7 @@ to `build/`.
 |---|---|
 | `doc/` | specification, interface definition, design review record, integration notes, note on latencies, idle ratio and clock trunks |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | self-checking testbench of `xpm_tracker` |
+| `tb/` | self-checking testbenches of `xpm_tracker` and of one `xpm_partition` alone |
 | `model/` | bit-exact reference model, carrier-phase test and vector generator |
 | `tests/cases/` | generated vectors and the bad inputs of the project's checks |
 | `constraints/` | SDC of each level and mode |

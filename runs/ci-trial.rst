@@ -201,3 +201,35 @@ Views written from the unplaced partition state a max clock tree path of
 2,991 ps (no tree, every cell at its initial place). Commit d6ff41f
 reverts the change; CI takes the views from the partition's global
 placement again.
+
+Idle trial on the sixth freeze
+------------------------------
+
+A fresh clone of commit e3d5dd1, run by ``.ci/run`` with an empty ``HOME``
+on the machine with nothing else running (15 cores), passed all twelve
+steps in 2,293 s (38 minutes), against the aim of 20:
+
+.. code-block:: text
+
+   pass signoff-views (0 s)
+   pass flow-partition (732 s)
+   pass synth-top (235 s)
+   pass place (1459 s)
+   pass floorplan (22 s)
+   pass early-tracker (79 s)
+   pass early-partition (58 s)
+   pass model-selftest (4 s)
+   pass carrier-phase (28 s)
+   pass vectors-current (6 s)
+   pass function-xpm_tracker (290 s)
+   pass function-xpm_partition (184 s)
+   12 passed, 0 failed
+   rc=0 seconds=2293
+
+The trial of commit 7032bda (21 minutes) ran an earlier RTL freeze. On the
+sixth freeze, by the logs' times, the partition's synthesis took 4 min and
+its global placement 6.4 min, and the top's global placement, at eight
+threads, 20.6 min (12:06:50 to 12:27:26), most of the ``place`` step; the
+top's floorplan and grid took 2.5 min. The top's global placement is
+therefore the step to shorten; it is the release flow's own stage, and
+no change to it was tried in this session.

@@ -218,8 +218,9 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
 - The top's worst setup at SS is +10.9 ps (run 042; +1.2 ps in run
   040).
 - CI takes longer than the aim of 20 minutes: a fresh clone of commit
-  7032bda passed its twelve steps in 21 minutes on an idle machine
-  (runs/ci-trial.rst), and the CI runs of the last landings passed in
+  e3d5dd1 passed its twelve steps in 2,293 s (38 minutes) on an idle
+  machine, 20.6 minutes of it in the top's global placement
+  (runs/ci-trial.rst); the CI runs of the last landings passed in
   1,772 s and 1,874 s. Placing the top on views of the unplaced
   partition, to start it earlier, stopped its global placement
   (RSZ-2008) and was withdrawn (runs/ci-trial.rst).

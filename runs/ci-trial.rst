@@ -232,4 +232,4 @@ its global placement 6.4 min, and the top's global placement, at eight
 threads, 20.6 min (12:06:50 to 12:27:26), most of the ``place`` step; the
 top's floorplan and grid took 2.5 min. The top's global placement is
 therefore the step to shorten; it is the release flow's own stage, and
-no change to it was tried in this session.
+no change to it has been tried.

@@ -98,6 +98,8 @@ PDN_xpm_tracker          := flow/pdn_tracker.tcl
 # partitions' target, and at 0.55 the top's global placement diverged.
 GLOBAL_PLACE_xpm_partition  := flow/global_place.tcl
 GLOBAL_PLACE_xpm_tracker    := flow/global_place_tracker.tcl
+# CI sets GPL_TIMING_DRIVEN = 0 for the top (global_place_tracker.tcl).
+GPL_TIMING_DRIVEN ?= 1
 PLACE_DENSITY_xpm_partition := 0.62
 PLACE_DENSITY_xpm_tracker   := 0.70
 
@@ -167,11 +169,11 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
 # floorplan's database does not hold, so its stages hash them too.
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/3_pdn.odb FORCE
 	@flow/stamp.sh $@ $< $(GLOBAL_PLACE_$*) flow/scan_stitch.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \
-	  $(MACRO_LIBS_$*) -- $(PLACE_DENSITY_$*) $(MAX_FANOUT_$*)
+	  $(MACRO_LIBS_$*) -- $(PLACE_DENSITY_$*) $(MAX_FANOUT_$*) $(if $(and $(filter xpm_tracker,$*),$(filter 0,$(GPL_TIMING_DRIVEN))),untimed)
 
 $(BUILD)/%/4_1_global_place.odb: $(BUILD)/%/stamps/global_place
 	@echo "global placement of $*"
-	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) $(OPENROAD) $(GLOBAL_PLACE_$*) > $(BUILD)/$*/logs/4_1_global_place.log 2>&1
+	$(call level_env,$*) THREADS=$(PLACE_THREADS_$*) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) $(OPENROAD) $(GLOBAL_PLACE_$*) > $(BUILD)/$*/logs/4_1_global_place.log 2>&1
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/4_1_global_place.odb FORCE
 	@flow/stamp.sh $@ $< flow/place.tcl flow/flow_sdc.tcl flow/padding.tcl $(COMMON_TCL) constraints/$*.func.sdc \

@@ -91,10 +91,12 @@ collect synth-top
 # top on those views through global placement (which stitches its scan
 # chains), at eight threads, while the partition's detailed placement runs
 # beside it; then the floorplan and scan targets of both placements and the
-# top's constraints on its global placement. The release flow builds the
-# top on the routed partition's views, places it at four threads and
-# checks its detailed placement.
-place_args="THREADS=8 PLACE_THREADS_xpm_tracker=8 TOP_VIEWS=interim INTERIM_FROM=4_1_global_place"
+# top's constraints on its global placement. The top's global placement
+# here leaves out its timing-driven passes (GPL_TIMING_DRIVEN=0: about 2
+# minutes in place of 21), so its slack is not judged. The release flow
+# builds the top on the routed partition's views, places it timing-driven
+# at four threads and checks its detailed placement.
+place_args="THREADS=8 PLACE_THREADS_xpm_tracker=8 TOP_VIEWS=interim INTERIM_FROM=4_1_global_place GPL_TIMING_DRIVEN=0"
 step place make -j2 build/xpm_partition/4_place.odb global-place-top $place_args
 step floorplan make check-floorplan $place_args TRACKER_PLACED=4_1_global_place
 step early-tracker signoff run signoff/xpm_tracker.toml --early build/xpm_tracker/4_1_global_place.odb \

@@ -231,5 +231,37 @@ sixth freeze, by the logs' times, the partition's synthesis took 4 min and
 its global placement 6.4 min, and the top's global placement, at eight
 threads, 20.6 min (12:06:50 to 12:27:26), most of the ``place`` step; the
 top's floorplan and grid took 2.5 min. The top's global placement is
-therefore the step to shorten; it is the release flow's own stage, and
-no change to it has been tried.
+therefore the step to shorten.
+
+Top placed without its timing-driven passes in CI
+-------------------------------------------------
+
+On that trial's build, the top's global placement without
+``-timing_driven`` took 140 s (its slack was not read: -50.7 ns, nothing
+repaired), and on its database ``make check-floorplan`` printed ``CHECK
+FLOORPLAN PASS`` and the top's early sign-off passed its five checks.
+Commit 2c445e3 makes that CI's setting (``GPL_TIMING_DRIVEN=0``, for the
+top alone); the build of record keeps the timing-driven passes. A fresh
+clone of 2c445e3, run by ``.ci/run`` with an empty ``HOME`` on the idle
+machine, passed all twelve steps in 1,155 s (19.3 minutes):
+
+.. code-block:: text
+
+   pass signoff-views (1 s)
+   pass flow-partition (732 s)
+   pass synth-top (212 s)
+   pass place (328 s)
+   pass floorplan (22 s)
+   pass early-tracker (71 s)
+   pass early-partition (64 s)
+   pass model-selftest (4 s)
+   pass carrier-phase (25 s)
+   pass vectors-current (6 s)
+   pass function-xpm_tracker (288 s)
+   pass function-xpm_partition (171 s)
+   12 passed, 0 failed
+   rc=0 seconds=1155
+
+CI therefore no longer exercises the top's timing-driven global
+placement, nor judges the top's slack at placement; the build of record
+does both.

@@ -217,13 +217,15 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
 - The top's worst setup at SS is +10.9 ps (run 042; +1.2 ps in run
   040).
-- CI takes longer than the aim of 20 minutes: a fresh clone of commit
-  e3d5dd1 passed its twelve steps in 2,293 s (38 minutes) on an idle
-  machine, 20.6 minutes of it in the top's global placement
-  (runs/ci-trial.rst); the CI runs of the last landings passed in
-  1,772 s and 1,874 s. Placing the top on views of the unplaced
-  partition, to start it earlier, stopped its global placement
-  (RSZ-2008) and was withdrawn (runs/ci-trial.rst).
+- CI is at the aim of 20 minutes only on an idle machine: a fresh clone
+  of commit 2c445e3 passed its twelve steps in 1,155 s there, with the
+  top's global placement in CI left without its timing-driven passes
+  (140 s in place of 20.6 minutes; so CI neither exercises that mode nor
+  judges the top's slack at placement, which the build of record does).
+  The CI runs of the last landings took 1,772 s and 1,874 s on the older
+  setting. Placing the top on views of the unplaced partition, to start
+  it earlier, stopped its global placement (RSZ-2008) and was withdrawn
+  (runs/ci-trial.rst).
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).
 - One mutant survives at the top: it holds the band's clock-gate enable
@@ -246,7 +248,7 @@ found through `FLOW_HOME` and `PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks at both levels, model, carrier-phase test and vectors, and the top's synthesis, beside the partition's flow through global placement; then the top through global placement on interim partition views from that placement, beside the partition's detailed placement, with the floorplan and early constraint checks |
+| `make ci` | the test command: function checks at both levels, model, carrier-phase test and vectors, and the top's synthesis, beside the partition's flow through global placement; then the top through global placement (without its timing-driven passes) on interim partition views from that placement, beside the partition's detailed placement, with the floorplan and early constraint checks |
 | `make place` | synthesis, floorplan, power grid and placement of both levels |
 | `make back-end-partition` | clock tree, routing, fill, GDS and views of the partition |
 | `make back-end-top` | the same for the top, on the partition's final views (`TOP_VIEWS=interim` takes the placed partition's) |

@@ -44,6 +44,12 @@ GRT_SETUP_MARGIN_xpm_partition := 5
 GRT_SETUP_MARGIN_xpm_tracker   := 20
 GRT_HOLD_MARGIN_xpm_partition  := 10
 GRT_HOLD_MARGIN_xpm_tracker    := 10
+# Hold margin on the min input delays at the clock-tree and global-route
+# repairs (corners.tcl gives the reason). The ECO repairs hold below zero
+# as sign-off counts it and takes none, so that it adds no cell to route
+# where the sign-off has nothing to mend.
+PORT_HOLD_MARGIN_xpm_partition := 0
+PORT_HOLD_MARGIN_xpm_tracker   := 5
 GRT_SLEW_MARGIN_xpm_partition  := 0
 GRT_SLEW_MARGIN_xpm_tracker    := 30
 # Rounds of setup and hold repair at global route, each legalized and
@@ -97,7 +103,8 @@ back_end_settings = REPAIR_CORNERS="$(REPAIR_CORNERS_$(1))" CLOCK_TREE_TCL=$(CLO
   GRT_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE_$(1)) RESERVED_M7=$(RESERVED_M7_$(1)) \
   CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN_$(1)) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN_$(1)) \
   GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN_$(1)) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN_$(1)) \
-  GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN_$(1)) SETUP_SCAN_OFF=$(SETUP_SCAN_OFF_$(1)) \
+  GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN_$(1)) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_$(1)) \
+  SETUP_SCAN_OFF=$(SETUP_SCAN_OFF_$(1)) \
   CLOCK_PORT_STUBS="$(CLOCK_PORT_STUBS_$(1))" FIX_CLOCK_CELLS=$(FIX_CLOCK_CELLS_$(1)) \
   FINISH_INPUT=$(FINISH_INPUT_$(1)) MAX_FANOUT=$(MAX_FANOUT_$(1))
 back_end_env = $(call level_env,$(1)) $(VIEWS_ENV_$(1)) $(call back_end_settings,$(1))

@@ -68,8 +68,54 @@ proc partition_insertion {corner} {
 # scan_enable from the ideal clock edge, some 270 ps ahead of every flop once
 # the tree is built. Hold repair then padded the net with a chain that setup
 # missed, so it counts from the mean arrival here like every other input.
-proc read_built_tree_sdc {} {
+#
+# A stage that repairs hold passes PORT_HOLD_MARGIN (ps, back_end.mk): every
+# min input delay of a data input is read that much smaller, so that hold
+# repair keeps that much more slack on the paths from the input ports. The
+# level's own sign-off and its views count the port budgets from the mean
+# clock arrival of the top's registers, each partition seen through its
+# view; the flat analysis counts the partitions' registers too, and its mean
+# came out 3.0 ps earlier at FF (run 042: 336.5 against 339.5 ps), which
+# the top's own sign-off cannot see. scan_enable is held in every sign-off
+# mode and takes no margin; the written hand-off SDC and finish read none.
+proc read_built_tree_sdc {{port_hold_margin 0}} {
   set ::clock_tree_built 1
+  install_port_hold_margin
+  set ::port_hold_margin [expr {$port_hold_margin * 1e-12}]
+  set ::port_hold_ports {}
   uplevel #0 source flow/flow_sdc.tcl
+  set ::port_hold_margin 0
   set_input_delay 0 {*}[at_mean_arrival dsp_clk] [get_ports scan_enable]
+  if {$port_hold_margin > 0} {
+    puts [format "port hold margin: %.1f ps off the min input delay of %d ports" \
+      $port_hold_margin [llength $::port_hold_ports]]
+    if {![llength $::port_hold_ports]} {
+      error "port hold margin: no min input delay was read"
+    }
+  }
+}
+
+# Wraps the command that stores an input delay (beneath the signoff SDC
+# helper's own wrapper, which it finds installed or installs on top of it).
+# A delay stated for min and max at once is stored as two, the min one less
+# the margin.
+set ::port_hold_margin 0
+set ::port_hold_ports {}
+proc install_port_hold_margin {} {
+  if {[info commands ::port_hold_original] ne ""} return
+  set target ::sta::set_input_delay_cmd
+  if {[info commands ::clock_arrival::set_delay] ne ""} { set target ::clock_arrival::set_delay }
+  rename $target ::port_hold_original
+  proc $target {pin edge clock clock_edge reference source network side add delay} {
+    if {$::port_hold_margin == 0 || [sta::get_full_name $pin] eq "scan_enable" || $side eq "max"} {
+      return [::port_hold_original $pin $edge $clock $clock_edge $reference $source $network $side $add $delay]
+    }
+    if {$side ne "min"} {
+      if {$side ni {all min_max}} { error "port hold margin: unknown side '$side'" }
+      ::port_hold_original $pin $edge $clock $clock_edge $reference $source $network max $add $delay
+    }
+    lappend ::port_hold_ports [sta::get_full_name $pin]
+    ::port_hold_original $pin $edge $clock $clock_edge $reference $source $network min $add \
+      [expr {$delay - $::port_hold_margin}]
+  }
 }

@@ -3,7 +3,7 @@
 # ============================================================================
 # Level settings (back_end.mk): REPAIR_CORNERS, CLOCK_WIRE_LAYER, the level's
 # tree builder (CLOCK_TREE_TCL), the repair margins (CTS_SETUP_MARGIN,
-# CTS_HOLD_MARGIN), SETUP_SCAN_OFF and FIX_CLOCK_CELLS.
+# CTS_HOLD_MARGIN, PORT_HOLD_MARGIN), SETUP_SCAN_OFF and FIX_CLOCK_CELLS.
 set design_input $::env(LEVEL_DIR)/4_place.odb
 set corners $::env(REPAIR_CORNERS)
 source flow/corners.tcl
@@ -32,8 +32,9 @@ report_stage 5_1_cts_tree
 # Repair after the tree
 # ============================================================================
 # The top keeps 20 ps of setup for the extracted route (see the global-route
-# stage).
-read_built_tree_sdc
+# stage). The top's data inputs keep PORT_HOLD_MARGIN more hold slack
+# (corners.tcl).
+read_built_tree_sdc $::env(PORT_HOLD_MARGIN)
 repair_setup_hold $::env(CTS_SETUP_MARGIN) $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

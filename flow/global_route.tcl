@@ -4,7 +4,8 @@
 # Level settings (back_end.mk): SIGNAL_LAYERS and CLOCK_LAYERS, the layers
 # derated by 0.25 (GRT_ADJUST_LAYERS), resistance-aware layer assignment
 # (GRT_RESISTANCE_AWARE), the repair margins (GRT_SLEW_MARGIN,
-# GRT_SETUP_MARGIN, GRT_HOLD_MARGIN), SETUP_SCAN_OFF and REPAIR_CORNERS.
+# GRT_SETUP_MARGIN, GRT_HOLD_MARGIN, PORT_HOLD_MARGIN), SETUP_SCAN_OFF and
+# REPAIR_CORNERS.
 set design_input $::env(LEVEL_DIR)/5_1_cts.odb
 set corners $::env(REPAIR_CORNERS)
 source flow/corners.tcl
@@ -17,7 +18,7 @@ set block [ord::get_db_block]
 
 # The router finds the clock nets from the SDC's clocks.
 estimate_parasitics -placement
-read_built_tree_sdc
+read_built_tree_sdc $::env(PORT_HOLD_MARGIN)
 
 # ============================================================================
 # Reserved M7 tracks (top)

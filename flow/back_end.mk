@@ -45,11 +45,17 @@ GRT_SETUP_MARGIN_xpm_tracker   := 20
 GRT_HOLD_MARGIN_xpm_partition  := 10
 GRT_HOLD_MARGIN_xpm_tracker    := 10
 # Hold margin on the min input delays at the clock-tree and global-route
-# repairs (corners.tcl gives the reason). The ECO repairs hold below zero
-# as sign-off counts it and takes none, so that it adds no cell to route
-# where the sign-off has nothing to mend.
+# repairs (corners.tcl). The flat analysis counts the port budgets from a
+# mean clock arrival 3.0 ps earlier at FF than the top's own sign-off, and
+# the global route's estimate read the top's two hold paths from its
+# inputs to its own registers (sym_in_valid and sym_in_start into
+# band_valid and band_start) 17.6 and 10.5 ps slower than the extracted
+# route did (run 042: +20.1 and +14.5 ps against +2.5 and +4.0 ps), where
+# its other hold paths lost 2 to 6 ps. 20 ps covers both. The ECO repairs
+# hold below zero as sign-off counts it and takes none, so that it adds no
+# cell to route where the sign-off has nothing to mend.
 PORT_HOLD_MARGIN_xpm_partition := 0
-PORT_HOLD_MARGIN_xpm_tracker   := 5
+PORT_HOLD_MARGIN_xpm_tracker   := 20
 GRT_SLEW_MARGIN_xpm_partition  := 0
 GRT_SLEW_MARGIN_xpm_tracker    := 30
 # Rounds of setup and hold repair at global route, each legalized and

@@ -215,6 +215,13 @@ In mode ``shift`` the data ports have 2,000 ps outside the block, input and
 output, against ``hclk`` for AHB-Lite and chain 35 and against ``dsp_clk``
 for the rest.
 
+The mean clock arrival is taken with each partition seen through its
+view, as the hand-off SDC states it; an analysis of the flat netlist puts
+it a few picoseconds earlier (3.0 ps at FF in run 042), since it averages
+the partitions' registers too. The block's hold slack on the paths from
+its inputs is at least 25.6 ps at FF (run 043, ``sym_in_valid`` to
+``band_valid``), so either reading passes.
+
 The inputs are timed from a BUFx4_ASAP7_75t_R, and the outputs into 5 fF in
 mode ``func`` and 10 fF in mode ``shift``. The symbol and sideband inputs
 go straight to registers, and the symbol outputs leave registers.

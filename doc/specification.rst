@@ -671,6 +671,23 @@ constraints' 5 fF output load counted into every entry on top of the
 table's own, so setup from a partition's outputs is timed with extra delay
 (about 33 ps at SS on ``gradient_data[35]``; Integration Notes, section 2).
 
+The port budgets count from the mean clock arrival of a level's
+registers. The top's own sign-off and its flow see each partition
+through its view and average the band's registers alone; the flat
+analysis of the hierarchy averages every register of the die, and its
+mean came 3.0 ps earlier at FF in run 042 (336.5 against 339.5 ps), so a
+hold path from a top input to a band register has 3 ps less slack flat
+than at the top's sign-off. On the same run, the global route's estimate
+read the two such paths (``sym_in_valid`` and ``sym_in_start`` into
+``band_valid`` and ``band_start``) 17.6 and 10.5 ps slower at FF than the
+extracted route did: the router's layer assignment put their nets on M2
+and M3, and the estimate read 16.9 fF on the input buffer's output net
+where the extracted route reads 13.0 fF. The top's clock-tree and
+global-route repairs therefore read every min input delay of a data
+input 20 ps smaller (a flow setting, ``PORT_HOLD_MARGIN``), so that they
+keep that much more hold slack on the paths from the inputs. Sign-off,
+the ECO stage and the hand-off constraints read the budgets as stated.
+
 10 Power and threshold voltages
 ===============================
 

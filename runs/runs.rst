@@ -43,6 +43,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 040    2026-12-27  e2d482e  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
 040    2026-12-27  e2d482e  xpm_tracker    sign-off   +1.2    0.0      +4.2    0         0      6,857.9    55,064
 042    2026-12-27  24dbf2e  xpm_tracker    sign-off   +10.9   0.0      +2.5    0         0      6,869.5    55,225
+043    2026-12-27  19c8335  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
+043    2026-12-27  19c8335  xpm_tracker    sign-off   +5.3    0.0      +6.7    0         0      6,869.8    55,229
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -74,4 +76,10 @@ the hand-off views and the release sign-off runs on run 040's databases. Run 042
 and placement were kept by their stamps, and the top was rebuilt from its
 clock tree on the partition's new fast view; the partition's sign-off
 in it gave run 040's figures (the same databases, SIGNOFF PASS), so its
-row is not repeated.
+row is not repeated. Run 043 (runs/043-clean-signoff.rst) is
+``make signoff`` from a fresh clone with an empty ``build/``, stopped
+once as the top's clock tree began and continued in the same build folder
+at commit 19c8335, whose one change (the top's port hold margin) no stage
+before the top's clock tree reads; its rows give each level's sign-off
+in the second part (the partition's databases were made in the first, at
+commit 7f06704, and its sign-off there gave the same figures).

@@ -17,7 +17,7 @@ matrices and serves an AHB-Lite register slave. The top level is
 
 <img src="runs/xpm_tracker_routed.png" width="240" alt="xpm_tracker routed: eight partitions in one column around the band">
 
-*The routed top level (run 042): eight partitions in one column and the
+*The routed top level (run 043): eight partitions in one column and the
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
@@ -65,46 +65,42 @@ databases (`make handoff`). Release 1.1 replaces it.
 
 ## Status
 
-Run 042 (runs/042-fast-view.rst) is `make signoff SIGNOFF_FLAGS=--record`
-on a clone of commit 24dbf2e, started from a copy of run 040's build
-folder: by their stamps the partition's stages and the top's floorplan,
-grid and placement were kept (the top's floorplan came out byte for byte
-run 040's), the partition's views were written again, and the top was
-rebuilt from its clock tree on the new fast view, then signed off with
-the project's checks, in 3 h 15 min. It is not a run from an empty
-`build/`; run 040 (commit e2d482e) is the last such run. The partition
-passes its whole sign-off (SIGNOFF PASS). The top passes every sign-off
-check but one goal (SIGNOFF OPEN: goals, the die area): timing at every
-corner and mode, slew and load, IR drop, DRC, LVS, clocks and the rest.
+Run 043 (runs/043-clean-signoff.rst) is `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone with an empty `build/`. It was
+stopped once, as the top's clock tree began, and continued in the same
+build folder at commit 19c8335, whose one change (the top's port hold
+margin) no earlier stage reads, so every database in it comes from that
+commit's flow; it is not one uninterrupted run (run 040, commit e2d482e,
+is the last such run). Make time was 4 h 02 min. The partition passes its
+whole sign-off (SIGNOFF PASS). The top passes every sign-off check but one
+goal (SIGNOFF OPEN: goals, the die area): timing at every corner and
+mode, slew and load, IR drop, DRC, LVS, clocks and the rest. The project's
+checks pass but one: flat timing across the hierarchy passes in both
+modes at SS and FF, and the clock-trunk rule is not met.
 
-Fixed since run 040: the partition's fast view stated about 21 ps more
-clock-to-output delay than the netlist's early path, because the
-timing-model writer takes the late path and counts the constraints' 5 fF
-output load into every entry; so the top, timed with it, could not see a
-flat hold miss of 2.7 ps on `u_partition_4`'s gradient outputs. The fast
-views now take these arcs from the early paths (`flow/view_outputs.tcl`),
-the top's hold repair saw the paths, and flat boundary hold at FF is
-+13.9 ps. The partition has a bench of its own, which catches the one
-control mutant that the tracker's bench could not reach.
+Fixed since run 042: flat hold at FF missed by 0.5 ps from the port
+`sym_in_valid` to `band_valid`, which the top's sign-off read at +2.5 ps.
+The flat analysis counts the port budgets from a mean clock arrival 3.0 ps
+earlier than the top's own sign-off, and the global route's estimate read
+that path 17.6 ps slower than the extracted route, so its hold repair left
+it alone. The top's clock-tree and global-route repairs now keep 20 ps
+more hold slack on the paths from the data inputs (`PORT_HOLD_MARGIN`;
+specification, timing budgets), and flat hold at FF is +1.8 ps (inside the
+partitions) with boundary hold +12.3 ps.
 
 Still open, each in `signoff/pending` with its cause:
 - the die-area goal: 136,687 um2 against 109,330 um2, the first freeze's
   outline.
-- flat timing across the hierarchy misses hold at FF in mode func by
-  0.5 ps on one path in the top alone, from the port `sym_in_valid` to
-  `band_valid`, which the top's sign-off reads at +2.5 ps: the port's
-  budget is stated from the mean clock arrival of the level's registers,
-  which moves by 3.0 ps between the analysis by views and the flat one.
-- clock trunks: 132.5 um (partition) and 427.8 um (top) of trunk wire off
+- clock trunks: 132.5 um (partition) and 427.1 um (top) of trunk wire off
   their layers, in short jogs beside buffer pins.
 
 | Configuration | Run | Verdict |
 |---|---|---|
-| `signoff/xpm_partition.toml` | `--record`, on run 042's databases at commit 1003844 (with the partition's own bench) | SIGNOFF PASS, 27 checks (figures recorded) |
-| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 042 (commit 24dbf2e) | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 043 (commit 19c8335) | SIGNOFF PASS, 27 checks (figures recorded) |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 043 (commit 19c8335) | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
 
 The design is therefore **not signed off** on the die-area goal, and the
-project's flat-timing and trunk checks fail on the items above.
+project's trunk check fails on the item above.
 
 The RTL is frozen at commit 7a5066f, the sixth freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
@@ -124,43 +120,45 @@ the sixth freeze's synthesis at 52% starting utilization (specification,
 floorplan).
 
 The next table compares the targets of the specification with what was
-measured. Run 042's figures come from commit 24dbf2e (the partition's
-databases are those of run 040, commit e2d482e, kept by their stamps);
-run 027 from the model at its commit (runs/runs.rst). Slack and
+measured. Run 043's figures come from commit 19c8335 (the partition's
+databases and the top's through placement were made in the run's first
+part, at commit 7f06704, and came out byte for byte those of run 042);
+run 042's from commit 24dbf2e, on databases that run 043 repeated; run
+027 from the model at its commit (runs/runs.rst). Slack and
 power rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, run 042 at both levels |
-| Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 042 |
-| Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 042 |
+| Throughput | 16 symbols per cycle | 16.0 | bench `+test=workload`, run 043 at both levels |
+| Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 043 |
+| Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 043 |
 | Common carrier phase, offset, phase noise | tracked | every 15 degrees at QPSK, 16-QAM, 64-QAM, 0.5 MHz, 100/30/10 kHz | `model/carrier_phase.py`, run 027 |
-| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | run 042 |
-| Top's own logic | about 17,000 instances | 50,478 synthesized, 55,225 placed | run 042 |
-| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | run 042 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup +10.9 ps at SS, +188.3 ps at TT, +255.4 ps at FF; hold +2.5 ps at FF; mode shift +114.9 ps at SS | run 042 |
-| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +10.9 ps, boundary setup +68.4 ps, hold +17.0 ps; func at FF: hold -0.5 ps on one path in the top (pending), boundary hold +13.9 ps; shift passes at SS and FF | run 042, `make checks` |
-| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | run 042 |
-| Partition static IR drop | at most 1% | 0.39% | run 042 |
-| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.24% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 042 |
+| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | run 043 |
+| Top's own logic | about 17,000 instances | 50,478 synthesized, 55,229 placed | run 043 |
+| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | run 043 |
+| Top setup and hold, SS/TT/FF | no negative slack | setup +5.3 ps at SS, +163.1 ps at TT, +244.3 ps at FF; hold +6.7 ps at FF; mode shift +112.4 ps at SS | run 043 |
+| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +5.3 ps, boundary setup +37.2 ps, hold +17.0 ps; func at FF: hold +1.8 ps (inside the partitions), boundary hold +12.3 ps; shift at SS +117.6 ps, hold at FF +6.7 ps | run 043, `make checks` |
+| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | run 043 |
+| Partition static IR drop | at most 1% | 0.39% | run 043 |
+| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.23% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 043 |
 | SRAM power in sign-off | 3 mW each | 3.19 mW | run 042 |
-| Partition power | | 26.76 mW | run 042 |
-| Top power, with the partitions | | 223.2 mW | run 042 |
+| Partition power | | 26.76 mW | run 043 |
+| Top power, with the partitions | | 223.2 mW | run 043 |
 | Partition starting utilization | 52% | 52.0% | run 028 floorplan (the same floorplan since) |
 | Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 042 |
 | Die aspect ratio | about 1.6 | 1.637 | run 042 |
-| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 042 |
-| SLVT share of cells | at most 32% | 26.5% partition, 29.9% top | run 042, `make checks` |
-| Idle over full-load power | at most 15% | 12.04% | run 042, `make checks` |
-| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 44.7 ps at the top's registers (sign-off) | run 042 |
-| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.6 ps at SS, 54.7 ps at TT, 53.7 ps at FF | run 042, `make checks` |
-| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | run 042, `make checks` |
-| Clock trunks on M6-M7 (top) | all trunk wire | 427.8 um off the layers, 3,088.1 um on (NOT MET) | run 042, `make checks` |
-| Padding of cells with six or more signal pins | one site each side | met at both levels | run 042 |
-| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,676 M7 shapes on them | run 042 |
-| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 042, `make checks` |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 042 |
-| Mutants | 85% of 30, 70% of 20 control | partition 100% and 100% with its own bench (95.0% by the tracker's bench alone, which binds at a release); top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | partition: sign-off on commit 1003844; top: run 042 |
+| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 043 |
+| SLVT share of cells | at most 32% | 26.5% partition, 29.9% top | run 043, `make checks` |
+| Idle over full-load power | at most 15% | 12.04% | run 043, `make checks` |
+| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 43.9 ps at the top's registers (sign-off) | run 043 |
+| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.5 ps at SS, 54.7 ps at TT, 53.6 ps at FF | run 043, `make checks` |
+| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | run 043, `make checks` |
+| Clock trunks on M6-M7 (top) | all trunk wire | 427.1 um off the layers, 3,088.6 um on (NOT MET) | run 043, `make checks` |
+| Padding of cells with six or more signal pins | one site each side | met at both levels | run 043 |
+| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,661 M7 shapes on them | run 043 |
+| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 043, `make checks` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 043 |
+| Mutants | 85% of 30, 70% of 20 control | partition 100% and 100% with its own bench (95.0% by the tracker's bench alone, which binds at a release); top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | run 043 |
 
 ## What is closed and what is open
 
@@ -175,25 +173,30 @@ Closed:
   noise (run 027).
 - Full-size RTL of both levels, frozen at commit 7a5066f (sixth freeze).
   The bench passes at both levels, coverage and mutants pass.
-- The partition: GDS and views, whole sign-off PASS (runs 039, 040 and
-  042), with views that state a 150 ps input slew limit and are timed at
+- The partition: GDS and views, whole sign-off PASS (runs 039, 040, 042
+  and 043), with views that state a 150 ps input slew limit and are timed at
   it, and fast views whose clock-to-output arcs are the netlist's early
   paths (run 042).
-- The top's sign-off checks, all but the die-area goal (run 042): timing
-  positive at SS, TT and FF in both modes (setup +10.9 ps at SS), slew
-  (0 pins over), DRC, LVS, IR, clocks.
-- Flat hold on the partitions' outputs: the gradient paths that missed by
-  2.7 ps in run 040 pass, boundary hold at FF +13.9 ps (run 042).
-- One uninterrupted `make signoff` from an empty `build/` (run 040,
-  commit e2d482e, 4 h 25 min).
-- Clock-tree slew at both levels, every corner and mode (runs 040 and
-  042: top 58.6 ps at SS after 60.6 ps in run 039, with the band tree's
-  upper levels at BUFx24; partition 58.8 ps).
+- The top's sign-off checks, all but the die-area goal (run 043): timing
+  positive at SS, TT and FF in both modes (setup +5.3 ps at SS, hold
+  +6.7 ps at FF), slew (0 pins over), DRC, LVS, IR, clocks.
+- Flat timing across the hierarchy in both modes at SS and FF (run 043):
+  the gradient paths that missed hold by 2.7 ps in run 040 pass since the
+  fast views' early arcs (run 042; boundary hold at FF +12.3 ps in run
+  043), and the port path into `band_valid` that missed by 0.5 ps in run
+  042 passes with the top's port hold margin (run 043).
+- Both levels rebuilt by `make signoff` from an empty `build/` on the
+  final flow (run 043, commit 19c8335; stopped once at the top's clock
+  tree and continued, see Status); run 040 (commit e2d482e, 4 h 25 min)
+  is the last run without a stop.
+- Clock-tree slew at both levels, every corner and mode (runs 040, 042
+  and 043: top 58.5 ps at SS in run 043 after 60.6 ps in run 039, with
+  the band tree's upper levels at BUFx24; partition 58.8 ps).
 - The top's grid sized from the full-load current, within the IR limit
   at both levels; the grid stage itself keeps every stack under its M8
-  strap (runs 040 and 042).
-- The SLVT share at both levels, the top's by the ECO's recovery of 1,783
-  SLVT cells with slack to LVT (run 042).
+  strap (runs 040, 042 and 043).
+- The SLVT share at both levels, the top's by the ECO's recovery of 1,784
+  SLVT cells with slack to LVT (run 043).
 - Hand-off views (`make handoff`) and pin orders, built from run 042's
   final databases (release 1.1's came from run 040's).
 - One set of back-end stage scripts for both levels, with the level's
@@ -202,21 +205,20 @@ Closed:
 Open (in `signoff/pending` where sign-off or a project check reads it):
 - The die is 136,687 um2 against the goal of 109,330 um2 set from the
   first freeze.
-- Flat timing misses hold at FF in mode func by 0.5 ps on one path in
-  the top alone, the port `sym_in_valid` to `band_valid` (run 042), which
-  the top's sign-off reads at +2.5 ps: the port's budget is stated from
-  the mean clock arrival of the level's registers, 339.5 ps at FF with
-  the partitions seen through their views and 336.5 ps flat. The ECO
-  repairs hold only below zero; the fix is a hold margin on the port
-  inputs from the clock-tree stage on (runs/042-fast-view.rst).
+- The top's port hold margin put two hold buffers ahead of
+  `sym_in_valid`'s input buffer, which delay its fan-out to every
+  partition: flat boundary setup at SS is +37.2 ps (run 043; +68.4 ps in
+  run 042). A margin on the path into `band_valid` alone, after the
+  fan-out, would not cost it; the flow's margin covers every data input.
 - The slow and typical views keep the timing-model writer's late arcs,
   with the constraints' 5 fF output load counted in: setup from the
   partitions' outputs is timed with extra delay (about 33 ps at SS on
   `gradient_data[35]`). This is on the safe side, but it costs margin.
 - Clock trunks leave their layers in short jogs beside buffer pins at
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
-- The top's worst setup at SS is +10.9 ps (run 042; +1.2 ps in run
-  040).
+- The top's worst setup at SS is +5.3 ps (run 043; +10.9 ps in run
+  042, +1.2 ps in run 040), always on the same path inside
+  `u_matrix_build`, which moves with the route around it.
 - CI is at the aim of 20 minutes only on an idle machine: a fresh clone
   of commit 2c445e3 passed its twelve steps in 1,155 s there, with the
   top's global placement in CI left without its timing-driven passes

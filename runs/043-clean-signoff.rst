@@ -185,3 +185,13 @@ it. The margin has a cost on setup: the two hold buffers ahead of
 the flat boundary setup at SS, ``sym_in_valid`` to
 ``u_partition_7/symbol_valid``, is +37.2 ps (run 042: +68.4 ps on the same
 path). The trunk rule is not met, as in every run since 028.
+
+Hand-off
+--------
+
+``make handoff`` and ``make check-pin-order`` on run 043's final
+databases, in the same clone, took 10 minutes: every view of both levels
+was written, and the pin orders pass (``PIN ORDER CHECK PASS``, with the
+check's bad case failing as it should). The top's hand-off SDC states the
+min input delays as the constraints do (0 ps on ``sym_in_valid``); the
+flow's port hold margin is not in it. This is not a release.

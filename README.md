@@ -31,9 +31,9 @@ its release bars (SIGNOFF PASS), and the top does not, with the die-area
 goal open; the project's flat-timing and clock-trunk checks fail (see
 Status). The hand-off views were built from run 040's final databases
 (`make handoff`), and the pin orders pass their lane check. The commits
-after it change the partition's fast view, the top's fast hand-off view
-and the partition's bench (see Status); release 1.1's files do not have
-them.
+after it change the partition's fast view, the top's fast hand-off view,
+the partition's bench and the top's hold margin on its inputs (see
+Status); release 1.1's files do not have them.
 
 | Configuration | Run | Verdict |
 |---|---|---|
@@ -197,8 +197,9 @@ Closed:
   strap (runs 040, 042 and 043).
 - The SLVT share at both levels, the top's by the ECO's recovery of 1,784
   SLVT cells with slack to LVT (run 043).
-- Hand-off views (`make handoff`) and pin orders, built from run 042's
-  final databases (release 1.1's came from run 040's).
+- Hand-off views (`make handoff`) and pin orders (PIN ORDER CHECK
+  PASS), built from run 043's final databases in 10 minutes (release
+  1.1's came from run 040's).
 - One set of back-end stage scripts for both levels, with the level's
   differences as settings in `flow/back_end.mk` (run 032).
 

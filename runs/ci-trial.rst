@@ -265,3 +265,29 @@ machine, passed all twelve steps in 1,155 s (19.3 minutes):
 CI therefore no longer exercises the top's timing-driven global
 placement, nor judges the top's slack at placement; the build of record
 does both.
+
+A fresh clone of commit 7949694 (run 043's record; the flow's port hold
+margin does not reach any CI step), run by ``.ci/run`` with an empty
+``HOME``, with ``make handoff`` running beside it for its first six
+minutes, passed all twelve steps in 694 s (11.6 minutes):
+
+.. code-block:: text
+
+   pass signoff-views (1 s)
+   pass flow-partition (412 s)
+   pass synth-top (147 s)
+   pass place (224 s)
+   pass floorplan (15 s)
+   pass early-tracker (42 s)
+   pass early-partition (34 s)
+   pass model-selftest (3 s)
+   pass carrier-phase (19 s)
+   pass vectors-current (5 s)
+   pass function-xpm_tracker (228 s)
+   pass function-xpm_partition (125 s)
+   12 passed, 0 failed
+   rc=0 seconds=694
+
+The same steps took 732 s and 412 s for the partition's flow on the two
+trials; the machine's load in the earlier trial was not recorded, so the
+difference is not explained here.

@@ -220,15 +220,14 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
 - The top's worst setup at SS is +5.3 ps (run 043; +10.9 ps in run
   042, +1.2 ps in run 040), always on the same path inside
   `u_matrix_build`, which moves with the route around it.
-- CI is at the aim of 20 minutes only on an idle machine: a fresh clone
-  of commit 2c445e3 passed its twelve steps in 1,155 s there, with the
-  top's global placement in CI left without its timing-driven passes
-  (140 s in place of 20.6 minutes; so CI neither exercises that mode nor
-  judges the top's slack at placement, which the build of record does).
-  The CI runs of the last landings took 1,772 s and 1,874 s on the older
-  setting. Placing the top on views of the unplaced partition, to start
-  it earlier, stopped its global placement (RSZ-2008) and was withdrawn
-  (runs/ci-trial.rst).
+- CI is at the aim of 20 minutes: a fresh clone of commit 7949694
+  passed its twelve steps in 694 s here, and the CI run of the last
+  landing (commit 83368c1) in 1,137 s. It gets there by placing the top
+  in CI without its timing-driven passes (140 s in place of 20.6
+  minutes), so CI neither exercises that mode nor judges the top's slack
+  at placement, which the build of record does. Placing the top on views
+  of the unplaced partition, to start it earlier, stopped its global
+  placement (RSZ-2008) and was withdrawn (runs/ci-trial.rst).
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).
 - One mutant survives at the top: it holds the band's clock-gate enable

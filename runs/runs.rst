@@ -82,4 +82,6 @@ once as the top's clock tree began and continued in the same build folder
 at commit 19c8335, whose one change (the top's port hold margin) no stage
 before the top's clock tree reads; its rows give each level's sign-off
 in the second part (the partition's databases were made in the first, at
-commit 7f06704, and its sign-off there gave the same figures).
+commit 7f06704, and its sign-off there gave the same figures). Run 044 is
+release 1.2 (runs/044-release-1.2.rst): the release sign-off runs on run
+043's databases.

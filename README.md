@@ -21,9 +21,30 @@ matrices and serves an AHB-Lite register slave. The top level is
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
+## Release 1.2
+
+Release 1.2 is the commit that adds runs/044-release-1.2.rst: the design
+and flow of commit 19c8335, which run 043 built from an empty `build/`
+with `make signoff` (stopped once at the top's clock tree and continued
+in the same build folder; runs/043-clean-signoff.rst), with that run's
+sign-off record. The design is **not signed off**: the partition passes
+its sign-off and its release bars (SIGNOFF PASS), and the top does not,
+with the die-area goal open; of the project's checks, flat timing passes
+in both modes and the clock-trunk rule fails (see Status). The hand-off
+views were built from run 043's final databases (`make handoff`), and
+the pin orders pass their lane check.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 043 | SIGNOFF PASS, 27 checks (record recorded) |
+| `signoff/xpm_partition.toml` | `--release`, run 044 | SIGNOFF PASS, 28 checks; control mutants 95.0% by the main bench alone |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 043 | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_tracker.toml` | `--release`, run 044 | SIGNOFF FAIL, 29 checks pass (record among them); failed goals (die area; the release bars fail every open item) |
+
 ## Release 1.1
 
-Release 1.1 is commit 20e399c (runs/041-release-1.1.rst): the design
+Release 1.1 is commit 20e399c (runs/041-release-1.1.rst), which
+release 1.2 replaces: the design
 and flow of commit e2d482e, which run 040 built with one uninterrupted
 `make signoff` from an empty `build/`, with that run's sign-off record.
 The design is **not signed off**: the partition passes its sign-off and

@@ -19,7 +19,7 @@ Diagnosis
 Two causes add up on this path.
 
 - The port budgets count from the mean clock arrival of a level's
-  registers (the sign-off's SDC helper picks the register nearest the
+  registers (the sign-off command's SDC procedures pick the register nearest the
   mean as the reference pin). The top's own sign-off and its flow see each
   partition through its view and average the band's registers alone; the
   flat analysis averages every register of the die. At FF the two means
@@ -57,7 +57,7 @@ Fix
 port hold margin: while the SDC is read, every min input delay of a data
 input is stored that much smaller, so that hold repair keeps that much
 more slack on the paths from the inputs. It wraps the command that
-stores an input delay, beneath the sign-off SDC helper's own wrapper; a
+stores an input delay, beneath the sign-off command's own SDC wrapper; a
 delay stated for min and max at once is stored as two. ``scan_enable``,
 held in every sign-off mode, takes none. The clock-tree and global-route
 stages pass ``PORT_HOLD_MARGIN`` (``flow/back_end.mk``: 0 in the

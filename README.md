@@ -23,7 +23,7 @@ partitions.*
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds runs/044-release-1.2.rst: the design
+Release 1.2 is commit 9c0e060 (runs/044-release-1.2.rst): the design
 and flow of commit 19c8335, which run 043 built from an empty `build/`
 with `make signoff` (stopped once at the top's clock tree and continued
 in the same build folder; runs/043-clean-signoff.rst), with that run's

@@ -84,4 +84,7 @@ before the top's clock tree reads; its rows give each level's sign-off
 in the second part (the partition's databases were made in the first, at
 commit 7f06704, and its sign-off there gave the same figures). Run 044 is
 release 1.2 (runs/044-release-1.2.rst): the release sign-off runs on run
-043's databases.
+043's databases. Run 046
+(runs/046-gate-bench.rst) is sign-off's function checks of the top alone
+(``--only lock,design,bench,coverage,mutants``) with the new bench of the
+root clock gates; it made no layout, so it has no row.

@@ -145,7 +145,9 @@ measured. Run 043's figures come from commit 19c8335 (the partition's
 databases and the top's through placement were made in the run's first
 part, at commit 7f06704, and came out byte for byte those of run 042);
 run 042's from commit 24dbf2e, on databases that run 043 repeated; run
-027 from the model at its commit (runs/runs.rst). Slack and
+046's (the top's function checks with the bench of the root clock gates)
+from the commit that adds its record; run 027 from the model at its
+commit (runs/runs.rst). Slack and
 power rest on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -179,7 +181,7 @@ power rest on the SRAM's typical-only view and are estimates.
 | Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,661 M7 shapes on them | run 043 |
 | Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 043, `make checks` |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 043 |
-| Mutants | 85% of 30, 70% of 20 control | partition 100% and 100% with its own bench (95.0% by the tracker's bench alone, which binds at a release); top 96.7% and 100%, one survivor (the band's clock-gate enable held at 1) | run 043 |
+| Mutants | 85% of 30, 70% of 20 control | partition 100% and 100% with its own bench (95.0% by the tracker's bench alone, which binds at a release); top 100% and 100% with the bench of the root clock gates (96.7% and 100% by the tracker's bench alone, which binds at a release) | partition run 043; top run 046 |
 
 ## What is closed and what is open
 
@@ -251,12 +253,15 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
   placement (RSZ-2008) and was withdrawn (runs/ci-trial.rst).
 - Cells with slack are not moved to RVT after routing, and the partition
   has no Vt recovery (specification, power and threshold voltages).
-- One mutant survives at the top: it holds the band's clock-gate enable
-  at 1, which changes power and, by argument, no output (sign-off's proof
-  did not decide it). The partition's survivor, which loads
-  `gradient_data` in every cycle, is caught by the partition's own bench
-  (`tb/xpm_partition_tb.sv`); an extra bench does not count at a
-  release, where the partition's control mutants read 95.0%.
+- Two mutants are caught only by an extra bench, which does not count at
+  a release. The top's mutant 16 holds the band's clock-gate enable at 1,
+  which changes power and, by argument, no output (sign-off's proof did
+  not decide it); the bench of the root clock gates
+  (`tb/xpm_tracker_gate_tb.sv`) counts each gate's edges and catches it
+  (run 046), and at a release the top's first draw reads 96.7%. The
+  partition's mutant 97, which loads `gradient_data` in every cycle, is
+  caught by the partition's own bench (`tb/xpm_partition_tb.sv`); at a
+  release the partition's control mutants read 95.0%.
 - The design is 1.9 (partition) and 3.0 (top) times the size estimate.
 - The band's framing repeats the partition's framing module; sharing one
   module would change the RTL, and the freezes of this revision changed
@@ -292,7 +297,7 @@ to `build/`.
 |---|---|
 | `doc/` | specification, interface definition, design review record, integration notes, note on latencies, idle ratio and clock trunks |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | self-checking testbenches of `xpm_tracker` and of one `xpm_partition` alone |
+| `tb/` | self-checking testbenches of `xpm_tracker`, of its root clock gates, and of one `xpm_partition` alone |
 | `model/` | bit-exact reference model, carrier-phase test and vector generator |
 | `tests/cases/` | generated vectors and the bad inputs of the project's checks |
 | `constraints/` | SDC of each level and mode |

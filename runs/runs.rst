@@ -45,6 +45,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 042    2026-12-27  24dbf2e  xpm_tracker    sign-off   +10.9   0.0      +2.5    0         0      6,869.5    55,225
 043    2026-12-27  19c8335  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
 043    2026-12-27  19c8335  xpm_tracker    sign-off   +5.3    0.0      +6.7    0         0      6,869.8    55,229
+045    2026-12-27  5010106  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
+045    2026-12-27  5010106  xpm_tracker    sign-off   +5.3    0.0      +6.7    0         0      6,869.8    55,229
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -84,7 +86,11 @@ before the top's clock tree reads; its rows give each level's sign-off
 in the second part (the partition's databases were made in the first, at
 commit 7f06704, and its sign-off there gave the same figures). Run 044 is
 release 1.2 (runs/044-release-1.2.rst): the release sign-off runs on run
-043's databases. Run 046
+043's databases. Run 045
+(runs/045-clean-signoff.rst) is one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit 5010106 with an
+empty ``build/``; its rows give each level's sign-off, and its databases
+are byte for byte run 043's. Run 046
 (runs/046-gate-bench.rst) is sign-off's function checks of the top alone
 (``--only lock,design,bench,coverage,mutants``) with the new bench of the
 root clock gates; it made no layout, so it has no row.

@@ -86,18 +86,18 @@ databases (`make handoff`). Release 1.1 replaces it.
 
 ## Status
 
-Run 043 (runs/043-clean-signoff.rst) is `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone with an empty `build/`. It was
-stopped once, as the top's clock tree began, and continued in the same
-build folder at commit 19c8335, whose one change (the top's port hold
-margin) no earlier stage reads, so every database in it comes from that
-commit's flow; it is not one uninterrupted run (run 040, commit e2d482e,
-is the last such run). Make time was 4 h 02 min. The partition passes its
-whole sign-off (SIGNOFF PASS). The top passes every sign-off check but one
-goal (SIGNOFF OPEN: goals, the die area): timing at every corner and
-mode, slew and load, IR drop, DRC, LVS, clocks and the rest. The project's
-checks pass but one: flat timing across the hierarchy passes in both
-modes at SS and FF, and the clock-trunk rule is not met.
+Run 045 (runs/045-clean-signoff.rst) is one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of commit 5010106 with an
+empty `build/` (the flow, constraints and sources of commit 19c8335).
+Make time was 3 h 27 min. Every database came out byte for byte as in run
+043 (runs/043-clean-signoff.rst), which was stopped once at the top's
+clock tree and continued, so the figures below, named after run 043, are
+also run 045's. The partition passes its whole sign-off (SIGNOFF PASS).
+The top passes every sign-off check but one goal (SIGNOFF OPEN: goals,
+the die area): timing at every corner and mode, slew and load, IR drop,
+DRC, LVS, clocks and the rest. The project's checks pass but one: flat
+timing across the hierarchy passes in both modes at SS and FF, and the
+clock-trunk rule is not met.
 
 Fixed since run 042: flat hold at FF missed by 0.5 ps from the port
 `sym_in_valid` to `band_valid`, which the top's sign-off read at +2.5 ps.
@@ -117,8 +117,9 @@ Still open, each in `signoff/pending` with its cause:
 
 | Configuration | Run | Verdict |
 |---|---|---|
-| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 043 (commit 19c8335) | SIGNOFF PASS, 27 checks (figures recorded) |
-| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 043 (commit 19c8335) | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 045 (commit 5010106) | SIGNOFF PASS, 27 checks (figures recorded, equal to run 043's) |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 045 (commit 5010106) | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_tracker.toml` | `--only lock,design,bench,coverage,mutants`, run 046 | PARTIAL, 5 checks pass; mutants 100% and 100% with the bench of the root clock gates |
 
 The design is therefore **not signed off** on the die-area goal, and the
 project's trunk check fails on the item above.
@@ -141,7 +142,8 @@ the sixth freeze's synthesis at 52% starting utilization (specification,
 floorplan).
 
 The next table compares the targets of the specification with what was
-measured. Run 043's figures come from commit 19c8335 (the partition's
+measured. Run 043's figures come from commit 19c8335, and run 045
+(commit 5010106, the same flow) repeated every one of them (the partition's
 databases and the top's through placement were made in the run's first
 part, at commit 7f06704, and came out byte for byte those of run 042);
 run 042's from commit 24dbf2e, on databases that run 043 repeated; run
@@ -208,10 +210,9 @@ Closed:
   fast views' early arcs (run 042; boundary hold at FF +12.3 ps in run
   043), and the port path into `band_valid` that missed by 0.5 ps in run
   042 passes with the top's port hold margin (run 043).
-- Both levels rebuilt by `make signoff` from an empty `build/` on the
-  final flow (run 043, commit 19c8335; stopped once at the top's clock
-  tree and continued, see Status); run 040 (commit e2d482e, 4 h 25 min)
-  is the last run without a stop.
+- Both levels rebuilt by one uninterrupted `make signoff` from an empty
+  `build/` on the final flow (run 045, commit 5010106, 3 h 27 min), byte
+  for byte the databases of run 043.
 - Clock-tree slew at both levels, every corner and mode (runs 040, 042
   and 043: top 58.5 ps at SS in run 043 after 60.6 ps in run 039, with
   the band tree's upper levels at BUFx24; partition 58.8 ps).

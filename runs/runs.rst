@@ -93,4 +93,6 @@ empty ``build/``; its rows give each level's sign-off, and its databases
 are byte for byte run 043's. Run 046
 (runs/046-gate-bench.rst) is sign-off's function checks of the top alone
 (``--only lock,design,bench,coverage,mutants``) with the new bench of the
-root clock gates; it made no layout, so it has no row.
+root clock gates; it made no layout, so it has no row. Run 047 is release 1.3
+(runs/047-release-1.3.rst): the hand-off views and the release sign-off
+runs on run 045's databases.

@@ -21,9 +21,31 @@ matrices and serves an AHB-Lite register slave. The top level is
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
+## Release 1.3
+
+Release 1.3 is the commit that adds runs/047-release-1.3.rst: the design
+and flow of commit 19c8335, which run 045 built with one uninterrupted
+`make signoff` from an empty `build/` on a fresh clone of commit 5010106
+(runs/045-clean-signoff.rst), with that run's sign-off record, and the
+bench of the root clock gates (run 046). The design is **not signed
+off**: the partition passes its sign-off and its release bars (SIGNOFF
+PASS), and the top does not, with the die-area goal open; of the
+project's checks, flat timing passes in both modes and the clock-trunk
+rule fails (see Status). The hand-off views were built from run 045's
+final databases (`make handoff`), and the pin orders pass their lane
+check.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 045 | SIGNOFF PASS, 27 checks (record recorded) |
+| `signoff/xpm_partition.toml` | `--release`, run 047 | SIGNOFF PASS, 28 checks; control mutants 95.0% by the main bench alone |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 045 | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_tracker.toml` | `--release`, run 047 | SIGNOFF FAIL, 29 checks pass (record among them); failed goals (die area; the release bars fail every open item); mutants 96.7% by the main bench alone |
+
 ## Release 1.2
 
-Release 1.2 is commit 9c0e060 (runs/044-release-1.2.rst): the design
+Release 1.2 is commit 9c0e060 (runs/044-release-1.2.rst), which
+release 1.3 replaces: the design
 and flow of commit 19c8335, which run 043 built from an empty `build/`
 with `make signoff` (stopped once at the top's clock tree and continued
 in the same build folder; runs/043-clean-signoff.rst), with that run's

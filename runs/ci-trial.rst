@@ -291,3 +291,25 @@ minutes, passed all twelve steps in 694 s (11.6 minutes):
 The same steps took 732 s and 412 s for the partition's flow on the two
 trials; the machine's load in the earlier trial was not recorded, so the
 difference is not explained here.
+
+A fresh clone of commit 62d7765 (release 1.3, with the top's extra bench
+of the root clock gates in its function checks), run by ``.ci/run`` with
+an empty ``HOME`` and nothing else on the machine, passed all twelve
+steps in 740 s (12.3 minutes):
+
+.. code-block:: text
+
+   pass signoff-views (0 s)
+   pass flow-partition (440 s)
+   pass synth-top (150 s)
+   pass place (233 s)
+   pass floorplan (17 s)
+   pass early-tracker (49 s)
+   pass early-partition (39 s)
+   pass model-selftest (2 s)
+   pass carrier-phase (20 s)
+   pass vectors-current (3 s)
+   pass function-xpm_tracker (212 s)
+   pass function-xpm_partition (132 s)
+   12 passed, 0 failed
+   rc=0 seconds=740

@@ -23,7 +23,7 @@ partitions.*
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds runs/047-release-1.3.rst: the design
+Release 1.3 is commit 62d7765 (runs/047-release-1.3.rst): the design
 and flow of commit 19c8335, which run 045 built with one uninterrupted
 `make signoff` from an empty `build/` on a fresh clone of commit 5010106
 (runs/045-clean-signoff.rst), with that run's sign-off record, and the
@@ -266,9 +266,9 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
 - The top's worst setup at SS is +5.3 ps (run 043; +10.9 ps in run
   042, +1.2 ps in run 040), always on the same path inside
   `u_matrix_build`, which moves with the route around it.
-- CI is at the aim of 20 minutes: a fresh clone of commit 7949694
-  passed its twelve steps in 694 s here, and the CI run of the last
-  landing (commit 83368c1) in 1,137 s. It gets there by placing the top
+- CI is at the aim of 20 minutes: a fresh clone of commit 62d7765
+  passed its twelve steps in 740 s here, and the CI run of the last
+  landing (commit 5010106) in 695 s. It gets there by placing the top
   in CI without its timing-driven passes (140 s in place of 20.6
   minutes), so CI neither exercises that mode nor judges the top's slack
   at placement, which the build of record does. Placing the top on views

@@ -180,32 +180,32 @@ power rest on the SRAM's typical-only view and are estimates.
 | Update loop latency | at most 24 cycles | 21 | bench, matched at the ports, run 043 |
 | Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 043 |
 | Common carrier phase, offset, phase noise | tracked | every 15 degrees at QPSK, 16-QAM, 64-QAM, 0.5 MHz, 100/30/10 kHz | `model/carrier_phase.py`, run 027 |
-| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | run 043 |
-| Top's own logic | about 17,000 instances | 50,478 synthesized, 55,229 placed | run 043 |
-| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | run 043 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup +5.3 ps at SS, +163.1 ps at TT, +244.3 ps at FF; hold +6.7 ps at FF; mode shift +112.4 ps at SS | run 043 |
-| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +5.3 ps, boundary setup +37.2 ps, hold +17.0 ps; func at FF: hold +1.8 ps (inside the partitions), boundary hold +12.3 ps; shift at SS +117.6 ps, hold at FF +6.7 ps | run 043, `make checks` |
-| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | run 043 |
-| Partition static IR drop | at most 1% | 0.39% | run 043 |
-| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.23% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 043 |
+| Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | runs 043 and 045 |
+| Top's own logic | about 17,000 instances | 50,478 synthesized, 55,229 placed | runs 043 and 045 |
+| Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | runs 043 and 045 |
+| Top setup and hold, SS/TT/FF | no negative slack | setup +5.3 ps at SS, +163.1 ps at TT, +244.3 ps at FF; hold +6.7 ps at FF; mode shift +112.4 ps at SS | runs 043 and 045 |
+| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +5.3 ps, boundary setup +37.2 ps, hold +17.0 ps; func at FF: hold +1.8 ps (inside the partitions), boundary hold +12.3 ps; shift at SS +117.6 ps, hold at FF +6.7 ps | runs 043 and 045, `make checks` |
+| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | runs 043 and 045 |
+| Partition static IR drop | at most 1% | 0.39% | runs 043 and 045 |
+| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.23% VSS; 2.28% with the partition's 0.39%, against 3% a rail | runs 043 and 045 |
 | SRAM power in sign-off | 3 mW each | 3.19 mW | run 042 |
-| Partition power | | 26.76 mW | run 043 |
-| Top power, with the partitions | | 223.2 mW | run 043 |
+| Partition power | | 26.76 mW | runs 043 and 045 |
+| Top power, with the partitions | | 223.2 mW | runs 043 and 045 |
 | Partition starting utilization | 52% | 52.0% | run 028 floorplan (the same floorplan since) |
 | Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 042 |
 | Die aspect ratio | about 1.6 | 1.637 | run 042 |
-| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | run 043 |
-| SLVT share of cells | at most 32% | 26.5% partition, 29.9% top | run 043, `make checks` |
-| Idle over full-load power | at most 15% | 12.04% | run 043, `make checks` |
-| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 43.9 ps at the top's registers (sign-off) | run 043 |
-| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.5 ps at SS, 54.7 ps at TT, 53.6 ps at FF | run 043, `make checks` |
-| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | run 043, `make checks` |
-| Clock trunks on M6-M7 (top) | all trunk wire | 427.1 um off the layers, 3,088.6 um on (NOT MET) | run 043, `make checks` |
-| Padding of cells with six or more signal pins | one site each side | met at both levels | run 043 |
-| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,661 M7 shapes on them | run 043 |
-| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | run 043, `make checks` |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | run 043 |
-| Mutants | 85% of 30, 70% of 20 control | partition 100% and 100% with its own bench (95.0% by the tracker's bench alone, which binds at a release); top 100% and 100% with the bench of the root clock gates (96.7% and 100% by the tracker's bench alone, which binds at a release) | partition run 043; top run 046 |
+| Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | runs 043 and 045 |
+| SLVT share of cells | at most 32% | 26.5% partition, 29.9% top | runs 043 and 045, `make checks` |
+| Idle over full-load power | at most 15% | 12.04% | runs 043 and 045, `make checks` |
+| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 43.9 ps at the top's registers (sign-off) | runs 043 and 045 |
+| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.5 ps at SS, 54.7 ps at TT, 53.6 ps at FF | runs 043 and 045, `make checks` |
+| Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | runs 043 and 045, `make checks` |
+| Clock trunks on M6-M7 (top) | all trunk wire | 427.1 um off the layers, 3,088.6 um on (NOT MET) | runs 043 and 045, `make checks` |
+| Padding of cells with six or more signal pins | one site each side | met at both levels | runs 043 and 045 |
+| Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,661 M7 shapes on them | runs 043 and 045 |
+| Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | runs 043 and 045, `make checks` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.46% and 99.35% | runs 043 and 045 |
+| Mutants | 85% of 30, 70% of 20 control | partition 100% and 100% with its own bench (95.0% by the tracker's bench alone, which binds at a release); top 100% and 100% with the bench of the root clock gates (96.7% and 100% by the tracker's bench alone, which binds at a release) | partition runs 043 and 045; top run 046 |
 
 ## What is closed and what is open
 
@@ -244,8 +244,8 @@ Closed:
 - The SLVT share at both levels, the top's by the ECO's recovery of 1,784
   SLVT cells with slack to LVT (run 043).
 - Hand-off views (`make handoff`) and pin orders (PIN ORDER CHECK
-  PASS), built from run 043's final databases in 10 minutes (release
-  1.1's came from run 040's).
+  PASS), built from run 045's final databases in 10 minutes 35 s for
+  release 1.3 (release 1.2's came from run 043's, the same databases).
 - One set of back-end stage scripts for both levels, with the level's
   differences as settings in `flow/back_end.mk` (run 032).
 

@@ -254,16 +254,17 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
   first freeze.
 - The top's port hold margin put two hold buffers ahead of
   `sym_in_valid`'s input buffer, which delay its fan-out to every
-  partition: flat boundary setup at SS is +37.2 ps (run 043; +68.4 ps in
-  run 042). A margin on the path into `band_valid` alone, after the
-  fan-out, would not cost it; the flow's margin covers every data input.
+  partition: flat boundary setup at SS is +37.2 ps (runs 043 and 045;
+  +68.4 ps in run 042). The flow's margin covers every data input; a
+  margin on the path into `band_valid` alone, after the fan-out, might
+  not cost this, but it has not been tried.
 - The slow and typical views keep the timing-model writer's late arcs,
   with the constraints' 5 fF output load counted in: setup from the
   partitions' outputs is timed with extra delay (about 33 ps at SS on
   `gradient_data[35]`). This is on the safe side, but it costs margin.
 - Clock trunks leave their layers in short jogs beside buffer pins at
   both levels, since ASAP7's M3/M5 and M2/M4 tracks do not line up.
-- The top's worst setup at SS is +5.3 ps (run 043; +10.9 ps in run
+- The top's worst setup at SS is +5.3 ps (runs 043 and 045; +10.9 ps in run
   042, +1.2 ps in run 040), always on the same path inside
   `u_matrix_build`, which moves with the route around it.
 - CI is at the aim of 20 minutes: a fresh clone of commit 62d7765

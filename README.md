@@ -252,12 +252,19 @@ Closed:
 Open (in `signoff/pending` where sign-off or a project check reads it):
 - The die is 136,687 um2 against the goal of 109,330 um2 set from the
   first freeze.
-- The top's port hold margin put two hold buffers ahead of
-  `sym_in_valid`'s input buffer, which delay its fan-out to every
-  partition: flat boundary setup at SS is +37.2 ps (runs 043 and 045;
-  +68.4 ps in run 042). The flow's margin covers every data input; a
-  margin on the path into `band_valid` alone, after the fan-out, might
-  not cost this, but it has not been tried.
+- The top's port hold margin put two hold buffers between the port
+  `sym_in_valid` and its input buffer (one in the clock-tree stage, one
+  in the global-route stage), ahead of its fan-out to every partition:
+  flat boundary setup at SS is +37.2 ps (runs 043 and 045; +68.4 ps in
+  run 042). The partitions' own input hold checks did not need them: on
+  run 045's clock-tree database at FF, with placement parasitics and the
+  margin off, `sym_in_valid` and `sym_in_start` reach every partition
+  pin with 89 ps or more of hold slack, against 54 and 57 ps at
+  `band_start` and `band_valid`. The hold repair buffered the port's net,
+  which has one load, where one buffer on the band's own branch would
+  have served. Keeping the repair off the nets from the ports to their
+  input buffers should move such buffers after the fan-out; this has not
+  been tried.
 - The slow and typical views keep the timing-model writer's late arcs,
   with the constraints' 5 fF output load counted in: setup from the
   partitions' outputs is timed with extra delay (about 33 ps at SS on

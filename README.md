@@ -257,10 +257,11 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
   in the global-route stage), ahead of its fan-out to every partition:
   flat boundary setup at SS is +37.2 ps (runs 043 and 045; +68.4 ps in
   run 042). The partitions' own input hold checks did not need them: on
-  run 045's clock-tree database at FF, with placement parasitics and the
-  margin off, `sym_in_valid` and `sym_in_start` reach every partition
-  pin with 89 ps or more of hold slack, against 54 and 57 ps at
-  `band_start` and `band_valid`. The hold repair buffered the port's net,
+  run 045's clock-tree database at FF (after its repair, so with the
+  stem buffer's 14 ps in), with placement parasitics and the margin off,
+  `sym_in_valid` and `sym_in_start` reach every partition pin with 89 ps
+  or more of hold slack, against 54 and 57 ps at `band_start` and
+  `band_valid`. The hold repair buffered the port's net,
   which has one load, where one buffer on the band's own branch would
   have served. Keeping the repair off the nets from the ports to their
   input buffers should move such buffers after the fan-out; this has not

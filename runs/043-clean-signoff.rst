@@ -153,8 +153,11 @@ The top's worst setup path at SS is again ``u_matrix_build/sine1_late[1]``
 to ``sine_alpha_imaginary[21]``, at +5.3 ps (run 042: +10.9 ps, run 040:
 +1.2 ps); it moves with the route around it. The top's worst hold at FF
 is +6.7 ps; ``band_valid`` is no longer near it: the clock-tree stage put
-two hold buffers between the port ``sym_in_valid`` and its input buffer,
-and the global route's estimate read the path at +42.7 ps
+a hold buffer between the port ``sym_in_valid`` and its input buffer and
+one on the branch to ``band_valid``, and the global-route stage a second
+between the port and the input buffer (corrected from "two in the
+clock-tree stage" after reading run 045's databases, which are this run's
+byte for byte); the global route's estimate read the path at +42.7 ps
 (``band_start``: +41.1 ps). On the final database with its extraction,
 timed at FF with the SDC as stated, the two paths read +25.6 and
 +30.0 ps, the least hold slack of any path from the top's inputs.

@@ -56,7 +56,9 @@
       "+test=registers",
       "+test=resets",
       "+test=crossing",
-      "+test=reset_random"
+      "+test=reset_random",
+      "+test=config_hold",
+      "+test=length_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,7 @@ module xpm_config_receiver
   output logic                           updated,
   output logic                           clear,
   output logic                           block_length_change,
+  output logic                           framing_restart,
 
   output logic                           enable,
   output logic [1:0]                     block_length,
@@ -67,6 +68,7 @@ module xpm_config_receiver
   logic                           clear_toggle;
   logic                           length_changed;
   logic                           length_changed_late;
+  logic                           length_changed_last;
 
   always_comb begin
     if (config_reset) begin
@@ -95,11 +97,18 @@ module xpm_config_receiver
     clear               <= load && shadow[CONFIG_BUNDLE_WIDTH-1] != clear_toggle;
     length_changed      <= block_length_next != block_length;
     length_changed_late <= length_changed;
+    length_changed_last <= length_changed_late;
   end
 
   // The restart discards two input cycles, so that sym_out_valid stays low
   // for one full new latency after the delay line is cleared.
   assign block_length_change = length_changed || length_changed_late;
+
+  // The partitions take the new length at their pin registers two edges
+  // after the band and restart their framing at the edge after that, so
+  // the band's framing copy restarts at all three edges: both then take or
+  // both ignore every start.
+  assign framing_restart = block_length_change || length_changed_last;
 
   // ==========================================================================
   // Partition configuration outputs

@@ -19,6 +19,7 @@ module xpm_config_sender
 
   logic acknowledge_sync;
   logic pending;
+  logic handshake;
   logic start;
 
   xpm_sync u_acknowledge_sync (
@@ -32,9 +33,13 @@ module xpm_config_sender
   // Four-phase handshake
   // ==========================================================================
 
-  // A write that completes as a transfer starts is carried by the next one
-  assign busy  = request || acknowledge_sync;
-  assign start = pending && !busy && !crossing_reset;
+  // A configuration write is held while a transfer is pending or in flight,
+  // so that it completes only once the bundle before it has been applied.
+  // While the crossing is in reset, writes complete and are carried by the
+  // resend that the reset marks.
+  assign handshake = request || acknowledge_sync;
+  assign busy      = (pending && !crossing_reset) || handshake;
+  assign start     = pending && !handshake && !crossing_reset;
 
   // Every reset marks a resend of the whole bundle
   always_ff @(posedge clk) begin

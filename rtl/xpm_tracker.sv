@@ -104,6 +104,7 @@ module xpm_tracker
   logic                           config_updated;
   logic                           config_clear;
   logic                           block_length_change;
+  logic                           framing_restart;
   logic                           enable;
   logic [1:0]                     block_length;
   logic [ANGLES*STEP_WIDTH-1:0]   step;
@@ -134,6 +135,7 @@ module xpm_tracker
     .updated              (config_updated),
     .clear                (config_clear),
     .block_length_change  (block_length_change),
+    .framing_restart      (framing_restart),
     .enable               (enable),
     .block_length         (block_length),
     .step                 (step),
@@ -423,7 +425,7 @@ module xpm_tracker
   xpm_band_framing u_band_framing (
     .clk           (band_clk),
     .reset         (band_reset),
-    .restart       (block_length_change),
+    .restart       (framing_restart),
     .symbol_valid  (band_valid),
     .symbol_start  (band_start),
     .block_length  (block_length),

@@ -160,8 +160,11 @@ module xpm_tracker_tb;
     end
   end
 
+  // The simulator takes $realtime inside an arithmetic expression as whole
+  // time units, so the time is read into a variable first.
   function automatic longint now_ps();
-    return longint'($rtoi($realtime * 1000.0 + 0.5));
+    realtime now = $realtime;
+    return longint'($rtoi(now * 1000.0 + 0.5));
   endfunction
 
   // Stretch one low phase of hclk so that its next rising edge comes
@@ -211,6 +214,7 @@ module xpm_tracker_tb;
     logic [31:0]   resp_trace;
     logic [31:0]   rdata;
     shape_t        shape;
+    longint        finished;
   } result_t;
 
   // The frequency term f cannot be read. It is 0 after a clear, dsp_rst_n
@@ -233,6 +237,9 @@ module xpm_tracker_tb;
   int          foreign_left  = 0;
   bit          bus_noise     = 1'b0;
   int          cycles_since_hreset = 0;
+  // hclk rising edges so far, and the edge of the last release of a reset
+  longint      hclk_edge     = 0;
+  longint      release_edge  = 0;
   bit          sample_ready  = 1'b1;
   bit          sample_resp   = 1'b0;
   logic [31:0] sample_rdata  = '0;
@@ -258,6 +265,7 @@ module xpm_tracker_tb;
     if (results[slot].cycles == 200) bench_fail($sformatf("%s held for 200 cycles", describe(data_id)));
     if (sample_ready) begin
       results[slot].rdata = sample_rdata;
+      results[slot].finished = hclk_edge;
       if (results[slot].resp_trace == '0)
         results[slot].shape = SHAPE_OKAY;
       else if (results[slot].cycles == 2 && results[slot].ready_trace[1:0] == 2'b10 &&
@@ -286,10 +294,12 @@ module xpm_tracker_tb;
     command_t command;
 
     // Rising edge just passed
+    hclk_edge++;
     if (reset_left > 0) begin
       reset_left--;
       if (reset_left == 0) begin
         hresetn = 1'b1;
+        release_edge = hclk_edge;
         results[reset_id % COMMANDS].done = 1'b1;
       end
     end else begin
@@ -320,6 +330,7 @@ module xpm_tracker_tb;
         command = commands[command_head % COMMANDS];
         if (command.kind == COMMAND_DSP_RELEASE) begin
           dsp_rst_n = 1'b1;
+          release_edge = hclk_edge;
           results[command_head % COMMANDS].done = 1'b1;
           command_head++;
           if (command_head < command_tail) command = commands[command_head % COMMANDS];
@@ -398,7 +409,7 @@ module xpm_tracker_tb;
     if (command_tail - command_head >= COMMANDS - 8) bench_fail("AHB command queue full");
     commands[id % COMMANDS] = command;
     results[id % COMMANDS]  = '{done: 1'b0, cycles: 0, waits: 0, ready_trace: '0, resp_trace: '0,
-                                rdata: '0, shape: SHAPE_BAD};
+                                rdata: '0, shape: SHAPE_BAD, finished: 0};
     command_tail++;
     return id;
   endfunction
@@ -580,7 +591,7 @@ module xpm_tracker_tb;
   // ==========================================================================
   // Line n of a case is driven before rising edge n and the outputs sampled
   // at the same falling edge are those of cycle n.
-  typedef enum int {DSP_STREAM, DSP_CASE} dsp_mode_t;
+  typedef enum int {DSP_STREAM, DSP_CASE, DSP_SCRIPT} dsp_mode_t;
 
   dsp_mode_t    dsp_mode        = DSP_STREAM;
   longint       dsp_cycle       = 0;
@@ -889,9 +900,45 @@ module xpm_tracker_tb;
     last_output = sym_out_data;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Scripted input around a change of BLOCK_LENGTH
+  // --------------------------------------------------------------------------
+  // Input cycle k of the script is driven at the falling edge script_base + k
+  // and captured at the next rising edge. Cycles 0 to script_old_end - 1
+  // carry blocks of 4, and a burst of SCRIPT_BURST valid cycles starts at
+  // script_burst with sym_in_start in its first cycle alone. A delay line
+  // cleared at rising edge X + 1 shows sym_out_valid low first at the falling
+  // edge of script cycle X + 2, which script_fall records.
+  localparam int SCRIPT_BURST = 40;
+
+  longint script_base     = 0;
+  int     script_old_end  = 0;
+  int     script_burst    = -1;
+  int     script_fall     = -1;
+  bit     script_seen     = 1'b0;
+
+  function automatic void script_cycle();
+    int k = int'(dsp_cycle - script_base);
+    bit valid;
+    bit start;
+    if (sym_out_valid === 1'b1) script_seen = 1'b1;
+    else if (script_seen && script_fall < 0) script_fall = k;
+    valid = (k >= 0 && k < script_old_end) ||
+            (script_burst >= 0 && k >= script_burst && k < script_burst + SCRIPT_BURST);
+    if (k >= 0 && k < script_old_end) start = k % 4 == 0;
+    else if (valid) start = k == script_burst;
+    else start = 1'($urandom);
+    sym_in_valid = valid;
+    sym_in_start = start;
+    sym_in_data  = random_symbols();
+    sb_hold      = 1'b0;
+    sb_clear     = 1'b0;
+  endfunction
+
   always @(negedge dsp_clk) begin : dsp_engine
     if (!dsp_rst_n || sb_clear) known_frequency = 0;
     if (dsp_mode == DSP_CASE) case_cycle();
+    else if (dsp_mode == DSP_SCRIPT) script_cycle();
     else begin
       if (check_on && !model_on) stream_check();
       stream_drive();
@@ -1786,6 +1833,197 @@ module xpm_tracker_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Configuration hold
+  // --------------------------------------------------------------------------
+  // Interface definition, section 2.3: a configuration write whose data
+  // phase meets a transfer in flight is held until the transfer has
+  // completed, and a transfer lasts at least TRANSFER_MIN hclk cycles from
+  // the completion of the write that starts it. Section 3.2: after either
+  // reset the resend is such a transfer, and it starts at least two hclk
+  // edges after the release, when the crossing's hclk end has left reset.
+  localparam int TRANSFER_MIN = 6;
+  localparam int RESEND_START = 2;
+
+  function automatic void expect_after(int id, longint reference, int edges, string context_text,
+                                       int max_waits = CONFIG_WAITS);
+    expect_okay(id, max_waits);
+    check(result(id).finished - reference >= edges,
+          $sformatf("%s: %s completed %0d hclk edges after the reference, at least %0d expected",
+                    context_text, describe(id), result(id).finished - reference, edges));
+  endfunction
+
+  task automatic test_config_hold();
+    logic [11:0] firsts  [4] = '{CTRL, STEP, CTRL, SLICER};
+    logic [11:0] seconds [4] = '{SLICER, CTRL, CTRL, STEP};
+    logic [31:0] value;
+    logic [47:0] matrix;
+    int          id, other;
+
+    reset_both();
+    write_configuration(ENABLE | 32'h0000_0010, STEP_RESET, SLICER_RESET);
+
+    // Two configuration writes back to back, and with one idle cycle
+    // between them, at several clock phases
+    for (int pass = 0; pass < 16; pass++) begin
+      int pair = pass % 4;
+      logic [31:0] first_value  = firsts[pair] == CTRL ? (ENABLE | 32'h0000_0010) :
+                                  firsts[pair] == STEP ? 32'h1111_1111 : 32'h0000_0041;
+      logic [31:0] second_value = seconds[pair] == CTRL ? (ENABLE | 32'h0000_0010) :
+                                  seconds[pair] == STEP ? 32'h1010_1010 : SLICER_RESET;
+      set_hclk_phase(longint'(pass) * dsp_period_ps / 16);
+      id = push_write(firsts[pair], first_value);
+      if (pass >= 8) void'(push_idle(1));
+      other = push_write(seconds[pair], second_value);
+      wait_done(other);
+      expect_okay(id, CONFIG_WAITS);
+      expect_after(other, result(id).finished, TRANSFER_MIN,
+                   $sformatf("pass %0d, %s", pass, pass >= 8 ? "one idle cycle between" : "back to back"));
+      hclk_cycles(16);
+    end
+    expect_configuration(ENABLE | 32'h0000_0010, 32'h1010_1010, 32'h0000_0041, "writes back to back");
+
+    // A completed configuration write has reached the dsp_clk side once the
+    // next one completes: a change of BLOCK_LENGTH has cleared the output
+    // delay line, so sym_out_valid is low for the new latency.
+    write_register(CTRL, 32'h0000_0010);
+    dsp_cycles(SETTLE_CYCLES / 2);
+    current_matrix(matrix);
+    start_stream(32, matrix, 8);
+    dsp_cycles(60);
+    expect_restart(io_latency(32'h0000_0020));
+    id = push_write(CTRL, 32'h0000_0020);
+    other = push_write(STEP, 32'h1212_1212);
+    wait_done(other);
+    check(sym_out_valid === 1'b0,
+          "the next configuration write completed before the change of BLOCK_LENGTH reached the dsp_clk side");
+    expect_after(other, result(id).finished, TRANSFER_MIN, "STEP behind a change of BLOCK_LENGTH");
+    dsp_cycles(120);
+    end_stream();
+
+    // A configuration write in the first hclk cycle after hresetn
+    id = push_hreset(HCLK_RESET_CYCLES);
+    id = push_write(CTRL, ENABLE | 32'h0000_0010);
+    wait_done(id);
+    expect_after(id, release_edge, RESEND_START + TRANSFER_MIN, "write in the first cycle after hresetn",
+                 3 + CONFIG_WAITS);
+    $display("write in the first cycle after hresetn: completed %0d hclk edges after the release",
+             result(id).finished - release_edge);
+    expect_configuration(ENABLE | 32'h0000_0010, STEP_RESET, SLICER_RESET, "write after hresetn");
+
+    // dsp_rst_n alone with traffic in blocks of 4, then within 0 to 4 hclk
+    // cycles of its release a write of CTRL, a read of STATUS and a write of
+    // STEP. A write of CTRL that completes while the crossing's hclk end is
+    // still in reset is carried by the resend; a later one waits for the
+    // resend. The write of STEP waits for the transfer that carries CTRL.
+    for (int gap = 0; gap <= 4; gap++) begin
+      logic [31:0] ctrl = gap % 2 == 0 ? 32'h0000_0100 : ENABLE;
+      write_configuration(gap % 2 == 0 ? ENABLE : 32'h0000_0100, STEP_RESET, SLICER_RESET);
+      start_stream(28, IDENTITY, 4, 1'b0);
+      dsp_cycles(40);
+      set_hclk_phase(longint'(gap) * dsp_period_ps / 5);
+      #((dsp_period_ps / 4) * 1ps);
+      dsp_rst_n = 1'b0;
+      dsp_cycles(DSP_RESET_CYCLES);
+      ahb_drain();
+      void'(push_dsp_release());
+      if (gap > 0) void'(push_idle(gap));
+      id = push_write(CTRL, ctrl);
+      other = push_read(STATUS);
+      void'(push_write(STEP, 32'h1414_1414));
+      wait_done(other + 1);
+      if (result(id).finished - release_edge > RESEND_START)
+        expect_after(id, release_edge, RESEND_START + TRANSFER_MIN,
+                     $sformatf("write %0d hclk cycles after dsp_rst_n", gap), 3 + CONFIG_WAITS);
+      else
+        expect_okay(id, CONFIG_WAITS);
+      expect_okay(other);
+      expect_after(other + 1, result(id).finished, TRANSFER_MIN,
+                   $sformatf("STEP behind CTRL %0d hclk cycles after dsp_rst_n", gap));
+      $display("write %0d hclk cycles after dsp_rst_n: CTRL completed %0d and STEP %0d hclk edges after the release",
+               gap, result(id).finished - release_edge, result(other + 1).finished - release_edge);
+      stop_stream(1'b0);
+      dsp_cycles(SETTLE_CYCLES / 2);
+      expect_configuration(ctrl, 32'h1414_1414, SLICER_RESET, $sformatf("writes after dsp_rst_n, gap %0d", gap));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Framing around a change of BLOCK_LENGTH
+  // --------------------------------------------------------------------------
+  // Specification, sections 3.7 and 5: the dropped count follows the blocks
+  // that the partitions frame. Blocks of 4 change to 16 at the edge X at
+  // which the band applies the new length, and a burst of 40 valid cycles
+  // with sym_in_start in its first starts at X + d. The design's choice: a
+  // start captured at X + 3 or later begins blocks of 16, so the burst gives
+  // two updates and one dropped block; a start captured earlier frames
+  // blocks of 4 from the symbols captured up to X + 1, and nothing after.
+  localparam int LENGTH_FIRST  = -7;
+  localparam int LENGTH_LAST   = 6;
+  localparam int LENGTH_PHASES = 3;
+
+  function automatic logic [31:0] expected_length_status(int offset, int old_blocks);
+    int updates = old_blocks;
+    int dropped = 0;
+    if (offset >= 3) begin
+      updates += SCRIPT_BURST / 16;
+      dropped += SCRIPT_BURST % 16 != 0;
+    end else begin
+      updates += (2 - offset) / 4;
+    end
+    return {16'(dropped), 16'(updates)};
+  endfunction
+
+  // One pass: the script with blocks of 4 in cycles 0 to old_end - 1, a
+  // write of BLOCK_LENGTH 16 pushed 16 hclk cycles after the script starts,
+  // and the burst at script cycle burst (-1 for none). Returns X.
+  task automatic length_pass(longint phase, int old_end, int burst, output int change);
+    int id;
+    reset_both();
+    write_configuration(ENABLE, 32'h1010_1010, SLICER_RESET);
+    dsp_cycles(SETTLE_CYCLES);
+    expect_register(STATUS, 32'h0, "before the change of BLOCK_LENGTH");
+    set_hclk_phase(phase);
+    script_base    = dsp_cycle;
+    script_old_end = old_end;
+    script_burst   = burst;
+    script_fall    = -1;
+    script_seen    = 1'b0;
+    dsp_mode       = DSP_SCRIPT;
+    hclk_cycles(16);
+    id = push_write(CTRL, ENABLE | 32'h0000_0020);
+    wait_done(id);
+    expect_okay(id, CONFIG_WAITS);
+    dsp_cycles(200);
+    dsp_mode = DSP_STREAM;
+    change = script_fall - 2;
+  endtask
+
+  task automatic test_length_change();
+    int change, calibrated, old_end;
+    logic [31:0] status;
+    for (int phase = 0; phase < LENGTH_PHASES; phase++) begin
+      longint offset_ps = longint'(phase) * dsp_period_ps / LENGTH_PHASES;
+
+      // Continuous blocks of 4 show X
+      length_pass(offset_ps, 400, -1, calibrated);
+      if (script_fall < 0) bench_fail("no restart of sym_out_valid after the change of BLOCK_LENGTH");
+      old_end = (calibrated - 12) / 4 * 4;
+      if (old_end < 28) bench_fail($sformatf("change of BLOCK_LENGTH at script cycle %0d, too early", calibrated));
+      $display("phase %0d ps: BLOCK_LENGTH applied at script cycle %0d", offset_ps, calibrated);
+
+      for (int offset = LENGTH_FIRST; offset <= LENGTH_LAST; offset++) begin
+        length_pass(offset_ps, old_end, calibrated + offset, change);
+        check(change == calibrated, $sformatf("offset %0d: BLOCK_LENGTH applied at script cycle %0d, not %0d",
+                                              offset, change, calibrated));
+        read_register(STATUS, status);
+        check(status === expected_length_status(offset, old_end / 4),
+              $sformatf("phase %0d ps, start at X + (%0d): STATUS %h, expected %h", offset_ps, offset, status,
+                        expected_length_status(offset, old_end / 4)));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Resets at random points
   // --------------------------------------------------------------------------
   // Each kind of reset is asserted at every hclk cycle of a configuration
@@ -1924,6 +2162,8 @@ module xpm_tracker_tb;
       "resets":       test_resets();
       "crossing":     test_crossing();
       "reset_random": test_reset_random();
+      "config_hold":  test_config_hold();
+      "length_change": test_length_change();
       default:        bench_fail("unknown test");
     endcase
 

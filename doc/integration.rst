@@ -172,9 +172,9 @@ interface definition, section 3).
    ``hresetn`` rises and holds it with ``hreadyout`` low until the register
    file is out of reset, at most 3 ``hclk`` cycles.
 2. After either reset the register file sends the whole configuration to
-   the ``dsp_clk`` side, which takes about 10 ``hclk`` cycles. A write to
-   ``CTRL``, ``STEP`` or ``SLICER`` in that time waits with ``hreadyout``
-   low.
+   the ``dsp_clk`` side, starting and lasting as the interface definition,
+   section 3.2, states. A write to ``CTRL``, ``STEP`` or ``SLICER`` in that
+   time waits with ``hreadyout`` low.
 3. The data path leaves reset within 64 ``dsp_clk`` cycles after the later
    of the two releases. Symbols presented before then are discarded and
    leave with ``sym_out_valid`` low.

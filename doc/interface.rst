@@ -76,7 +76,8 @@ Offset   Register     Access  Reset        Fields
 ``BLOCK_LENGTH`` codes 0, 1 and 2 select 4, 8 and 16 cycles, and code 3 acts
 as 16. ``CONSTELLATION`` codes 0, 1 and 2 select QPSK, 16-QAM and 64-QAM, and
 code 3 acts as 64-QAM. Both fields read back as written. The counts wrap
-modulo 2^16.
+modulo 2^16. A drop is counted at the edge after the input cycle that drops
+the block, and an update at the edge that loads the angles.
 
 2.2 Responses
 -------------
@@ -97,7 +98,8 @@ offset above 0x1C                         ERROR, no effect
 Outside a data phase ``hreadyout`` is high and ``hresp`` is OKAY. An ERROR
 takes two cycles. The first has ``hreadyout`` low and ``hresp``
 high, the second ``hreadyout`` and ``hresp`` high. ``hrdata`` is valid in
-the last cycle of a read data phase and is 0 in every other cycle.
+the last cycle of a read data phase and is 0 in every other cycle,
+including both cycles of an ERROR.
 
 A write takes effect at the end of its data phase. A read in the next
 transfer sees the written value.
@@ -107,8 +109,10 @@ transfer sees the written value.
 
 A completed write to ``CTRL``, ``STEP`` or ``SLICER`` starts a transfer of
 the configuration bundle to the ``dsp_clk`` side. The transfer is in flight
-until the four-phase handshake has returned to idle, which takes about 10
-``hclk`` cycles at the specified clock ratio. The register file itself
+until the four-phase handshake has returned to idle, which is 6 to 9
+``hclk`` cycles after the write that starts it completes, at the specified
+clock ratio. The band applies the bundle at most 1 ``hclk`` cycle and 3
+``dsp_clk`` cycles after the write completes. The register file itself
 changes at once, so a read returns the new value while the transfer is in
 flight.
 
@@ -116,15 +120,17 @@ A write to ``CTRL``, ``STEP`` or ``SLICER`` whose data phase meets a
 transfer in flight is held with ``hreadyout`` low until the transfer has
 completed. It then completes and starts a new transfer. A read, or a write
 to another register, is never held. Two configuration writes in a row
-therefore reach the ``dsp_clk`` side as two bundles in order, and the second
-bundle always carries both writes.
+therefore reach the ``dsp_clk`` side as two bundles in order, the second
+bundle always carries both writes, and a completed configuration write has
+reached the ``dsp_clk`` side once the next one completes.
 
 A write of 1 to ``CLEAR`` clears the angles once, when its bundle is loaded.
 A ``CLEAR`` and an ``sb_clear`` that meet have the same effect as either
 alone.
 
-The ``dsp_clk`` side applies a bundle in one edge; the steps reach the
-angle update's products one edge later (specification, section 3.8). A changed
+The band applies a bundle in one edge, and the partitions two edges later;
+the steps reach the angle update's products one edge after the band applies
+them (specification, section 3.8). A changed
 ``BLOCK_LENGTH`` restarts framing and the output delay line (specification,
 section 5). An unchanged ``BLOCK_LENGTH`` disturbs no symbol.
 
@@ -133,7 +139,7 @@ section 5). An unchanged ``BLOCK_LENGTH`` disturbs no symbol.
 
 The ``dsp_clk`` side sends θ1, θ2, θ3, θ0 and both counts as one snapshot
 whenever the previous one has been acknowledged, so the ``hclk`` side always
-holds a complete snapshot at most about 30 ns old.
+holds a complete snapshot at most 30 ns old.
 
 A read of ``ANGLE1`` returns θ1 of the latest snapshot and copies θ2, θ3
 and θ0 of the same snapshot into holding registers. ``ANGLE2``, ``ANGLE3``
@@ -142,7 +148,10 @@ followed by ``ANGLE2``, ``ANGLE3`` and ``ANGLE0`` therefore always returns
 one snapshot. A read of ``ANGLE2``, ``ANGLE3`` or ``ANGLE0`` without a
 preceding read of ``ANGLE1`` returns the values copied by the last read of
 ``ANGLE1``, or 0 after ``hresetn``.
-``STATUS`` returns the counts of the latest snapshot.
+``STATUS`` returns the counts of the latest snapshot. Either reset clears the
+``hclk`` copy of the snapshot within 3 ``hclk`` cycles of its assertion, and
+``STATUS`` and ``ANGLE1`` read 0 until the first snapshot after the release,
+at most 30 ns later.
 
 3 Resets
 ========
@@ -173,16 +182,20 @@ loaded the configuration bundle that the register file sends after every
 reset. It leaves reset within 64 ``dsp_clk`` cycles after the later of the
 two releases. ``sym_out_valid`` is low until the first symbols accepted after
 that time leave. A configuration write that completes while ``dsp_rst_n`` is
-asserted is carried by that bundle.
+asserted, or after its release before the crossing's ``hclk`` end has left
+reset, is carried by that bundle.
 
 The slave's front end leaves reset on the first ``hclk`` edge after
 ``hresetn`` rises, so a transfer in the first cycle is captured. Its data
 phase is held with ``hreadyout`` low until the register file is out of reset,
 which takes at most 3 ``hclk`` cycles. The transfer then completes as in
-section 2.2. The resend that follows the reset is a transfer in flight, so a
-configuration write in the next 10 or so cycles waits for it as section 2.3
-states. While only ``dsp_rst_n`` is asserted, register accesses complete
-as usual, and configuration writes are held only as section 2.3 states.
+section 2.2. The resend that follows either reset starts when the
+crossing's ``hclk`` end leaves reset, at most 3 ``hclk`` cycles after the
+release, and is then in flight as section 2.3 states, so a configuration
+write waits for it. While only ``dsp_rst_n`` is asserted, register accesses
+complete as usual, and configuration writes are held only as section 2.3
+states. ``dsp_rst_n`` clears the ``hclk`` end of both crossings within 3
+``hclk`` cycles of the pin falling, which ends a transfer in flight.
 
 4 Ports of xpm_partition
 ========================

@@ -146,7 +146,9 @@ Code    Constellation  Thresholds T
 
 For a component v, c is the number of thresholds t with v ≥ t, the level is
 k = 2c − (M − 1), the decision is d = k S and the error is e = v − d. A value
-exactly on a threshold takes the upper level.
+exactly on a threshold takes the upper level. The slicer of a symbol captured
+at edge m reads S and ``CONSTELLATION`` from the partition's copy as it
+stands after edge m + 1.
 
 3.6 Gradient
 ------------
@@ -219,8 +221,9 @@ then becomes θk − Δk modulo 2^16. The common phase also follows the carrier
 frequency. In the same update θ0 gains floor(f / 256), with f as it stood
 before the update, and f becomes sat24(f − 16 Δ0). Because f counts angle
 codes per block, a change of ``BLOCK_LENGTH`` that reaches the ``dsp_clk``
-side (section 5) clears it. The update is made when ``ENABLE`` is 1 and ``sb_hold``
-is low. ``ENABLE`` is read by the partitions when the block completes (edge 7
+side (section 5) clears it. It clears f at the two edges after the band
+applies it, and an update at either edge leaves f at zero. The update is
+made when ``ENABLE`` is 1 and ``sb_hold`` is low. ``ENABLE`` is read by the partitions when the block completes (edge 7
 of section 4) and by the band at edge 12, and both must see it set. A written
 ``ENABLE`` reaches them at an edge that depends on the phase of the two
 clocks, so the first and last updates around such a write are not fixed.
@@ -445,9 +448,13 @@ two-bit delay line in the band. Partitions carry no output valid.
 ``sym_out_data`` is not defined in a cycle where ``sym_out_valid`` is low.
 
 A change of ``BLOCK_LENGTH`` that reaches the ``dsp_clk`` side clears the delay
-line and restarts framing. The symbols of the two input cycles at the change
-are discarded. ``sym_out_valid`` then stays low for at least one new
-latency, and the stream resumes at the new latency. A configuration load
+line and restarts framing. The symbols captured at the edge at which the band
+applies the new length and at the next edge are discarded. ``sym_out_valid``
+then stays low for at least one new latency, and the stream resumes at the
+new latency. Framing takes the symbols captured up to the edge after the
+band applies the new length at the old length, discards the one captured at
+the edge after that, and then waits for a start at the new length; the open
+block is discarded without being counted. A configuration load
 with an unchanged ``BLOCK_LENGTH`` (for example a write of ``ENABLE`` or
 ``CLEAR``) disturbs no symbol. A ``sym_in_start`` within 64 cycles after a
 change of ``BLOCK_LENGTH`` may or may not begin a block.
@@ -500,7 +507,7 @@ transfer has completed.
 
 The snapshot holds θ1, θ2, θ3, θ0, the update count and the dropped count. The
 ``dsp_clk`` side loads a new snapshot whenever the previous one has been
-acknowledged, so a snapshot is at most about 30 ns old.
+acknowledged, so a snapshot is at most 30 ns old.
 
 6.3 Resets
 ----------
@@ -526,13 +533,19 @@ has loaded that bundle, so the first block after release always runs on the
 programmed configuration, including a write that met the reset. The data
 path leaves reset within 64 ``dsp_clk`` cycles after both resets are
 released. Symbols presented before then are discarded and leave with
-``sym_out_valid`` low.
+``sym_out_valid`` low. ``dsp_rst_n`` reaches the data path and the outputs
+within 5 ``dsp_clk`` cycles of the pin falling. The band and the partitions
+leave reset at the same edge, two edges after the band applies the resent
+bundle, and symbols captured from that edge on are accepted. If that bundle
+changes ``BLOCK_LENGTH``, framing discards the symbol captured at that edge
+(section 5).
 
 ``dsp_rst_n`` alone keeps the registers. ``hresetn`` alone returns the
-registers to their reset values with tracking off, clears the ``dsp_clk``
-copy of the configuration to the same values and keeps the angles and the
-data path running. If the reset value of ``BLOCK_LENGTH`` differs from the
-one in use, the delay line restarts as in section 5.
+registers to their reset values with tracking off and keeps the angles and
+the data path running. It clears the ``dsp_clk`` copy of the configuration
+to the same values at the third ``dsp_clk`` edge after the pin falls, and a
+bundle not applied by then is lost. If the reset value of ``BLOCK_LENGTH``
+differs from the one in use, the delay line restarts as in section 5.
 
 The slave's front end is released on the first ``hclk`` edge after
 ``hresetn`` rises, so it captures a transfer in the first cycle. It holds

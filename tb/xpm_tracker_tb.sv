@@ -1707,7 +1707,11 @@ module xpm_tracker_tb;
     reset_both();
     write_configuration(ENABLE, 32'h1010_1010, SLICER_RESET);
 
-    // CLEAR next to another write, at a spread of clock phases
+    // CLEAR next to another write, at a spread of clock phases. One symbol
+    // on every lane for a whole block moves every angle in each block, so
+    // that the angles are off zero before each CLEAR and after the traffic
+    // that follows it.
+    repeat_symbols = 1'b1;
     for (int phase = 0; phase < CLEAR_PHASES; phase++) begin
       traffic(48, 4);
       read_angles(angles);
@@ -1738,6 +1742,7 @@ module xpm_tracker_tb;
       dsp_cycles(SETTLE_CYCLES / 2);
       expect_angles(angles, $sformatf("phase %0d: writes after CLEAR", phase));
     end
+    repeat_symbols = 1'b0;
 
     // CLEAR meeting sb_clear
     fork

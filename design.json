@@ -57,8 +57,7 @@
       "+test=resets",
       "+test=crossing",
       "+test=reset_random",
-      "+test=config_hold",
-      "+test=length_change"
+      "+test=config_changes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2169,6 +2169,11 @@ module xpm_tracker_tb;
       "reset_random": test_reset_random();
       "config_hold":  test_config_hold();
       "length_change": test_length_change();
+      // Both of the above in one run, as the sign-off's runs are counted
+      "config_changes": begin
+        test_config_hold();
+        test_length_change();
+      end
       default:        bench_fail("unknown test");
     endcase
 

@@ -47,6 +47,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 043    2026-12-27  19c8335  xpm_tracker    sign-off   +5.3    0.0      +6.7    0         0      6,869.8    55,229
 045    2026-12-27  5010106  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
 045    2026-12-27  5010106  xpm_tracker    sign-off   +5.3    0.0      +6.7    0         0      6,869.8    55,229
+048    2026-12-28  5e1e418  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
+048    2026-12-28  2548622  xpm_tracker    sign-off   +11.6   0.0      +7.2    0         0      6,854.9    55,083
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and

@@ -17,7 +17,7 @@ matrices and serves an AHB-Lite register slave. The top level is
 
 <img src="runs/xpm_tracker_routed.png" width="240" alt="xpm_tracker routed: eight partitions in one column around the band">
 
-*The routed top level (run 043): eight partitions in one column and the
+*The routed top level (run 048): eight partitions in one column and the
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
@@ -108,6 +108,35 @@ databases (`make handoff`). Release 1.1 replaces it.
 
 ## Status
 
+Run 048 (runs/048-band-mend.rst) laid the top out again on the band's
+mended RTL (commit 2c8d7d4: a configuration write is held while a
+transfer is pending, and the band's framing copy restarts over the same
+input cycles as the partitions' framing; interface definition, section
+2.3, and specification, section 5), in a new checkout with an empty
+`build/`, with the bench of commit 2548622. Its figures are those of the
+top in this section's table where they differ from run 045's:
+
+- Partition: SIGNOFF PASS (27), figures equal to run 045's (its RTL and
+  flow did not change).
+- Top: **SIGNOFF FAIL** (27 passed; failed: electrical; open: goals).
+  One pin misses its slew limit: `output640` drives `scan_out[10]` with
+  350.5 ps at SS in mode shift (10 fF output load), against 320 ps; in
+  mode func (5 fF) it has 309.2 ps. The ECO stage repairs slew with the
+  func constraints alone. Not mended in this run. Setup +11.6 ps at SS,
+  +172.2 ps at TT, +253.6 ps at FF; hold +7.2 ps at FF; mode shift
+  +152.4 ps; 223.2 mW; IR 1.89%; DRC, LVS clean.
+- Project checks: flat timing PASS in both modes (boundary setup
+  +36.6 ps at SS); clock-tree slew FAIL at the top, 60.7 ps at SS on one
+  pin (limit 60 ps; cause not read); clock trunks NOT MET (132.5 um and
+  254.2 um off their layers); Vt share, idle ratio, scan shift and
+  four-state PASS.
+- The new bench run `+test=config_changes` fails on the RTL before the
+  mend and passes after it (commit 2c8d7d4's message).
+
+The design is therefore **not signed off**. The rest of this section
+describes run 045, the last build on the RTL before the mend, whose figures
+stand for the partition.
+
 Run 045 (runs/045-clean-signoff.rst) is one uninterrupted `make signoff
 SIGNOFF_FLAGS=--record` from a fresh clone of commit 5010106 with an
 empty `build/` (the flow, constraints and sources of commit 19c8335).
@@ -146,7 +175,9 @@ Still open, each in `signoff/pending` with its cause:
 The design is therefore **not signed off** on the die-area goal, and the
 project's trunk check fails on the item above.
 
-The RTL is frozen at commit 7a5066f, the sixth freeze. The second freeze
+The band's RTL changed last at commit 2c8d7d4, which mends the
+configuration hold and the framing restart; before it, the RTL was frozen
+at commit 7a5066f, the sixth freeze. The second freeze
 (commit 3d51400) changed the estimation path for the carrier phase (DR-10
 in the design review). The third (commit 847ae49) registers α and β of the
 matrix build once for each pair of turns, because the routed top of the
@@ -164,7 +195,9 @@ the sixth freeze's synthesis at 52% starting utilization (specification,
 floorplan).
 
 The next table compares the targets of the specification with what was
-measured. Run 043's figures come from commit 19c8335, and run 045
+measured. Run 048's figures come from the RTL of commit 2c8d7d4 with the
+flow of commit 19c8335 and the bench of commit 2548622. Run 043's figures
+come from commit 19c8335, and run 045
 (commit 5010106, the same flow) repeated every one of them (the partition's
 databases and the top's through placement were made in the run's first
 part, at commit 7f06704, and came out byte for byte those of run 042);
@@ -183,9 +216,9 @@ power rest on the SRAM's typical-only view and are estimates.
 | Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | runs 043 and 045 |
 | Top's own logic | about 17,000 instances | 50,478 synthesized, 55,229 placed | runs 043 and 045 |
 | Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | runs 043 and 045 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup +5.3 ps at SS, +163.1 ps at TT, +244.3 ps at FF; hold +6.7 ps at FF; mode shift +112.4 ps at SS | runs 043 and 045 |
+| Top setup and hold, SS/TT/FF | no negative slack | setup +11.6 ps at SS, +172.2 ps at TT, +253.6 ps at FF; hold +7.2 ps at FF; mode shift +152.4 ps at SS | run 048 (runs 043 and 045: +5.3 ps at SS, hold +6.7 ps) |
 | Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +5.3 ps, boundary setup +37.2 ps, hold +17.0 ps; func at FF: hold +1.8 ps (inside the partitions), boundary hold +12.3 ps; shift at SS +117.6 ps, hold at FF +6.7 ps | runs 043 and 045, `make checks` |
-| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels | runs 043 and 045 |
+| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | top: 1 pin over in mode shift at SS (`scan_out[10]`'s output buffer, 350.5 ps, NOT MET); partition 0 | run 048 (top); runs 043 and 045 (partition; top 0) |
 | Partition static IR drop | at most 1% | 0.39% | runs 043 and 045 |
 | Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.23% VSS; 2.28% with the partition's 0.39%, against 3% a rail | runs 043 and 045 |
 | SRAM power in sign-off | 3 mW each | 3.19 mW | run 042 |
@@ -198,9 +231,9 @@ power rest on the SRAM's typical-only view and are estimates.
 | SLVT share of cells | at most 32% | 26.5% partition, 29.9% top | runs 043 and 045, `make checks` |
 | Idle over full-load power | at most 15% | 12.04% | runs 043 and 045, `make checks` |
 | Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 43.9 ps at the top's registers (sign-off) | runs 043 and 045 |
-| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.5 ps at SS, 54.7 ps at TT, 53.6 ps at FF | runs 043 and 045, `make checks` |
+| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 60.7 ps at SS (one pin, NOT MET), 56.2 ps at TT, 55.1 ps at FF | run 048, `make checks` (runs 043 and 045: top 58.5 ps) |
 | Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | runs 043 and 045, `make checks` |
-| Clock trunks on M6-M7 (top) | all trunk wire | 427.1 um off the layers, 3,088.6 um on (NOT MET) | runs 043 and 045, `make checks` |
+| Clock trunks on M6-M7 (top) | all trunk wire | 254.2 um off the layers (NOT MET) | run 048, `make checks` (427.1 um in runs 043 and 045) |
 | Padding of cells with six or more signal pins | one site each side | met at both levels | runs 043 and 045 |
 | Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,661 M7 shapes on them | runs 043 and 045 |
 | Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | runs 043 and 045, `make checks` |
@@ -224,7 +257,12 @@ Closed:
   and 043), with views that state a 150 ps input slew limit and are timed at
   it, and fast views whose clock-to-output arcs are the netlist's early
   paths (run 042).
-- The top's sign-off checks, all but the die-area goal (run 043): timing
+- The band's configuration hold and framing restart (commit 2c8d7d4),
+  with bench runs that fail before the mend and pass after it; the
+  interface definition and specification state the edges and bounds of
+  the ports (commit 6ae713a).
+- The top's sign-off checks, all but the die-area goal (run 043, on the
+  RTL before the mend): timing
   positive at SS, TT and FF in both modes (setup +5.3 ps at SS, hold
   +6.7 ps at FF), slew (0 pins over), DRC, LVS, IR, clocks.
 - Flat timing across the hierarchy in both modes at SS and FF (run 043):
@@ -250,6 +288,18 @@ Closed:
   differences as settings in `flow/back_end.mk` (run 032).
 
 Open (in `signoff/pending` where sign-off or a project check reads it):
+- Run 048, the top on the mended RTL, is SIGNOFF FAIL on one slew pin in
+  mode shift (`scan_out[10]`, 350.5 ps at SS against 320 ps): the ECO
+  stage repairs slew with the func constraints' 5 fF output load, not
+  shift's 10 fF. Untried mend: time the ECO's slew step at the larger
+  load. Its clock-tree slew misses by 0.7 ps at SS on one pin (cause not
+  read). Release 1.3 (commit 62d7765) carries the two band defects that
+  commit 2c8d7d4 mends; no release has been made since.
+- The bench's `set_hclk_phase` set no phase in any run before commit
+  2c8d7d4's (the simulator read `$realtime` inside an expression as whole
+  nanoseconds), so the earlier runs that claim a spread of clock phases
+  ran at phases that were not chosen; every run passes with the phases
+  as given.
 - The die is 136,687 um2 against the goal of 109,330 um2 set from the
   first freeze.
 - The top's port hold margin put two hold buffers between the port

@@ -177,7 +177,7 @@ $(BUILD)/%/5_3_route.odb: $(BUILD)/%/stamps/route
 ECO_ROUTE ?= 1
 
 $(TRACKER)/stamps/eco: $(TRACKER)/5_3_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/eco_tracker.tcl $(call BACK_END_TCL,xpm_tracker) \
+	@flow/stamp.sh $@ $< flow/eco_tracker.tcl $(call BACK_END_TCL,xpm_tracker) constraints/xpm_tracker.shift.sdc \
 	  -- $(ECO_ROUTE) $(call back_end_settings,xpm_tracker)
 
 $(TRACKER)/5_4_eco_place.odb: $(TRACKER)/stamps/eco

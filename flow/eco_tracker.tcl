@@ -6,7 +6,8 @@
 #   1. slew: the drivers of pins over their limit on the extracted route
 #      take the SLVT flavour of their cell, and slew and load repair
 #      (repair_design) takes what remains (run 029: 30 to 64 pins over
-#      Liberty's limits that the global-route estimate had left);
+#      Liberty's limits that the global-route estimate had left); the
+#      drivers of clock nets over the tree's limit are swapped the same way;
 #   2. setup at SS: cells on failing paths move to the SLVT flavour of the
 #      same cell, and repair_timing takes what is left;
 #   3. threshold-voltage recovery: SLVT cells with slack to spare move back
@@ -203,6 +204,28 @@ proc reset_parasitics {} {
   }
 }
 
+# Sign-off times scan shift with a heavier load on every output than the
+# functional mode (run 048: scan_out[10]'s output buffer at 350.5 ps at SS
+# in shift against 320), so slew is read at the larger of the two loads.
+proc sdc_output_load {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]\s*$} $text -> load]} {
+    error "eco: no output load in $path"
+  }
+  return $load
+}
+set func_load [sdc_output_load $::env(SDC_FUNC)]
+set slew_load [expr {max($func_load, [sdc_output_load $::env(SDC_SHIFT)])}]
+
+# A load set after the parasitics are read is timed on the old reduction.
+proc output_load {load} {
+  set_load $load [all_outputs]
+  reset_parasitics
+}
+
+output_load $slew_load
 set slew_before [llength [slew_violators]]
 set slew_swapped [swap_slew_drivers]
 set slew_after [llength [slew_violators]]
@@ -214,6 +237,69 @@ if {$physical && $slew_after > 0} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 unset_dont_touch $port_nets
+
+# ============================================================================
+# 1b. Clock-tree slew
+# ============================================================================
+# The SDC sets no clock-path slew limit, and the tree is held to the 60 ps
+# that sign-off holds the kit's clock pins to at TT, at every corner. The
+# driver of a clock net with a pin over it, less 1 ps, takes the SLVT
+# flavour. Without added cells the finish stage extracts the same routes.
+# Run 048's worst leaf in the band, 12 flops over 40 um, went from 60.7 to
+# 58.3 ps at SS so; SLVT buffers above it took off nothing, as the slew
+# there is made on the leaf's own wire.
+if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+  error "eco: time unit is [sta::unit_scale time] s, not 1 ps"
+}
+set clock_slew_limit 59.0
+
+set clock_nets [dict create]
+foreach clock [all_clocks] {
+  foreach db_net [sta::find_clk_nets $clock] {
+    dict set clock_nets [$db_net getName] 1
+  }
+}
+if {[dict size $clock_nets] == 0} {
+  error "eco: no clock net found"
+}
+
+proc clock_slew_violators {} {
+  set found [dict create]
+  foreach name [dict keys $::clock_nets] {
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "eco: no slew at [get_full_name $pin]"
+      }
+      if {$slew > $::clock_slew_limit} {
+        if {![dict exists $found $name] || $slew > [dict get $found $name]} {
+          dict set found $name $slew
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set clock_swapped 0
+dict for {name slew} [clock_slew_violators] {
+  puts [format "eco: clock slew: %s %.1f ps" $name $slew]
+  foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {_ASAP7_75t_(L|R)$} $master]} continue
+    set target [base_name $master]_ASAP7_75t_SL
+    if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+    set inst [$block findInst [odb_name [get_full_name $cell]]]
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    dict set slew_cells [$inst getName] $target
+    puts "eco: clock slew: [get_full_name $cell] $master to $target"
+    incr clock_swapped
+  }
+}
+set clock_slew_left [dict size [clock_slew_violators]]
+puts "eco: clock slew: $clock_swapped drivers to SLVT, $clock_slew_left clock nets over $clock_slew_limit ps after"
+output_load $func_load
 
 # ============================================================================
 # 2. Setup at SS
@@ -366,7 +452,9 @@ for {set round 1} {$round <= 12 && [slvt_share] > $slvt_target} {incr round} {
 }
 set worst_setup [sta::worst_slack -max]
 unset_case_analysis [get_ports scan_enable]
+output_load $slew_load
 set slew_left [llength [slew_violators]]
+output_load $func_load
 
 # ============================================================================
 # 4. Hold at FF
@@ -477,8 +565,8 @@ if {$physical && ([llength $changed] > 0 || $removed > 0)} {
 # ============================================================================
 # Timing here is the estimate with the changed nets; after the route it is
 # read from parasitics extracted again at the finish stage.
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, SLVT share %.2f%%, %d pins over their slew limit" \
-  $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}] $slew_left]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, SLVT share %.2f%%, %d pins over their slew limit, %d clock nets over %.0f ps" \
+  $worst_setup [sta::worst_slack -min] [expr {100 * [slvt_share]}] $slew_left $clock_slew_left $clock_slew_limit]
 report_stage 5_4_eco
 # Without routing, a setup miss is reported and the database is written.
 if {$worst_setup < 0} {

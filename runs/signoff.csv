@@ -33,7 +33,7 @@ xpm_tracker,exceptions,16
 xpm_tracker,hold_slack_ns,0.00715
 xpm_tracker,max_delays_ns,0.941
 xpm_tracker,period_ns,0.941
-xpm_tracker,power_mw,223.214
+xpm_tracker,power_mw,223.217
 xpm_tracker,setup_slack_ns,0.011559
 xpm_tracker,synth_cells,50513
 xpm_tracker,timed_endpoints,18342

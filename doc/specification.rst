@@ -486,7 +486,11 @@ is built, and in the partition each tree buffer that feeds more than eight
 other tree buffers is a BUFx24. In the band's trees, whose upper levels
 span the band over nets of up to about 110 um, each tree buffer that feeds
 a buffer of a lower trunk level is a BUFx24; the last level above the
-leaves and the leaves stay BUFx12.
+leaves and the leaves stay BUFx12. After routing, the top's ECO stage gives
+the driver of a clock net with a pin over 59 ps at any corner the SLVT
+flavour of its cell, since that slew is made on the leaf's own wire and a
+stronger buffer above it does not lower it (run 049: one band leaf of 12
+flops, 60.7 ps at SS before, 58.3 ps after).
 
 6.2 Crossings
 -------------
@@ -709,7 +713,9 @@ times an RVT one, so leakage sets most of the idle power. Synthesis maps the
 logic onto LVT, RVT and SLVT cells together, and the flip-flops and clock
 buffers are LVT. At most 32% of the cells may be SLVT. After routing, the
 top's ECO stage gives the driver of every pin over its slew limit the SLVT
-flavour of its cell, which keeps the routed wires, and then moves other SLVT
+flavour of its cell, which keeps the routed wires, with every output loaded
+as in the mode of the larger load (10 fF in ``shift``), as it does for the
+clock-tree leaves of section 6.1. It then moves other SLVT
 cells whose paths keep setup slack back to LVT until the share is under
 30.5%. No cell is moved to RVT in this revision,
 and the partition has no such stage.

@@ -49,6 +49,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 045    2026-12-27  5010106  xpm_tracker    sign-off   +5.3    0.0      +6.7    0         0      6,869.8    55,229
 048    2026-12-28  5e1e418  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
 048    2026-12-28  2548622  xpm_tracker    sign-off   +11.6   0.0      +7.2    0         0      6,854.9    55,083
+049    2026-12-28  a9f56bf  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
+049    2026-12-28  a9f56bf  xpm_tracker    sign-off   +11.6   0.0      +7.2    0         0      6,854.9    55,083
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -97,4 +99,10 @@ are byte for byte run 043's. Run 046
 (``--only lock,design,bench,coverage,mutants``) with the new bench of the
 root clock gates; it made no layout, so it has no row. Run 047 is release 1.3
 (runs/047-release-1.3.rst): the hand-off views and the release sign-off
-runs on run 045's databases.
+runs on run 045's databases. Run 048 (runs/048-band-mend.rst) is the
+layout of both levels on the band's mended RTL, in a new checkout with an
+empty ``build/``. Run 049 (runs/049-eco-slew.rst) is ``make signoff`` in
+run 048's build folder after the ECO stage changed, so the top was
+rebuilt from its ECO and every earlier stage kept by its stamp. Run 050
+is release 1.4 (runs/050-release-1.4.rst): the hand-off views and the
+release sign-off runs on run 049's databases.

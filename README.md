@@ -17,7 +17,7 @@ matrices and serves an AHB-Lite register slave. The top level is
 
 <img src="runs/xpm_tracker_routed.png" width="240" alt="xpm_tracker routed: eight partitions in one column around the band">
 
-*The routed top level (run 048): eight partitions in one column and the
+*The routed top level (run 049): eight partitions in one column and the
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
@@ -108,34 +108,34 @@ databases (`make handoff`). Release 1.1 replaces it.
 
 ## Status
 
-Run 048 (runs/048-band-mend.rst) laid the top out again on the band's
+Run 048 (runs/048-band-mend.rst) laid both levels out again on the band's
 mended RTL (commit 2c8d7d4: a configuration write is held while a
 transfer is pending, and the band's framing copy restarts over the same
 input cycles as the partitions' framing; interface definition, section
 2.3, and specification, section 5), in a new checkout with an empty
-`build/`, with the bench of commit 2548622. Its figures are those of the
-top in this section's table where they differ from run 045's:
+`build/`, with the bench of commit 2548622. Its top failed one slew limit
+in mode shift and the project's clock-tree slew limit by 0.7 ps. Run 049
+(runs/049-eco-slew.rst, commit a9f56bf) mended both in the top's ECO
+stage and ran `make signoff SIGNOFF_FLAGS=--record` again in run 048's
+build folder, which rebuilt the top from its ECO:
 
 - Partition: SIGNOFF PASS (27), figures equal to run 045's (its RTL and
   flow did not change).
-- Top: **SIGNOFF FAIL** (27 passed; failed: electrical; open: goals).
-  One pin misses its slew limit: `output640` drives `scan_out[10]` with
-  350.5 ps at SS in mode shift (10 fF output load), against 320 ps; in
-  mode func (5 fF) it has 309.2 ps. The ECO stage repairs slew with the
-  func constraints alone. Not mended in this run. Setup +11.6 ps at SS,
-  +172.2 ps at TT, +253.6 ps at FF; hold +7.2 ps at FF; mode shift
-  +152.4 ps; 223.2 mW; IR 1.89%; DRC, LVS clean.
-- Project checks: flat timing PASS in both modes (boundary setup
-  +36.6 ps at SS); clock-tree slew FAIL at the top, 60.7 ps at SS on one
-  pin (limit 60 ps; cause not read); clock trunks NOT MET (132.5 um and
-  254.2 um off their layers); Vt share, idle ratio, scan shift and
-  four-state PASS.
-- The new bench run `+test=config_changes` fails on the RTL before the
-  mend and passes after it (commit 2c8d7d4's message).
+- Top: SIGNOFF OPEN, 28 checks pass; open goals (die area) only. Setup
+  +11.6 ps at SS, +172.2 ps at TT, +253.6 ps at FF; hold +7.2 ps at FF;
+  mode shift +152.8 ps; slew 0 pins over in both modes (worst 306.9 ps at
+  SS in mode shift); 223.2 mW; IR 1.89%; DRC and LVS clean.
+- Project checks: flat timing PASS in both modes at SS and FF; clock-tree
+  slew PASS (top 58.3 ps at SS); Vt share, idle ratio, scan shift and
+  four-state PASS; clock trunks NOT MET (132.5 um and 254.2 um off their
+  layers).
+- The bench run `+test=config_changes` fails on the RTL before the mend
+  and passes after it (commit 2c8d7d4's message).
 
-The design is therefore **not signed off**. The rest of this section
-describes run 045, the last build on the RTL before the mend, whose figures
-stand for the partition.
+The design is therefore **not signed off** on the die-area goal, and the
+project's trunk check fails. The rest of this section describes run 045,
+the last build on the RTL before the mend, whose figures stand for the
+partition.
 
 Run 045 (runs/045-clean-signoff.rst) is one uninterrupted `make signoff
 SIGNOFF_FLAGS=--record` from a fresh clone of commit 5010106 with an
@@ -163,14 +163,17 @@ partitions) with boundary hold +12.3 ps.
 Still open, each in `signoff/pending` with its cause:
 - the die-area goal: 136,687 um2 against 109,330 um2, the first freeze's
   outline.
-- clock trunks: 132.5 um (partition) and 427.1 um (top) of trunk wire off
-  their layers, in short jogs beside buffer pins.
+- clock trunks: 132.5 um (partition) and 254.2 um (top, run 049; 427.1 um
+  in run 045) of trunk wire off their layers, in short jogs beside buffer
+  pins.
 
 | Configuration | Run | Verdict |
 |---|---|---|
 | `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 045 (commit 5010106) | SIGNOFF PASS, 27 checks (figures recorded, equal to run 043's) |
 | `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 045 (commit 5010106) | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
 | `signoff/xpm_tracker.toml` | `--only lock,design,bench,coverage,mutants`, run 046 | PARTIAL, 5 checks pass; mutants 100% and 100% with the bench of the root clock gates |
+| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 049 (commit a9f56bf) | SIGNOFF PASS, 27 checks (figures equal to run 045's) |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 049 (commit a9f56bf) | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
 
 The design is therefore **not signed off** on the die-area goal, and the
 project's trunk check fails on the item above.
@@ -195,8 +198,8 @@ the sixth freeze's synthesis at 52% starting utilization (specification,
 floorplan).
 
 The next table compares the targets of the specification with what was
-measured. Run 048's figures come from the RTL of commit 2c8d7d4 with the
-flow of commit 19c8335 and the bench of commit 2548622. Run 043's figures
+measured. Run 049's figures come from the RTL of commit 2c8d7d4 with the
+flow of commit a9f56bf and the bench of commit 2548622. Run 043's figures
 come from commit 19c8335, and run 045
 (commit 5010106, the same flow) repeated every one of them (the partition's
 databases and the top's through placement were made in the run's first
@@ -214,26 +217,26 @@ power rest on the SRAM's typical-only view and are estimates.
 | Input to output latency, block of 16 | at most 48 cycles | 40 | bench `+test=workload`, run 043 |
 | Common carrier phase, offset, phase noise | tracked | every 15 degrees at QPSK, 16-QAM, 64-QAM, 0.5 MHz, 100/30/10 kHz | `model/carrier_phase.py`, run 027 |
 | Partition size | about 27,000 instances | 52,261 synthesized, 61,418 placed | runs 043 and 045 |
-| Top's own logic | about 17,000 instances | 50,478 synthesized, 55,229 placed | runs 043 and 045 |
+| Top's own logic | about 17,000 instances | 50,513 synthesized, 55,083 placed | run 049 (runs 043 and 045: 50,478 and 55,229) |
 | Partition setup and hold, SS/TT/FF | no negative slack | setup +14.9 ps at SS, +202.1 ps at TT, +242.1 ps at FF; hold +0.8 ps at FF | runs 043 and 045 |
-| Top setup and hold, SS/TT/FF | no negative slack | setup +11.6 ps at SS, +172.2 ps at TT, +253.6 ps at FF; hold +7.2 ps at FF; mode shift +152.4 ps at SS | run 048 (runs 043 and 045: +5.3 ps at SS, hold +6.7 ps) |
-| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +5.3 ps, boundary setup +37.2 ps, hold +17.0 ps; func at FF: hold +1.8 ps (inside the partitions), boundary hold +12.3 ps; shift at SS +117.6 ps, hold at FF +6.7 ps | runs 043 and 045, `make checks` |
-| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | top: 1 pin over in mode shift at SS (`scan_out[10]`'s output buffer, 350.5 ps, NOT MET); partition 0 | run 048 (top); runs 043 and 045 (partition; top 0) |
+| Top setup and hold, SS/TT/FF | no negative slack | setup +11.6 ps at SS, +172.2 ps at TT, +253.6 ps at FF; hold +7.2 ps at FF; mode shift +152.8 ps at SS | run 049 (runs 043 and 045: +5.3 ps at SS, hold +6.7 ps) |
+| Flat timing across the hierarchy, both modes | no negative slack | func at SS: worst +11.6 ps, boundary setup +36.4 ps, hold +17.0 ps; func at FF: hold +1.8 ps (inside the partitions), boundary hold +8.3 ps; shift at SS +148.3 ps, hold at FF +8.9 ps | run 049, `make checks` |
+| Slew on every pin | Liberty's 320 ps, 150 ps at partition inputs | 0 pins over at both levels; top's worst 306.9 ps at SS in mode shift (`scan_out` output buffer) | run 049 (run 048: 350.5 ps, 1 pin over) |
 | Partition static IR drop | at most 1% | 0.39% | runs 043 and 045 |
-| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.23% VSS; 2.28% with the partition's 0.39%, against 3% a rail | runs 043 and 045 |
+| Top static IR drop, at the bumps | at most 2% | 1.89% VDD (11.9 mV), 1.24% VSS; 2.28% with the partition's 0.39%, against 3% a rail | run 049 |
 | SRAM power in sign-off | 3 mW each | 3.19 mW | run 042 |
 | Partition power | | 26.76 mW | runs 043 and 045 |
-| Top power, with the partitions | | 223.2 mW | runs 043 and 045 |
+| Top power, with the partitions | | 223.2 mW | run 049 |
 | Partition starting utilization | 52% | 52.0% | run 028 floorplan (the same floorplan since) |
 | Channels | at most 10 um | 4.32 um between rows; west and east 9.936 um | run 042 |
 | Die aspect ratio | about 1.6 | 1.637 | run 042 |
 | Die area | goal at most 109,330 um2 | 136,687 um2 (pending) | runs 043 and 045 |
-| SLVT share of cells | at most 32% | 26.5% partition, 29.9% top | runs 043 and 045, `make checks` |
-| Idle over full-load power | at most 15% | 12.04% | runs 043 and 045, `make checks` |
-| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition, 43.9 ps at the top's registers (sign-off) | runs 043 and 045 |
-| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 60.7 ps at SS (one pin, NOT MET), 56.2 ps at TT, 55.1 ps at FF | run 048, `make checks` (runs 043 and 045: top 58.5 ps) |
+| SLVT share of cells | at most 32% | 26.5% partition, 30.0% top | run 049, `make checks` |
+| Idle over full-load power | at most 15% | 12.05% | run 049, `make checks` (12.04% in runs 043 and 045) |
+| Clock-pin slew at TT | at most 60 ps | 21.3 ps partition (runs 043 and 045), 55.0 ps at the top's register clock pins (sign-off) | run 049 |
+| Clock-tree slew, every pin, each corner and mode | at most 60 ps | partition 58.8 ps at SS; top 58.3 ps at SS, 55.0 ps at TT, 54.4 ps at FF | run 049, `make checks` (run 048: top 60.7 ps at SS) |
 | Clock trunks on M5-M6 (partition) | all trunk wire | 132.5 um off the layers, 1,896.0 um on (NOT MET) | runs 043 and 045, `make checks` |
-| Clock trunks on M6-M7 (top) | all trunk wire | 254.2 um off the layers (NOT MET) | run 048, `make checks` (427.1 um in runs 043 and 045) |
+| Clock trunks on M6-M7 (top) | all trunk wire | 254.2 um off the layers (NOT MET) | run 049, `make checks` (427.1 um in runs 043 and 045) |
 | Padding of cells with six or more signal pins | one site each side | met at both levels | runs 043 and 045 |
 | Every fourth M7 track free | no shape | met: 1,129 of 4,515 tracks reserved, 0 of 200,661 M7 shapes on them | runs 043 and 045 |
 | Scan chains | 4 per partition, 3 + 1 in the band | 36 chains, all shifted with 0 bit errors | runs 043 and 045, `make checks` |
@@ -261,11 +264,12 @@ Closed:
   with bench runs that fail before the mend and pass after it; the
   interface definition and specification state the edges and bounds of
   the ports (commit 6ae713a).
-- The top's sign-off checks, all but the die-area goal (run 043, on the
-  RTL before the mend): timing
-  positive at SS, TT and FF in both modes (setup +5.3 ps at SS, hold
-  +6.7 ps at FF), slew (0 pins over), DRC, LVS, IR, clocks.
-- Flat timing across the hierarchy in both modes at SS and FF (run 043):
+- The top's sign-off checks, all but the die-area goal (run 049, on the
+  mended RTL): timing positive at SS, TT and FF in both modes (setup
+  +11.6 ps at SS, hold +7.2 ps at FF), slew (0 pins over in both modes,
+  since the ECO reads slew at the shift load), DRC, LVS, IR, clocks.
+- Flat timing across the hierarchy in both modes at SS and FF (runs 043
+  and 049):
   the gradient paths that missed hold by 2.7 ps in run 040 pass since the
   fast views' early arcs (run 042; boundary hold at FF +12.3 ps in run
   043), and the port path into `band_valid` that missed by 0.5 ps in run
@@ -273,9 +277,9 @@ Closed:
 - Both levels rebuilt by one uninterrupted `make signoff` from an empty
   `build/` on the final flow (run 045, commit 5010106, 3 h 27 min), byte
   for byte the databases of run 043.
-- Clock-tree slew at both levels, every corner and mode (runs 040, 042
-  and 043: top 58.5 ps at SS in run 043 after 60.6 ps in run 039, with
-  the band tree's upper levels at BUFx24; partition 58.8 ps).
+- Clock-tree slew at both levels, every corner and mode (top 58.3 ps at
+  SS in run 049, with the band tree's upper levels at BUFx24 and the ECO's
+  SLVT swap of one leaf that read 60.7 ps in run 048; partition 58.8 ps).
 - The top's grid sized from the full-load current, within the IR limit
   at both levels; the grid stage itself keeps every stack under its M8
   strap (runs 040, 042 and 043).
@@ -288,13 +292,10 @@ Closed:
   differences as settings in `flow/back_end.mk` (run 032).
 
 Open (in `signoff/pending` where sign-off or a project check reads it):
-- Run 048, the top on the mended RTL, is SIGNOFF FAIL on one slew pin in
-  mode shift (`scan_out[10]`, 350.5 ps at SS against 320 ps): the ECO
-  stage repairs slew with the func constraints' 5 fF output load, not
-  shift's 10 fF. Untried mend: time the ECO's slew step at the larger
-  load. Its clock-tree slew misses by 0.7 ps at SS on one pin (cause not
-  read). Release 1.3 (commit 62d7765) carries the two band defects that
-  commit 2c8d7d4 mends; no release has been made since.
+- Run 049's top has 13.1 ps of slew margin on a `scan_out` output in mode
+  shift (306.9 ps at SS), and its worst clock-tree pin 1.7 ps (58.3 ps at
+  SS). Both are mended by flavour swaps in the ECO; a net whose slew is
+  made on its wire alone would need a buffer and a new route of the top.
 - The bench's `set_hclk_phase` set no phase in any run before commit
   2c8d7d4's (the simulator read `$realtime` inside an expression as whole
   nanoseconds), so the earlier runs that claim a spread of clock phases

@@ -313,3 +313,27 @@ steps in 740 s (12.3 minutes):
    pass function-xpm_partition (132 s)
    12 passed, 0 failed
    rc=0 seconds=740
+
+A fresh clone of commit 893dedb (run 049's flow and records, the bench
+of the band's mended RTL), run by ``.ci/run`` with an empty ``HOME``
+while the top's release sign-off (run 050) shared the machine, passed
+all twelve steps in 23 min 11 s:
+
+.. code-block:: text
+
+   pass signoff-views (1 s)
+   pass flow-partition (839 s)
+   pass synth-top (226 s)
+   pass place (448 s)
+   pass floorplan (25 s)
+   pass early-tracker (77 s)
+   pass early-partition (84 s)
+   pass model-selftest (7 s)
+   pass carrier-phase (42 s)
+   pass vectors-current (10 s)
+   pass function-xpm_tracker (344 s)
+   pass function-xpm_partition (273 s)
+   12 passed, 0 failed
+
+Every step ran longer than on the idle machine, where commit 62d7765 took
+740 s; the share of the release run in that was not measured.

@@ -21,9 +21,31 @@ matrices and serves an AHB-Lite register slave. The top level is
 band of shared logic in the middle, with the band's M7 buses over the
 partitions.*
 
+## Release 1.4
+
+Release 1.4 is the commit that adds runs/050-release-1.4.rst: the design
+and flow of commit a9f56bf (the band's mended RTL of commit 2c8d7d4, the
+bench of commit 2548622, and the ECO stage that reads slew at the shift
+output load), which run 049 built (runs/049-eco-slew.rst), with that
+run's sign-off record. The design is **not signed off**: the partition
+passes its sign-off and its release bars (SIGNOFF PASS), and the top does
+not, with the die-area goal open; of the project's checks, flat timing
+and clock-tree slew pass, and the clock-trunk rule fails (see Status).
+The hand-off views were built from run 049's final databases (`make
+handoff`), and the pin orders pass their lane check.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| `signoff/xpm_partition.toml` | `--record`, in `make signoff`, run 049 | SIGNOFF PASS, 27 checks (record recorded) |
+| `signoff/xpm_partition.toml` | `--release`, run 050 | SIGNOFF PASS, 28 checks; control mutants 95.0% by the main bench alone |
+| `signoff/xpm_tracker.toml` | `--record`, in `make signoff`, run 049 | SIGNOFF OPEN, 28 checks pass; open goals (die area) |
+| `signoff/xpm_tracker.toml` | `--release`, run 050 | SIGNOFF FAIL, 29 checks pass (record among them); failed goals (die area; the release bars fail every open item); mutants 96.7% by the main bench alone |
+
 ## Release 1.3
 
-Release 1.3 is commit 62d7765 (runs/047-release-1.3.rst): the design
+Release 1.3 is commit 62d7765 (runs/047-release-1.3.rst), which release
+1.4 replaces; it carries the two band defects that commit 2c8d7d4 mends.
+It holds the design
 and flow of commit 19c8335, which run 045 built with one uninterrupted
 `make signoff` from an empty `build/` on a fresh clone of commit 5010106
 (runs/045-clean-signoff.rst), with that run's sign-off record, and the
@@ -286,8 +308,8 @@ Closed:
 - The SLVT share at both levels, the top's by the ECO's recovery of 1,784
   SLVT cells with slack to LVT (run 043).
 - Hand-off views (`make handoff`) and pin orders (PIN ORDER CHECK
-  PASS), built from run 045's final databases in 10 minutes 35 s for
-  release 1.3 (release 1.2's came from run 043's, the same databases).
+  PASS), built from run 049's final databases in 11 minutes 21 s for
+  release 1.4 (run 050).
 - One set of back-end stage scripts for both levels, with the level's
   differences as settings in `flow/back_end.mk` (run 032).
 
@@ -326,9 +348,10 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
 - The top's worst setup at SS is +5.3 ps (runs 043 and 045; +10.9 ps in run
   042, +1.2 ps in run 040), always on the same path inside
   `u_matrix_build`, which moves with the route around it.
-- CI is at the aim of 20 minutes: a fresh clone of commit 62d7765
-  passed its twelve steps in 740 s here, and the CI run of the last
-  landing (commit 5010106) in 695 s. It gets there by placing the top
+- CI is at the aim of 20 minutes on an idle machine: a fresh clone of
+  commit 62d7765 passed its twelve steps in 740 s here, and one of commit
+  893dedb in 23 min 11 s beside the top's release sign-off
+  (runs/ci-trial.rst). It gets there by placing the top
   in CI without its timing-driven passes (140 s in place of 20.6
   minutes), so CI neither exercises that mode nor judges the top's slack
   at placement, which the build of record does. Placing the top on views

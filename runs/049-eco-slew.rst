@@ -38,7 +38,9 @@ Commit a9f56bf changes the ECO stage alone:
   flavour of its cell. A flavour swap keeps footprint and pins, so the
   routes stand and the finish stage extracts the same wires.
 
-The ECO's stamp hashes the shift SDC too.
+The ECO's stamp hashes the shift SDC too. The load reader, run alone in
+``tclsh``, read 10 and 5 fF from the shift and func SDC files and stopped
+on a copy of the shift SDC without its ``set_load`` line.
 
 What was run
 ------------

@@ -18,6 +18,7 @@ module xpm_config_receiver
   output logic                           clear,
   output logic                           block_length_change,
   output logic                           framing_restart,
+  output logic [1:0]                     framing_block_length,
 
   output logic                           enable,
   output logic [1:0]                     block_length,
@@ -68,7 +69,7 @@ module xpm_config_receiver
   logic                           clear_toggle;
   logic                           length_changed;
   logic                           length_changed_late;
-  logic                           length_changed_last;
+  logic [1:0]                     framing_block_length_previous;
 
   always_comb begin
     if (config_reset) begin
@@ -97,18 +98,12 @@ module xpm_config_receiver
     clear               <= load && shadow[CONFIG_BUNDLE_WIDTH-1] != clear_toggle;
     length_changed      <= block_length_next != block_length;
     length_changed_late <= length_changed;
-    length_changed_last <= length_changed_late;
   end
 
   // The restart discards two input cycles, so that sym_out_valid stays low
   // for one full new latency after the delay line is cleared.
   assign block_length_change = length_changed || length_changed_late;
 
-  // The partitions take the new length at their pin registers two edges
-  // after the band and restart their framing at the edge after that, so
-  // the band's framing copy restarts at all three edges: both then take or
-  // both ignore every start.
-  assign framing_restart = block_length_change || length_changed_last;
 
   // ==========================================================================
   // Partition configuration outputs
@@ -120,5 +115,21 @@ module xpm_config_receiver
     config_constellation <= constellation;
     config_slicer_scale  <= slicer_scale;
   end
+
+  // ==========================================================================
+  // Length for the band's framing copy
+  // ==========================================================================
+
+  // The partitions' pin registers take config_block_length one edge later,
+  // and their framing restarts when that copy differs from its previous
+  // value. The band's framing copy frames with the same copy and restarts at
+  // the same edge, so both frame every input cycle with the same length and
+  // take, ignore or drop the same blocks.
+  always_ff @(posedge clk) begin
+    framing_block_length          <= config_block_length;
+    framing_block_length_previous <= framing_block_length;
+  end
+
+  assign framing_restart = framing_block_length != framing_block_length_previous;
 
 endmodule

@@ -105,6 +105,7 @@ module xpm_tracker
   logic                           config_clear;
   logic                           block_length_change;
   logic                           framing_restart;
+  logic [1:0]                     framing_block_length;
   logic                           enable;
   logic [1:0]                     block_length;
   logic [ANGLES*STEP_WIDTH-1:0]   step;
@@ -136,6 +137,7 @@ module xpm_tracker
     .clear                (config_clear),
     .block_length_change  (block_length_change),
     .framing_restart      (framing_restart),
+    .framing_block_length (framing_block_length),
     .enable               (enable),
     .block_length         (block_length),
     .step                 (step),
@@ -428,7 +430,7 @@ module xpm_tracker
     .restart       (framing_restart),
     .symbol_valid  (band_valid),
     .symbol_start  (band_start),
-    .block_length  (block_length),
+    .block_length  (framing_block_length),
     .dropped_count (dropped_count)
   );
 

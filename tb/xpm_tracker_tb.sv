@@ -916,6 +916,10 @@ module xpm_tracker_tb;
   int     script_burst    = -1;
   int     script_fall     = -1;
   bit     script_seen     = 1'b0;
+  // A second script: every cycle from 0 to script_pair + PAIR_END - 1 valid,
+  // with sym_in_start at script_pair and at script_pair + 2 alone (-1: off)
+  int     script_pair     = -1;
+  localparam int PAIR_END = 50;
 
   function automatic void script_cycle();
     int k = int'(dsp_cycle - script_base);
@@ -928,6 +932,10 @@ module xpm_tracker_tb;
     if (k >= 0 && k < script_old_end) start = k % 4 == 0;
     else if (valid) start = k == script_burst;
     else start = 1'($urandom);
+    if (script_pair >= 0) begin
+      valid = k >= 0 && k < script_pair + PAIR_END;
+      start = valid ? k == script_pair || k == script_pair + 2 : 1'($urandom);
+    end
     sym_in_valid = valid;
     sym_in_start = start;
     sym_in_data  = random_symbols();
@@ -1981,7 +1989,7 @@ module xpm_tracker_tb;
   // One pass: the script with blocks of 4 in cycles 0 to old_end - 1, a
   // write of BLOCK_LENGTH 16 pushed 16 hclk cycles after the script starts,
   // and the burst at script cycle burst (-1 for none). Returns X.
-  task automatic length_pass(longint phase, int old_end, int burst, output int change);
+  task automatic length_pass(longint phase, int old_end, int burst, output int change, input int pair = -1);
     int id;
     reset_both();
     write_configuration(ENABLE, 32'h1010_1010, SLICER_RESET);
@@ -1991,6 +1999,7 @@ module xpm_tracker_tb;
     script_base    = dsp_cycle;
     script_old_end = old_end;
     script_burst   = burst;
+    script_pair    = pair;
     script_fall    = -1;
     script_seen    = 1'b0;
     dsp_mode       = DSP_SCRIPT;
@@ -2000,6 +2009,7 @@ module xpm_tracker_tb;
     expect_okay(id, CONFIG_WAITS);
     dsp_cycles(200);
     dsp_mode = DSP_STREAM;
+    script_pair = -1;
     change = script_fall - 2;
   endtask
 
@@ -2024,6 +2034,47 @@ module xpm_tracker_tb;
         check(status === expected_length_status(offset, old_end / 4),
               $sformatf("phase %0d ps, start at X + (%0d): STATUS %h, expected %h", offset_ps, offset, status,
                         expected_length_status(offset, old_end / 4)));
+      end
+    end
+  endtask
+
+  // Specification, sections 3.7 and 5: every input cycle is valid, and
+  // sym_in_start comes at X + d and again at X + d + 2. Symbols captured up
+  // to X + 1 are framed at the old length of 4, so for d up to -1 the second
+  // start lies inside the first start's block and drops it; the symbol
+  // captured at X + 2 is discarded, and a block still open there is
+  // discarded without being counted, so for d from 0 to 2 nothing is
+  // dropped; from X + 3 on the blocks are 16 long, and the second start
+  // drops the first start's block again. Blocks of 4 from the second start
+  // end at X + 1; blocks of 16 from a second start at X + 3 or later run
+  // to the end of the valid cycles, which lies on a block boundary, so the
+  // end drops nothing.
+  localparam int DROP_FIRST = -7;
+  localparam int DROP_LAST  = 5;
+
+  function automatic logic [31:0] expected_drop_status(int offset);
+    int updates = offset >= 1 ? (PAIR_END - 2) / 16 : -offset / 4;
+    int dropped = offset < 0 || offset >= 3;
+    return {16'(dropped), 16'(updates)};
+  endfunction
+
+  task automatic test_length_drop();
+    int change, calibrated;
+    logic [31:0] status;
+    for (int phase = 0; phase < LENGTH_PHASES; phase++) begin
+      longint offset_ps = longint'(phase) * dsp_period_ps / LENGTH_PHASES;
+      length_pass(offset_ps, 400, -1, calibrated);
+      if (script_fall < 0) bench_fail("no restart of sym_out_valid after the change of BLOCK_LENGTH");
+      if (calibrated + DROP_FIRST < 30) bench_fail($sformatf("change of BLOCK_LENGTH at script cycle %0d, too early",
+                                                             calibrated));
+      for (int offset = DROP_FIRST; offset <= DROP_LAST; offset++) begin
+        length_pass(offset_ps, 0, -1, change, calibrated + offset);
+        check(change == calibrated, $sformatf("pair at X + (%0d): BLOCK_LENGTH applied at script cycle %0d, not %0d",
+                                              offset, change, calibrated));
+        read_register(STATUS, status);
+        check(status === expected_drop_status(offset),
+              $sformatf("phase %0d ps, starts at X + (%0d) and X + (%0d): STATUS %h, expected %h", offset_ps, offset,
+                        offset + 2, status, expected_drop_status(offset)));
       end
     end
   endtask
@@ -2169,10 +2220,12 @@ module xpm_tracker_tb;
       "reset_random": test_reset_random();
       "config_hold":  test_config_hold();
       "length_change": test_length_change();
-      // Both of the above in one run, as the sign-off's runs are counted
+      "length_drop":   test_length_drop();
+      // The three above in one run, as the sign-off's runs are counted
       "config_changes": begin
         test_config_hold();
         test_length_change();
+        test_length_drop();
       end
       default:        bench_fail("unknown test");
     endcase

@@ -25,16 +25,16 @@ xpm_tracker,bench_loop_latency_cycles,21
 xpm_tracker,bench_symbols_per_cycle,16
 xpm_tracker,bench_traffic_end_ns,1678.74
 xpm_tracker,bench_traffic_start_ns,264.422
-xpm_tracker,cell_area_um2,6854.89
+xpm_tracker,cell_area_um2,6850.18
 xpm_tracker,core_area_um2,136327
 xpm_tracker,die_area_um2,136687
 xpm_tracker,excepted_endpoints,696
 xpm_tracker,exceptions,16
-xpm_tracker,hold_slack_ns,0.00715
+xpm_tracker,hold_slack_ns,0.007147
 xpm_tracker,max_delays_ns,0.941
 xpm_tracker,period_ns,0.941
-xpm_tracker,power_mw,223.217
-xpm_tracker,setup_slack_ns,0.011559
-xpm_tracker,synth_cells,50513
-xpm_tracker,timed_endpoints,18342
-xpm_tracker,wire_length_um,494544
+xpm_tracker,power_mw,223.037
+xpm_tracker,setup_slack_ns,0.01152
+xpm_tracker,synth_cells,50587
+xpm_tracker,timed_endpoints,18354
+xpm_tracker,wire_length_um,450465

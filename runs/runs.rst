@@ -51,6 +51,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 048    2026-12-28  2548622  xpm_tracker    sign-off   +11.6   0.0      +7.2    0         0      6,854.9    55,083
 049    2026-12-28  a9f56bf  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
 049    2026-12-28  a9f56bf  xpm_tracker    sign-off   +11.6   0.0      +7.2    0         0      6,854.9    55,083
+051    2026-12-28  51b51e1  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
+051    2026-12-28  51b51e1  xpm_tracker    sign-off   +11.5   0.0      +7.1    0         0      6,850.2    55,004
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -105,4 +107,9 @@ empty ``build/``. Run 049 (runs/049-eco-slew.rst) is ``make signoff`` in
 run 048's build folder after the ECO stage changed, so the top was
 rebuilt from its ECO and every earlier stage kept by its stamp. Run 050
 is release 1.4 (runs/050-release-1.4.rst): the hand-off views and the
-release sign-off runs on run 049's databases.
+release sign-off runs on run 049's databases. Run 051
+(runs/051-framing-drop.rst) is ``make signoff`` at commit 51b51e1, the
+band's framing copy at the partitions' length, in a copy of run 049's
+build folder: the partition's stages were kept by their stamps and its
+sign-off ran again with the same figures; the top was rebuilt from
+synthesis.

@@ -112,4 +112,5 @@ release sign-off runs on run 049's databases. Run 051
 band's framing copy at the partitions' length, in a copy of run 049's
 build folder: the partition's stages were kept by their stamps and its
 sign-off ran again with the same figures; the top was rebuilt from
-synthesis.
+synthesis. Run 052 is release 1.5 (runs/052-release-1.5.rst): the
+hand-off views and the release sign-off runs on run 051's databases.

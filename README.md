@@ -49,6 +49,7 @@ SIGNOFF FAIL. Both are in `signoff/pending` with their causes.
 
 | Release | Commit | Record | Databases | Partition, `--release` | Top, `--release` |
 |---|---|---|---|---|---|
+| 1.5 | the commit that adds runs/052-release-1.5.rst | runs/052-release-1.5.rst | run 051 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
 | 1.4 | 66a5d9e | runs/050-release-1.4.rst | run 049 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
 | 1.3 | 62d7765 | runs/047-release-1.3.rst | run 045 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
 | 1.2 | 9c0e060 | runs/044-release-1.2.rst | run 043 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
@@ -135,8 +136,7 @@ Closed:
   at both levels; the grid stage keeps every stack under its M8 strap.
 - The SLVT share at both levels (run 051).
 - Hand-off views (`make handoff`) and pin orders (PIN ORDER CHECK PASS)
-  from run 049's final databases for release 1.4 (run 050); they have
-  not been built from run 051's.
+  from run 051's final databases for release 1.5 (run 052).
 - One set of back-end stage scripts for both levels, with each level's
   differences as settings in `flow/back_end.mk`.
 

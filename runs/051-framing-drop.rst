@@ -146,5 +146,6 @@ between the port and its input buffer), where runs 043 and 045 had two on
 
 The layout picture (runs/xpm_tracker_routed.png) is this run's.
 
-Not done: one uninterrupted ``make signoff`` from an empty ``build/`` at
-this commit.
+Not done in this run: one uninterrupted ``make signoff`` from an empty
+``build/``. Run 053 (runs/053-clean-signoff.rst) did it on the same
+sources, and its databases are byte for byte this run's.

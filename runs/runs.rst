@@ -53,6 +53,8 @@ Run    Date        Commit   Level          Stage      WNS ps  TNS ps   Hold    O
 049    2026-12-28  a9f56bf  xpm_tracker    sign-off   +11.6   0.0      +7.2    0         0      6,854.9    55,083
 051    2026-12-28  51b51e1  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
 051    2026-12-28  51b51e1  xpm_tracker    sign-off   +11.5   0.0      +7.1    0         0      6,850.2    55,004
+053    2026-12-29  ccfe50e  xpm_partition  sign-off   +14.9   0.0      +0.8    0         0      7,204.7    61,418
+053    2026-12-29  ccfe50e  xpm_tracker    sign-off   +11.5   0.0      +7.1    0         0      6,850.2    55,004
 =====  ==========  =======  =============  =========  ======  =======  ======  ========  =====  =========  =========
 
 Runs 019 to 021 read databases of the runs above: 019 the flow and
@@ -113,4 +115,8 @@ band's framing copy at the partitions' length, in a copy of run 049's
 build folder: the partition's stages were kept by their stamps and its
 sign-off ran again with the same figures; the top was rebuilt from
 synthesis. Run 052 is release 1.5 (runs/052-release-1.5.rst): the
-hand-off views and the release sign-off runs on run 051's databases.
+hand-off views and the release sign-off runs on run 051's databases. Run
+053 (runs/053-clean-signoff.rst) is one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone of commit ccfe50e with an
+empty ``build/``; its rows give each level's sign-off, and its databases
+are byte for byte run 051's.

@@ -26,9 +26,11 @@ partitions.*
 The figures in this section and the next come from run 051
 (runs/051-framing-drop.rst): `make signoff SIGNOFF_FLAGS=--record` on
 commit 51b51e1, the RTL, bench, flow and constraints of this revision.
-The run started in a copy of run 049's build folder, so the partition,
-whose sources did not change, was kept by its stage stamps, and the top
-was rebuilt from synthesis.
+Run 053 (runs/053-clean-signoff.rst) rebuilt both levels with the same
+command from an empty `build/` on a fresh clone of commit ccfe50e (the
+same sources, with run 051's record), without a stop, and every database
+came out byte for byte run 051's, with the same sign-off figures and the
+same record.
 
 - Partition: SIGNOFF PASS, 27 checks. Setup +14.9 ps at SS, hold +0.8 ps
   at FF, 26.76 mW, IR 0.39%. Its sources and flow are those of runs 043
@@ -137,6 +139,9 @@ Closed:
 - The SLVT share at both levels (run 051).
 - Hand-off views (`make handoff`) and pin orders (PIN ORDER CHECK PASS)
   from run 051's final databases for release 1.5 (run 052).
+- Both levels rebuilt by one uninterrupted `make signoff` from an empty
+  `build/` (run 053, 4 h 47 min), byte for byte the databases of run
+  051.
 - One set of back-end stage scripts for both levels, with each level's
   differences as settings in `flow/back_end.mk`.
 
@@ -191,9 +196,6 @@ Open (in `signoff/pending` where sign-off or a project check reads it):
 - The dropped-count sweep of `+test=config_changes` changes
   `BLOCK_LENGTH` from 4 to 16 only; the change from 16 to 4 meets the
   same RTL but is not swept.
-- Run 051 ran in a copy of run 049's build folder, so the partition's
-  stages were kept by their stamps; the figures of this revision do not
-  come from one uninterrupted `make signoff` from an empty `build/`.
 - CI is at the aim of 20 minutes on an idle machine (runs/ci-trial.rst).
   It gets there by placing the top without its timing-driven passes, so
   CI neither exercises that mode nor judges the top's slack at placement,

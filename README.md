@@ -51,7 +51,7 @@ SIGNOFF FAIL. Both are in `signoff/pending` with their causes.
 
 | Release | Commit | Record | Databases | Partition, `--release` | Top, `--release` |
 |---|---|---|---|---|---|
-| 1.5 | the commit that adds runs/052-release-1.5.rst | runs/052-release-1.5.rst | run 051 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
+| 1.5 | f915132 | runs/052-release-1.5.rst | run 051 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
 | 1.4 | 66a5d9e | runs/050-release-1.4.rst | run 049 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
 | 1.3 | 62d7765 | runs/047-release-1.3.rst | run 045 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
 | 1.2 | 9c0e060 | runs/044-release-1.2.rst | run 043 | SIGNOFF PASS (28) | SIGNOFF FAIL on the die-area goal alone (29 passed) |
